@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------
+# xbar_port.limits.toml
+# Port partition targets from the specification
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 42000
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 0.8889
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name           = "ring_clk"
+modes          = ["func"]
+period_ns      = 4.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# ------------------------------------------------------------------
+# Power and routing
+# ------------------------------------------------------------------
+
+# Partition share of the 3% static drop; the top level holds 2.1%.
+[limits]
+ir_drop_pct = 0.8
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
