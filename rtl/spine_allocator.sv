@@ -48,11 +48,6 @@ module spine_allocator
   logic [PORTS-1:0][LANES-1:0][CREDIT_BITS-1:0] credit_count;
   logic [PORTS-1:0][LANES-1:0]                  credit_ok;
 
-  // Credit inputs, registered because they arrive from the far rows
-  logic [PORTS-1:0]                 credit_arrived;
-  logic [PORTS-1:0][LANE_BITS-1:0]  credit_arrived_lane;
-  logic [PORTS-1:0]                 link_up_seen;
-
   // Round-robin pointers as thermometer masks (bit set = eligible first)
   logic [PORTS-1:0][PORTS-1:0] output_mask;
   logic [PORTS-1:0][LANES-1:0] input_mask;
@@ -289,17 +284,9 @@ module spine_allocator
   // ==========================================================================
 
   for (genvar o = 0; o < PORTS; o++) begin : g_output_lane
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        credit_arrived[o] <= 1'b0;
-        credit_arrived_lane[o] <= '0;
-        link_up_seen[o] <= 1'b0;
-      end else begin
-        credit_arrived[o] <= credit_valid[o];
-        credit_arrived_lane[o] <= credit_lane[o*LANE_BITS +: LANE_BITS];
-        link_up_seen[o] <= link_up[o];
-      end
-    end
+    logic [LANE_BITS-1:0] arrive_lane;
+
+    assign arrive_lane = credit_lane[o*LANE_BITS +: LANE_BITS];
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       logic                   granted;
@@ -332,9 +319,9 @@ module spine_allocator
         end
       end
 
-      // Every sum is formed from the count alone, so the late credit and grant
-      // inputs only pick one of them.
-      assign arrive = credit_arrived[o] && credit_arrived_lane[o] == LANE_BITS'(l);
+      // Every sum is formed from the count alone, so the credit input, which
+      // comes from the far rows, and the late grant only pick one of them.
+      assign arrive = credit_valid[o] && arrive_lane == LANE_BITS'(l);
       assign credit_plus = credit_count[o][l] + CREDIT_BITS'(CREDIT_FLITS);
       assign credit_minus = credit_count[o][l] - 1'b1;
       assign credit_plus_minus = credit_count[o][l] + CREDIT_BITS'(CREDIT_FLITS - 1);
@@ -344,7 +331,7 @@ module spine_allocator
       assign credit_single = credit_count[o][l] == CREDIT_BITS'(1);
 
       always_ff @(posedge clk) begin
-        if (!rst_n || !link_up_seen[o]) begin
+        if (!rst_n || !link_up[o]) begin
           credit_count[o][l] <= '0;
           credit_ok[o][l] <= 1'b0;
         end else begin
