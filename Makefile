@@ -1,0 +1,159 @@
+# ------------------------------------------------------------------
+# Makefile
+# Synthesis, layout stages and checks of the tile
+# ------------------------------------------------------------------
+
+BUILD  ?= build
+LEVELS  = xbar_port bannock_xbar
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+-include tools/tools.mk
+
+OPENROAD_EXE ?= openroad
+PICTURE_EXE  ?= openroad
+PYTHON_EXE   ?= python3
+FLOW_HOME    ?= /opt/orfs/flow
+
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place place \
+        views picture check-floorplan model FORCE
+all: place
+
+# ------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------
+
+# Each level's stages run in a make of its own, so that its settings
+# never mix with the other level's.
+LEVEL_TARGETS = floorplan pdn scan_swap global_place scan_stitch detail_place place \
+                views picture check-floorplan
+
+define level_target
+$(1)-$(2): FORCE
+	+@$$(MAKE) --no-print-directory LEVEL=$(2) $(1)
+endef
+$(foreach level,$(LEVELS),$(foreach target,$(LEVEL_TARGETS),\
+  $(eval $(call level_target,$(target),$(level)))))
+
+synth-%: $(BUILD)/syn/%/synth.v ;
+
+model:
+	$(MAKE) -C model
+
+ifeq ($(LEVEL),)
+
+synth:           $(foreach level,$(LEVELS),synth-$(level))
+floorplan:       $(foreach level,$(LEVELS),floorplan-$(level))
+place:           $(foreach level,$(LEVELS),place-$(level))
+picture:         $(foreach level,$(LEVELS),picture-$(level))
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+views:           views-xbar_port
+
+# The top places against views of the placed partition.
+floorplan-bannock_xbar: views-xbar_port
+
+else
+
+
+include flow/platform.mk
+include flow/$(LEVEL).mk
+
+export FLOW_HOME
+export NETLIST     ?= $(BUILD)/syn/$(LEVEL)/synth.v
+export SDC_FILE    ?= constraints/$(LEVEL).func.sdc
+export SHIFT_SDC   ?= constraints/$(LEVEL).shift.sdc
+export BLOCK_LEFS  ?=
+export BLOCK_LIBS  ?=
+
+LEVEL_DIR    = $(BUILD)/pd/$(LEVEL)
+export RESULTS_DIR = $(LEVEL_DIR)
+export REPORTS_DIR = $(LEVEL_DIR)/reports
+STAMPS       = $(LEVEL_DIR)/stamps
+LOGS         = $(LEVEL_DIR)/logs
+
+# ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+
+# A stamp holds a hash of a stage's input files and of every setting
+# that its scripts read.  It is rewritten only when that hash changes,
+# so a stage runs again on new content, never on a new date.
+settings_of = $(sort $(shell grep -ohE 'env\([A-Z_0-9]+\)' $(1) | sed -E 's/env\((.*)\)/\1/'))
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -d' ' -f1; \
+	   $(foreach name,$(call settings_of,$(2)),echo '$(name)=$($(name))';) } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+RUN = $(OPENROAD_EXE) -threads $(NUM_CORES) -no_splash -exit
+
+define stage_rules
+$(STAMPS)/$(1).hash: FORCE | $(2)
+	$$(call stamp,$(2) $(SDC_FILE) $(BLOCK_LEFS) $(BLOCK_LIBS) flow/open.tcl $(3),flow/open.tcl $(3))
+
+$(LEVEL_DIR)/$(1).odb: $(STAMPS)/$(1).hash
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	STAGE_INPUT=$(2) $$(RUN) $(3) 2>&1 | tee $(LOGS)/$(1).log
+
+$(4): $(LEVEL_DIR)/$(1).odb
+endef
+
+$(eval $(call stage_rules,1_floorplan,$(NETLIST),$(FLOORPLAN_TCL),floorplan))
+$(eval $(call stage_rules,2_pdn,$(LEVEL_DIR)/1_floorplan.odb,$(PDN_TCL),pdn))
+$(eval $(call stage_rules,3_scan_swap,$(LEVEL_DIR)/2_pdn.odb,flow/scan_swap.tcl,scan_swap))
+$(eval $(call stage_rules,4_global_place,$(LEVEL_DIR)/3_scan_swap.odb,flow/global_place.tcl,global_place))
+$(eval $(call stage_rules,5_scan_stitch,$(LEVEL_DIR)/4_global_place.odb,flow/scan_stitch.tcl,scan_stitch))
+$(eval $(call stage_rules,6_detail_place,$(LEVEL_DIR)/5_scan_stitch.odb,flow/detail_place.tcl,detail_place))
+
+place: detail_place
+
+# ------------------------------------------------------------------
+# Views of the placed partition
+# ------------------------------------------------------------------
+
+# Each corner's timing view is written in a session of its own, from
+# a copy of the constraints without driving cells.
+VIEW_DIR     = $(LEVEL_DIR)/views
+VIEW_CORNERS = WC BC TC
+VIEW_FILES   = $(VIEW_DIR)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(LEVEL)_$(corner).lib)
+
+$(STAMPS)/views.hash: FORCE | $(LEVEL_DIR)/6_detail_place.odb
+	$(call stamp,$(LEVEL_DIR)/6_detail_place.odb $(SDC_FILE) flow/open.tcl flow/views.tcl,flow/open.tcl flow/views.tcl)
+
+$(VIEW_DIR)/$(LEVEL).lef: $(STAMPS)/views.hash
+	@mkdir -p $(VIEW_DIR) $(LOGS)
+	grep -v '^ *set_driving_cell' $(SDC_FILE) > $(VIEW_DIR)/views.sdc
+	$(foreach corner,$(VIEW_CORNERS),\
+	  CORNER=$(corner) LIB_FILES="$($(corner)_LIB_FILES)" SDC_FILE=$(VIEW_DIR)/views.sdc \
+	  STAGE_INPUT=$(LEVEL_DIR)/6_detail_place.odb VIEW_DIR=$(VIEW_DIR) \
+	  $(RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$(corner).log;)
+
+views: $(VIEW_DIR)/$(LEVEL).lef
+
+# ------------------------------------------------------------------
+# Picture and floorplan check
+# ------------------------------------------------------------------
+
+picture: $(LEVEL_DIR)/placed.png
+$(LEVEL_DIR)/placed.png: $(LEVEL_DIR)/6_detail_place.odb flow/picture.tcl
+	DEF_FILE=$(LEVEL_DIR)/6_detail_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+# The check must pass on the placed design and fail on each broken
+# copy made by the cases in tests/cases.
+CHECK_CASES = $(wildcard tests/cases/$(LEVEL)_*.tcl)
+check-floorplan: $(LEVEL_DIR)/6_detail_place.odb
+	mkdir -p $(LOGS)
+	CHECK_DB=$(LEVEL_DIR)/6_detail_place.odb $(OPENROAD_EXE) -no_splash -exit flow/check_floorplan.tcl \
+	  2>&1 | tee $(LOGS)/check_floorplan.log
+	$(foreach case,$(CHECK_CASES),\
+	  if CHECK_DB=$(LEVEL_DIR)/6_detail_place.odb CHECK_BREAK=$(case) \
+	     $(OPENROAD_EXE) -no_splash -exit flow/check_floorplan.tcl > $(LOGS)/check_$(notdir $(case)).log 2>&1; \
+	  then echo "check-floorplan: $(case) was not caught"; exit 1; \
+	  else echo "check-floorplan: $(case) caught as expected"; grep -h '^FAIL' $(LOGS)/check_$(notdir $(case)).log; fi;)
+
+endif

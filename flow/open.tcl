@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------
+# open.tcl
+# Read the kit, the design and its constraints
+# ------------------------------------------------------------------
+
+# Views
+if {![string match *.odb $::env(STAGE_INPUT)]} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(SRAM_LEF) $::env(BLOCK_LEFS)] {
+    read_lef $lef
+  }
+}
+foreach lib [concat $::env(LIB_FILES) $::env(BLOCK_LIBS) $::env(SRAM_LIB)] {
+  read_liberty $lib
+}
+
+# Design
+if {[string match *.odb $::env(STAGE_INPUT)]} {
+  read_db $::env(STAGE_INPUT)
+} else {
+  read_verilog $::env(STAGE_INPUT)
+  link_design $::env(DESIGN_NAME)
+}
+
+# Constraints
+read_sdc $::env(SDC_FILE)
+set_timing_derate -early [expr {1.0 - $::env(OCV_DERATE)}]
+set_timing_derate -late  [expr {1.0 + $::env(OCV_DERATE)}]
+
+# The SRAM view is typical only, so its arcs carry an extra late derate
+# on top of the variation margin.
+set sram_derate [expr {(1.0 + $::env(OCV_DERATE)) * (1.0 + $::env(SRAM_DERATE))}]
+set_timing_derate -cell_delay -late $sram_derate [get_lib_cells */$::env(SRAM_MASTER)]
+
+# Wires and layers
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Layers need tracks, so a new floorplan sets them once it has made its own.
+proc set_layers {} {
+  set range $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $range
+  set_global_routing_layer_adjustment $range $::env(ROUTING_ADJUSTMENT)
+}
+if {[string match *.odb $::env(STAGE_INPUT)]} {
+  set_layers
+}
+
+# Results
+set results $::env(RESULTS_DIR)
+proc save_stage {name} {
+  write_db  $::results/$name.odb
+  write_def $::results/$name.def
+}

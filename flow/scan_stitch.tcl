@@ -1,0 +1,207 @@
+# ------------------------------------------------------------------
+# scan_stitch.tcl
+# Stitch scan chains by placement, one clock domain each
+# ------------------------------------------------------------------
+
+source flow/open.tcl
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Clock domains
+# ------------------------------------------------------------------
+
+# A flop's domain is the clock port found by walking back from its
+# clock pin through buffers, inverters and clock gates.
+set domain_of_net [dict create]
+proc clock_root {net} {
+  if {[dict exists $::domain_of_net $net]} {
+    return [dict get $::domain_of_net $net]
+  }
+  set root ""
+  foreach term [$net getBTerms] {
+    set root [$term getName]
+  }
+  if {$root eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      foreach pin {CLK A} {
+        set input [$driver findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set root [clock_root [$input getNet]]
+          break
+        }
+      }
+    }
+  }
+  dict set ::domain_of_net $net $root
+  return $root
+}
+
+set flops {}
+set domain [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  dict set domain $inst [expr {$clock_net eq "NULL" ? "" : [clock_root $clock_net]}]
+  lappend flops $inst
+}
+
+# ------------------------------------------------------------------
+# Synchronizer first stages
+# ------------------------------------------------------------------
+
+# A flop whose data comes from a flop of another domain, within a few
+# gates, is the first stage of a synchronizer.  No chain ends on one,
+# because its output would reach the scan port through a crossing.
+proc other_domain_inputs {inst depth} {
+  set own [dict get $::domain $inst]
+  set frontier [list [[$inst findITerm D] getNet]]
+  set seen [dict create]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[dict exists $::domain $driver]} {
+          if {[dict get $::domain $driver] ne $own} { return 1 }
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} { lappend next [$input getNet] }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+# ------------------------------------------------------------------
+# Chains per domain
+# ------------------------------------------------------------------
+
+# Chains are shared out by flop count, at least one per domain.
+set members [dict create]
+foreach inst $flops {
+  dict lappend members [dict get $domain $inst] $inst
+}
+set chain_bits $::env(SCAN_BITS)
+set total [llength $flops]
+set domains [lsort -command {apply {{a b} {
+  expr {[llength [dict get $::members $b]] - [llength [dict get $::members $a]]}}}} [dict keys $members]]
+if {[llength $domains] > [llength $chain_bits]} {
+  error "scan_stitch: [llength $domains] clock domains for [llength $chain_bits] chains"
+}
+set shares [dict create]
+foreach name $domains {
+  dict set shares $name [expr {max(1, round([llength $chain_bits] * [llength [dict get $members $name]] / double($total)))}]
+}
+set largest [lindex $domains 0]
+set spare [expr {[llength $chain_bits] - [tcl::mathop::+ {*}[dict values $shares]]}]
+dict set shares $largest [expr {[dict get $shares $largest] + $spare}]
+
+# Within a domain the flops fall into vertical strips of equal count,
+# and each strip is walked in bands from north to south, turning at
+# every band, so that a chain runs from its north scan input towards
+# its south scan output.
+set band_height 2.16
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+proc order_strip {strip} {
+  set dbu [$::block getDefUnits]
+  set band [expr {round($::band_height * $dbu)}]
+  set keyed [lmap inst $strip {
+    lassign [location $inst] x y
+    set row [expr {-($y / $band)}]
+    list $row $x $inst
+  }]
+  set ordered {}
+  set rows [lsort -integer -unique [lmap item $keyed {lindex $item 0}]]
+  set turn 0
+  foreach row $rows {
+    set in_row [lsearch -all -inline -index 0 -integer $keyed $row]
+    set in_row [lsort -integer -index 1 [expr {$turn ? "-decreasing" : "-increasing"}] $in_row]
+    foreach item $in_row { lappend ordered [lindex $item 2] }
+    set turn [expr {!$turn}]
+  }
+  return $ordered
+}
+
+set chains {}
+foreach name $domains {
+  set count [dict get $shares $name]
+  set by_x [lsort -command {apply {{a b} {
+    expr {[lindex [location $a] 0] - [lindex [location $b] 0]}}}} [dict get $members $name]]
+  set size [expr {int(ceil([llength $by_x] / double($count)))}]
+  for {set k 0} {$k < $count} {incr k} {
+    set strip [lrange $by_x [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+    lappend chains [list $name [order_strip $strip]]
+  }
+}
+
+# ------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------
+
+proc port_net {name} {
+  set term [$::block findBTerm $name]
+  if {$term eq "NULL"} { error "scan_stitch: no port $name" }
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "${name}_net"]
+    $term connect $net
+  }
+  return $net
+}
+
+foreach bit $chain_bits chain $chains {
+  lassign $chain clock members
+
+  # The chain may not end on a synchronizer's first stage.
+  for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
+    if {![other_domain_inputs [lindex $members $last] 4]} break
+  }
+  set tail [lindex $members $last]
+  set members [concat [lreplace $members $last $last] [list $tail]]
+
+  set previous [port_net "$::env(SCAN_IN)\[$bit\]"]
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} { $si disconnect }
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # The scan output port is tied low in the netlist: its tie cell goes,
+  # and the port takes the last flop's output.
+  set out [$block findBTerm "$::env(SCAN_OUT)\[$bit\]"]
+  set old [$out getNet]
+  if {$old ne "NULL"} {
+    $out disconnect
+    foreach iterm [$old getITerms] {
+      set driver [$iterm getInst]
+      if {[string match TIE* [[$driver getMaster] getName]] && [llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $out connect $previous
+  puts [format "scan_stitch: chain %d  %-9s %5d flops  ends on %s" \
+    $bit $clock [llength $members] [$tail getName]]
+}
+
+save_stage 5_scan_stitch

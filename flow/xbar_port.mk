@@ -1,0 +1,63 @@
+# ------------------------------------------------------------------
+# xbar_port.mk
+# Port partition layout settings by stage
+# ------------------------------------------------------------------
+
+export DESIGN_NAME          = xbar_port
+export NUM_CORES            = 4
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+export FLOORPLAN_TCL        = flow/floorplan_port.tcl
+export CORE_UTILIZATION     = 53
+export CORE_ASPECT_RATIO    = 0.63
+export CORE_MARGIN          = 0.54
+export TAPCELL_DISTANCE     = 25
+export MACRO_PLACE_HALO     = 1.0 1.0
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export MACRO_CHANNEL        = 20.0
+export MACRO_SPINE_SHARE    = 0.58
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+export PIN_MIN_TRACKS       = 2
+export EDGE_REGISTER_BAND   = 6.0
+
+# Scan flops replace the plain ones after the floorplan, so the die
+# is sized for their area.
+export SCAN_FLOP_MAP        = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+export PDN_TCL              = flow/pdn_port.tcl
+export PDN_RAIL_WIDTH       = 0.018
+export PDN_M5_WIDTH         = 0.12
+export PDN_M5_PITCH         = 5.4
+export PDN_M6_WIDTH         = 0.288
+export PDN_M6_PITCH         = 5.4
+export POWER_PIN_LAYER      = M6
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+export SCAN_ENABLE          = scan_en
+export SCAN_IN              = scan_in
+export SCAN_OUT             = scan_out
+export SCAN_BITS            = 0 1 2 3
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.62
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6
+export ROUTING_ADJUSTMENT   = 0.25
+export OCV_DERATE           = 0.05
+export SRAM_DERATE          = 0.10
+export MAX_FANOUT           = 24
