@@ -18,7 +18,7 @@ PYTHON_EXE   ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place place \
-        views picture check-floorplan model FORCE
+        views picture check-floorplan open model FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -28,7 +28,7 @@ all: place
 # Each level's stages run in a make of its own, so that its settings
 # never mix with the other level's.
 LEVEL_TARGETS = floorplan pdn scan_swap global_place scan_stitch detail_place place \
-                views picture check-floorplan
+                views picture check-floorplan open
 
 define level_target
 $(1)-$(2): FORCE
@@ -37,14 +37,11 @@ endef
 $(foreach level,$(LEVELS),$(foreach target,$(LEVEL_TARGETS),\
   $(eval $(call level_target,$(target),$(level)))))
 
-synth-%: $(BUILD)/syn/%/synth.v ;
-
 model:
 	$(MAKE) -C model
 
 ifeq ($(LEVEL),)
 
-synth:           $(foreach level,$(LEVELS),synth-$(level))
 floorplan:       $(foreach level,$(LEVELS),floorplan-$(level))
 place:           $(foreach level,$(LEVELS),place-$(level))
 picture:         $(foreach level,$(LEVELS),picture-$(level))
@@ -110,6 +107,12 @@ $(eval $(call stage_rules,5_scan_stitch,$(LEVEL_DIR)/4_global_place.odb,flow/sca
 $(eval $(call stage_rules,6_detail_place,$(LEVEL_DIR)/5_scan_stitch.odb,flow/detail_place.tcl,detail_place))
 
 place: detail_place
+
+# A session on a saved stage, for reports by hand
+STAGE ?= 6_detail_place
+open:
+	STAGE_INPUT=$(LEVEL_DIR)/$(STAGE).odb $(OPENROAD_EXE) -threads $(NUM_CORES) -no_splash \
+	  $(if $(SCRIPT),-exit $(SCRIPT))
 
 # ------------------------------------------------------------------
 # Views of the placed partition

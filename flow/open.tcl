@@ -24,13 +24,6 @@ if {[string match *.odb $::env(STAGE_INPUT)]} {
 
 # Constraints
 read_sdc $::env(SDC_FILE)
-set_timing_derate -early [expr {1.0 - $::env(OCV_DERATE)}]
-set_timing_derate -late  [expr {1.0 + $::env(OCV_DERATE)}]
-
-# The SRAM view is typical only, so its arcs carry an extra late derate
-# on top of the variation margin.
-set sram_derate [expr {(1.0 + $::env(OCV_DERATE)) * (1.0 + $::env(SRAM_DERATE))}]
-set_timing_derate -cell_delay -late $sram_derate [get_lib_cells */$::env(SRAM_MASTER)]
 
 # Wires and layers
 source $::env(SET_RC_TCL)

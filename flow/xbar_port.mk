@@ -58,6 +58,4 @@ export PLACE_DENSITY        = 0.62
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
 export ROUTING_ADJUSTMENT   = 0.25
-export OCV_DERATE           = 0.05
-export SRAM_DERATE          = 0.10
 export MAX_FANOUT           = 24
