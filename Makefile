@@ -147,16 +147,21 @@ $(LEVEL_DIR)/placed.png: $(LEVEL_DIR)/6_detail_place.odb flow/picture.tcl
 	  $(PICTURE_EXE) -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
 # The check must pass on the placed design and fail on each broken
-# copy made by the cases in tests/cases.
+# copy made by the cases in tests/cases.  A case counts as caught only
+# when the check ran to its verdict and failed.
 CHECK_CASES = $(wildcard tests/cases/$(LEVEL)_*.tcl)
 check-floorplan: $(LEVEL_DIR)/6_detail_place.odb
-	mkdir -p $(LOGS)
+	@mkdir -p $(LOGS)
 	CHECK_DB=$(LEVEL_DIR)/6_detail_place.odb $(OPENROAD_EXE) -no_splash -exit flow/check_floorplan.tcl \
 	  2>&1 | tee $(LOGS)/check_floorplan.log
-	$(foreach case,$(CHECK_CASES),\
-	  if CHECK_DB=$(LEVEL_DIR)/6_detail_place.odb CHECK_BREAK=$(case) \
-	     $(OPENROAD_EXE) -no_splash -exit flow/check_floorplan.tcl > $(LOGS)/check_$(notdir $(case)).log 2>&1; \
-	  then echo "check-floorplan: $(case) was not caught"; exit 1; \
-	  else echo "check-floorplan: $(case) caught as expected"; grep -h '^FAIL' $(LOGS)/check_$(notdir $(case)).log; fi;)
+	@$(foreach case,$(CHECK_CASES),\
+	  log=$(LOGS)/check_$(basename $(notdir $(case))).log; \
+	  CHECK_DB=$(LEVEL_DIR)/6_detail_place.odb CHECK_BREAK=$(case) \
+	    $(OPENROAD_EXE) -no_splash -exit flow/check_floorplan.tcl > $$log 2>&1 && status=0 || status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q '^check_floorplan: .* FAILED' $$log; then \
+	    echo "check-floorplan: $(case) caught"; grep -h '^FAIL' $$log; \
+	  else \
+	    echo "check-floorplan: $(case) not caught (exit $$status)"; tail -3 $$log; exit 1; \
+	  fi;)
 
 endif

@@ -252,31 +252,38 @@ set edge_low  2.0
 set edge_high [expr {$die_height - 2.0}]
 
 foreach {name y} [spread $row_east $row_low $row_high $h_pitch $h_offset] {
-  place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list $die_width $y]
+  place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list $die_width $y] \
+    -force_to_die_boundary
 }
 foreach {name y} [spread $row_west $row_low $row_high $h_pitch $h_offset] {
-  place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list 0 $y]
+  place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list 0 $y] \
+    -force_to_die_boundary
 }
 
 # Link edge: transmit side in the egress band, receive side above
 foreach {name y} [spread $link_tx $edge_low [expr {$row_low - $gap}] $h_pitch $h_offset] {
-  place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list $die_width $y]
+  place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list $die_width $y] \
+    -force_to_die_boundary
 }
 foreach {name y} [spread $link_rx [expr {$row_high + $gap}] $edge_high $h_pitch $h_offset] {
-  place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list $die_width $y]
+  place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list $die_width $y] \
+    -force_to_die_boundary
 }
 
 # Spine edge: crossbar output in the egress band, launch above the
 # clocks and straps
 foreach {name y} [spread $xb_out $edge_low [expr {$row_low - $gap}] $h_pitch $h_offset] {
-  place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list 0 $y]
+  place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list 0 $y] \
+    -force_to_die_boundary
 }
 set control_high [expr {$row_high + $gap + [llength $control] * 4 * $h_pitch}]
 foreach {name y} [spread $control [expr {$row_high + $gap}] $control_high $h_pitch $h_offset] {
-  place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list 0 $y]
+  place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list 0 $y] \
+    -force_to_die_boundary
 }
 foreach {name y} [spread $xb_in [expr {$control_high + $gap}] $edge_high $h_pitch $h_offset] {
-  place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list 0 $y]
+  place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list 0 $y] \
+    -force_to_die_boundary
 }
 
 # Ring and scan cross the north and south edges at matching places near
@@ -284,10 +291,12 @@ foreach {name y} [spread $xb_in [expr {$control_high + $gap}] $edge_high $h_pitc
 set cross_low  3.0
 set cross_high [expr {$cross_low + [llength $north] * 4 * $v_pitch}]
 foreach {name x} [spread $north $cross_low $cross_high $v_pitch $v_offset] {
-  place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x $die_height]
+  place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x $die_height] \
+    -force_to_die_boundary
 }
 foreach {name x} [spread $south $cross_low $cross_high $v_pitch $v_offset] {
-  place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x 0]
+  place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x 0] \
+    -force_to_die_boundary
 }
 
 # ------------------------------------------------------------------
