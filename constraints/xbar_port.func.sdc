@@ -1,0 +1,133 @@
+# ------------------------------------------------------------------
+# xbar_port.func.sdc
+# Port partition constraints, functional mode (ps, fF)
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+set core_period 888.9
+set ring_period 4000.0
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold   8 [all_clocks]
+
+# ------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The register file has a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+
+# Functional mode: scan shift is off, and the clock gates follow their
+# functional enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# ------------------------------------------------------------------
+# core_clk ports
+# ------------------------------------------------------------------
+
+# The partition keeps T - 25 - delay of each path.  Pin registers get
+# 150 (clock to Q or setup and a port buffer), crossings of the partition
+# 350, and the link edge what the tile's 400 and 450 leave after 50 for
+# the top.  Every path inside is the same in R0 and MY, so one budget
+# holds in all eight instances.  Minimum delays are 0: hold at each pin
+# closes inside the partition alone.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# Link edge
+set link_inputs  [get_ports {link_rx_valid link_rx_flit* link_tx_credit_valid link_tx_credit_lane* link_peer_ready}]
+set link_outputs [get_ports {link_rx_credit_valid link_rx_credit_lane* link_tx_valid link_tx_flit* link_ready}]
+set_input_delay  {*}$core -max 450 $link_inputs
+set_input_delay  {*}$core -min   0 $link_inputs
+set_output_delay {*}$core -max 450 $link_outputs
+set_output_delay {*}$core -min   0 $link_outputs
+
+# Row bus, link edge
+set row_outer_inputs  [get_ports {row_outer_in_valid row_outer_in_data*}]
+set row_outer_outputs [get_ports {row_outer_out_valid row_outer_out_data*}]
+set_input_delay  {*}$core -max 500 $row_outer_inputs
+set_input_delay  {*}$core -min   0 $row_outer_inputs
+set_output_delay {*}$core -max 500 $row_outer_outputs
+set_output_delay {*}$core -min   0 $row_outer_outputs
+
+# Spine edge
+set spine_inputs  [get_ports {xb_grant_valid xb_grant_lane* xb_out_valid xb_out_flit* row_inner_in_valid row_inner_in_data*}]
+set spine_outputs [get_ports {xb_ann_valid xb_ann_lane* xb_ann_egress* xb_ann_type* xb_flit_valid xb_flit* xb_credit_valid xb_credit_lane* xb_link_up}]
+set_input_delay  {*}$core -max 714 $spine_inputs
+set_input_delay  {*}$core -min   0 $spine_inputs
+set_output_delay {*}$core -max 714 $spine_outputs
+set_output_delay {*}$core -min   0 $spine_outputs
+
+# Row bus, spine edge
+set row_inner_outputs [get_ports {row_inner_out_valid row_inner_out_data*}]
+set_output_delay {*}$core -max 514 $row_inner_outputs
+set_output_delay {*}$core -min   0 $row_inner_outputs
+
+# Port number strap, tied at the top
+set_input_delay {*}$core -max 444 [get_ports port_id*]
+set_input_delay {*}$core -min   0 [get_ports port_id*]
+
+# Scan chain ends carry no data in this mode: half a cycle each side.
+set_input_delay  {*}$core -max 444 [get_ports scan_in*]
+set_input_delay  {*}$core -min   0 [get_ports scan_in*]
+set_output_delay {*}$core -max 444 [get_ports scan_out*]
+set_output_delay {*}$core -min   0 [get_ports scan_out*]
+
+# ------------------------------------------------------------------
+# ring_clk ports
+# ------------------------------------------------------------------
+
+# Each ring hop runs from a node register in one partition to the next,
+# so each side takes half of the 4 ns period.
+set ring [at_mean_arrival ring_clk]
+set_input_delay  {*}$ring -max 2000 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay  {*}$ring -min    0 [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay {*}$ring -max 2000 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring -min    0 [get_ports {ring_out_valid ring_out_data*}]
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+# The ring node holds each request in ring_clk flops while its request
+# flag crosses a synchronizer, and each response in core_clk flops while
+# the acknowledge crosses back.  A bound of one core period keeps the held
+# bits ahead of the two-flop flag on either side.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# The two clocks have no phase relation, so hold between them is void.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# ------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------
+
+# The raw resets reach only the first stages of the reset synchronizers
+# in both domains.  One core period bounds the skew between the copies.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+
+# An asynchronous reset has no hold relation to either clock.
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
