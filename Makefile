@@ -49,7 +49,8 @@ check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 views:           views-xbar_port
 
 # The top places against views of the placed partition.
-floorplan-bannock_xbar: views-xbar_port
+$(foreach target,floorplan pdn scan_swap global_place scan_stitch detail_place place,\
+  $(target)-bannock_xbar): views-xbar_port
 
 else
 

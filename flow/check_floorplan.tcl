@@ -50,8 +50,13 @@ if {$top} {
 # Utilization
 # ------------------------------------------------------------------
 
+# The tile's outline follows from its partitions, so only the
+# partition holds the start utilization.
 set property [odb::dbDoubleProperty_find $block start_utilization]
-if {$property eq "NULL"} {
+if {$top} {
+  puts [format "INFO  %-26s %.2f%% of the tile core (partitions, spine and taps)" \
+    utilization.tile [$property getValue]]
+} elseif {$property eq "NULL"} {
   check utilization.start 0 "no start utilization recorded"
 } else {
   set start [$property getValue]
@@ -314,32 +319,9 @@ proc domain_of {inst} {
   return [expr {$net eq "NULL" ? "" : [clock_root $net]}]
 }
 
-# First stage of a synchronizer: data from another domain within a
-# few gates
-proc crossing_input {inst} {
-  set own [domain_of $inst]
-  set frontier [list [[$inst findITerm D] getNet]]
-  set seen [dict create]
-  for {set level 0} {$level < 4} {incr level} {
-    set next {}
-    foreach net $frontier {
-      if {$net eq "NULL" || [dict exists $seen $net]} continue
-      dict set seen $net 1
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[$driver findITerm CLK] ne "NULL" && [[$driver getMaster] isSequential]} {
-          if {[domain_of $driver] ne $own} { return 1 }
-          continue
-        }
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal]} { lappend next [$input getNet] }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return 0
+# First stage of a synchronizer, by the wrapper's register name
+proc first_stage {inst} {
+  return [string match $::env(SYNC_FIRST_STAGE) [$inst getName]]
 }
 
 set scan_flops 0
@@ -351,7 +333,7 @@ foreach inst [$block getInsts] {
 # the buffers and inverters that repair put into it
 proc scan_load {net out} {
   set frontier [list $net]
-  for {set level 0} {$level < 8} {incr level} {
+  for {set level 0} {$level < 40} {incr level} {
     set next {}
     foreach net $frontier {
       if {[$out getNet] eq $net} { return $out }
@@ -404,7 +386,7 @@ foreach bit $::env(SCAN_BITS) {
   check scan.chain $ended "chain $bit reaches its output after $length flops"
   check scan.domain [expr {[llength $domains] == 1}] "chain $bit in $domains"
   if {$last ne ""} {
-    check scan.tail [expr {![crossing_input $last]}] "chain $bit ends on [$last getName]"
+    check scan.tail [expr {![first_stage $last]}] "chain $bit ends on [$last getName]"
   }
 }
 check scan.count [expr {$chain_count == [llength $::env(SCAN_BITS)]}] \

@@ -52,33 +52,11 @@ foreach inst [$block getInsts] {
 # Synchronizer first stages
 # ------------------------------------------------------------------
 
-# A flop whose data comes from a flop of another domain, within a few
-# gates, is the first stage of a synchronizer.  No chain ends on one,
-# because its output would reach the scan port through a crossing.
-proc other_domain_inputs {inst depth} {
-  set own [dict get $::domain $inst]
-  set frontier [list [[$inst findITerm D] getNet]]
-  set seen [dict create]
-  for {set level 0} {$level < $depth} {incr level} {
-    set next {}
-    foreach net $frontier {
-      if {$net eq "NULL" || [dict exists $seen $net]} continue
-      dict set seen $net 1
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[dict exists $::domain $driver]} {
-          if {[dict get $::domain $driver] ne $own} { return 1 }
-          continue
-        }
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal]} { lappend next [$input getNet] }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return 0
+# No chain ends on the first stage of a synchronizer, because its
+# output would reach the scan port through a crossing.  The wrapper's
+# first stage keeps its register name through synthesis.
+proc first_stage {inst} {
+  return [string match $::env(SYNC_FIRST_STAGE) [$inst getName]]
 }
 
 # ------------------------------------------------------------------
@@ -166,7 +144,7 @@ foreach bit $chain_bits chain $chains {
 
   # The chain may not end on a synchronizer's first stage.
   for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
-    if {![other_domain_inputs [lindex $members $last] 4]} break
+    if {![first_stage [lindex $members $last]]} break
   }
   set tail [lindex $members $last]
   set members [concat [lreplace $members $last $last] [list $tail]]

@@ -48,6 +48,7 @@ export POWER_PIN_LAYER      = M6
 export SCAN_ENABLE          = scan_en
 export SCAN_IN              = scan_in
 export SCAN_OUT             = scan_out
+export SYNC_FIRST_STAGE     = *.first$$*
 export SCAN_BITS            = 0 1 2 3
 
 # ------------------------------------------------------------------

@@ -1,0 +1,74 @@
+# ------------------------------------------------------------------
+# bannock_xbar.mk
+# Tile top layout settings by stage
+# ------------------------------------------------------------------
+
+export DESIGN_NAME          = bannock_xbar
+export NUM_CORES            = 4
+
+# Placed views of the partition
+PARTITION_VIEWS             = $(BUILD)/pd/xbar_port/views
+export BLOCK_LEFS           = $(PARTITION_VIEWS)/xbar_port.lef
+export BLOCK_LIBS           = $(PARTITION_VIEWS)/xbar_port_$(CORNER).lib
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# The partitions are sized at 53%; the outline follows from them.
+export FLOORPLAN_TCL        = flow/floorplan_tile.tcl
+export CORE_UTILIZATION     = 53
+export PARTITION_CHANNEL    = 10.8
+export TILE_MARGIN          = 4.32
+export SPINE_LAYERS         = M3 M5 M7
+export SPINE_TRACK_USE      = 0.5
+export SPINE_UTILIZATION    = 0.53
+export TAPCELL_DISTANCE     = 25
+export MACRO_PLACE_HALO     = 1.08 1.08
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 1.08
+export CROSSBAR_BAND        = 12.0
+export ALLOCATOR_BAND       = 30.0
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+export SCAN_FLOP_MAP        = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+# M8 and M9 carry the mesh, and M7 straps reach the partitions' M6 pins.
+export PDN_TCL              = flow/pdn_tile.tcl
+export PDN_RAIL_WIDTH       = 0.018
+export PDN_M5_WIDTH         = 0.12
+export PDN_M5_PITCH         = 5.4
+export PDN_M6_WIDTH         = 0.288
+export PDN_M6_PITCH         = 5.4
+export PDN_M7_WIDTH         = 0.544
+export PDN_M7_PITCH         = 10.8
+export PDN_M8_WIDTH         = 1.6
+export PDN_M8_PITCH         = 25.0
+export PDN_M9_WIDTH         = 1.6
+export PDN_M9_PITCH         = 25.0
+export PDN_M67_CUT_PITCH    = 0.34 0.08
+export PDN_M89_CUT_PITCH    = 0.114
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+export SCAN_ENABLE          = scan_en
+export SCAN_IN              = scan_in
+export SCAN_OUT             = scan_out
+export SYNC_FIRST_STAGE     = *.first$$*
+export SCAN_BITS            = 32 33 34 35
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.55
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export ROUTING_ADJUSTMENT   = 0.25
+export MAX_FANOUT           = 24

@@ -1,0 +1,18 @@
+# ------------------------------------------------------------------
+# views.tcl
+# Abstract and one corner's timing view of a placed block
+# ------------------------------------------------------------------
+
+source flow/open.tcl
+
+set name $::env(DESIGN_NAME)
+set view_dir $::env(VIEW_DIR)
+
+estimate_parasitics -placement
+write_timing_model -library_name ${name}_$::env(CORNER) -cell_name $name \
+  $view_dir/${name}_$::env(CORNER).lib
+
+# The abstract closes every layer that the block uses, up to its power pins.
+if {$::env(CORNER) eq "WC"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$name.lef
+}
