@@ -9,8 +9,9 @@ SYNTH_THREADS ?= 4
 SYNTH_VT      ?= RVT LVT SLVT
 SYNTH_LANES   ?= 2 4 8
 
-GATESYN ?= gatesyn
-EQCHECK ?= eqcheck
+GATESYN      ?= gatesyn
+EQCHECK      ?= eqcheck
+OPENROAD_EXE ?= laypnr
 
 empty :=
 space := $(empty) $(empty)
