@@ -378,7 +378,8 @@ flit a cycle.
 
 The allocator holds the transmit credit count of every output lane. A credit
 accepted at ``linkP_tx_credit_*`` at edge ``C`` is registered at
-``xb_credit_*`` at ``C+1`` and adds eight to the count at ``C+2``. Every
+``xb_credit_*`` at ``C+1``, again beside the allocator at ``C+2``, and adds
+eight to the count at ``C+3``. Every
 grant to the lane subtracts one. The count is cleared while ``xb_link_up`` of
 that output is 0, and credits that arrive then are discarded. Flits granted before the link went down that reach the link
 register while it is down are discarded (section 7).

@@ -84,6 +84,26 @@ module xbar_spine
 
   logic [PORTS*PORTS-1:0] grant_select;
 
+  // Credits and link state come from every row, so they are registered
+  // once beside the allocator before they reach its counters.
+  logic [PORTS-1:0]           credit_valid_q;
+  logic [PORTS*LANE_BITS-1:0] credit_lane_q;
+  logic [PORTS-1:0]           link_up_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      credit_valid_q <= '0;
+      link_up_q      <= '0;
+    end else begin
+      credit_valid_q <= credit_valid;
+      link_up_q      <= link_up;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    credit_lane_q <= credit_lane;
+  end
+
   spine_allocator u_allocator (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
@@ -91,9 +111,9 @@ module xbar_spine
     .ann_lane     (ann_lane),
     .ann_egress   (ann_egress),
     .ann_type     (ann_type),
-    .credit_valid (credit_valid),
-    .credit_lane  (credit_lane),
-    .link_up      (link_up),
+    .credit_valid (credit_valid_q),
+    .credit_lane  (credit_lane_q),
+    .link_up      (link_up_q),
     .grant_valid  (grant_valid),
     .grant_lane   (grant_lane),
     .grant_select (grant_select)
