@@ -52,6 +52,9 @@ module spine_allocator
   logic [PORTS-1:0][PORTS-1:0] output_mask;
   logic [PORTS-1:0][LANES-1:0] input_mask;
 
+  // Inputs that requested exactly one output in the previous cycle
+  logic [PORTS-1:0]            single_choice;
+
   // ==========================================================================
   // Allocation
   // ==========================================================================
@@ -84,22 +87,24 @@ module spine_allocator
     end
   end
 
-  // Output stage: each output grants one input
+  // Output stage: each output grants one input. Inputs flagged as single
+  // choice come first, then the round-robin pointer decides. The order is
+  // formed from flops alone, so the requests only meet one AND-OR level.
   for (genvar o = 0; o < PORTS; o++) begin : g_output_arbiter
-    logic [PORTS-1:0] masked;
-    logic             masked_any;
-
-    assign masked = input_request[o] & output_mask[o];
-    assign masked_any = |masked;
-
     for (genvar i = 0; i < PORTS; i++) begin : g_bit
-      localparam logic [PORTS-1:0] BELOW = PORTS'((1 << i) - 1);
-      logic first_masked;
-      logic first_any;
+      logic [PORTS-1:0] ahead;
 
-      assign first_masked = masked[i] && !(|(masked & BELOW));
-      assign first_any = input_request[o][i] && !(|(input_request[o] & BELOW));
-      assign output_grant[o][i] = masked_any ? first_masked : first_any;
+      for (genvar j = 0; j < PORTS; j++) begin : g_rival
+        if (j == i) begin : g_self
+          assign ahead[j] = 1'b0;
+        end else begin : g_other
+          assign ahead[j] = single_choice[j] != single_choice[i] ? single_choice[j] :
+                            output_mask[o][j] != output_mask[o][i] ? output_mask[o][j] :
+                            1'(j < i);
+        end
+      end
+
+      assign output_grant[o][i] = input_request[o][i] && !(|(input_request[o] & ahead));
     end
   end
 
@@ -190,6 +195,23 @@ module spine_allocator
         input_mask[i] <= '1;
       end else if (|accept[i]) begin
         input_mask[i] <= mask_next;
+      end
+    end
+  end
+
+  // Single-choice flags, loaded every cycle
+  for (genvar i = 0; i < PORTS; i++) begin : g_single_choice
+    logic [PORTS-1:0] outputs;
+
+    for (genvar o = 0; o < PORTS; o++) begin : g_output
+      assign outputs[o] = input_request[o][i];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        single_choice[i] <= 1'b0;
+      end else begin
+        single_choice[i] <= $onehot(outputs);
       end
     end
   end
@@ -407,6 +429,8 @@ module spine_allocator
 
   for (genvar o = 0; o < PORTS; o++) begin : g_check_output
     a_one_input_per_output: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(select[o]));
+    a_single_choice_first: assert property (@(posedge clk) disable iff (!rst_n) |(input_request[o] & single_choice) |-> |(output_grant[o] & single_choice));
+    a_grant_requested: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(output_grant[o]) && !(|(output_grant[o] & ~input_request[o])) && (|input_request[o] == |output_grant[o]));
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       a_credit_spent: assert property (@(posedge clk) disable iff (!rst_n) |lane_hit[o][l] |-> credit_count[o][l] != '0);
