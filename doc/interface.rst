@@ -367,8 +367,14 @@ and for each output and lane an owner and a credit count. An input lane
 requests the output of its oldest announcement when that output lane has
 credit and is either free (for a head or head-and-tail) or owned by the same
 input (for a body or tail). In each cycle every output grants one requesting
-input lane in round-robin order, and every input accepts one of its grants in
-round-robin order. Both pointers move only when a grant is accepted. A granted
+input, and every input accepts one of its grants, taking its lanes in
+round-robin order. An output first considers the favoured inputs, which are
+those that requested exactly one output in the previous cycle and those that
+have requested and lost in each of the last seven cycles, and among equals it
+takes them in round-robin order. Both pointers move only when a grant is
+accepted. The favoured class raises the uniform random throughput, and the
+seven-cycle rule bounds the wait of an input that asks for outputs which
+single-choice inputs keep busy. A granted
 head takes ownership of its output lane and the granted tail gives it back. A
 head-and-tail never takes it. Each input and each output carries at most one
 flit a cycle.
@@ -523,7 +529,8 @@ The outcome wherever two requests meet on one resource is given below.
    ====================================================  ==========================================================
    a lane buffer entry written and read                  cannot happen: an entry is readable only from the cycle
                                                          after its write
-   two inputs' heads for one free output lane            the output's round-robin pointer decides; the loser waits
+   two inputs' heads for one free output lane            a favoured input wins, else the output's round-robin
+                                                         pointer decides; the loser waits
    a head for an output lane owned by another input      waits until that owner's tail is granted
    two grants for one input                              the input's round-robin pointer accepts one; the other
                                                          output grants nobody this cycle

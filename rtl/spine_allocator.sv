@@ -52,8 +52,11 @@ module spine_allocator
   logic [PORTS-1:0][PORTS-1:0] output_mask;
   logic [PORTS-1:0][LANES-1:0] input_mask;
 
-  // Inputs that requested exactly one output in the previous cycle
+  // Inputs that requested exactly one output in the previous cycle, and
+  // inputs that have waited too long, are granted first
   logic [PORTS-1:0]            single_choice;
+  logic [PORTS-1:0]            starving;
+  logic [PORTS-1:0]            favoured;
 
   // ==========================================================================
   // Allocation
@@ -98,7 +101,7 @@ module spine_allocator
         if (j == i) begin : g_self
           assign ahead[j] = 1'b0;
         end else begin : g_other
-          assign ahead[j] = single_choice[j] != single_choice[i] ? single_choice[j] :
+          assign ahead[j] = favoured[j] != favoured[i] ? favoured[j] :
                             output_mask[o][j] != output_mask[o][i] ? output_mask[o][j] :
                             1'(j < i);
         end
@@ -215,6 +218,34 @@ module spine_allocator
       end
     end
   end
+
+  // Starvation guard.  Single-choice inputs could hold every output that a
+  // multi-choice input asks for, so an input that requests and loses for
+  // seven cycles in a row joins the favoured class until it is served.
+  localparam int WAIT_BITS = 3;
+
+  for (genvar i = 0; i < PORTS; i++) begin : g_starving
+    logic [WAIT_BITS-1:0] wait_count;
+    logic [PORTS-1:0]     outputs;
+
+    for (genvar o = 0; o < PORTS; o++) begin : g_output
+      assign outputs[o] = input_request[o][i];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wait_count <= '0;
+      end else if (|accept[i]) begin
+        wait_count <= '0;
+      end else if (|outputs && !(&wait_count)) begin
+        wait_count <= wait_count + 1'b1;
+      end
+    end
+
+    assign starving[i] = &wait_count;
+  end
+
+  assign favoured = single_choice | starving;
 
   // ==========================================================================
   // Request queues
@@ -429,7 +460,7 @@ module spine_allocator
 
   for (genvar o = 0; o < PORTS; o++) begin : g_check_output
     a_one_input_per_output: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(select[o]));
-    a_single_choice_first: assert property (@(posedge clk) disable iff (!rst_n) |(input_request[o] & single_choice) |-> |(output_grant[o] & single_choice));
+    a_favoured_first: assert property (@(posedge clk) disable iff (!rst_n) |(input_request[o] & favoured) |-> |(output_grant[o] & favoured));
     a_grant_requested: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(output_grant[o]) && !(|(output_grant[o] & ~input_request[o])) && (|input_request[o] == |output_grant[o]));
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
