@@ -1,0 +1,257 @@
+..
+   -------------------------------------------------------------------------
+   plan.rst
+   Tile plan with floorplan, clocking and budgets
+   -------------------------------------------------------------------------
+
+=================
+BANNOCK-XBAR plan
+=================
+
+1. Design
+=========
+
+BANNOCK-XBAR is the 8-port source-routed wormhole crossbar tile of the fabric
+switch, in ASAP7 at 1.125 GHz. Eight copies of one hardened port partition
+stand in two columns of four, mirrored about a vertical spine that holds the
+8x8, 256-bit crossbar, the switch allocator, the configuration ring stop and
+one row bus stage. The spine is placed and routed with the top level. What is
+seen at the ports and registers is specified in the interface specification.
+
+The levels are listed below with their planned and synthesized sizes. The
+synthesized figures come from ``make synth`` at the slow corner with
+``LANES`` = 4 (section 9).
+
+.. table:: Levels
+
+   =========  ================  ===================  ========  ===========  ===========
+   Level      Module            Instances            Planned   Synthesized  Registers
+   =========  ================  ===================  ========  ===========  ===========
+   Top        ``bannock_xbar``  1 (spine inside)     18,000    24,434       4,462
+   Partition  ``xbar_port``     8 (``u_port0-7``)    21,000    23,751       7,573
+   Tile       flat              1                    186,000   214,442      65,046
+   =========  ================  ===================  ========  ===========  ===========
+
+The partition contains the units below, one module each, and the wrappers
+``sram_2p_128x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+
+.. table:: Partition units
+
+   =====================  ======================================================================
+   Module                 Function
+   =====================  ======================================================================
+   ``port_rx_frame``      link input register, framing and CRC check per lane, error counters
+   ``port_turn_pool``     route of each head at ingress, pool rewrite at launch
+   ``port_lane_buffer``   eight SRAMs, lane pointers, descriptors, 4-flit prefetch, credit return
+   ``port_lane_arbiter``  round-robin announcement, launch of the granted lane
+   ``port_egress``        CRC generation, link output register
+   ``port_ring_node``     configuration registers and the ring-to-core crossing
+   ``row_stage``          one 129-bit register each way, each at its input pin
+   ``crc32_step``         CRC-32 update of one flit, shared by ingress and egress
+   =====================  ======================================================================
+
+The spine contains ``spine_allocator``, ``spine_crossbar``,
+``spine_ring_stop``, one ``row_stage`` and its own reset synchronizers.
+
+2. Clocks, resets and modes
+===========================
+
+Both clocks are tile inputs and are asynchronous to each other.
+
+.. table:: Clocks
+
+   ============  ======================  ============  =============================
+   Clock         Functional period       Shift period  Loads
+   ============  ======================  ============  =============================
+   ``core_clk``  888.9 ps (1.125 GHz)    10 ns         datapath, SRAMs, allocator
+   ``ring_clk``  4.0 ns (250 MHz)        10 ns         ring nodes, ring stop
+   ============  ======================  ============  =============================
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
+hold, with 5% on-chip variation on cells and nets, 10% on the register file
+(whose only view is typical), 25 ps setup and 8 ps hold uncertainty. The two
+modes are ``func`` and ``shift``, with one constraint file per level and mode
+in ``constraints/``.
+
+Each level synchronizes ``core_rst_n`` and ``ring_rst_n`` with its own
+two-flop synchronizer per domain. The synchronizer asserts asynchronously and
+releases on the clock, and every other flip-flop resets synchronously, because
+no ASAP7 scan flip-flop has an asynchronous reset. The four synchronizer
+flip-flops of each level therefore stay plain and are kept out of the scan
+chains.
+
+The ring crosses into ``core_clk`` in each partition by a four-phase request
+and acknowledge handshake through two-flop synchronizers, with the request
+held in ring-domain registers while it crosses and the response held in
+core-domain registers. After its own reset the core half is disarmed until it
+sees the request low, and it answers a request that it finds already raised
+with the core-reset status, so a short core reset can never repeat a write.
+
+Test uses full scan with mux-D scan flip-flops (``SDFHx1`` to ``SDFHx3``)
+swapped in after the floorplan and stitched by location after the first global
+placement. Each partition has four chains and the spine four, each on its own
+tile pins, and no chain mixes clock domains. The clock gates are the wrapped
+``ICGx1`` cell with its test enable on ``scan_en``.
+
+3. Switch pipeline
+==================
+
+The pipeline is given in the interface specification (section 8.1). The
+figures that the floorplan must honour are these:
+
+.. table:: Register-to-register paths that cross a boundary
+
+   ===============================  ======================================  ====================================
+   From                             To                                      Distance
+   ===============================  ======================================  ====================================
+   ``xb_ann_*`` (partition edge)    allocator queue (spine centre)          up to about 190 um vertical
+   allocator grant (centre)         grant input register (partition)        up to about 190 um vertical
+   ``xb_flit`` (input partition)    crossbar output register                up to about 300 um, and an 8:1 mux
+   crossbar output register         egress input register                   under 20 um
+   ``xb_credit_*`` (partition)      credit register beside the allocator    up to about 190 um, no logic
+   egress input register            ``link_tx_*`` register                  across the partition, about 140 um
+   ===============================  ======================================  ====================================
+
+A granted flit reaches the farthest output port's link register five cycles
+after its grant, against the limit of six. The sixth cycle is held for one
+more crossbar stage if the routed crossbar path needs it.
+
+4. Floorplan
+============
+
+4.1 Partition
+-------------
+
+The partition is drawn with its spine edge on the west and its link edge on
+the east. Ingress runs from the link edge through framing and the CRC check to
+the SRAM block in the middle, the prefetch, lane arbiter and launch register
+sit along the spine edge, and egress runs back to the link edge in a band of
+its own along the south. Each row bus register sits at its input pin.
+
+The outline comes from the synthesized area at the required start
+utilization of 53%. Synthesis gives 4,000 um2 of standard cells and 2,247 um2
+of SRAM (eight macros of 8.36 by 33.60 um). The scan swap and the taps bring
+the placed instances to 6,911 um2, so the core is 13,070 um2 (145.80 by
+89.64 um) at 52.9%. With a 0.54 um margin the die is 146.88 by 90.72 um. The
+height follows from the tile: four rows of partitions with three channels must
+stay close to the plan's 386 um.
+
+The SRAMs stand in four columns of two, bank 0 above bank 1, flush with the
+north edge. The columns alternate R0 and MY, so the pins of the two inner
+columns face a 20 um channel of logic between them and the outer columns face
+the logic on either side. Every read path then reaches the spine edge across
+at most about 90 um, within the cycle that the 240 ps read access (with the
+10% derate) leaves.
+
+4.2 Tile
+--------
+
+The west column (ports 0 to 3) is placed MY and the east column (ports 4 to
+7) R0, so every link edge faces the tile edge and every spine edge faces the
+spine. The spine is sized by its wires. At the centre line 2,128 bits cross
+north to south (the crossbar's input buses, the announcements, grants and
+credits), and M3, M5 and M7 used at half their tracks give 32.1 tracks a
+micron, so the spine is 66.5 um wide. The allocator sits at the centre, the
+spine's row stage in row 1 at the centre line, and each crossbar output
+multiplexer and its register beside its output partition's spine edge.
+
+.. table:: Tile outline
+
+   =======================  ===========================================  ==========
+   Dimension                Derivation                                   Value (um)
+   =======================  ===========================================  ==========
+   width                    2 x 146.88 + 66.5 + 2 x 4.32 margin          368.93
+   height                   4 x 90.72 + 3 x 10.8 channel + 2 x 4.32      403.92
+   channel between rows     at most 12 by the specification              10.8
+   =======================  ===========================================  ==========
+
+The link pins of each port stand on the tile edge level with their
+partition's link pins, the row bus pins at the height of pair 1, the ring
+input at the north edge and its output at the south, the scan pins north and
+south, and ``core_clk`` at the middle of the north edge.
+
+5. Budgets
+==========
+
+5.1 Tile ports
+--------------
+
+The specification gives 400 ps of input and output delay to the link ports
+and 450 ps to the row bus. A link input therefore has 888.9 - 400 - 25 =
+464 ps, less setup and derate, to reach its partition's input register, and a
+row bus input has 414 ps.
+
+5.2 Partition ports
+-------------------
+
+The partition budgets hold in every placed instance, because every path
+inside a partition is the same in R0 and MY. The partition keeps the period
+less 25 ps of uncertainty and less the delay outside, as below.
+
+.. table:: Partition port budgets
+
+   ============================================  ============  ================  ========================================
+   Ports                                         Outside (ps)  Inside (ps)       Reason
+   ============================================  ============  ================  ========================================
+   ``xb_*``, ``row_inner_in_*``                  714           150               register at the pin and a port buffer
+   ``row_inner_out_*``, ``row_outer_out_*``      514           350               crosses the partition, about 140 um
+   ``link_*``                                    450           414               the tile's 400 and 50 for the top
+   ``row_outer_in_*``                            500           364               the tile's 450 and 50 for the top
+   ============================================  ============  ================  ========================================
+
+The spine therefore has 714 ps for its longest path, the crossbar's 300 um
+and 8:1 multiplexer.
+
+6. Power
+========
+
+The static drop limit of 3% per rail is shared as 0.8% inside a partition,
+measured from its M6 power pins with 2 mW per SRAM, and 2.1% at the top, from
+the bumps to the partition pins and the spine cells. The partition grid runs
+on M1 to M6 with its pins on M6. The top's grid adds M7 straps, which reach the
+partitions' M6 pins, and an M8 and M9 mesh. The 64 SRAMs alone give about
+1 W/mm2 and the tile about 2 W/mm2, so the top's share holds only with bump
+sources on M9 no more than 50 um apart on each rail, as the sign-off
+configuration places them.
+
+7. Verification
+===============
+
+The testbench drives all eight links with link-partner models that check
+credits, ``ready`` and per-lane order, and scores every packet against the
+reference model in ``model/``. The protocol of announcements, grants, credits,
+prefetch and output-lane ownership is model-checked in ``model/`` before the
+allocator is relied on (see the protocol model note). A separate test
+observes the allocator's grant and measures the grant-to-farthest-output
+latency.
+
+8. Size and lanes
+=================
+
+``LANES`` moves the partition's size most, through the prefetch of four flits
+a lane. Synthesis of the partition with each legal value gave the cell counts
+below (``make synth-lanes``). The allocation rates come from
+``model/allocation_rate.py`` (40,000 cycles, seed 1), a saturation model of
+the one-iteration allocator with output-lane ownership, for packets of 1 to 8
+flits with uniform random destinations. They are estimates of the testbench's
+figure, which also counts the link credits and the lane arbiter.
+
+.. table:: Partition size and allocation rate against lanes
+
+   =======  ========  =========================  =========================
+   LANES    Cells     Lowest port, round robin   Lowest port, single first
+   =======  ========  =========================  =========================
+   2        19,753    64.0%                      63.4%
+   4        23,751    64.8%                      68.4%
+   8        33,509    66.1%                      66.7%
+   =======  ========  =========================  =========================
+
+Two lanes come nearest the planned 21,000 cells, but they leave the uniform
+random throughput below the specification's 65% at the lowest port, so
+``LANES`` stays at 4 and the partition is 13% over its estimate. With four
+lanes the plain round robin is also short at the lowest port, so each output
+grants first to the inputs that requested a single output in the previous
+cycle ("single first"). The excess in cells comes from the scan-ready
+registers that synthesis keeps (7,573 where the plan counted 7,500) and from
+two 256-bit CRC trees and the 256-bit prefetch multiplexer, which the plan's
+0.1 um2 a cell did not count. No logic was added or removed to reach a size.
