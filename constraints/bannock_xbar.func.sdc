@@ -61,10 +61,13 @@ set_input_delay  {*}$core -min   0 $row_inputs
 set_output_delay {*}$core -max 450 $row_outputs
 set_output_delay {*}$core -min   0 $row_outputs
 
-# Scan chain ends carry no data in this mode: half a cycle each side.
-set_input_delay  {*}$core -max 444 [get_ports scan_in*]
+# Scan chain ends carry no data in this mode, but they stay timed so
+# that no chain end goes unbounded.  Only a pad flop beside the tile
+# sees them, so 100 ps outside the pins is enough, and the rest of the
+# cycle covers the run from a partition's chain end to the tile edge.
+set_input_delay  {*}$core -max 100 [get_ports scan_in*]
 set_input_delay  {*}$core -min   0 [get_ports scan_in*]
-set_output_delay {*}$core -max 444 [get_ports scan_out*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
 set_output_delay {*}$core -min   0 [get_ports scan_out*]
 
 # ------------------------------------------------------------------

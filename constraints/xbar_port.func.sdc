@@ -88,7 +88,10 @@ set_output_delay {*}$core -min   0 $row_inner_outputs
 set_input_delay {*}$core -max 444 [get_ports port_id*]
 set_input_delay {*}$core -min   0 [get_ports port_id*]
 
-# Scan chain ends carry no data in this mode: half a cycle each side.
+# Scan chain ends carry no data in this mode, but they stay timed so
+# that no chain end goes unbounded.  The tile keeps 100 ps outside its
+# own scan pins and up to 344 ps for the run between a partition and
+# the tile edge, which leaves 444 ps outside each pin here.
 set_input_delay  {*}$core -max 444 [get_ports scan_in*]
 set_input_delay  {*}$core -min   0 [get_ports scan_in*]
 set_output_delay {*}$core -max 444 [get_ports scan_out*]
