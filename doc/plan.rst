@@ -27,9 +27,9 @@ synthesized figures come from ``make synth`` at the slow corner with
    =========  ================  ===================  ========  ===========  ===========
    Level      Module            Instances            Planned   Synthesized  Registers
    =========  ================  ===================  ========  ===========  ===========
-   Top        ``bannock_xbar``  1 (spine inside)     18,000    24,434       4,462
+   Top        ``bannock_xbar``  1 (spine inside)     18,000    25,574       4,534
    Partition  ``xbar_port``     8 (``u_port0-7``)    21,000    23,751       7,573
-   Tile       flat              1                    186,000   214,442      65,046
+   Tile       flat              1                    186,000   215,582      65,118
    =========  ================  ===================  ========  ===========  ===========
 
 The partition contains the units below, one module each, and the wrappers
