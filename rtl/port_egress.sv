@@ -25,7 +25,8 @@ module port_egress
   input  logic                 link_tx_credit_valid,
   input  logic [LANE_BITS-1:0] link_tx_credit_lane,
   output logic                 xb_credit_valid,
-  output logic [LANE_BITS-1:0] xb_credit_lane
+  output logic [LANE_BITS-1:0] xb_credit_lane,
+  output logic                 xb_link_up
 );
 
   // ==========================================================================
@@ -149,17 +150,21 @@ module port_egress
   logic                 credit_valid;
   logic [LANE_BITS-1:0] credit_lane;
 
+  // The link state for the spine has its own register at the spine edge,
+  // apart from the one that fans out to the ingress and credit logic.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_valid    <= 1'b0;
       credit_lane     <= '0;
       xb_credit_valid <= 1'b0;
       xb_credit_lane  <= '0;
+      xb_link_up      <= 1'b0;
     end else begin
       credit_valid    <= link_tx_credit_valid && link_ready && link_peer_ready;
       credit_lane     <= link_tx_credit_lane;
       xb_credit_valid <= credit_valid;
       xb_credit_lane  <= credit_lane;
+      xb_link_up      <= link_ready && link_peer_ready;
     end
   end
 

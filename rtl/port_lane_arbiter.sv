@@ -14,7 +14,7 @@ module port_lane_arbiter
   input  logic [LANES-1:0]                front_valid,
   input  logic [LANES-1:0][PORT_BITS+1:0] front_descriptor,
   output logic                            announce_valid,
-  output logic [LANE_BITS-1:0]            announce_lane,
+  output logic [LANES-1:0]                announce_select,
 
   // Announcement to the allocator
   output logic                            xb_ann_valid,
@@ -63,7 +63,9 @@ module port_lane_arbiter
   pending_t             outstanding [LANES];
   logic [LANES-1:0]     granted;
   logic [LANES-1:0]     eligible;
+  logic [LANE_BITS-1:0] announce_lane;
   logic [LANE_BITS-1:0] announce_last;
+  logic [PORT_BITS+1:0] announce_descriptor;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -75,13 +77,15 @@ module port_lane_arbiter
 
   // Round robin from the lane after the last announced one
   always_comb begin
-    announce_valid = 1'b0;
-    announce_lane  = '0;
+    announce_valid  = 1'b0;
+    announce_select = '0;
+    announce_lane   = '0;
     for (int step = 1; step <= LANES; step++) begin
       for (int l = 0; l < LANES; l++) begin
         if (!announce_valid && eligible[l] && (announce_last == LANE_BITS'((l + LANES - step) % LANES))) begin
-          announce_valid = 1'b1;
-          announce_lane  = LANE_BITS'(l);
+          announce_valid     = 1'b1;
+          announce_select[l] = 1'b1;
+          announce_lane      = LANE_BITS'(l);
         end
       end
     end
@@ -91,11 +95,18 @@ module port_lane_arbiter
     for (int l = 0; l < LANES; l++) begin
       if (!rst_n) begin
         outstanding[l] <= '0;
-      end else if (announce_valid && (announce_lane == LANE_BITS'(l)) && !granted[l]) begin
+      end else if (announce_select[l] && !granted[l]) begin
         outstanding[l] <= outstanding[l] + pending_t'(1);
-      end else if (!(announce_valid && (announce_lane == LANE_BITS'(l))) && granted[l]) begin
+      end else if (!announce_select[l] && granted[l]) begin
         outstanding[l] <= outstanding[l] - pending_t'(1);
       end
+    end
+  end
+
+  always_comb begin
+    announce_descriptor = '0;
+    for (int l = 0; l < LANES; l++) begin
+      announce_descriptor = announce_descriptor | (front_descriptor[l] & {(PORT_BITS + 2){announce_select[l]}});
     end
   end
 
@@ -111,11 +122,7 @@ module port_lane_arbiter
       if (announce_valid) begin
         announce_last <= announce_lane;
         xb_ann_lane   <= announce_lane;
-        for (int l = 0; l < LANES; l++) begin
-          if (announce_lane == LANE_BITS'(l)) begin
-            {xb_ann_type, xb_ann_egress} <= front_descriptor[l];
-          end
-        end
+        {xb_ann_type, xb_ann_egress} <= announce_descriptor;
       end
     end
   end

@@ -25,7 +25,7 @@ module port_lane_buffer
   output logic [LANES-1:0]                      front_valid,
   output logic [LANES-1:0][PORT_BITS+1:0]       front_descriptor,
   input  logic                                  announce_valid,
-  input  logic [LANE_BITS-1:0]                  announce_lane,
+  input  logic [LANES-1:0]                      announce_select,
 
   // Launch
   output logic [LANES-1:0][FLIT_BITS-1:0]       prefetch_front,
@@ -93,23 +93,50 @@ module port_lane_buffer
     write_descriptor = {write_type, write_egress};
     for (int l = 0; l < LANES; l++) begin
       write_hit[l]    = write_valid && (write_lane == LANE_BITS'(l));
-      announce_hit[l] = announce_valid && (announce_lane == LANE_BITS'(l));
+      announce_hit[l] = announce_select[l];
       refund_hit[l]   = refund_valid && (refund_lane == LANE_BITS'(l));
-      front_valid[l]  = stored[l] != '0;
       if (write_lane == LANE_BITS'(l)) begin
         write_address = entry_address(l, write_index[l]);
       end
-      if (announce_lane == LANE_BITS'(l)) begin
-        read_address = entry_address(l, read_index[l]);
+      if (announce_select[l]) begin
+        read_address = read_address | entry_address(l, read_index[l]);
       end
     end
   end
 
-  // The flit in the ingress register already owns an entry
+  // Occupancy flags
+  // The flags are registered from the next count, so that neither the
+  // announcement nor the framing decision starts with a compare. The flit
+  // in the buffer write register already owns an entry.
+  logic [LANES-1:0] stored_full;
+  logic [LANES-1:0] stored_almost_full;
+  logic [LANES-1:0] stored_step_up;
+  logic [LANES-1:0] stored_step_down;
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_full[l] = (stored[l] == count_t'(LANE_DEPTH))
-                  || (write_hit[l] && (stored[l] == count_t'(LANE_DEPTH - 1)));
+      stored_step_up[l]   = write_hit[l] && !announce_hit[l];
+      stored_step_down[l] = !write_hit[l] && announce_hit[l];
+      lane_full[l]        = stored_full[l] || (write_hit[l] && stored_almost_full[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!rst_n) begin
+        front_valid[l]        <= 1'b0;
+        stored_full[l]        <= 1'b0;
+        stored_almost_full[l] <= 1'b0;
+      end else begin
+        front_valid[l]        <= write_hit[l]
+                              || (stored[l] > count_t'(1))
+                              || (front_valid[l] && !announce_hit[l]);
+        stored_full[l]        <= (stored_full[l] && !stored_step_down[l])
+                              || (stored_almost_full[l] && stored_step_up[l]);
+        stored_almost_full[l] <= (stored_almost_full[l] && !stored_step_up[l] && !stored_step_down[l])
+                              || (stored_full[l] && stored_step_down[l])
+                              || ((stored[l] == count_t'(LANE_DEPTH - 2)) && stored_step_up[l]);
+      end
     end
   end
 
@@ -126,9 +153,9 @@ module port_lane_buffer
         if (announce_hit[l]) begin
           read_index[l] <= next_index(read_index[l]);
         end
-        if (write_hit[l] && !announce_hit[l]) begin
+        if (stored_step_up[l]) begin
           stored[l] <= stored[l] + count_t'(1);
-        end else if (!write_hit[l] && announce_hit[l]) begin
+        end else if (stored_step_down[l]) begin
           stored[l] <= stored[l] - count_t'(1);
         end
       end
@@ -175,7 +202,7 @@ module port_lane_buffer
   // ==========================================================================
 
   logic                 read_valid;
-  logic [LANE_BITS-1:0] read_lane;
+  logic [LANES-1:0]     read_select;
   logic                 read_bank;
   logic [FLIT_BITS-1:0] bank_data [BANKS];
   logic [FLIT_BITS-1:0] read_data;
@@ -204,8 +231,8 @@ module port_lane_buffer
 
   always_ff @(posedge clk) begin
     if (announce_valid) begin
-      read_lane <= announce_lane;
-      read_bank <= read_address[ADDRESS_BITS-1];
+      read_select <= announce_select;
+      read_bank   <= read_address[ADDRESS_BITS-1];
     end
   end
 
@@ -227,7 +254,7 @@ module port_lane_buffer
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (read_valid && (read_lane == LANE_BITS'(l)) && (fill_slot[l][SLOT_BITS-1:0] == SLOT_BITS'(k))),
+        .enable      (read_valid && read_select[l] && (fill_slot[l][SLOT_BITS-1:0] == SLOT_BITS'(k))),
         .test_enable (test_enable),
         .gated_clk   (slot_clk)
       );
@@ -248,7 +275,7 @@ module port_lane_buffer
         fill_slot[l]   <= '0;
         launch_slot[l] <= '0;
       end else begin
-        if (read_valid && (read_lane == LANE_BITS'(l))) begin
+        if (read_valid && read_select[l]) begin
           fill_slot[l] <= fill_slot[l] + 1'b1;
         end
         if (launch_valid && (launch_lane == LANE_BITS'(l))) begin
@@ -351,6 +378,14 @@ module port_lane_buffer
     assert property (@(posedge clk) disable iff (!rst_n)
       write_hit[l] |-> (stored[l] != count_t'(LANE_DEPTH)))
       else $error("write into a full lane %0d", l);
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_flag_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (front_valid[l] == (stored[l] != '0))
+      && (stored_full[l] == (stored[l] == count_t'(LANE_DEPTH)))
+      && (stored_almost_full[l] == (stored[l] == count_t'(LANE_DEPTH - 1))))
+      else $error("occupancy flags disagree with the count on lane %0d", l);
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)

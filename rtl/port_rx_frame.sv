@@ -304,7 +304,7 @@ module port_rx_frame
   always_comb begin
     write_next     = take_flit || take_close || insert_valid;
     write_is_close = take_close || insert_valid;
-    close_lane     = insert_valid ? insert_lane : rx_lane;
+    close_lane     = (take_flit || take_close) ? rx_lane : insert_lane;
     if (write_is_close) begin
       flit_next                       = '0;
       flit_next[TYPE_MSB:TYPE_LSB]    = TYPE_TAIL;
@@ -340,7 +340,7 @@ module port_rx_frame
     if (write_next) begin
       write_lane   <= close_lane;
       write_type   <= write_is_close ? TYPE_TAIL : rx_type;
-      write_egress <= insert_valid ? insert_egress : (take_route ? route_egress : rx_packet_egress);
+      write_egress <= take_route ? route_egress : ((take_flit || take_close) ? rx_packet_egress : insert_egress);
     end
     if (drop_refund) begin
       refund_lane <= rx_lane;

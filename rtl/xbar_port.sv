@@ -143,8 +143,6 @@ module xbar_port
     .lane_error      (lane_error)
   );
 
-  assign xb_link_up = link_up;
-
   // ==========================================================================
   // Turn pool
   // ==========================================================================
@@ -170,7 +168,7 @@ module xbar_port
   logic [LANES-1:0]                front_valid;
   logic [LANES-1:0][PORT_BITS+1:0] front_descriptor;
   logic                            announce_valid;
-  logic [LANE_BITS-1:0]            announce_lane;
+  logic [LANES-1:0]                announce_select;
   logic [LANES-1:0][FLIT_BITS-1:0] prefetch_front;
   logic                            launch_valid;
   logic [LANE_BITS-1:0]            launch_lane;
@@ -191,7 +189,7 @@ module xbar_port
     .front_valid          (front_valid),
     .front_descriptor     (front_descriptor),
     .announce_valid       (announce_valid),
-    .announce_lane        (announce_lane),
+    .announce_select      (announce_select),
     .prefetch_front       (prefetch_front),
     .launch_valid         (launch_valid),
     .launch_lane          (launch_lane),
@@ -213,7 +211,7 @@ module xbar_port
     .front_valid      (front_valid),
     .front_descriptor (front_descriptor),
     .announce_valid   (announce_valid),
-    .announce_lane    (announce_lane),
+    .announce_select  (announce_select),
     .xb_ann_valid     (xb_ann_valid),
     .xb_ann_lane      (xb_ann_lane),
     .xb_ann_egress    (xb_ann_egress),
@@ -247,7 +245,8 @@ module xbar_port
     .link_tx_credit_valid (link_tx_credit_valid),
     .link_tx_credit_lane  (link_tx_credit_lane),
     .xb_credit_valid      (xb_credit_valid),
-    .xb_credit_lane       (xb_credit_lane)
+    .xb_credit_lane       (xb_credit_lane),
+    .xb_link_up           (xb_link_up)
   );
 
   // ==========================================================================
