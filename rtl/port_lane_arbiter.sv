@@ -61,17 +61,17 @@ module port_lane_arbiter
   // An announcement stays outstanding until its grant reaches the grant input
   // register, which keeps it within the allocator queue and the prefetch.
   pending_t             outstanding [LANES];
+  logic [LANES-1:0]     outstanding_full;
   logic [LANES-1:0]     granted;
   logic [LANES-1:0]     eligible;
   logic [LANE_BITS-1:0] announce_lane;
-  logic [LANE_BITS-1:0] announce_last;
+  logic [LANES-1:0]     announce_last;
   logic [PORT_BITS+1:0] announce_descriptor;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       granted[l]  = launch_valid && (launch_lane == LANE_BITS'(l));
-      eligible[l] = front_valid[l]
-                 && ((outstanding[l] < pending_t'(QUEUE_DEPTH)) || granted[l]);
+      eligible[l] = front_valid[l] && (!outstanding_full[l] || granted[l]);
     end
   end
 
@@ -82,7 +82,7 @@ module port_lane_arbiter
     announce_lane   = '0;
     for (int step = 1; step <= LANES; step++) begin
       for (int l = 0; l < LANES; l++) begin
-        if (!announce_valid && eligible[l] && (announce_last == LANE_BITS'((l + LANES - step) % LANES))) begin
+        if (!announce_valid && eligible[l] && announce_last[(l + LANES - step) % LANES]) begin
           announce_valid     = 1'b1;
           announce_select[l] = 1'b1;
           announce_lane      = LANE_BITS'(l);
@@ -91,14 +91,19 @@ module port_lane_arbiter
     end
   end
 
+  // The full flag is registered from the next count to keep the compare
+  // off the path from the grant register to the SRAM read enable.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (!rst_n) begin
-        outstanding[l] <= '0;
+        outstanding[l]      <= '0;
+        outstanding_full[l] <= 1'b0;
       end else if (announce_select[l] && !granted[l]) begin
-        outstanding[l] <= outstanding[l] + pending_t'(1);
+        outstanding[l]      <= outstanding[l] + pending_t'(1);
+        outstanding_full[l] <= outstanding[l] == pending_t'(QUEUE_DEPTH - 1);
       end else if (!announce_select[l] && granted[l]) begin
-        outstanding[l] <= outstanding[l] - pending_t'(1);
+        outstanding[l]      <= outstanding[l] - pending_t'(1);
+        outstanding_full[l] <= 1'b0;
       end
     end
   end
@@ -112,19 +117,21 @@ module port_lane_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      announce_last <= LANE_BITS'(LANES - 1);
+      announce_last <= LANES'(1) << (LANES - 1);
       xb_ann_valid  <= 1'b0;
-      xb_ann_lane   <= '0;
-      xb_ann_egress <= '0;
-      xb_ann_type   <= '0;
     end else begin
       xb_ann_valid <= announce_valid;
       if (announce_valid) begin
-        announce_last <= announce_lane;
-        xb_ann_lane   <= announce_lane;
-        {xb_ann_type, xb_ann_egress} <= announce_descriptor;
+        announce_last <= announce_select;
       end
     end
+  end
+
+  // The fields load every cycle and read 0 without an announcement, so they
+  // need neither an enable nor a reset.
+  always_ff @(posedge clk) begin
+    xb_ann_lane                  <= announce_lane;
+    {xb_ann_type, xb_ann_egress} <= announce_descriptor;
   end
 
   // ==========================================================================
@@ -169,6 +176,10 @@ module port_lane_arbiter
     assert property (@(posedge clk) disable iff (!rst_n)
       outstanding[l] <= pending_t'(QUEUE_DEPTH))
       else $error("more than %0d announcements outstanding on lane %0d", QUEUE_DEPTH, l);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      outstanding_full[l] == (outstanding[l] == pending_t'(QUEUE_DEPTH)))
+      else $error("outstanding flag disagrees with the count on lane %0d", l);
 
     assert property (@(posedge clk) disable iff (!rst_n)
       granted[l] |-> (outstanding[l] != '0))

@@ -42,6 +42,7 @@ module port_ring_node
 
   ring_state_t          ring_state;
   logic                 beat_phase;
+  logic                 data_beat_hit;
   logic                 request;
   logic                 request_write;
   logic [7:0]           request_register;
@@ -82,9 +83,11 @@ module port_ring_node
   // Valid beats pair up as header and data, and an idle cycle restarts them
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      beat_phase <= 1'b0;
+      beat_phase    <= 1'b0;
+      data_beat_hit <= 1'b0;
     end else begin
-      beat_phase <= ring_in_valid && !beat_phase;
+      beat_phase    <= ring_in_valid && !beat_phase;
+      data_beat_hit <= request_hit;
     end
   end
 
@@ -146,8 +149,9 @@ module port_ring_node
   end
 
   // Ring output register
-  // Requests for this node are removed. The reply goes out in an idle slot,
-  // and its data beat follows the header in the next cycle.
+  // Requests for this node are removed, also one that arrives while an
+  // access is still open, which is then never answered. The reply goes out
+  // in an idle slot, and its data beat follows the header in the next cycle.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_out_valid <= 1'b0;
@@ -155,7 +159,7 @@ module port_ring_node
     end else if (ring_state == RING_DATA) begin
       ring_out_valid <= 1'b1;
       ring_out_data  <= reply_data;
-    end else if (request_hit || (ring_state == RING_TAKE)) begin
+    end else if (request_hit || data_beat_hit) begin
       ring_out_valid <= 1'b0;
       ring_out_data  <= ring_in_data;
     end else if (ring_in_valid) begin
@@ -259,12 +263,24 @@ module port_ring_node
   end
 
   // Saturating error counters, a write clears
+  // Each bit toggles when every bit below it is set, written as one
+  // reduction per bit so that synthesis builds no ripple carry chain.
+  logic [RING_BITS-1:0] counter_next [COUNTERS];
+
+  always_comb begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      for (int b = 0; b < RING_BITS; b++) begin
+        counter_next[c][b] = counter[c][b] ^ (&(counter[c] | ~RING_BITS'((1 << b) - 1)));
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < COUNTERS; c++) begin
       if (!core_rst_n || counter_clear[c]) begin
         counter[c] <= '0;
       end else if (counter_event[c] && (counter[c] != '1)) begin
-        counter[c] <= counter[c] + 1'b1;
+        counter[c] <= counter_next[c];
       end
     end
   end
