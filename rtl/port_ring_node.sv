@@ -266,6 +266,7 @@ module port_ring_node
   // Each bit toggles when every bit below it is set, written as one
   // reduction per bit so that synthesis builds no ripple carry chain.
   logic [RING_BITS-1:0] counter_next [COUNTERS];
+  logic [COUNTERS-1:0]  counter_saturated;
 
   always_comb begin
     for (int c = 0; c < COUNTERS; c++) begin
@@ -278,9 +279,11 @@ module port_ring_node
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < COUNTERS; c++) begin
       if (!core_rst_n || counter_clear[c]) begin
-        counter[c] <= '0;
-      end else if (counter_event[c] && (counter[c] != '1)) begin
-        counter[c] <= counter_next[c];
+        counter[c]           <= '0;
+        counter_saturated[c] <= 1'b0;
+      end else if (counter_event[c] && !counter_saturated[c]) begin
+        counter[c]           <= counter_next[c];
+        counter_saturated[c] <= counter[c] == ~RING_BITS'(1);
       end
     end
   end
