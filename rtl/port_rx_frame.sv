@@ -108,7 +108,6 @@ module port_rx_frame
   logic                 rx_lane_valid;
   frame_state_t         rx_state;
   logic                 rx_full;
-  logic [PORT_BITS-1:0] rx_packet_egress;
   logic [31:0]          rx_crc;
   logic [31:0]          crc_start;
   logic [31:0]          crc_next;
@@ -126,14 +125,12 @@ module port_rx_frame
     rx_lane_valid    = 1'b0;
     rx_state         = STATE_IDLE;
     rx_full          = 1'b0;
-    rx_packet_egress = '0;
     rx_crc           = CRC_INIT;
     for (int l = 0; l < LANES; l++) begin
       if (rx_lane == LANE_BITS'(l)) begin
         rx_lane_valid    = 1'b1;
         rx_state         = state[l];
         rx_full          = lane_full[l];
-        rx_packet_egress = packet_egress[l];
         rx_crc           = lane_crc[l];
       end
     end
@@ -235,17 +232,14 @@ module port_rx_frame
   // A closing tail owed by a lane goes in a cycle without a flit write
   logic                 insert_valid;
   logic [LANE_BITS-1:0] insert_lane;
-  logic [PORT_BITS-1:0] insert_egress;
 
   always_comb begin
-    insert_valid  = 1'b0;
-    insert_lane   = '0;
-    insert_egress = '0;
+    insert_valid = 1'b0;
+    insert_lane  = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
       if (close_pending[l] && !lane_full[l] && !take_flit && !take_close) begin
-        insert_valid  = 1'b1;
-        insert_lane   = LANE_BITS'(l);
-        insert_egress = packet_egress[l];
+        insert_valid = 1'b1;
+        insert_lane  = LANE_BITS'(l);
       end
     end
   end
@@ -300,6 +294,7 @@ module port_rx_frame
   logic [LANE_BITS-1:0] close_lane;
   logic [FLIT_BITS-1:0] flit_next;
   logic                 write_clk;
+  logic [PORT_BITS-1:0] write_route;
 
   always_comb begin
     write_next     = take_flit || take_close || insert_valid;
@@ -338,12 +333,30 @@ module port_rx_frame
 
   always_ff @(posedge clk) begin
     if (write_next) begin
-      write_lane   <= close_lane;
-      write_type   <= write_is_close ? TYPE_TAIL : rx_type;
-      write_egress <= take_route ? route_egress : ((take_flit || take_close) ? rx_packet_egress : insert_egress);
+      write_lane <= close_lane;
+      write_type <= write_is_close ? TYPE_TAIL : rx_type;
     end
     if (drop_refund) begin
       refund_lane <= rx_lane;
+    end
+  end
+
+  // Descriptor egress
+  // The route is registered unconditionally and the egress picked after
+  // the register, because the packet egress of the written lane has been
+  // updated by then. This keeps the framing decision off the egress path.
+  always_ff @(posedge clk) begin
+    write_route <= route_egress;
+  end
+
+  always_comb begin
+    write_egress = write_route;
+    if (!write_type[1]) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (write_lane == LANE_BITS'(l)) begin
+          write_egress = packet_egress[l];
+        end
+      end
     end
   end
 
