@@ -229,12 +229,17 @@ more flits of ungranted space, taking the lanes in round-robin order, and
 subtracts eight from that lane. While the link is down, each lane's ungranted
 space is its 64 flits less the flits it still holds (in the buffer and in the
 ingress pipeline) and less one for a closing tail not yet written (section
-6.2). At link-up the receiver therefore grants its whole free space within
-``LANES`` times eight cycles, whether it or its partner was reset.
+6.2). While any closing tail is owed, no credit is returned on any lane. At
+link-up the receiver therefore grants its whole free space within ``LANES``
+times eight cycles of the last closing tail, whether it or its partner was
+reset.
 
-A partner that sends more flits on a lane than it holds credits for, or that
-sends on a lane of ``LANES`` or above, has broken the credit rule. The flit is
-dropped and counted (section 6), and its space is not refunded.
+The receiver also counts, for each lane, the granted flits that the partner
+has not yet used: eight more at each returned credit, one less at each
+accepted flit, and 0 while the link is down. A flit that arrives on a lane
+whose count is 0, or on a lane of ``LANES`` or above, has broken the credit
+rule. It is dropped and counted (section 6.2), and its space is not
+refunded.
 
 5.3 Transmit timing
 -------------------
@@ -261,7 +266,8 @@ counted as freed at once.
    ===========  ===============  ===================================================  ==============  ==========
    idle         head             buffered                                             none            packet
    idle         head, bad route  dropped, refund                                      ROUTE_ERRORS    discard
-   idle         head and tail    buffered                                             none            idle
+   idle         head and tail    CRC checked, buffered, poisoned if the CRC fails     CRC_ERRORS      idle
+                                                                                      if it fails
    idle         head and tail,   dropped, refund                                      ROUTE_ERRORS    idle
                 bad route
    idle         body or tail     dropped, refund                                      FRAME_ERRORS    idle
@@ -302,16 +308,20 @@ that went down inside a packet.
    Case                                  Outcome                                              Counter
    ====================================  ===================================================  ================
    lane field ``LANES`` or above         dropped, no state change                             LANE_ERRORS
-   lane holds 64 flits (overrun)         dropped; a packet open on the lane is closed by a    OVERRUN_ERRORS
-                                         closing tail as soon as there is space, and the
-                                         rest of its flits are discarded
+   no granted space left (overrun)       dropped; a packet open on the lane is closed by a    OVERRUN_ERRORS
+                                         closing tail, and the rest of its flits are
+                                         discarded
    ====================================  ===================================================  ================
 
-When the link goes down, every lane that is inside a packet gets a closing
+When the link goes down, every lane that is inside a packet owes a closing
 tail, and every lane that is discarding becomes idle. A closing tail that is
 owed is written in the first cycle in which no accepted flit is written and
-the lane has a free entry, lowest lane first. A partner that overruns one lane
-and keeps every other lane busy in every cycle can delay that closing tail.
+the lane has a free entry, lowest lane first. Because no credit is returned
+while a closing tail is owed, a partner that keeps to the credit rule sends
+nothing in that time, so the tail is written as soon as its lane has drained
+one entry, and always ahead of any flit of a later packet on that lane. A
+partner that breaks the rule on one lane and keeps every other lane busy in
+every cycle can delay that lane's closing tail, but not reorder it.
 
 7. Egress
 =========
@@ -540,7 +550,8 @@ The outcome wherever two requests meet on one resource is given below.
    a grant and a link-down of its output                 the grant stands; its flit is discarded at the link register
                                                          if the link is still down when it arrives
    a link-down and a flit on ``linkP_rx_*``              the flit is ignored if the link is down in its cycle
-   a closing tail owed and an accepted flit              the accepted flit is written first
+   a closing tail owed and an accepted flit              the accepted flit is written first; no credit is returned
+                                                         until every owed tail is written
    an error counter event and a write that clears it     the counter reads 0 and the event is lost
    a ring access during a core reset                     answered with status 01, no register changes
    a ring access during a ring reset                     dropped with the frame; the access may or may not take effect
