@@ -106,5 +106,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # between the copies.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 
+# The partitions' timing views end the reset paths at their pins, where
+# each partition's own bound takes over, so the same bound is set up to
+# those pins.
+set_max_delay $core_period -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/ring_rst_n}]
+
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -43,6 +43,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
+# Link-edge outputs reach the tile's own pins over a few microns, so
+# they carry the tile's output load.
+set_load 10.0 [get_ports {link_rx_credit_* link_tx_valid link_tx_flit* link_ready row_outer_out_*}]
+
 # ------------------------------------------------------------------
 # core_clk ports
 # ------------------------------------------------------------------
