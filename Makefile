@@ -18,7 +18,7 @@ PYTHON_EXE   ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place place \
-        views picture check-floorplan open model FORCE
+        reports views picture check-floorplan check-gate open model FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -28,7 +28,7 @@ all: place
 # Each level's stages run in a make of its own, so that its settings
 # never mix with the other level's.
 LEVEL_TARGETS = floorplan pdn scan_swap global_place scan_stitch detail_place place \
-                views picture check-floorplan open
+                reports views picture check-floorplan check-gate open
 
 define level_target
 $(1)-$(2): FORCE
@@ -59,7 +59,8 @@ include flow/platform.mk
 include flow/$(LEVEL).mk
 
 export FLOW_HOME
-export NETLIST     ?= $(BUILD)/syn/$(LEVEL)/synth.v
+SYN               ?= $(BUILD)/syn
+export NETLIST     ?= $(SYN)/$(LEVEL)/synth.v
 export SDC_FILE    ?= constraints/$(LEVEL).func.sdc
 export SHIFT_SDC   ?= constraints/$(LEVEL).shift.sdc
 export BLOCK_LEFS  ?=
@@ -91,7 +92,7 @@ RUN = $(OPENROAD_EXE) -threads $(NUM_CORES) -no_splash -exit
 
 define stage_rules
 $(STAMPS)/$(1).hash: FORCE | $(2)
-	$$(call stamp,$(2) $(SDC_FILE) $(BLOCK_LEFS) $(BLOCK_LIBS) flow/open.tcl $(3),flow/open.tcl $(3))
+	$$(call stamp,$(2) $(SDC_FILE) $(BLOCK_LEFS) $(BLOCK_LIBS) flow/open.tcl flow/checks.tcl $(3),flow/open.tcl $(3))
 
 $(LEVEL_DIR)/$(1).odb: $(STAMPS)/$(1).hash
 	@mkdir -p $(LOGS) $(REPORTS_DIR)
@@ -107,7 +108,14 @@ $(eval $(call stage_rules,4_global_place,$(LEVEL_DIR)/3_scan_swap.odb,flow/globa
 $(eval $(call stage_rules,5_scan_stitch,$(LEVEL_DIR)/4_global_place.odb,flow/scan_stitch.tcl,scan_stitch))
 $(eval $(call stage_rules,6_detail_place,$(LEVEL_DIR)/5_scan_stitch.odb,flow/detail_place.tcl,detail_place))
 
-place: detail_place
+place: detail_place reports
+
+# Placed timing in each mode, with the same parasitics estimate
+MODES = func shift
+reports: $(foreach mode,$(MODES),$(REPORTS_DIR)/6_$(mode).rpt)
+$(REPORTS_DIR)/6_%.rpt: $(LEVEL_DIR)/6_detail_place.odb flow/report_mode.tcl constraints/$(LEVEL).%.sdc
+	MODE=$* SDC_FILE=constraints/$(LEVEL).$*.sdc STAGE_INPUT=$< \
+	  $(RUN) flow/report_mode.tcl 2>&1 | tee $(LOGS)/report_$*.log
 
 # A session on a saved stage, for reports by hand
 STAGE ?= 6_detail_place
@@ -142,10 +150,38 @@ views: $(VIEW_DIR)/$(LEVEL).lef
 # Picture and floorplan check
 # ------------------------------------------------------------------
 
+# The picture is drawn again only when the placed design or the script
+# changes in content.
 picture: $(LEVEL_DIR)/placed.png
-$(LEVEL_DIR)/placed.png: $(LEVEL_DIR)/6_detail_place.odb flow/picture.tcl
+$(STAMPS)/picture.hash: FORCE | $(LEVEL_DIR)/6_detail_place.odb
+	$(call stamp,$(LEVEL_DIR)/6_detail_place.def $(BLOCK_LEFS) flow/picture.tcl,flow/picture.tcl)
+
+$(LEVEL_DIR)/placed.png: $(STAMPS)/picture.hash
+	@mkdir -p $(LOGS)
 	DEF_FILE=$(LEVEL_DIR)/6_detail_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_EXE) -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+# ------------------------------------------------------------------
+# Stage checks on broken inputs
+# ------------------------------------------------------------------
+
+# Global placement must stop on each case in tests/cases: a constraints
+# file takes the place of the level's own, and a script breaks the
+# design read from the scan swap.  A case counts as caught only when
+# the stage failed on one of its own checks.
+GATE_CASES = $(wildcard tests/cases/gate_$(LEVEL)_*)
+GATE_DIR   = $(LEVEL_DIR)/gate
+check-gate: $(LEVEL_DIR)/3_scan_swap.odb
+	@$(foreach case,$(GATE_CASES),\
+	  name=$(basename $(notdir $(case))); log=$(GATE_DIR)/$$name.log; mkdir -p $(GATE_DIR)/$$name; \
+	  $(if $(filter %.sdc,$(case)),SDC_FILE=$(case),STAGE_BREAK=$(case)) \
+	  STAGE_INPUT=$(LEVEL_DIR)/3_scan_swap.odb RESULTS_DIR=$(GATE_DIR)/$$name \
+	    $(RUN) flow/global_place.tcl > $$log 2>&1 && status=0 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL ' $$log; then \
+	    echo "check-gate: $$name caught, exit $$status: $$(grep -h '^FAIL ' $$log | head -1)"; \
+	  else \
+	    echo "check-gate: $$name not caught (exit $$status)"; tail -3 $$log; exit 1; \
+	  fi;)
 
 # The check must pass on the placed design and fail on each broken
 # copy made by the cases in tests/cases.  A case counts as caught only

@@ -19,6 +19,9 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement
+check_macros
+check_supplies 1
+check_endpoints
 
 save_stage 6_detail_place
 

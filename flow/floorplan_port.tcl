@@ -193,8 +193,9 @@ set link_rx  [ports_like {link_rx_valid link_rx_flit* link_tx_credit_* link_peer
 set xb_out   [ports_like {xb_out_valid xb_out_flit* xb_credit_* xb_link_up}]
 set xb_in    [ports_like {xb_flit_valid xb_flit* xb_ann_* xb_grant_*}]
 set control  [ports_like {core_clk ring_clk core_rst_n ring_rst_n port_id*}]
-set north    [ports_like {scan_en scan_in* ring_in_*}]
-set south    [ports_like {scan_out* ring_out_*}]
+set north    [ports_like {scan_en ring_in_*}]
+set south    [ports_like {ring_out_*}]
+set scan     [ports_like {scan_in* scan_out*}]
 
 # A row bit enters on one edge and leaves on the other at the same
 # height.  Each eastbound bit and its westbound twin take neighbouring
@@ -208,7 +209,7 @@ foreach suffix $row_bits {
   lappend row_west row_inner_out_$suffix row_inner_in_$suffix
 }
 
-set placed [concat $link_tx $link_rx $xb_out $xb_in $control $north $south $row_east $row_west]
+set placed [concat $link_tx $link_rx $xb_out $xb_in $control $north $south $scan $row_east $row_west]
 set others [lmap term [$block getBTerms] {
   set name [$term getName]
   if {[lsearch -exact $placed $name] >= 0} continue
@@ -286,8 +287,9 @@ foreach {name y} [spread $xb_in [expr {$control_high + $gap}] $edge_high $h_pitc
     -force_to_die_boundary
 }
 
-# Ring and scan cross the north and south edges at matching places near
-# the spine side, so a column of partitions chains straight down.
+# Ring and scan enable cross the north and south edges at matching
+# places near the spine side, so a column of partitions chains straight
+# down.
 set cross_low  3.0
 set cross_high [expr {$cross_low + [llength $north] * 4 * $v_pitch}]
 foreach {name x} [spread $north $cross_low $cross_high $v_pitch $v_offset] {
@@ -297,6 +299,17 @@ foreach {name x} [spread $north $cross_low $cross_high $v_pitch $v_offset] {
 foreach {name x} [spread $south $cross_low $cross_high $v_pitch $v_offset] {
   place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x 0] \
     -force_to_die_boundary
+}
+
+# Each chain fills a strip of the die from north to south, so its scan
+# input sits on the north edge and its output on the south edge over
+# the strip, at the share of the width that SCAN_PIN_SPOTS gives.
+foreach bit $::env(SCAN_BITS) spot $::env(SCAN_PIN_SPOTS) {
+  set x [expr {$v_offset + round(($spot * $die_width - $v_offset) / $v_pitch) * $v_pitch}]
+  place_pin -pin_name "$::env(SCAN_IN)\[$bit\]" -layer $::env(IO_PLACER_V) \
+    -location [list $x $die_height] -force_to_die_boundary
+  place_pin -pin_name "$::env(SCAN_OUT)\[$bit\]" -layer $::env(IO_PLACER_V) \
+    -location [list $x 0] -force_to_die_boundary
 }
 
 # ------------------------------------------------------------------
@@ -337,5 +350,12 @@ foreach {fence registers box} $fences {
   }
   puts "floorplan: fence $fence holds [llength $registers] registers"
 }
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+check_macros
+check_endpoints
 
 save_stage 1_floorplan

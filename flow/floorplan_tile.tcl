@@ -78,11 +78,16 @@ puts [format "floorplan: spine cells %.1f um2 need %.1f um; spine %.3f um" \
 # Outline
 # ------------------------------------------------------------------
 
+# Rows run out to CORE_MARGIN from the die edge, so the band between
+# the edge and the partitions' keep-outs takes the port buffers beside
+# their pins.
 set die_width  [expr {2 * $margin + 2 * $part_width + $spine_width}]
 set die_height [expr {2 * $margin + $core_height}]
+set core_margin $::env(CORE_MARGIN)
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -core_area [list $core_margin $core_margin \
+                [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 set_layers
@@ -134,44 +139,82 @@ tapcell \
 # Spine regions
 # ------------------------------------------------------------------
 
-proc cells_like {pattern} {
+# Cells are found by module path.  The netlist is flat, so only
+# registers and clock gates keep their paths, and the logic between
+# them follows its registers.
+proc cells_like {pattern {except ""}} {
   return [lmap inst [$::block getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
+    set name [$inst getName]
+    if {![string match $pattern $name]} continue
+    if {$except ne "" && [string match $except $name]} continue
     set inst
   }]
 }
-proc fence {name box insts} {
+proc region {name box insts} {
   set region [odb::dbRegion_create $::block $name]
   lassign $box x0 y0 x1 y1
   odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
     [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts { $group addInst $inst }
-  puts [format "floorplan: region %-12s %5d cells in (%.1f %.1f) (%.1f %.1f)" $name [llength $insts] {*}$box]
+  set fill [expr {100.0 * [scan_area_of $insts] / (($x1 - $x0) * ($y1 - $y0))}]
+  puts [format "floorplan: region %-12s %5d cells, %4.1f%% of (%.1f %.1f) (%.1f %.1f)" \
+    $name [llength $insts] $fill {*}$box]
 }
 
-# Each crossbar output sits beside its output partition's spine edge.
-set band $::env(CROSSBAR_BAND)
+# A region holds its own cells and no others, so each one is sized
+# for its registers at the fill that the settings give, and the logic
+# between the registers has the rest of the spine.  Registers are
+# counted at the area of their scan twins.
+proc scan_area_of {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {[regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base suffix]
+        && [dict exists $::scan_twin $base]} {
+      set master [$::db findMaster "[dict get $::scan_twin $base]$suffix"]
+    }
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($::dbu * $::dbu)}]
+  }
+  return $area
+}
+
+# Each crossbar output register, its select register and its data gate
+# sit in a strip beside the output partition's keep-out.  The first
+# select register stays with the allocator, which loads it.
 for {set port 0} {$port < 8} {incr port} {
   set box [[$block findInst u_port$port] getBBox]
   set y0 [um [$box yMin]]
   set y1 [um [$box yMax]]
-  set x0 [expr {$port < 4 ? $spine_x0 : $spine_x1 - $band}]
-  fence crossbar$port [list $x0 $y0 [expr {$x0 + $band}] $y1] \
-    [cells_like [string map [list @ $port] {u_spine.u_crossbar.g_output\\\[@\\\].*}]]
+  set output [string map [list @ $port] {u_spine.u_crossbar.g_output\\\[@\\\].*}]
+  set cells [cells_like $output *.select_early*]
+  set width [snap_up [expr {[scan_area_of $cells] / ($y1 - $y0) / $::env(CROSSBAR_FILL)}] 0.054]
+  set x0 [expr {$port < 4 ? $spine_x0 + $halo_x : $spine_x1 - $halo_x - $width}]
+  region crossbar$port [list $x0 $y0 [expr {$x0 + $width}] $y1] $cells
 }
 
-# The allocator sits at the centre, where the announcements of all
-# rows meet, and the spine's row stage on the centre line of row 1.
+# The allocator sits at the centre of the spine, where the announcements
+# of all rows meet.  It leaves CROSSBAR_BAND on each side for the
+# multiplexers of the two middle rows.
 set centre_x [expr {($spine_x0 + $spine_x1) / 2}]
 set centre_y [expr {$die_height / 2}]
-set half [expr {$::env(ALLOCATOR_BAND) / 2}]
-set spine_inner [expr {($spine_width - 2 * $band) / 2}]
-fence allocator [list [expr {$centre_x - $spine_inner}] [expr {$centre_y - $half}] \
-  [expr {$centre_x + $spine_inner}] [expr {$centre_y + $half}]] [cells_like "u_spine.u_allocator.*"]
+set band [expr {$::env(CROSSBAR_BAND)}]
+set inner_x0 [expr {$spine_x0 + $band}]
+set inner_x1 [expr {$spine_x1 - $band}]
+set allocator [concat [cells_like u_spine.u_allocator.*] \
+  [cells_like {u_spine.u_crossbar.g_output\\\[*\\\].select_early*}]]
+set half [expr {[scan_area_of $allocator] / ($inner_x1 - $inner_x0) / $::env(ALLOCATOR_FILL) / 2}]
+region allocator [list $inner_x0 [expr {$centre_y - $half}] $inner_x1 [expr {$centre_y + $half}]] \
+  $allocator
+
+# The spine's row stage sits on the centre line in row 1, between its
+# two partitions' spine edges and clear of the allocator.
 set row1 [[$block findInst u_port1] getBBox]
-fence row_stage [list [expr {$centre_x - $spine_inner}] [um [$row1 yMin]] \
-  [expr {$centre_x + $spine_inner}] [um [$row1 yMax]]] [cells_like "u_spine.u_row_stage.*"]
+set row_y0 [expr {max([um [$row1 yMin]], $centre_y + $half)}]
+set row_y1 [um [$row1 yMax]]
+set cells [cells_like u_spine.u_row_stage.*]
+set row_half [snap_up [expr {[scan_area_of $cells] / ($row_y1 - $row_y0) / $::env(ROW_STAGE_FILL) / 2}] 0.054]
+region row_stage [list [expr {$centre_x - $row_half}] $row_y0 [expr {$centre_x + $row_half}] $row_y1] $cells
 
 # ------------------------------------------------------------------
 # Pins
@@ -244,5 +287,12 @@ row_of_pins [names_like {ring_in_*}] [expr {$centre_x + 8.0}] $die_height
 row_of_pins [names_like {scan_in*}] [expr {$centre_x - 16.0}] $die_height
 row_of_pins [names_like {ring_out_*}] [expr {$centre_x + 8.0}] 0
 row_of_pins [names_like {scan_out*}] [expr {$centre_x - 16.0}] 0
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+check_macros
+check_endpoints
 
 save_stage 1_floorplan

@@ -22,8 +22,14 @@ if {[string match *.odb $::env(STAGE_INPUT)]} {
   link_design $::env(DESIGN_NAME)
 }
 
+# A test case can break the design here, ahead of the stage's checks.
+if {[info exists ::env(STAGE_BREAK)] && $::env(STAGE_BREAK) ne ""} {
+  source $::env(STAGE_BREAK)
+}
+
 # Constraints
-read_sdc $::env(SDC_FILE)
+source flow/checks.tcl
+read_constraints $::env(SDC_FILE)
 
 # Wires and layers
 source $::env(SET_RC_TCL)

@@ -30,5 +30,6 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MASTE
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+check_supplies
 
 save_stage 2_pdn

@@ -42,5 +42,6 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells xbar_port \
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $::env(PDN_M67_CUT_PITCH)
 
 pdngen
+check_supplies
 
 save_stage 2_pdn

@@ -9,9 +9,18 @@ foreach lef [concat $::env(SC_LEF) $::env(SRAM_LEF) $::env(BLOCK_LEFS)] {
 }
 read_def $::env(DEF_FILE)
 
-# Cells, macros and fences, without the grid, rows or pins
+# Supplies and the upper layers cover the cells, so they are left out
+# with the tracks.  Macros, cells, regions and the signal layers of the
+# pins stay.
+set hidden {
+  Nets/Power Nets/Ground
+  Layers/M7 Layers/M8 Layers/M9 Layers/V6 Layers/V7 Layers/V8
+  Tracks/Pref "Tracks/Non Pref"
+}
 set options {}
-foreach control {Layers/M1 Layers/M2 Layers/M5 Layers/M6 Layers/V1 Layers/V2 Layers/V4 Layers/V5} {
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options $::env(IMAGE_FILE)
+lappend options -display_option [list Misc/Regions true]
+
+save_image -width 1200 {*}$options $::env(IMAGE_FILE)

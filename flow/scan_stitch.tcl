@@ -86,13 +86,18 @@ dict set shares $largest [expr {[dict get $shares $largest] + $spare}]
 # Within a domain the flops fall into vertical strips of equal count,
 # and each strip is walked in bands from north to south, turning at
 # every band, so that a chain runs from its north scan input towards
-# its south scan output.
+# its south scan output.  The first turn is chosen so that the last
+# band runs towards the output pin and the chain ends beside it.
 set band_height 2.16
 proc location {inst} {
   lassign [$inst getLocation] x y
   return [list $x $y]
 }
-proc order_strip {strip} {
+proc pin_x {name} {
+  set box [[$::block findBTerm $name] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+proc order_strip {strip end_x} {
   set dbu [$::block getDefUnits]
   set band [expr {round($::band_height * $dbu)}]
   set keyed [lmap inst $strip {
@@ -102,7 +107,11 @@ proc order_strip {strip} {
   }]
   set ordered {}
   set rows [lsort -integer -unique [lmap item $keyed {lindex $item 0}]]
-  set turn 0
+  set last [lsearch -all -inline -index 0 -integer $keyed [lindex $rows end]]
+  set middle [expr {([tcl::mathfunc::min {*}[lmap item $last {lindex $item 1}]] \
+                    + [tcl::mathfunc::max {*}[lmap item $last {lindex $item 1}]]) / 2}]
+  set last_turn [expr {$end_x < $middle}]
+  set turn [expr {$last_turn ^ (([llength $rows] - 1) % 2)}]
   foreach row $rows {
     set in_row [lsearch -all -inline -index 0 -integer $keyed $row]
     set in_row [lsort -integer -index 1 [expr {$turn ? "-decreasing" : "-increasing"}] $in_row]
@@ -120,7 +129,8 @@ foreach name $domains {
   set size [expr {int(ceil([llength $by_x] / double($count)))}]
   for {set k 0} {$k < $count} {incr k} {
     set strip [lrange $by_x [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
-    lappend chains [list $name [order_strip $strip]]
+    set bit [lindex $chain_bits [llength $chains]]
+    lappend chains [list $name [order_strip $strip [pin_x "$::env(SCAN_OUT)\[$bit\]"]]]
   }
 }
 
@@ -181,5 +191,7 @@ foreach bit $chain_bits chain $chains {
   puts [format "scan_stitch: chain %d  %-9s %5d flops  ends on %s" \
     $bit $clock [llength $members] [$tail getName]]
 }
+
+check_endpoints
 
 save_stage 5_scan_stitch

@@ -21,7 +21,8 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Each flop is rebuilt under its own name with the same D, CLK and QN
-# nets.  SI stays open until the chains are stitched after placement.
+# nets, and in the same region group, since a new instance belongs to
+# none.  SI stays open until the chains are stitched after placement.
 set swapped 0
 set kept    [dict create]
 foreach inst [$block getInsts] {
@@ -39,8 +40,10 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
+  if {$group ne "NULL"} { $group addInst $scan_inst }
   dict for {pin net} $nets {
     if {$net ne "NULL"} { [$scan_inst findITerm $pin] connect $net }
   }
@@ -48,6 +51,8 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 global_connect
+check_supplies
+check_endpoints 1
 
 puts "scan_swap: $swapped flops replaced by scan flops"
 dict for {name count} $kept {

@@ -51,6 +51,12 @@ export SCAN_OUT             = scan_out
 export SYNC_FIRST_STAGE     = *.first$$*
 export SCAN_BITS            = 0 1 2 3
 
+# Chains 0 to 2 take the core_clk flops in strips of equal count from
+# the spine edge, and chain 3 the ring node beside the ring pins.  Each
+# spot is the share of the die width from the spine edge where that
+# chain's pins sit.
+export SCAN_PIN_SPOTS       = 0.17 0.50 0.83 0.07
+
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
