@@ -51,6 +51,8 @@ module port_ring_node
   logic [RING_BITS-1:0] reply_data;
   logic                 acknowledge;
   logic                 acknowledge_seen;
+  logic                 refusal;
+  logic                 refusal_seen;
   logic                 core_ready_seen;
   logic [1:0]           response_status;
   logic [RING_BITS-1:0] response_data;
@@ -63,6 +65,13 @@ module port_ring_node
     .rst_n (ring_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_seen)
+  );
+
+  sync_2ff u_refusal_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (refusal),
+    .q     (refusal_seen)
   );
 
   sync_2ff u_core_reset_sync (
@@ -112,10 +121,10 @@ module port_ring_node
           if (!core_ready_seen) begin
             request    <= 1'b0;
             ring_state <= RING_HEADER;
-          end else if (request && acknowledge_seen) begin
+          end else if (request && (acknowledge_seen || refusal_seen)) begin
             request    <= 1'b0;
             ring_state <= RING_HEADER;
-          end else if (!acknowledge_seen) begin
+          end else if (!acknowledge_seen && !refusal_seen) begin
             request <= 1'b1;
           end
         end
@@ -145,6 +154,9 @@ module port_ring_node
     end else if ((ring_state == RING_ACCESS) && request && acknowledge_seen) begin
       reply_status <= response_status;
       reply_data   <= response_data;
+    end else if ((ring_state == RING_ACCESS) && request && refusal_seen) begin
+      reply_status <= RING_CORE_RESET;
+      reply_data   <= '0;
     end
   end
 
@@ -198,17 +210,23 @@ module port_ring_node
   );
 
   // After a reset of either domain the core half arms only once it has seen
-  // the request low, so a request left high across the reset is answered
-  // with the reset status and never performed.
+  // the request low, so a request left high across the reset is refused and
+  // never performed. The refusal has its own line and leaves the response
+  // flops alone, because the ring half may still be sampling them on an
+  // acknowledge raised before a short core reset.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !ring_ready_seen) begin
       acknowledge <= 1'b0;
+      refusal     <= 1'b0;
       armed       <= 1'b0;
     end else if (!request_seen) begin
       acknowledge <= 1'b0;
+      refusal     <= 1'b0;
       armed       <= 1'b1;
-    end else begin
+    end else if (armed) begin
       acknowledge <= 1'b1;
+    end else begin
+      refusal <= 1'b1;
     end
   end
 
@@ -288,11 +306,11 @@ module port_ring_node
     end
   end
 
-  // The response stays in these flops while the acknowledge is high
+  // Loaded only by a performed access and held until the next one
   always_ff @(posedge core_clk) begin
-    if (request_seen && !acknowledge) begin
-      response_status <= armed ? access_status : RING_CORE_RESET;
-      response_data   <= armed ? access_value : '0;
+    if (access) begin
+      response_status <= access_status;
+      response_data   <= access_value;
     end
   end
 
