@@ -10,6 +10,7 @@ module port_egress
   input  logic                 rst_n,
   input  logic                 test_enable,
   input  logic                 link_up,
+  input  logic                 link_enable,
   input  logic                 link_ready,
   input  logic                 link_peer_ready,
 
@@ -128,7 +129,7 @@ module port_egress
     if (!rst_n) begin
       link_tx_valid <= 1'b0;
     end else begin
-      link_tx_valid <= out_valid && link_ready && link_peer_ready;
+      link_tx_valid <= out_valid && link_enable && link_ready && link_peer_ready;
     end
   end
 

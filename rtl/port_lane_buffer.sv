@@ -18,8 +18,10 @@ module port_lane_buffer
   input  logic [PORT_BITS-1:0]                  write_egress,
   output logic [LANES-1:0]                      lane_full,
   input  logic                                  refund_valid,
-  input  logic [LANE_BITS-1:0]                  refund_lane,
+  input  logic                                  reserve_valid,
+  input  logic [LANE_BITS-1:0]                  space_lane,
   input  logic [LANES-1:0]                      lane_closing,
+  input  logic                                  tail_owed,
 
   // Announcements
   output logic [LANES-1:0]                      front_valid,
@@ -34,6 +36,7 @@ module port_lane_buffer
 
   // Credit return
   input  logic                                  link_up,
+  input  logic                                  link_enable,
   input  logic                                  link_ready,
   input  logic                                  link_peer_ready,
   output logic                                  link_rx_credit_valid,
@@ -83,6 +86,7 @@ module port_lane_buffer
   logic [LANES-1:0]      write_hit;
   logic [LANES-1:0]      announce_hit;
   logic [LANES-1:0]      refund_hit;
+  logic [LANES-1:0]      reserve_hit;
   address_t              write_address;
   address_t              read_address;
   descriptor_t           write_descriptor;
@@ -94,7 +98,8 @@ module port_lane_buffer
     for (int l = 0; l < LANES; l++) begin
       write_hit[l]    = write_valid && (write_lane == LANE_BITS'(l));
       announce_hit[l] = announce_select[l];
-      refund_hit[l]   = refund_valid && (refund_lane == LANE_BITS'(l));
+      refund_hit[l]   = refund_valid && (space_lane == LANE_BITS'(l));
+      reserve_hit[l]  = reserve_valid && (space_lane == LANE_BITS'(l));
       if (write_lane == LANE_BITS'(l)) begin
         write_address = entry_address(l, write_index[l]);
       end
@@ -292,8 +297,13 @@ module port_lane_buffer
   // While the link is down the space not yet granted is recomputed from the
   // held entries, so that the whole free space is granted at link-up. A lane
   // that holds a full buffer and owes a closing tail reads -1.
+  // A closing tail owed after an overrun takes an entry that no credit
+  // covered, so it is taken off the ungranted space as soon as it is owed.
+  // The credit register also looks at link_enable, which loads link_ready at
+  // the same edge, so that no credit leaves in the first cycle of a disable.
   space_t               ungranted [LANES];
   logic [LANES-1:0]     credit_ready;
+  logic                 credit_found;
   logic                 credit_pick;
   logic [LANE_BITS-1:0] credit_lane;
   logic [LANE_BITS-1:0] credit_last;
@@ -304,16 +314,17 @@ module port_lane_buffer
     for (int l = 0; l < LANES; l++) begin
       credit_ready[l] = link_up && (ungranted[l] >= space_t'(CREDIT_FLITS));
     end
-    credit_pick = 1'b0;
-    credit_lane = '0;
+    credit_found = 1'b0;
+    credit_lane  = '0;
     for (int step = 1; step <= LANES; step++) begin
       for (int l = 0; l < LANES; l++) begin
-        if (!credit_pick && credit_ready[l] && (credit_last == LANE_BITS'((l + LANES - step) % LANES))) begin
-          credit_pick = 1'b1;
-          credit_lane = LANE_BITS'(l);
+        if (!credit_found && credit_ready[l] && (credit_last == LANE_BITS'((l + LANES - step) % LANES))) begin
+          credit_found = 1'b1;
+          credit_lane  = LANE_BITS'(l);
         end
       end
     end
+    credit_pick = credit_found && !tail_owed;
   end
 
   always_comb begin
@@ -325,7 +336,8 @@ module port_lane_buffer
                     + space_t'(announce_hit[l]);
       up_space[l]   = ungranted[l]
                     + space_t'(announce_hit[l])
-                    + space_t'(refund_hit[l]);
+                    + space_t'(refund_hit[l])
+                    - space_t'(reserve_hit[l]);
       if (credit_pick && (credit_lane == LANE_BITS'(l))) begin
         up_space[l] = up_space[l] - space_t'(CREDIT_FLITS);
       end
@@ -350,7 +362,7 @@ module port_lane_buffer
       link_rx_credit_valid <= 1'b0;
       link_rx_credit_lane  <= '0;
     end else begin
-      link_rx_credit_valid <= credit_pick && link_ready && link_peer_ready;
+      link_rx_credit_valid <= credit_pick && link_enable && link_ready && link_peer_ready;
       if (credit_pick) begin
         credit_last         <= credit_lane;
         link_rx_credit_lane <= credit_lane;

@@ -33,8 +33,14 @@ module port_rx_frame
   output logic [1:0]                    write_type,
   output logic [PORT_BITS-1:0]          write_egress,
   output logic                          refund_valid,
-  output logic [LANE_BITS-1:0]          refund_lane,
+  output logic                          reserve_valid,
+  output logic [LANE_BITS-1:0]          space_lane,
   output logic [LANES-1:0]              lane_closing,
+  output logic                          tail_owed,
+
+  // Returned credits
+  input  logic                          credit_valid,
+  input  logic [LANE_BITS-1:0]          credit_lane,
 
   // Error events
   output logic                          crc_error,
@@ -89,6 +95,7 @@ module port_rx_frame
   logic [LANES-1:0]     close_pending;
   logic [PORT_BITS-1:0] packet_egress [LANES];
   logic [31:0]          lane_crc      [LANES];
+  logic [LANES-1:0]     granted_empty;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -107,7 +114,7 @@ module port_rx_frame
   logic                 rx_tail;
   logic                 rx_lane_valid;
   frame_state_t         rx_state;
-  logic                 rx_full;
+  logic                 rx_overrun;
   logic [31:0]          rx_crc;
   logic [31:0]          crc_start;
   logic [31:0]          crc_next;
@@ -124,13 +131,13 @@ module port_rx_frame
     route_direction  = rx_flit[DIRECTION_BIT];
     rx_lane_valid    = 1'b0;
     rx_state         = STATE_IDLE;
-    rx_full          = 1'b0;
+    rx_overrun       = 1'b0;
     rx_crc           = CRC_INIT;
     for (int l = 0; l < LANES; l++) begin
       if (rx_lane == LANE_BITS'(l)) begin
         rx_lane_valid    = 1'b1;
         rx_state         = state[l];
-        rx_full          = lane_full[l];
+        rx_overrun       = granted_empty[l];
         rx_crc           = lane_crc[l];
       end
     end
@@ -146,6 +153,60 @@ module port_rx_frame
   );
 
   assign crc_good = crc_next == CRC_RESIDUE;
+
+  // ==========================================================================
+  // Granted space
+  // ==========================================================================
+
+  // A credit that the partner takes at an edge can carry a flit from the
+  // next edge on. It is counted one edge late, in step with the framing
+  // stage, which sees each flit one edge after the link accepted it.
+  localparam int GRANT_BITS = $clog2(LANE_DEPTH + 1);
+
+  typedef logic [GRANT_BITS-1:0] grant_t;
+
+  logic                 credit_taken;
+  logic [LANE_BITS-1:0] credit_taken_lane;
+  grant_t               granted       [LANES];
+  grant_t               granted_next  [LANES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_taken <= 1'b0;
+    end else begin
+      credit_taken <= credit_valid && link_ready && link_peer_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    credit_taken_lane <= credit_lane;
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      granted_next[l] = granted[l];
+      if (credit_taken && (credit_taken_lane == LANE_BITS'(l))) begin
+        granted_next[l] = granted_next[l] + grant_t'(CREDIT_FLITS);
+      end
+      if (rx_valid && (rx_lane == LANE_BITS'(l)) && !granted_empty[l]) begin
+        granted_next[l] = granted_next[l] - grant_t'(1);
+      end
+    end
+  end
+
+  // The empty flag is registered so that the framing decision starts
+  // without a compare
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!rst_n || !link_up) begin
+        granted[l]       <= '0;
+        granted_empty[l] <= 1'b1;
+      end else begin
+        granted[l]       <= granted_next[l];
+        granted_empty[l] <= granted_next[l] == '0;
+      end
+    end
+  end
 
   // ==========================================================================
   // Framing decision
@@ -178,8 +239,7 @@ module port_rx_frame
 
     if (rx_valid && !rx_lane_valid) begin
       count_lane = 1'b1;
-    end else if (rx_valid && rx_full) begin
-      // A flit that finds no free entry had no credit, so nothing is refunded
+    end else if (rx_valid && rx_overrun) begin
       count_overrun = 1'b1;
       open_close    = rx_state == STATE_PACKET;
       if (rx_tail) begin
@@ -243,6 +303,10 @@ module port_rx_frame
       end
     end
   end
+
+  // Credits stop from the cycle in which a tail becomes owed, so that no
+  // flit of a later packet can be granted ahead of it
+  assign tail_owed = (|close_pending) || open_close;
 
   // ==========================================================================
   // Lane state registers
@@ -315,6 +379,7 @@ module port_rx_frame
     if (!rst_n) begin
       write_valid   <= 1'b0;
       refund_valid  <= 1'b0;
+      reserve_valid <= 1'b0;
       crc_error     <= 1'b0;
       frame_error   <= 1'b0;
       route_failure <= 1'b0;
@@ -323,6 +388,7 @@ module port_rx_frame
     end else begin
       write_valid   <= write_next;
       refund_valid  <= drop_refund;
+      reserve_valid <= open_close;
       crc_error     <= count_crc;
       frame_error   <= count_frame;
       route_failure <= count_route;
@@ -336,8 +402,8 @@ module port_rx_frame
       write_lane <= close_lane;
       write_type <= write_is_close ? TYPE_TAIL : rx_type;
     end
-    if (drop_refund) begin
-      refund_lane <= rx_lane;
+    if (drop_refund || open_close) begin
+      space_lane <= rx_lane;
     end
   end
 
@@ -369,6 +435,20 @@ module port_rx_frame
 
   always_ff @(posedge write_clk) begin
     write_flit <= flit_next;
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (granted_empty[l] == (granted[l] == '0)) && (granted[l] <= grant_t'(LANE_DEPTH)))
+      else $error("granted space out of range on lane %0d", l);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      ((take_flit || take_close) && (rx_lane == LANE_BITS'(l))) |-> (!lane_full[l] && !close_pending[l]))
+      else $error("granted flit without an entry, or ahead of a closing tail, on lane %0d", l);
   end
 
 endmodule

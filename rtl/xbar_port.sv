@@ -104,8 +104,10 @@ module xbar_port
   logic [1:0]                      write_type;
   logic [PORT_BITS-1:0]            write_egress;
   logic                            refund_valid;
-  logic [LANE_BITS-1:0]            refund_lane;
+  logic                            reserve_valid;
+  logic [LANE_BITS-1:0]            space_lane;
   logic [LANES-1:0]                lane_closing;
+  logic                            tail_owed;
   logic                            crc_error;
   logic                            frame_error;
   logic                            route_failure;
@@ -134,8 +136,12 @@ module xbar_port
     .write_type      (write_type),
     .write_egress    (write_egress),
     .refund_valid    (refund_valid),
-    .refund_lane     (refund_lane),
+    .reserve_valid   (reserve_valid),
+    .space_lane      (space_lane),
     .lane_closing    (lane_closing),
+    .tail_owed       (tail_owed),
+    .credit_valid    (link_rx_credit_valid),
+    .credit_lane     (link_rx_credit_lane),
     .crc_error       (crc_error),
     .frame_error     (frame_error),
     .route_failure   (route_failure),
@@ -184,8 +190,10 @@ module xbar_port
     .write_egress         (write_egress),
     .lane_full            (lane_full),
     .refund_valid         (refund_valid),
-    .refund_lane          (refund_lane),
+    .reserve_valid        (reserve_valid),
+    .space_lane           (space_lane),
     .lane_closing         (lane_closing),
+    .tail_owed            (tail_owed),
     .front_valid          (front_valid),
     .front_descriptor     (front_descriptor),
     .announce_valid       (announce_valid),
@@ -194,6 +202,7 @@ module xbar_port
     .launch_valid         (launch_valid),
     .launch_lane          (launch_lane),
     .link_up              (link_up),
+    .link_enable          (link_enable),
     .link_ready           (link_ready),
     .link_peer_ready      (link_peer_ready),
     .link_rx_credit_valid (link_rx_credit_valid),
@@ -236,6 +245,7 @@ module xbar_port
     .rst_n                (core_reset_n),
     .test_enable          (scan_en),
     .link_up              (link_up),
+    .link_enable          (link_enable),
     .link_ready           (link_ready),
     .link_peer_ready      (link_peer_ready),
     .xb_out_valid         (xb_out_valid),
