@@ -229,7 +229,8 @@ more flits of ungranted space, taking the lanes in round-robin order, and
 subtracts eight from that lane. While the link is down, each lane's ungranted
 space is its 64 flits less the flits it still holds (in the buffer and in the
 ingress pipeline) and less one for a closing tail not yet written (section
-6.2). While any closing tail is owed, no credit is returned on any lane. At
+6.2). A closing tail owed while the link is up takes one flit off the lane's
+ungranted space in the same way. While any closing tail is owed, no credit is returned on any lane. At
 link-up the receiver therefore grants its whole free space within ``LANES``
 times eight cycles of the last closing tail, whether it or its partner was
 reset.
@@ -512,20 +513,28 @@ short.
 ----------------------------
 
 Let E1 be the first rising edge of a clock at which its reset input is sampled
-high, and E2, E3 and E4 the edges after it. The first transfer that each
-interface accepts is given below.
+high, and E2 to E7 the edges after it. The first transfer that each interface
+accepts is given below, for a partner whose own reset has already ended.
 
 .. table:: First accepted transfer after a reset
 
    =========================================  ===============  ==========================================
    Interface                                  Reset            First edge that accepts a transfer
    =========================================  ===============  ==========================================
-   ``linkP_rx_*``, ``linkP_tx_credit_*``      ``core_rst_n``   E4 (``linkP_ready`` is first 1 after E3)
+   ``linkP_tx_credit_*``                      ``core_rst_n``   E4 (``linkP_ready`` is first 1 after E3)
+   ``linkP_rx_credit_*`` (output)             ``core_rst_n``   first credit driven after E5
+   ``linkP_rx_*``                             ``core_rst_n``   E7, a flit sent in the cycle after the
+                                                               first credit
    row bus inputs                             ``core_rst_n``   E3
    ``ring_in_*``                              ``ring_rst_n``   E3 of ``ring_clk``
    port register access                       ``core_rst_n``   first request that reaches the node after
                                                                the ring sees the core domain out of reset
    =========================================  ===============  ==========================================
+
+The link samples ``linkP_rx_*`` from E4, but a flit sent before the partner
+holds a credit for its lane is an overrun (section 5.2), so the first flit
+that is buffered is the one sent in the cycle after the first credit for its
+lane appears on ``linkP_rx_credit_*``.
 
 12. Contention
 ==============
