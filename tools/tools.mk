@@ -119,3 +119,29 @@ eqcheck-xbar_port: $(SYN)/xbar_port/synth.v tools/eqcheck/xbar_port.job tools/st
 	  $(EQCHECK) --config xbar_port.job > eqcheck.out 2>&1 || status=$$?; } && \
 	  grep Verdict eqcheck.out | tail -1 && cat runtime.txt && exit $$status
 
+
+# ------------------------------------------------------------------
+# Own tests in the simulator
+# ------------------------------------------------------------------
+
+POPPY           ?= poppy
+ALLOCATOR_TESTS ?= uniform permutation starvation
+ALLOCATOR_RTL   ?= rtl/xbar_pkg.sv rtl/spine_allocator.sv
+
+.PHONY: test-allocator
+
+test-allocator:
+	@mkdir -p $(BUILD)/tests/allocator
+	@pass=0; fail=0; \
+	for test in $(ALLOCATOR_TESTS); do \
+	  log=$(BUILD)/tests/allocator/$$test.log; \
+	  if $(POPPY) sim $(ALLOCATOR_RTL) tests/allocator/allocator_tb.sv --top allocator_tb \
+	       +test=$$test +cycles=20000 > $$log 2>&1 && grep -q "TEST PASS" $$log; then \
+	    pass=$$((pass + 1)); \
+	  else \
+	    fail=$$((fail + 1)); echo "allocator $$test failed, see $$log"; \
+	  fi; \
+	  grep FIGURE $$log || true; \
+	done; \
+	echo "allocator: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
