@@ -317,7 +317,9 @@ foreach bit $::env(SCAN_BITS) spot $::env(SCAN_PIN_SPOTS) {
 # ------------------------------------------------------------------
 
 # Each row bus register sits at its input pin, held there by a fence
-# along that edge.  The registers are found from the input ports.
+# beside the row pins of that edge.  A fence keeps every other cell out,
+# so it spans the row pins alone.  The registers are found from the
+# input ports.
 proc registers_at {ports} {
   set registers {}
   foreach name $ports {
@@ -334,11 +336,13 @@ proc registers_at {ports} {
 }
 
 set band $::env(EDGE_REGISTER_BAND)
+set row_y0 [snap_down [expr {$row_low - $gap}] $row_height]
+set row_y1 [snap_up [expr {$row_high + $gap}] $row_height]
 set fences [list \
   row_link  [registers_at [ports_like {row_outer_in_*}]] \
-    [list [expr {$core_x1 - $band}] $margin $core_x1 $core_y1] \
+    [list [expr {$core_x1 - $band}] $row_y0 $core_x1 $row_y1] \
   row_spine [registers_at [ports_like {row_inner_in_*}]] \
-    [list $core_x0 $margin [expr {$core_x0 + $band}] $core_y1]]
+    [list $core_x0 $row_y0 [expr {$core_x0 + $band}] $row_y1]]
 foreach {fence registers box} $fences {
   set region [odb::dbRegion_create $block $fence]
   lassign $box x0 y0 x1 y1

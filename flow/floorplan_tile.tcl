@@ -180,29 +180,60 @@ proc scan_area_of {insts} {
 }
 
 # Each crossbar output register, its select register and its data gate
-# sit in a strip beside the output partition's keep-out.  The first
+# sit in a band beside the output partition's keep-out.  The first
 # select register stays with the allocator, which loads it.
+set groups [dict create]
+for {set port 0} {$port < 8} {incr port} {
+  set output [string map [list @ $port] {u_spine.u_crossbar.g_output\\\[@\\\].*}]
+  dict set groups crossbar$port [cells_like $output *.select_early*]
+}
+dict set groups allocator [concat [cells_like u_spine.u_allocator.*] \
+  [cells_like {u_spine.u_crossbar.g_output\\\[*\\\].select_early*}]]
+
+# Logic joins a group when it lies in the fan-in of that group's
+# registers and of no other group's.  The multiplexers then spread
+# along the spine beside their outputs instead of crowding its centre,
+# and the allocator's logic stays inside its block.
+set owners [dict create]
+dict for {name registers} $groups {
+  set data_pins [lmap inst $registers {
+    set pin [$inst findITerm D]
+    if {$pin eq "NULL"} continue
+    sta::db_to_sta_pin $pin
+  }]
+  foreach cell [get_fanin -to $data_pins -only_cells -flat -trace_arcs timing] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} continue
+    dict lappend owners $inst $name
+  }
+}
+dict for {inst names} $owners {
+  set names [lsort -unique $names]
+  if {[llength $names] == 1} {
+    dict lappend groups $names $inst
+  }
+}
+
+set inner_x0 $spine_x0
+set inner_x1 $spine_x1
 for {set port 0} {$port < 8} {incr port} {
   set box [[$block findInst u_port$port] getBBox]
   set y0 [um [$box yMin]]
   set y1 [um [$box yMax]]
-  set output [string map [list @ $port] {u_spine.u_crossbar.g_output\\\[@\\\].*}]
-  set cells [cells_like $output *.select_early*]
+  set cells [dict get $groups crossbar$port]
   set width [snap_up [expr {[scan_area_of $cells] / ($y1 - $y0) / $::env(CROSSBAR_FILL)}] 0.054]
   set x0 [expr {$port < 4 ? $spine_x0 + $halo_x : $spine_x1 - $halo_x - $width}]
   region crossbar$port [list $x0 $y0 [expr {$x0 + $width}] $y1] $cells
+  set inner_x0 [expr {$port < 4 ? max($inner_x0, $x0 + $width) : $inner_x0}]
+  set inner_x1 [expr {$port < 4 ? $inner_x1 : min($inner_x1, $x0)}]
 }
 
 # The allocator sits at the centre of the spine, where the announcements
-# of all rows meet.  It leaves CROSSBAR_BAND on each side for the
-# multiplexers of the two middle rows.
+# of all rows meet, across the width between the crossbar bands.
 set centre_x [expr {($spine_x0 + $spine_x1) / 2}]
 set centre_y [expr {$die_height / 2}]
-set band [expr {$::env(CROSSBAR_BAND)}]
-set inner_x0 [expr {$spine_x0 + $band}]
-set inner_x1 [expr {$spine_x1 - $band}]
-set allocator [concat [cells_like u_spine.u_allocator.*] \
-  [cells_like {u_spine.u_crossbar.g_output\\\[*\\\].select_early*}]]
+set allocator [dict get $groups allocator]
 set half [expr {[scan_area_of $allocator] / ($inner_x1 - $inner_x0) / $::env(ALLOCATOR_FILL) / 2}]
 region allocator [list $inner_x0 [expr {$centre_y - $half}] $inner_x1 [expr {$centre_y + $half}]] \
   $allocator

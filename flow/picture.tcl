@@ -23,4 +23,6 @@ foreach control $hidden {
 }
 lappend options -display_option [list Misc/Regions true]
 
-save_image -width 1200 {*}$options $::env(IMAGE_FILE)
+# The viewer skips cells narrower than a few pixels, so the picture is
+# drawn wide enough for the tile's cells and scaled down afterwards.
+save_image -width 2400 {*}$options $::env(IMAGE_FILE)
