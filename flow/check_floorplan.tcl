@@ -160,6 +160,43 @@ if {$top} {
 }
 
 # ------------------------------------------------------------------
+# Regions
+# ------------------------------------------------------------------
+
+# Each region of the floorplan must hold its cells, and every one of
+# them must lie inside it.  A flop rebuilt outside its group leaves the
+# region empty without any other sign.
+set goal [expr {$top ? {crossbar0 crossbar1 crossbar2 crossbar3 crossbar4 crossbar5 crossbar6 crossbar7 allocator row_stage}
+                     : {row_link row_spine}}]
+set found {}
+foreach region [$block getRegions] {
+  lappend found [$region getName]
+  set members 0
+  set outside {}
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr members
+      set box [$inst getBBox]
+      set inside 0
+      foreach area [$region getBoundaries] {
+        if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax]
+            && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} { lappend outside [$inst getName] }
+    }
+  }
+  check region.cells [expr {$members > 0 && [llength $outside] == 0}] \
+    "[$region getName] holds $members cells, [llength $outside] outside it [lrange $outside 0 2]"
+}
+set missing [lmap name $goal {
+  if {[lsearch -exact $found $name] >= 0} continue
+  set name
+}]
+check region.present [expr {[llength $missing] == 0}] "[llength $goal] regions expected, missing: $missing"
+
+# ------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------
 
