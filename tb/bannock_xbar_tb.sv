@@ -1,0 +1,867 @@
+// ----------------------------------------------------------------------------
+// bannock_xbar_tb.sv
+// Self-checking testbench of the crossbar tile
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module bannock_xbar_tb;
+
+  import xbar_ref_pkg::*;
+  import xbar_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  localparam real RING_PERIOD_NS = 4.0;
+
+  real  core_period_ns = 0.8889;
+  real  core_high_ns   = 0.444;
+  logic core_clk       = 1'b0;
+  logic ring_clk       = 1'b0;
+  logic core_rst_n     = 1'b0;
+  logic ring_rst_n;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.8889;
+    core_high_ns = real'(longint'(core_period_ns * 500.0)) / 1000.0;
+    #0.2;
+    forever begin
+      core_clk = 1'b1;
+      #(core_high_ns);
+      core_clk = 1'b0;
+      #(core_period_ns - core_high_ns);
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle++;
+
+  // ==========================================================================
+  // Tile and its neighbours
+  // ==========================================================================
+
+  logic         rx_valid        [PORTS];
+  logic [255:0] rx_flit         [PORTS];
+  logic         rx_credit_valid [PORTS];
+  logic [2:0]   rx_credit_lane  [PORTS];
+  logic         tx_valid        [PORTS];
+  logic [255:0] tx_flit         [PORTS];
+  logic         tx_credit_valid [PORTS];
+  logic [2:0]   tx_credit_lane  [PORTS];
+  logic         ready           [PORTS];
+  logic         peer_ready      [PORTS];
+
+  logic         row_eb_in_valid;
+  logic [127:0] row_eb_in_data;
+  logic         row_eb_out_valid;
+  logic [127:0] row_eb_out_data;
+  logic         row_wb_in_valid;
+  logic [127:0] row_wb_in_data;
+  logic         row_wb_out_valid;
+  logic [127:0] row_wb_out_data;
+
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+
+  logic [35:0]  scan_out;
+
+`define LINK(P) \
+    .link``P``_rx_valid        (rx_valid[P]), \
+    .link``P``_rx_flit         (rx_flit[P]), \
+    .link``P``_rx_credit_valid (rx_credit_valid[P]), \
+    .link``P``_rx_credit_lane  (rx_credit_lane[P]), \
+    .link``P``_tx_valid        (tx_valid[P]), \
+    .link``P``_tx_flit         (tx_flit[P]), \
+    .link``P``_tx_credit_valid (tx_credit_valid[P]), \
+    .link``P``_tx_credit_lane  (tx_credit_lane[P]), \
+    .link``P``_ready           (ready[P]), \
+    .link``P``_peer_ready      (peer_ready[P]),
+
+  bannock_xbar dut (
+    .core_clk         (core_clk),
+    .ring_clk         (ring_clk),
+    .core_rst_n       (core_rst_n),
+    .ring_rst_n       (ring_rst_n),
+    `LINK(0)
+    `LINK(1)
+    `LINK(2)
+    `LINK(3)
+    `LINK(4)
+    `LINK(5)
+    `LINK(6)
+    `LINK(7)
+    .row_eb_in_valid  (row_eb_in_valid),
+    .row_eb_in_data   (row_eb_in_data),
+    .row_eb_out_valid (row_eb_out_valid),
+    .row_eb_out_data  (row_eb_out_data),
+    .row_wb_in_valid  (row_wb_in_valid),
+    .row_wb_in_data   (row_wb_in_data),
+    .row_wb_out_valid (row_wb_out_valid),
+    .row_wb_out_data  (row_wb_out_data),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data),
+    .scan_en          (1'b0),
+    .scan_in          (36'd0),
+    .scan_out         (scan_out)
+  );
+
+`undef LINK
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_partner
+    xbar_link_partner #(.PORT(port)) u_partner (
+      .core_clk        (core_clk),
+      .rx_valid        (rx_valid[port]),
+      .rx_flit         (rx_flit[port]),
+      .rx_credit_valid (rx_credit_valid[port]),
+      .rx_credit_lane  (rx_credit_lane[port]),
+      .tx_valid        (tx_valid[port]),
+      .tx_flit         (tx_flit[port]),
+      .tx_credit_valid (tx_credit_valid[port]),
+      .tx_credit_lane  (tx_credit_lane[port]),
+      .ready           (ready[port]),
+      .peer_ready      (peer_ready[port])
+    );
+  end
+
+  xbar_row_checker #(.EASTBOUND(1'b1)) u_row_east (
+    .core_clk  (core_clk),
+    .in_valid  (row_eb_in_valid),
+    .in_data   (row_eb_in_data),
+    .out_valid (row_eb_out_valid),
+    .out_data  (row_eb_out_data)
+  );
+
+  xbar_row_checker #(.EASTBOUND(1'b0)) u_row_west (
+    .core_clk  (core_clk),
+    .in_valid  (row_wb_in_valid),
+    .in_data   (row_wb_in_data),
+    .out_valid (row_wb_out_valid),
+    .out_data  (row_wb_out_data)
+  );
+
+  xbar_ring_controller u_ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .in_valid   (ring_in_valid),
+    .in_data    (ring_in_data),
+    .out_valid  (ring_out_valid),
+    .out_data   (ring_out_data)
+  );
+
+  // ==========================================================================
+  // Monitors
+  // ==========================================================================
+
+  // Links that must stay up, as through a ring reset
+  bit keep_links_up = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (keep_links_up)
+      for (int port = 0; port < PORTS; port++)
+        if (ready[port] !== 1'b1)
+          fail($sformatf("port %0d: link_ready is %b, expected to stay 1", port, ready[port]));
+  end
+
+  // Nothing leaves the tile while the core domain is held in reset
+  bit core_in_reset = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (armed && core_in_reset)
+      for (int port = 0; port < PORTS; port++)
+        if (ready[port] !== 1'b0 || tx_valid[port] !== 1'b0 || rx_credit_valid[port] !== 1'b0)
+          fail($sformatf("port %0d: ready %b, tx_valid %b, rx_credit_valid %b during the core reset", port,
+                         ready[port], tx_valid[port], rx_credit_valid[port]));
+  end
+
+  // ==========================================================================
+  // Steps
+  // ==========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic void traffic(input int mode, input int shortest, input int longest, input int lanes);
+    generate_shortest = shortest;
+    generate_longest  = longest;
+    generate_lanes    = lanes;
+    for (int port = 0; port < PORTS; port++)
+      generate_mode[port] = mode;
+  endfunction
+
+  function automatic void every_egress_sure();
+    for (int port = 0; port < PORTS; port++)
+      egress_unsure[port] = 1'b0;
+  endfunction
+
+  // Core reset release with the exact first cycle of each interface.  The
+  // release falls between edges, so E1 is the next rising edge.
+  task automatic release_core(input bit first_transfer);
+    longint unsigned released;
+
+    @(negedge core_clk);
+    #0.1;
+    core_rst_n      = 1'b1;
+    core_in_reset   = 1'b0;
+    released        = cycle;
+    row_accept_from = released + 2;
+    early_cycle     = released + 2;
+    every_egress_sure();
+
+    if (first_transfer)
+      for (int port = 0; port < PORTS; port++) begin
+        xbar_tb_packet packet = make_packet(port, 2, (port + 1) % PORTS, 1);
+        packet.borrow = 1'b1;
+        send(packet);
+      end
+    for (int port = 0; port < PORTS; port++)
+      send_stop[port] = 1'b0;
+
+    // link_ready is 0 up to E3 and 1 from E3 on
+    for (int step = 0; step < 4; step++) begin
+      if (step > 0)
+        @(negedge core_clk);
+      if (faulty("ready") && step == 3)
+        break;
+      for (int port = 0; port < PORTS; port++)
+        if (ready[port] !== (step == 3))
+          fail($sformatf("port %0d: link_ready is %b in cycle E%0d after the core reset, expected %0d", port,
+                         ready[port], step, step == 3));
+    end
+    for (int port = 0; port < PORTS; port++)
+      junk_while_down[port] = 1'b0;
+    row_junk = 1'b0;
+  endtask
+
+  // Core reset in mid-traffic.  Every packet in the tile is lost, and flits
+  // are driven on every link all the while.
+  task automatic core_reset(input int hold_cycles, input bit first_transfer);
+    bit row_was = row_traffic;
+
+    row_traffic = 1'b0;
+    wait_cycles(6);
+    @(negedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    expect_none();
+    for (int port = 0; port < PORTS; port++) begin
+      models[port].core_reset();
+      generate_mode[port]   = GENERATE_OFF;
+      send_stop[port]       = 1'b1;
+      junk_while_down[port] = 1'b1;
+      for (int lane = 0; lane < LANE_CODES; lane++)
+        send_queue[port][lane].delete();
+    end
+    row_accept_from = '1;
+    row_junk        = 1'b1;
+    u_row_east.forget_last();
+    u_row_west.forget_last();
+    wait_cycles(2);
+    core_in_reset = 1'b1;
+    wait_cycles(hold_cycles);
+    row_traffic = row_was;
+    release_core(first_transfer);
+  endtask
+
+  // Whole free space granted within LANES times eight cycles of link-up
+  function automatic void expect_full_credit(input int port, input int borrowed_lane);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int wanted = LANE_DEPTH - (lane == borrowed_lane ? 1 : 0);
+      if (send_credit[port][lane] != wanted)
+        fail($sformatf("port %0d lane %0d: partner holds %0d flits of credit after link-up, expected %0d", port,
+                       lane, send_credit[port][lane], wanted));
+    end
+  endfunction
+
+  task automatic wait_links_up();
+    for (int waited = 0; waited < 200; waited++) begin
+      bit all_up = 1'b1;
+      for (int port = 0; port < PORTS; port++)
+        all_up &= link_up[port];
+      if (all_up)
+        break;
+      @(negedge core_clk);
+    end
+    wait_cycles(LANES * CREDIT_FLITS + 4);
+  endtask
+
+  // Stops new traffic and waits for every packet to come out.
+  task automatic drain(input int limit);
+    traffic(GENERATE_OFF, 1, 1, LANES);
+    for (int waited = 0; waited < limit; waited++) begin
+      if (queued_packets() == 0 && pending_required() == 0)
+        break;
+      @(negedge core_clk);
+    end
+    wait_cycles(40);
+    close_scoreboard();
+  endtask
+
+  // With the tile empty, each partner holds its lane's space less what
+  // the tile has not yet granted, fewer than eight flits.
+  function automatic void check_idle_credits();
+    for (int port = 0; port < PORTS; port++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        int full = LANE_DEPTH - models[port].lost[lane];
+        if (link_up[port] && (send_credit[port][lane] > full || send_credit[port][lane] <= full - CREDIT_FLITS))
+          fail($sformatf("port %0d lane %0d: partner holds %0d flits of credit with the tile empty, expected %0d to %0d",
+                         port, lane, send_credit[port][lane], full - CREDIT_FLITS + 1, full));
+      end
+  endfunction
+
+  // Error counters against the model, then cleared by a write
+  function automatic void check_counters(input int port, input bit clear);
+    string names[COUNTERS] = '{"CRC_ERRORS", "FRAME_ERRORS", "ROUTE_ERRORS", "OVERRUN_ERRORS", "LANE_ERRORS"};
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      int wanted = int'(models[port].counters[counter]);
+      if (faulty("counter") && counter == COUNT_FRAME && port == 3)
+        wanted++;
+      ring_read_counter(port, counter, wanted, $sformatf("port %0d %s", port, names[counter]));
+      if (clear) begin
+        ring_check(port, 2 + counter, 1'b1, 16'hFFFF, 2'b00, 16'h0000, "counter clear");
+        models[port].clear_counter(counter);
+      end
+    end
+  endfunction
+
+  task automatic ring_done();
+    while (ring_served != ring_issued)
+      @(negedge core_clk);
+  endtask
+
+  function automatic logic [15:0] port_status(int port, bit up);
+    return 16'((LANES << 4) | (up << 3) | port);
+  endfunction
+
+  // Measures each port's flits in and out over a window of cycles, and
+  // gives the lowest as percent of one flit a cycle.
+  task automatic measure(input int window, output int lowest);
+    longint unsigned in_start[PORTS];
+    longint unsigned out_start[PORTS];
+    lowest = 100;
+    for (int port = 0; port < PORTS; port++) begin
+      in_start[port]  = flits_in[port];
+      out_start[port] = flits_out[port];
+    end
+    wait_cycles(window);
+    for (int port = 0; port < PORTS; port++) begin
+      int in_pct  = int'((flits_in[port] - in_start[port]) * 100 / window);
+      int out_pct = int'((flits_out[port] - out_start[port]) * 100 / window);
+      $display("port %0d: %0d%% in, %0d%% out", port, in_pct, out_pct);
+      if (in_pct < lowest)
+        lowest = in_pct;
+      if (out_pct < lowest)
+        lowest = out_pct;
+    end
+  endtask
+
+  // Fills lane 2 of port 1: its output lane at port 5 gets no credit.
+  task automatic fill_lane();
+    for (int index = 0; index < 20; index++)
+      send(make_packet(1, 2, 5, 8));
+    for (int waited = 0; waited < 400 && send_credit[1][2] > 0; waited++)
+      @(negedge core_clk);
+    wait_cycles(10);
+    if (send_credit[1][2] != 0)
+      fail($sformatf("lane 2 of port 1 did not fill, partner still holds %0d flits of credit", send_credit[1][2]));
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  task automatic test_workload();
+    int lowest;
+    traffic(GENERATE_UNIFORM, 1, 8, LANES);
+    row_traffic = 1'b1;
+    wait_cycles(400);
+    measure(2000, lowest);
+    $display("FIGURE uniform_pct %0d", lowest);
+    if (lowest < 65)
+      fail($sformatf("uniform random traffic: lowest port %0d%%, below 65%%", lowest));
+    drain(4000);
+    check_idle_credits();
+    for (int port = 0; port < PORTS; port++)
+      check_counters(port, 1'b0);
+  endtask
+
+  task automatic test_permutation();
+    int lowest;
+    int shift_lowest;
+    for (int port = 0; port < PORTS; port++)
+      generate_egress[port] = PORTS - 1 - port;
+    traffic(GENERATE_PERMUTATION, 1, 16, LANES);
+    wait_cycles(200);
+    measure(800, lowest);
+    for (int port = 0; port < PORTS; port++)
+      generate_egress[port] = (port + 3) % PORTS;
+    wait_cycles(200);
+    measure(800, shift_lowest);
+    if (shift_lowest < lowest)
+      lowest = shift_lowest;
+    $display("FIGURE permutation_pct %0d", lowest);
+    if (lowest < 100)
+      fail($sformatf("permutation traffic: lowest port %0d%%, below 100%%", lowest));
+    drain(3000);
+  endtask
+
+  task automatic test_rowbus();
+    row_traffic = 1'b1;
+    wait_cycles(600);
+    row_traffic = 1'b0;
+    wait_cycles(10);
+    if (row_words < 200)
+      fail($sformatf("row bus: only %0d words came out", row_words));
+    if (row_latency_low == row_latency_high)
+      $display("FIGURE rowbus_cycles %0d", row_latency_high);
+    else
+      $display("FIGURE rowbus_cycles %0d", row_latency_high + 100);
+    $display("row bus: %0d words, %0d to %0d cycles", row_words, row_latency_low, row_latency_high);
+  endtask
+
+  task automatic test_core_reset();
+    // Mid-traffic with lane 2 of port 1 full
+    credit_hold[5][2] = 1'b1;
+    traffic(GENERATE_UNIFORM, 1, 8, 2);
+    row_traffic = 1'b1;
+    fill_lane();
+    wait_cycles(100);
+
+    // Ring accesses while the core domain is held in reset
+    fork
+      core_reset(500, 1'b1);
+      begin
+        wait_cycles(40);
+        ring_check(RING_STOP_NODE, 8'h01, 1'b0, 16'h0000, 2'b00, 16'h0000, "ring stop STATUS in core reset");
+        ring_check(RING_STOP_NODE, 8'h00, 1'b0, 16'h0000, 2'b00, RING_STOP_ID, "ring stop ID in core reset");
+        ring_check(3, 8'h01, 1'b0, 16'h0000, 2'b01, 16'h0000, "CONTROL read in core reset");
+        ring_check(6, 8'h01, 1'b1, 16'h0000, 2'b01, 16'h0000, "CONTROL write in core reset");
+        ring_done();
+        if (!core_in_reset)
+          fail("the ring accesses during the core reset took too long");
+        credit_hold[5][2] = 1'b0;
+      end
+    join
+    // Whole space granted again, less the flit sent in the first cycle
+    wait_cycles(LANES * CREDIT_FLITS + 8);
+    for (int port = 0; port < PORTS; port++)
+      expect_full_credit(port, 2);
+    ring_check(RING_STOP_NODE, 8'h01, 1'b0, 16'h0000, 2'b00, 16'h0001, "ring stop STATUS after core reset");
+    ring_check(6, 8'h01, 1'b0, 16'h0000, 2'b00, 16'h0001, "CONTROL after core reset");
+    ring_check(6, 8'h00, 1'b0, 16'h0000, 2'b00, port_status(6, 1'b1), "STATUS after core reset");
+
+    traffic(GENERATE_UNIFORM, 1, 8, LANES);
+    wait_cycles(600);
+    drain(3000);
+    for (int port = 0; port < PORTS; port += 3)
+      check_counters(port, 1'b0);
+    ring_done();
+
+    // A write completes, then a core reset of 8 cycles must not repeat it
+    ring_check(3, 8'h01, 1'b1, 16'h0000, 2'b00, 16'h0000, "CONTROL write 0");
+    ring_done();
+    wait_cycles(8);
+    if (ready[3] !== 1'b0)
+      fail("port 3: link_ready stays 1 after CONTROL.link_enable was written 0");
+    core_reset(8, 1'b0);
+    wait_cycles(300);
+    if (ready[3] !== 1'b1)
+      fail("port 3: link_ready is 0 after a short core reset: a CONTROL write was repeated");
+    ring_check(3, 8'h01, 1'b0, 16'h0000, 2'b00, 16'h0001, "CONTROL after a short core reset");
+
+    ring_done();
+
+    // A short core reset while a write crosses: done or refused, never repeated
+    ring_request(3, 8'h01, 1'b1, 16'h0000, 1'b0, 2'b00, 16'h0000, "CONTROL write cut by a core reset");
+    repeat (6) @(negedge ring_clk);
+    core_reset(8, 1'b0);
+    ring_done();
+    if (!ring_last.answered)
+      fail("ring: no answer to a write cut by a short core reset");
+    else if (ring_last.frame !== 32'hC301_0000 && ring_last.frame !== 32'hD301_0000)
+      fail($sformatf("ring: a write cut by a short core reset was answered %h", ring_last.frame));
+    wait_cycles(300);
+    if (ready[3] !== 1'b1)
+      fail("port 3: link_ready is 0 after a short core reset cut a CONTROL write");
+    ring_check(3, 8'h01, 1'b0, 16'h0000, 2'b00, 16'h0001, "CONTROL after a cut write");
+    wait_links_up();
+    check_idle_credits();
+  endtask
+
+  task automatic test_ring_reset();
+    // Mid-traffic with lane 2 of port 1 full, and LANE_ERRORS of port 6 at 3
+    credit_hold[5][2] = 1'b1;
+    for (int index = 0; index < 3; index++)
+      send(make_packet(6, 4 + index, 0, 1));
+    traffic(GENERATE_UNIFORM, 1, 8, 2);
+    row_traffic = 1'b1;
+    fill_lane();
+    ring_check(6, 8'h06, 1'b0, 16'h0000, 2'b00, 16'h0003, "LANE_ERRORS before the ring reset");
+    ring_done();
+
+    keep_links_up = 1'b1;
+    u_ring.reset_ring(7, 3, 70, 4, 6, 8'h06, 2'b00, 16'h0003);
+    keep_links_up = 1'b0;
+    credit_hold[5][2] = 1'b0;
+
+    ring_check(4, 8'h01, 1'b0, 16'h0000, 2'b00, 16'h0001, "CONTROL of port 4 after writes during the ring reset");
+    ring_check(RING_STOP_NODE, 8'h00, 1'b0, 16'h0000, 2'b00, RING_STOP_ID, "ring stop ID after the ring reset");
+    ring_check(7, 8'h00, 1'b0, 16'h0000, 2'b00, port_status(7, 1'b1), "port 7 STATUS after the ring reset");
+    traffic(GENERATE_UNIFORM, 1, 8, LANES);
+    wait_cycles(300);
+    drain(3000);
+    check_idle_credits();
+    check_counters(6, 1'b1);
+    check_counters(1, 1'b0);
+  endtask
+
+  task automatic test_errors();
+    xbar_tb_packet packet;
+
+    // CRC: a bad CRC field, a bad payload bit, poisoned on arrival with and without a good CRC
+    for (int index = 0; index < 6; index++) begin
+      packet = make_packet(2, 1, 6, 2 + index);
+      case (index)
+        1: packet.flits[packet.flits.size() - 1][5] ^= 1'b1;
+        2: packet.flits[0][100] ^= 1'b1;
+        3: begin
+          packet.flits[packet.flits.size() - 1][250] = 1'b1;
+          seal(packet.flits);
+        end
+        4: begin
+          packet.flits[packet.flits.size() - 1][250] = 1'b1;
+          packet.flits[packet.flits.size() - 1][31:0] = ~packet.flits[packet.flits.size() - 1][31:0];
+        end
+        default: ;
+      endcase
+      send(packet);
+    end
+
+    // Framing: a packet whose head became a body, then 64 flits on the same lane
+    packet = make_packet(3, 0, 7, 10);
+    packet.flits[0][255:254] = BODY;
+    send(packet);
+    send(make_packet(3, 0, 7, 64));
+
+    // Framing: an open packet closed by a head, then by a head and tail
+    packet = make_packet(3, 1, 5, 8);
+    packet.flits = packet.flits[0:2];
+    send(packet);
+    send(make_packet(3, 1, 0, 5));
+    packet = make_packet(3, 1, 6, 3);
+    packet.flits = packet.flits[0:1];
+    send(packet);
+    send(make_packet(3, 1, 2, 1));
+    send(make_packet(3, 1, 2, 4));
+
+    // Framing: a stray tail, and a head after a packet that lost its tail
+    packet = make_packet(3, 3, 1, 3);
+    send(make_packet(3, 3, 1, 1));
+    packet.flits = packet.flits[2:2];
+    send(packet);
+    packet = make_packet(3, 3, 1, 4);
+    set_pointer(packet, 12, 1'b0);
+    packet.flits = packet.flits[0:2];
+    send(packet);
+    send(make_packet(3, 3, 1, 2));
+
+    // Lane errors inside an open packet
+    packet = make_packet(4, 0, 1, 12);
+    packet.pause_at = 6;
+    send(packet);
+    wait_cycles(30);
+    for (int lane = LANES; lane < LANE_CODES; lane++)
+      send(make_packet(4, lane, 1, 1 + lane % 2));
+    wait_cycles(30);
+    send_queue[4][0][0].pause_at = -1;
+    wait_cycles(100);
+
+    // Overrun: output lane 3 of port 6 without credit, then 76 flits sent on 64 of space
+    credit_hold[6][3] = 1'b1;
+    send(make_packet(5, 3, 6, LANE_DEPTH));
+    wait_cycles(LANE_DEPTH + 60);
+    packet = make_packet(2, 3, 6, LANE_DEPTH + QUEUE_DEPTH + 8);
+    packet.ignore_credit = 1'b1;
+    packet.overrun_from  = LANE_DEPTH + QUEUE_DEPTH;
+    send(packet);
+    wait_cycles(LANE_DEPTH + 40);
+    credit_hold[6][3] = 1'b0;
+
+    drain(3000);
+    check_idle_credits();
+    for (int port = 2; port <= 5; port++)
+      check_counters(port, 1'b1);
+    check_counters(6, 1'b0);
+  endtask
+
+  task automatic test_route();
+    xbar_tb_packet packet;
+    int            pointers[7] = '{9, 10, 31, 0, 10, 11, 31};
+    xbar_tb_expect record;
+    logic [31:0]   pool;
+
+    // Pointer limits, on packets of three flits and single flits
+    for (int length = 3; length >= 1; length -= 2)
+      foreach (pointers[index]) begin
+        bit reply = index >= 3;
+        packet = make_packet(4, 1, 0, length);
+        packet.flits[0][247:216] = {2'b00, 30'(32'o1234567012)};
+        set_pointer(packet, pointers[index], reply);
+        send(packet);
+      end
+    wait_cycles(100);
+
+    // Round trips: every reply retraces its path and restores the pool
+    for (int trip = 0; trip < 16; trip++) begin
+      int from = trip % PORTS;
+      int to   = random_below(PORTS);
+      packet = make_packet(from, trip % LANES, to, 1 + random_below(4));
+      set_pointer(packet, random_below(10), 1'b0);
+      packet.flits[0][216 + 3 * int'(packet.flits[0][215:211]) +: 3] = 3'((to - from + PORTS) % PORTS);
+      seal(packet.flits);
+      pool = packet.flits[0][247:216];
+      send(packet);
+      wait_cycles(40);
+      record = expect_by_tag[packet.tag];
+      if (!record.delivered) begin
+        fail($sformatf("round trip %0d: packet from port %0d to port %0d did not arrive", trip, from, to));
+        continue;
+      end
+      packet = make_packet(to, trip % LANES, from, record.flits.size());
+      packet.flits[0][247:210] = record.flits[0][247:210];
+      packet.flits[0][210] = 1'b1;
+      seal(packet.flits);
+      send(packet);
+      wait_cycles(40);
+      record = expect_by_tag[packet.tag];
+      if (!record.delivered)
+        fail($sformatf("round trip %0d: reply from port %0d to port %0d did not arrive", trip, to, from));
+      else if (record.flits[0][247:216] !== pool)
+        fail($sformatf("round trip %0d: pool %h came back as %h", trip, pool, record.flits[0][247:216]));
+    end
+
+    drain(2000);
+    check_idle_credits();
+    check_counters(4, 1'b1);
+  endtask
+
+  task automatic test_ring();
+    // Ring stop
+    ring_check(RING_STOP_NODE, 8'h00, 1'b0, 16'h0000, 2'b00, RING_STOP_ID, "ring stop ID");
+    ring_check(RING_STOP_NODE, 8'h01, 1'b0, 16'h0000, 2'b00, 16'h0001, "ring stop STATUS");
+    ring_check(RING_STOP_NODE, 8'h00, 1'b1, 16'h1234, 2'b00, RING_STOP_ID, "ring stop ID write");
+    ring_check(RING_STOP_NODE, 8'h02, 1'b0, 16'h0000, 2'b10, 16'h0000, "ring stop register 0x02");
+    for (int node = 9; node < 16; node += 3)
+      ring_check(node, 8'h01, node == 12, 16'h5A5A, 2'b00, 16'h0000, "request past the last node");
+
+    // Every port's STATUS and CONTROL, with light traffic
+    traffic(GENERATE_UNIFORM, 1, 4, LANES);
+    for (int port = 0; port < PORTS; port++) begin
+      ring_check(port, 8'h00, 1'b0, 16'h0000, 2'b00, port_status(port, 1'b1), "STATUS");
+      ring_check(port, 8'h01, 1'b0, 16'h0000, 2'b00, 16'h0001, "CONTROL");
+    end
+    ring_check(5, 8'h00, 1'b1, 16'hFFFF, 2'b00, port_status(5, 1'b1), "STATUS write");
+    ring_check(5, 8'h07, 1'b0, 16'h0000, 2'b10, 16'h0000, "register 0x07");
+    ring_check(5, 8'hFF, 1'b1, 16'h0001, 2'b10, 16'h0000, "register 0xFF");
+    drain(2000);
+
+    // link_enable takes the link down and up, and the credits come back
+    ring_check(2, 8'h01, 1'b1, 16'hFFFE, 2'b00, 16'h0000, "CONTROL write 0");
+    ring_done();
+    wait_cycles(6);
+    if (ready[2] !== 1'b0)
+      fail("port 2: link_ready is 1 with link_enable 0");
+    ring_check(2, 8'h00, 1'b0, 16'h0000, 2'b00, port_status(2, 1'b0), "STATUS with the link down");
+    ring_check(2, 8'h01, 1'b1, 16'h0001, 2'b00, 16'h0001, "CONTROL write 1");
+    ring_done();
+    wait_links_up();
+    expect_full_credit(2, -1);
+    every_egress_sure();
+
+    // Counters count, and a write clears them
+    for (int index = 0; index < 5; index++) begin
+      xbar_tb_packet packet = make_packet(1, index % LANES, 3, 2);
+      packet.flits[0][255:254] = BODY;
+      send(packet);
+    end
+    wait_cycles(60);
+    check_counters(1, 1'b1);
+    check_counters(1, 1'b0);
+    check_idle_credits();
+  endtask
+
+  task automatic test_lanes();
+    int lane_pct;
+    longint unsigned start;
+
+    // Lane 0 of port 0 streams to port 4, the other lanes send single flits
+    for (int index = 0; index < 4; index++)
+      send(make_packet(0, 0, 4, 300));
+    for (int index = 0; index < 400; index++)
+      for (int lane = 1; lane < LANES; lane++)
+        send(make_packet(0, lane, lane, 1));
+    wait_cycles(100);
+    start = flits_in[0];
+    wait_cycles(600);
+    lane_pct = int'((flits_in[0] - start) * 100 / 600);
+    $display("port 0 with one lane streaming and single flits on the others: %0d%% in", lane_pct);
+    if (lane_pct < 100)
+      fail($sformatf("port 0 took %0d%% of one flit a cycle with a lane streaming and single flits", lane_pct));
+    drain(3000);
+    check_idle_credits();
+  endtask
+
+  task automatic test_partner();
+    xbar_tb_packet packet;
+    xbar_tb_expect closed;
+
+    // A packet loses its tail when its partner resets alone
+    packet = make_packet(2, 1, 5, 20);
+    packet.pause_at = 10;
+    send(packet);
+    wait_cycles(40);
+    partner_in_reset[2] = 1'b1;
+    wait_cycles(30);
+    partner_in_reset[2] = 1'b0;
+    send(make_packet(6, 1, 5, 6));
+    wait_cycles(LANES * CREDIT_FLITS + 20);
+    expect_full_credit(2, -1);
+    closed = expect_by_tag.exists(packet.tag) ? expect_by_tag[packet.tag] : null;
+    if (closed == null || !closed.closed || closed.flits.size() != 11)
+      fail("the packet cut by the partner reset was not closed with a tail");
+    else if (!closed.delivered)
+      fail("the packet cut by the partner reset did not come out");
+
+    // A partner that holds every credit resets, and gets them back
+    expect_full_credit(4, -1);
+    partner_in_reset[4] = 1'b1;
+    wait_cycles(6);
+    egress_unsure[4] = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      send(make_packet(0, lane, 4, 5));
+    wait_cycles(30);
+    partner_in_reset[4] = 1'b0;
+    wait_cycles(LANES * CREDIT_FLITS + 20);
+    expect_full_credit(4, -1);
+    every_egress_sure();
+
+    // A partner of one credit a lane, and partners that free space only
+    // after the CRC.  Such a partner grants again only with eight flits free
+    // beside the packet it holds, so its packets are at most its space less
+    // eight flits.
+    for (int lane = 0; lane < LANES; lane++) begin
+      receive_space[7][lane] = CREDIT_FLITS;
+      receive_space[5][lane] = 2 * CREDIT_FLITS;
+    end
+    free_on_tail[5] = 1'b1;
+    free_on_tail[6] = 1'b1;
+    partner_in_reset[5] = 1'b1;
+    partner_in_reset[6] = 1'b1;
+    partner_in_reset[7] = 1'b1;
+    wait_cycles(10);
+    partner_in_reset[5] = 1'b0;
+    partner_in_reset[6] = 1'b0;
+    partner_in_reset[7] = 1'b0;
+    wait_links_up();
+    every_egress_sure();
+    for (int index = 0; index < 12; index++)
+      for (int from = 0; from < 4; from++) begin
+        send(make_packet(from, (index + from) % LANES, 7, 1 + random_below(20)));
+        send(make_packet(from, (index + from + 1) % LANES, 5, 1 + random_below(CREDIT_FLITS)));
+        if (index % 4 == 0)
+          send(make_packet(from, (index + from + 2) % LANES, 6, 32 + random_below(LANE_DEPTH - CREDIT_FLITS - 31)));
+      end
+    drain(6000);
+    check_idle_credits();
+    for (int port = 0; port < PORTS; port++)
+      check_counters(port, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  string test_name = "workload";
+
+  task automatic finish_run();
+    if (errors == 0 && !$test$plusargs("test="))
+      fail("no +test= given");
+    $display("%0d packets delivered, %0d lost by design, %0d errors", delivered_packets, lost_packets, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    int seed = 1;
+    int limit_us = 60;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("fault=%s", fault));
+    trace = $test$plusargs("trace");
+    seed_random(seed);
+    reset_controls();
+    for (int port = 0; port < PORTS; port++)
+      models[port] = new(port);
+
+    // Both domains in reset; outputs are judged once the reset has acted
+    row_accept_from = '1;
+    wait_cycles(4);
+    for (int port = 0; port < PORTS; port++)
+      partner_in_reset[port] = 1'b0;
+    wait_cycles(12);
+    armed = 1'b1;
+    core_in_reset = 1'b1;
+    u_ring.watching = 1'b1;
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
+        finish_run();
+      end
+    join_none
+    @(negedge ring_clk);
+    u_ring.ring_rst_n = 1'b1;
+    release_core(1'b0);
+    wait_links_up();
+    for (int port = 0; port < PORTS; port++)
+      expect_full_credit(port, -1);
+
+    case (test_name)
+      "workload":    test_workload();
+      "permutation": test_permutation();
+      "rowbus":      test_rowbus();
+      "core_reset":  test_core_reset();
+      "ring_reset":  test_ring_reset();
+      "errors":      test_errors();
+      "route":       test_route();
+      "ring":        test_ring();
+      "lanes":       test_lanes();
+      "partner":     test_partner();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    ring_done();
+    finish_run();
+  end
+
+endmodule

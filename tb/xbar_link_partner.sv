@@ -1,0 +1,282 @@
+// ----------------------------------------------------------------------------
+// xbar_link_partner.sv
+// Link partner of one tile port
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module xbar_link_partner
+  import xbar_ref_pkg::*;
+  import xbar_tb_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic         core_clk,
+
+  // Flits and credits into the tile
+  output logic         rx_valid,
+  output logic [255:0] rx_flit,
+  input  logic         rx_credit_valid,
+  input  logic [2:0]   rx_credit_lane,
+
+  // Flits and credits out of the tile
+  input  logic         tx_valid,
+  input  logic [255:0] tx_flit,
+  output logic         tx_credit_valid,
+  output logic [2:0]   tx_credit_lane,
+
+  input  logic         ready,
+  output logic         peer_ready
+);
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  // Receive side: space granted to the tile, space not yet granted, flits held
+  int    granted[LANE_CODES];
+  int    ungranted[LANE_CODES];
+  int    held[LANE_CODES];
+  flit_t packet[LANE_CODES][$];
+  bit    in_packet[LANE_CODES];
+  bit    cut[LANE_CODES];
+  int    credit_turn;
+
+  // Send side
+  int    send_turn;
+  bit    was_up;
+
+  initial begin
+    rx_valid        = 1'b0;
+    rx_flit         = '0;
+    tx_credit_valid = 1'b0;
+    tx_credit_lane  = 3'd0;
+    peer_ready      = 1'b0;
+    credit_turn     = 0;
+    send_turn       = 0;
+    was_up          = 1'b0;
+    for (int lane = 0; lane < LANE_CODES; lane++) begin
+      granted[lane]   = 0;
+      ungranted[lane] = 0;
+      held[lane]      = 0;
+      in_packet[lane] = 1'b0;
+      cut[lane]       = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Receive side
+  // ==========================================================================
+
+  function automatic void free_flits(int lane, int count);
+    held[lane]      -= count;
+    ungranted[lane] += count;
+  endfunction
+
+  function automatic void receive(flit_t flit);
+    int lane = lane_of(flit);
+
+    flits_out[PORT]++;
+    if (trace)
+      $display("cycle %0d port %0d out: %s", cycle, PORT, flit_text(flit));
+    if (lane >= LANES) begin
+      fail($sformatf("port %0d sent a flit on lane %0d", PORT, lane));
+      return;
+    end
+    if (granted[lane] <= 0 && !faulty("credit"))
+      fail($sformatf("port %0d sent on lane %0d without credit", PORT, lane));
+    granted[lane]--;
+    held[lane]++;
+
+    if (is_head(flit)) begin
+      if (in_packet[lane])
+        fail($sformatf("port %0d lane %0d: head inside a packet, %0d flits open", PORT, lane, packet[lane].size()));
+      packet[lane].delete();
+      in_packet[lane] = 1'b1;
+      cut[lane]       = 1'b0;
+    end else if (!in_packet[lane]) begin
+      // The rest of a packet cut by a link-down is dropped here, as a framing error.
+      if (!cut[lane])
+        fail($sformatf("port %0d lane %0d: %s outside a packet", PORT, lane, is_tail(flit) ? "tail" : "body"));
+      free_flits(lane, 1);
+      return;
+    end
+
+    packet[lane].push_back(flit);
+    if (!free_on_tail[PORT])
+      free_flits(lane, 1);
+    if (is_tail(flit)) begin
+      deliver(PORT, lane, packet[lane]);
+      if (free_on_tail[PORT])
+        free_flits(lane, packet[lane].size());
+      packet[lane].delete();
+      in_packet[lane] = 1'b0;
+    end
+  endfunction
+
+  function automatic void receive_link_down();
+    for (int lane = 0; lane < LANE_CODES; lane++) begin
+      if (in_packet[lane]) begin
+        if (free_on_tail[PORT])
+          free_flits(lane, packet[lane].size());
+        packet[lane].delete();
+        in_packet[lane] = 1'b0;
+        cut[lane]       = 1'b1;
+      end
+      granted[lane] = 0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Send side
+  // ==========================================================================
+
+  function automatic void refill();
+    for (int lane = 0; lane < generate_lanes; lane++) begin
+      if (generate_mode[PORT] != GENERATE_OFF && send_queue[PORT][lane].size() < 2) begin
+        int egress = generate_mode[PORT] == GENERATE_UNIFORM ? random_below(PORTS) : generate_egress[PORT];
+        int length = generate_shortest + random_below(generate_longest - generate_shortest + 1);
+        send(make_packet(PORT, lane, egress, length));
+      end
+    end
+  endfunction
+
+  function automatic bit can_send(int lane);
+    xbar_tb_packet front;
+    if (send_queue[PORT][lane].size() == 0)
+      return 1'b0;
+    front = send_queue[PORT][lane][0];
+    if (front.sent == front.pause_at)
+      return 1'b0;
+    return lane >= LANES || send_credit[PORT][lane] > 0 || front.ignore_credit || (front.borrow && front.sent == 0);
+  endfunction
+
+  // Drives the next flit; it is accepted at the coming edge.
+  function automatic void send_flit();
+    for (int step = 0; step < LANE_CODES; step++) begin
+      int lane = (send_turn + step) % LANE_CODES;
+      if (can_send(lane)) begin
+        xbar_tb_packet front = send_queue[PORT][lane][0];
+        flit_t flit = front.flits[front.sent];
+        rx_valid = 1'b1;
+        rx_flit  = flit;
+        if (lane < LANES)
+          send_credit[PORT][lane]--;
+        if (trace)
+          $display("cycle %0d port %0d in:  %s", cycle, PORT, flit_text(flit));
+        models[PORT].accept(flit, front.sent >= front.overrun_from);
+        collect(PORT);
+        flits_in[PORT]++;
+        front.sent++;
+        if (front.sent == front.flits.size())
+          void'(send_queue[PORT][lane].pop_front());
+        send_turn = (lane + 1) % LANE_CODES;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void send_link_down();
+    models[PORT].link_down();
+    collect(PORT);
+    for (int lane = 0; lane < LANE_CODES; lane++) begin
+      send_credit[PORT][lane] = 0;
+      if (send_queue[PORT][lane].size() != 0 && send_queue[PORT][lane][0].sent != 0)
+        void'(send_queue[PORT][lane].pop_front());
+    end
+  endfunction
+
+  // ==========================================================================
+  // Each cycle
+  // ==========================================================================
+
+  // Tile outputs are read and inputs driven at the falling edge, half a
+  // cycle away from every edge that the tile uses.
+  always @(negedge core_clk) begin
+    bit up;
+
+    peer_ready = !partner_in_reset[PORT];
+    up = ready === 1'b1 && peer_ready;
+
+    // Link state changes
+    if (was_up && !up) begin
+      link_down_cycle[PORT] = cycle;
+      receive_link_down();
+      send_link_down();
+      unsure_egress(PORT);
+    end
+    if (!was_up && up)
+      link_up_cycle[PORT] = cycle;
+    link_up[PORT] = up;
+
+    // Flit out of the tile, loaded at the last rising edge
+    if (armed && tx_valid === 1'b1) begin
+      if (!was_up)
+        fail($sformatf("port %0d: link_tx_valid after a cycle with the link down", PORT));
+      else if (up)
+        receive(tx_flit);
+    end else if (armed && tx_valid !== 1'b0 && was_up) begin
+      fail($sformatf("port %0d: link_tx_valid is %b", PORT, tx_valid));
+    end
+
+    // Credit returned by the tile
+    if (armed && rx_credit_valid === 1'b1) begin
+      if (!was_up && !up)
+        fail($sformatf("port %0d: link_rx_credit_valid while the link is down", PORT));
+      else if (up) begin
+        int lane;
+        lane = int'(rx_credit_lane);
+        if (lane >= LANES)
+          fail($sformatf("port %0d: credit returned on lane %0d", PORT, lane));
+        else begin
+          send_credit[PORT][lane] += CREDIT_FLITS;
+          if (trace)
+            $display("cycle %0d port %0d credit lane %0d", cycle, PORT, lane);
+          if (send_credit[PORT][lane] > LANE_DEPTH)
+            fail($sformatf("port %0d lane %0d: the tile granted %0d flits of credit, more than its %0d", PORT, lane,
+                           send_credit[PORT][lane], LANE_DEPTH));
+        end
+      end
+    end
+
+    // Flit into the tile
+    rx_valid = 1'b0;
+    rx_flit  = '0;
+    if (faulty("junk") && up && !was_up && junk_while_down[PORT]) begin
+      rx_valid = 1'b1;
+      rx_flit  = junk_flit(2, (PORT + 3) % PORTS, PORT);
+    end else if ((up || faulty("early") && peer_ready && cycle == early_cycle) && !send_stop[PORT]) begin
+      refill();
+      send_flit();
+    end else if (!up && peer_ready && junk_while_down[PORT]) begin
+      rx_valid = 1'b1;
+      rx_flit  = junk_flit(2, (PORT + 3) % PORTS, PORT);
+    end
+
+    // Credit into the tile
+    tx_credit_valid = 1'b0;
+    tx_credit_lane  = 3'd0;
+    if (!up) begin
+      for (int lane = 0; lane < LANE_CODES; lane++)
+        ungranted[lane] = receive_space[PORT][lane] - held[lane];
+    end else begin
+      for (int step = 0; step < LANE_CODES; step++) begin
+        int lane;
+        lane = (credit_turn + step) % LANE_CODES;
+        if (ungranted[lane] >= CREDIT_FLITS && !credit_hold[PORT][lane]) begin
+          tx_credit_valid  = 1'b1;
+          tx_credit_lane   = 3'(lane);
+          ungranted[lane] -= CREDIT_FLITS;
+          granted[lane]   += CREDIT_FLITS;
+          if (trace)
+            $display("cycle %0d port %0d grants lane %0d", cycle, PORT, lane);
+          credit_turn      = (lane + 1) % LANE_CODES;
+          break;
+        end
+      end
+    end
+
+    was_up = up;
+  end
+
+endmodule
