@@ -52,6 +52,54 @@ views:           views-xbar_port
 $(foreach target,floorplan pdn scan_swap global_place scan_stitch detail_place place,\
   $(target)-bannock_xbar): views-xbar_port
 
+# ------------------------------------------------------------------
+# Checks on every landing
+# ------------------------------------------------------------------
+
+# make check runs each step in a make of its own, keeps its log in
+# build/ci, and ends on a count of passed and failed steps.  The
+# partition goes through placement; the top is judged on its netlist.
+SIGNOFF ?= signoff
+CI_DIR   = $(BUILD)/ci
+CHECK_STEPS ?= check-tools ci-bench-bannock_xbar ci-bench-xbar_port place-xbar_port check-gate-xbar_port \
+               check-floorplan-xbar_port ci-eqcheck-xbar_port ci-early-xbar_port \
+               synth-bannock_xbar ci-early-bannock_xbar test-allocator test-latency
+
+.PHONY: check ci-bench-bannock_xbar ci-bench-xbar_port ci-eqcheck-xbar_port \
+        ci-early-xbar_port ci-early-bannock_xbar
+
+check:
+	@mkdir -p $(CI_DIR)
+	@pass=0; fail=0; \
+	for step in $(CHECK_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    pass=$$((pass + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    fail=$$((fail + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; \
+	    tail -25 $(CI_DIR)/$$step.log; \
+	  fi; \
+	done; \
+	echo "check: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+ci-bench-bannock_xbar:
+	$(SIGNOFF) run signoff/bannock_xbar.toml --only lock,design,bench,mutants --out $(CI_DIR)/so-bannock_xbar
+
+ci-bench-xbar_port:
+	$(SIGNOFF) run signoff/xbar_port.toml --only lock,design,bench --out $(CI_DIR)/so-xbar_port
+
+ci-eqcheck-xbar_port: place-xbar_port
+	$(MAKE) --no-print-directory eqcheck-xbar_port EQ_NETLIST=$(BUILD)/pd/xbar_port/6_detail_place.v
+
+ci-early-xbar_port: place-xbar_port
+	$(SIGNOFF) run signoff/xbar_port.toml --early $(BUILD)/pd/xbar_port/6_detail_place.def \
+	  --out $(CI_DIR)/early-xbar_port
+
+ci-early-bannock_xbar: synth-bannock_xbar
+	$(SIGNOFF) run signoff/bannock_xbar.toml --early $(BUILD)/syn/bannock_xbar/synth.v \
+	  --out $(CI_DIR)/early-bannock_xbar
+
 else
 
 

@@ -48,6 +48,7 @@ if {[string match *.odb $::env(STAGE_INPUT)]} {
 # Results
 set results $::env(RESULTS_DIR)
 proc save_stage {name} {
-  write_db  $::results/$name.odb
-  write_def $::results/$name.def
+  write_db      $::results/$name.odb
+  write_def     $::results/$name.def
+  write_verilog $::results/$name.v
 }
