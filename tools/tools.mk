@@ -105,13 +105,16 @@ EQ_PORT = $(abspath $(realpath $(BUILD)))/syn/xbar_port/eqcheck
 
 .PHONY: eqcheck-xbar_port
 
-eqcheck-xbar_port: $(SYN)/xbar_port/synth.v tools/eqcheck/xbar_port.job tools/strip_ports.tcl
+# EQ_NETLIST picks the netlist: synthesis by default, or a placed one.
+EQ_NETLIST ?= $(SYN)/xbar_port/synth.v
+
+eqcheck-xbar_port: $(EQ_NETLIST) tools/eqcheck/xbar_port.job tools/strip_ports.tcl
 	rm -rf $(EQ_PORT)
 	mkdir -p $(EQ_PORT)/in
 	$(GATESYN) ref --top xbar_port $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_PORT)/in/ref.findings -o $(EQ_PORT)/in/ref.v $(XBAR_PORT_RTL) \
 	  > $(EQ_PORT)/ref.log 2>&1 || (tail -20 $(EQ_PORT)/ref.log; exit 1)
-	tclsh tools/strip_ports.tcl xbar_port scan_out $(SYN)/xbar_port/synth.v $(EQ_PORT)/in/net.v
+	tclsh tools/strip_ports.tcl xbar_port scan_out $(EQ_NETLIST) $(EQ_PORT)/in/net.v
 	cp -r $(SYN)/xbar_port/stages $(EQ_PORT)/in/stages
 	sed -e 's|@LIBS@|[$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]|' \
 	  -e 's|@THREADS@|$(SYNTH_THREADS)|' tools/eqcheck/xbar_port.job > $(EQ_PORT)/xbar_port.job
@@ -145,3 +148,15 @@ test-allocator:
 	done; \
 	echo "allocator: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+# ------------------------------------------------------------------
+# Tool presence
+# ------------------------------------------------------------------
+
+.PHONY: check-tools
+
+check-tools:
+	@for program in $(GATESYN) $(OPENROAD_EXE) $(EQCHECK) $(POPPY); do \
+	  command -v $$program > /dev/null || { echo "missing program: $$program"; exit 1; }; \
+	  echo "$$program: $$($$program --version 2>&1 | head -1)"; \
+	done
