@@ -44,8 +44,8 @@ sdc  = ["constraints/bannock_xbar.shift.sdc"]
 # ------------------------------------------------------------------
 
 # The limits give the link and row budgets in func, and shift keeps
-# them.  Ring ports take half the ring period on each side, scan ports
-# half the period of the mode.
+# them.  Ring ports take half the ring period on each side, and scan
+# ports half the shift period.
 [[timing.port]]
 name      = "link*"
 modes     = ["shift"]
@@ -63,11 +63,13 @@ name      = "ring_*"
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Scan pins carry no functional data; in func they keep 100 ps outside
+# the tile so that the chain ends stay timed.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.444]
-output_ns = [0.0, 0.444]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name      = "scan_*"
