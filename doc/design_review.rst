@@ -1,0 +1,105 @@
+..
+   -------------------------------------------------------------------------
+   design_review.rst
+   Plan faults, their fixes and the tests that cover them
+   -------------------------------------------------------------------------
+
+=========================
+BANNOCK-XBAR plan review
+=========================
+
+1. Plan review
+==============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each fault below has a failing case, a fix
+now in the specification or the design, and the run that covers it. Bench
+runs are named by their ``+test`` argument in ``design.json``.
+
+.. table:: Faults found in the plan
+
+   ===  ==================================================  ========  ==================================================  ====================================
+   No.  Failing case                                        Severity  Fix                                                 Covered by
+   ===  ==================================================  ========  ==================================================  ====================================
+   1    One lane streams while a single-flit packet on      High      Every announced flit is read into a 4-flit          bench ``lanes``, ``permutation``;
+        another lane is announced; with a 2-flit read at              prefetch per lane in the cycle of its               prefetch assertions in
+        grant, a grant can find the prefetch empty, and a             announcement, matching the 4-entry queue            ``port_lane_arbiter``
+        grant cannot be refused
+   2    A single row bus word is followed by an idle        High      The valid flop runs on the free clock with its      bench ``rowbus`` (single words,
+        cycle; the valid flop sits behind the gate that it            reset; only the 128 data flops are gated            gaps)
+        enables, so the word repeats
+   3    ``core_rst_n`` alone with a lane full: no credit    High      Credits are granted by return from counters at 0,   bench ``core_reset``
+        ever returns, or stale credits overrun the lane               ``ready`` and ``peer_ready`` define the link, and
+                                                                      link-up grants the whole free space
+   4    A ring reset alone makes the core side see a new    High      Both halves clear while either domain is in reset,  bench ``ring_reset``, ``core_reset``
+        request, and a core reset alone replays the last              through two-flop synchronizers of the other
+        write                                                         domain's reset
+   5    A corrupted tail type leaves a packet open and its  Medium    Flits dropped for route or framing errors on a      bench ``errors`` (a head turned
+        dropped flits are never refunded, so the partner              valid lane are refunded at once; overruns and bad   body, then 64 flits on the lane)
+        loses space                                                   lanes are not
+   6    A reply head with pointer 12 reads ``pool[11]``,    Medium    A reply pointer of 0 or above 10 is a route error   bench ``route`` (0, 10, 11, 31 and
+        which lies in the lane and poison bits                                                                            9, 10, 31)
+   7    Two row stages in the spine give four cycles, not   High      One ``row_stage`` in the spine, in row 1            bench ``rowbus`` (``FIGURE
+        three                                                                                                             rowbus_cycles``)
+   8    Row registers near the link edge, but               Medium    Each row register sits at its input pin; the        partition budgets in the
+        ``row_inner_in`` budgeted as registered at the pin            outputs are budgeted as crossing the partition      constraints; placed timing of both
+                                                                                                                          levels
+   9    The first outline holds 53.6% before taps, above    Medium    The outline is sized from synthesis with taps at    ``make check-floorplan`` in CI
+        the required start of 53%                                     53%                                                 (``utilization.start``)
+   R1   SRAM inputs need about 50 ps of hold at FF, about   Risk      Room for five buffers an input is left beside the   not yet measured: hold repair comes
+        3,500 buffers a partition                                     SRAM pins                                           with the clock tree
+   R2   The top's 2.1% share of IR drop at about 2 W/mm2    Risk      Bump sources on M9 no more than 50 um apart on      not yet run: ``ir`` of the whole
+        holds only with bumps close together                          each rail in the sign-off configuration             sign-off
+   ===  ==================================================  ========  ==================================================  ====================================
+
+2. Second review
+================
+
+A second reading of the plan gave the cases below. Each held for the plan as
+it then stood.
+
+.. table:: Faults found in the second review
+
+   ===  ==================================================  ========  ==================================================  ====================================
+   No.  Failing case                                        Severity  Fix                                                 Covered by
+   ===  ==================================================  ========  ==================================================  ====================================
+   S1   A partner resets alone inside a packet; the tail    High      At link-down every open packet gets a closing       bench ``partner`` (a packet loses
+        never comes and its output lane stays owned                   tail; an unexpected head becomes that tail          its tail), ``errors``
+   S2   A partner resets alone after it was granted every   High      While the link is down each lane's ungranted space  bench ``partner``
+        credit; the receiver grants nothing again                     is its capacity less the flits it holds
+   S3   Egress held its last eight credits back, so a       High      The allocator counts each output lane's credits     bench ``partner`` (one credit a
+        partner with one credit, or one that frees space              and grants while the count is above 0               lane, and space freed after the CRC)
+        only after the CRC, hangs
+   S4   A core reset of eight cycles replays the last ring  High      After its reset the core half is disarmed until it  bench ``core_reset`` (8-cycle reset
+        write                                                         sees the request low, and refuses a request found   after a write, and one while a write
+                                                                      already raised                                      crosses)
+   S5   A ring reply collides with a following frame        Medium    One access outstanding on the whole ring            bench ``ring``; ring stop assertion
+   ===  ==================================================  ========  ==================================================  ====================================
+
+3. Faults found during design
+=============================
+
+The design work found the faults below in the specification as first
+written. Each was fixed there and in the design.
+
+.. table:: Faults found during design
+
+   ===  ==================================================  ========  ==================================================  ====================================
+   No.  Failing case                                        Severity  Fix                                                 Covered by
+   ===  ==================================================  ========  ==================================================  ====================================
+   D1   Uniform random traffic gave 64.8% at the lowest     High      Inputs that requested one output in the previous    ``make test-allocator`` (uniform);
+        port with the plain one-iteration allocator, under            cycle are granted first                             bench ``workload``
+        the required 65%
+   D2   With single-choice inputs first, an input asking    High      An input that loses for seven cycles in a row       ``make test-allocator`` (starvation)
+        for two outputs held by single-choice inputs is               joins the favoured class
+        never served
+   D3   After a link drop with a full lane, the partner     High      No credit is returned while a closing tail is       bench ``partner``, ``errors``
+        streams other lanes, a new head is written ahead              owed, and a flit without granted space is an        (overrun)
+        of the closing tail, and the old packet's output              overrun
+        lane stays owned
+   D4   A core reset while a ring response crosses could    Medium    The refusal travels on its own synchronized line;   bench ``core_reset`` (reset while a
+        garble the response's status                                  the response flops change only when an access is    write crosses)
+                                                                      performed
+   D5   Link credits ran from every row straight into the   Low       One register beside the allocator; a credit         placed timing of the tile
+        allocator's counters, 92 ps short at placement                reaches the count at C+3
+   ===  ==================================================  ========  ==================================================  ====================================
