@@ -219,7 +219,7 @@ module bannock_xbar_tb;
     @(negedge core_clk);
     #0.1;
     core_rst_n      = 1'b1;
-    core_in_reset   = 1'b0;
+    core_in_reset   = faulty("reset_out");
     released        = cycle;
     row_accept_from = released + 2;
     early_cycle     = released + 2;
@@ -238,10 +238,8 @@ module bannock_xbar_tb;
     for (int step = 0; step < 4; step++) begin
       if (step > 0)
         @(negedge core_clk);
-      if (faulty("ready") && step == 3)
-        break;
       for (int port = 0; port < PORTS; port++)
-        if (ready[port] !== (step == 3))
+        if (ready[port] !== (faulty("ready") ? step >= 2 : step == 3))
           fail($sformatf("port %0d: link_ready is %b in cycle E%0d after the core reset, expected %0d", port,
                          ready[port], step, step == 3));
     end
@@ -319,7 +317,7 @@ module bannock_xbar_tb;
   function automatic void check_idle_credits();
     for (int port = 0; port < PORTS; port++)
       for (int lane = 0; lane < LANES; lane++) begin
-        int full = LANE_DEPTH - models[port].lost[lane];
+        int full = LANE_DEPTH - models[port].lost[lane] - (faulty("idle") ? CREDIT_FLITS : 0);
         if (link_up[port] && (send_credit[port][lane] > full || send_credit[port][lane] <= full - CREDIT_FLITS))
           fail($sformatf("port %0d lane %0d: partner holds %0d flits of credit with the tile empty, expected %0d to %0d",
                          port, lane, send_credit[port][lane], full - CREDIT_FLITS + 1, full));
@@ -331,7 +329,7 @@ module bannock_xbar_tb;
     string names[COUNTERS] = '{"CRC_ERRORS", "FRAME_ERRORS", "ROUTE_ERRORS", "OVERRUN_ERRORS", "LANE_ERRORS"};
     for (int counter = 0; counter < COUNTERS; counter++) begin
       int wanted = int'(models[port].counters[counter]);
-      if (faulty("counter") && counter == COUNT_FRAME && port == 3)
+      if (faulty("counter") && counter == COUNT_FRAME && port == 1)
         wanted++;
       ring_read_counter(port, counter, wanted, $sformatf("port %0d %s", port, names[counter]));
       if (clear) begin
@@ -827,8 +825,10 @@ module bannock_xbar_tb;
     // Both domains in reset; outputs are judged once the reset has acted
     row_accept_from = '1;
     wait_cycles(4);
-    for (int port = 0; port < PORTS; port++)
+    for (int port = 0; port < PORTS; port++) begin
       partner_in_reset[port] = 1'b0;
+      junk_while_down[port]  = 1'b1;
+    end
     wait_cycles(12);
     armed = 1'b1;
     core_in_reset = 1'b1;
@@ -840,12 +840,11 @@ module bannock_xbar_tb;
         finish_run();
       end
     join_none
-    @(negedge ring_clk);
-    u_ring.ring_rst_n = 1'b1;
-    release_core(1'b0);
+    u_ring.release_ring(4, RING_STOP_NODE, 8'h00, 2'b00, RING_STOP_ID);
+    release_core(test_name == "core_reset");
     wait_links_up();
     for (int port = 0; port < PORTS; port++)
-      expect_full_credit(port, -1);
+      expect_full_credit(port, test_name == "core_reset" ? 2 : -1);
 
     case (test_name)
       "workload":    test_workload();
@@ -861,6 +860,8 @@ module bannock_xbar_tb;
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     ring_done();
+    if (faulty("hang"))
+      wait (errors > 1000);
     finish_run();
   end
 

@@ -83,11 +83,13 @@ module xbar_link_partner
       fail($sformatf("port %0d sent a flit on lane %0d", PORT, lane));
       return;
     end
-    if (granted[lane] <= 0 && !faulty("credit"))
+    if (granted[lane] <= 0)
       fail($sformatf("port %0d sent on lane %0d without credit", PORT, lane));
     granted[lane]--;
     held[lane]++;
 
+    if (faulty("framing") && PORT == 1 && is_head(flit) && !is_tail(flit) && flits_out[PORT] > 100)
+      return;
     if (is_head(flit)) begin
       if (in_packet[lane])
         fail($sformatf("port %0d lane %0d: head inside a packet, %0d flits open", PORT, lane, packet[lane].size()));
@@ -242,10 +244,11 @@ module xbar_link_partner
     // Flit into the tile
     rx_valid = 1'b0;
     rx_flit  = '0;
-    if (faulty("junk") && up && !was_up && junk_while_down[PORT]) begin
+    if (faulty("junk") && up && cycle == link_up_cycle[PORT] + 10) begin
       rx_valid = 1'b1;
       rx_flit  = junk_flit(2, (PORT + 3) % PORTS, PORT);
-    end else if ((up || faulty("early") && peer_ready && cycle == early_cycle) && !send_stop[PORT]) begin
+    end else if ((up || faulty("early") && peer_ready && cycle == early_cycle) && !send_stop[PORT]
+                 && !(faulty("stall") && PORT == 0 && cycle % 128 == 0)) begin
       refill();
       send_flit();
     end else if (!up && peer_ready && junk_while_down[PORT]) begin
@@ -267,7 +270,7 @@ module xbar_link_partner
           tx_credit_valid  = 1'b1;
           tx_credit_lane   = 3'(lane);
           ungranted[lane] -= CREDIT_FLITS;
-          granted[lane]   += CREDIT_FLITS;
+          granted[lane]   += faulty("credit") && PORT == 4 ? CREDIT_FLITS / 2 : CREDIT_FLITS;
           if (trace)
             $display("cycle %0d port %0d grants lane %0d", cycle, PORT, lane);
           credit_turn      = (lane + 1) % LANE_CODES;

@@ -83,7 +83,7 @@ module xbar_ring_controller
       fail($sformatf("ring: %0d frames nobody asked for", frames.size()));
     frames.delete();
     @(negedge ring_clk);
-    outstanding = 1'b1;
+    outstanding = !(faulty("ring_extra") && accesses == 2);
     in_valid    = 1'b1;
     in_data     = request_header(request.node, request.address, request.write);
     @(negedge ring_clk);
@@ -143,9 +143,6 @@ module xbar_ring_controller
   // beats go on until E2, and the first real request header is sampled at E3.
   task automatic reset_ring(input int cut_node, input int cut_delay, input int cycles, input int junk_port,
                             input int node, input int address, input logic [1:0] status, input logic [15:0] value);
-    bit          answered;
-    logic [31:0] frame;
-
     frames.delete();
     @(negedge ring_clk);
     outstanding = 1'b1;
@@ -171,7 +168,17 @@ module xbar_ring_controller
         fail($sformatf("ring: ring_out_valid is %b during the ring reset", out_valid));
     end
 
-    // Release between edges: E1 is the next rising edge
+    release_ring(junk_port, node, address, status, value);
+  endtask
+
+  // Releases ring_rst_n between edges, so that E1 is the next rising edge.
+  // A write of CONTROL = 0 to junk_port is driven for E1 and E2, and a read
+  // of the given register for E3.
+  task automatic release_ring(input int junk_port, input int node, input int address, input logic [1:0] status,
+                              input logic [15:0] value);
+    bit          answered;
+    logic [31:0] frame;
+
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     in_valid   = junk_port >= 0;

@@ -75,6 +75,8 @@ module xbar_row_checker
             row_latency_low = latency;
           if (latency > row_latency_high)
             row_latency_high = latency;
+          if (faulty("row") && EASTBOUND)
+            latency++;
           if (latency != LATENCY)
             fail($sformatf("row %s: word %h took %0d cycles", name, out_data, latency));
           for (int index = 0; index <= found; index++)
@@ -96,11 +98,11 @@ module xbar_row_checker
 
       // Input, sampled at the coming rising edge
       in_valid = 1'b0;
-      if (cycle < row_accept_from) begin
-        if (row_junk) begin
-          in_valid = 1'b1;
-          in_data  = word(1'b1);
-        end
+      if (cycle < row_accept_from && row_junk || faulty("row_junk") && cycle == row_accept_from) begin
+        in_valid = 1'b1;
+        in_data  = word(1'b1);
+      end else if (cycle < row_accept_from) begin
+        in_valid = 1'b0;
       end else if (cycle == row_accept_from || row_traffic && random_below(2) == 0) begin
         in_valid = 1'b1;
         in_data  = word(1'b0);

@@ -14,6 +14,8 @@ package xbar_tb_pkg;
   int unsigned     errors = 0;
   longint unsigned cycle = 0;
   bit              armed = 1'b0;
+  // A deliberate bench fault (+fault=NAME) makes one check see a wrong
+  // expectation or observation, to show that the check can fail.
   string           fault = "";
   longint unsigned early_cycle = 0;
   bit              trace = 1'b0;
@@ -317,7 +319,10 @@ package xbar_tb_pkg;
           record.flits[record.flits.size() - 1][7] ^= 1'b1;
         if (faulty("egress") && record.ingress == 3)
           record.egress = (record.egress + 1) % PORTS;
-        expected[record.ingress][record.egress][record.lane].push_back(record);
+        if (faulty("order") && record.ingress == 2 && expected[2][record.egress][record.lane].size() != 0)
+          expected[2][record.egress][record.lane].push_front(record);
+        else
+          expected[record.ingress][record.egress][record.lane].push_back(record);
         expect_by_tag[record.tag] = record;
       end
     endfunction
