@@ -810,8 +810,11 @@ module bannock_xbar_tb;
   endtask
 
   initial begin
-    int seed = 1;
-    int limit_us = 60;
+    int seed;
+    int limit_us;
+
+    seed     = 1;
+    limit_us = 60;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));

@@ -353,7 +353,7 @@ package xbar_tb_pkg;
 
       // Order: packets of one input lane reach one output lane in order
       position = -1;
-      foreach (expected[record.ingress][egress][lane][index]) begin
+      for (int index = 0; index < expected[record.ingress][egress][lane].size(); index++) begin
         if (expected[record.ingress][egress][lane][index] == record) begin
           position = index;
           break;
@@ -365,7 +365,7 @@ package xbar_tb_pkg;
         fail($sformatf("port %0d lane %0d: packet %h from port %0d overtook an earlier packet of its lane",
                        egress, lane, tag, record.ingress));
         position = 0;
-        foreach (expected[record.ingress][egress][lane][index])
+        for (int index = 0; index < expected[record.ingress][egress][lane].size(); index++)
           if (expected[record.ingress][egress][lane][index] == record)
             position = index;
       end
@@ -394,7 +394,7 @@ package xbar_tb_pkg;
       for (int ingress = 0; ingress < PORTS; ingress++)
         for (int egress = 0; egress < PORTS; egress++)
           for (int lane = 0; lane < LANE_CODES; lane++)
-            foreach (expected[ingress][egress][lane][index])
+            for (int index = 0; index < expected[ingress][egress][lane].size(); index++)
               expected[ingress][egress][lane][index].optional = 1'b1;
     endfunction
 
@@ -402,7 +402,7 @@ package xbar_tb_pkg;
       egress_unsure[egress] = 1'b1;
       for (int ingress = 0; ingress < PORTS; ingress++)
         for (int lane = 0; lane < LANE_CODES; lane++)
-          foreach (expected[ingress][egress][lane][index])
+          for (int index = 0; index < expected[ingress][egress][lane].size(); index++)
             expected[ingress][egress][lane][index].optional = 1'b1;
     endfunction
 
@@ -411,7 +411,7 @@ package xbar_tb_pkg;
       for (int ingress = 0; ingress < PORTS; ingress++)
         for (int egress = 0; egress < PORTS; egress++)
           for (int lane = 0; lane < LANE_CODES; lane++)
-            foreach (expected[ingress][egress][lane][index])
+            for (int index = 0; index < expected[ingress][egress][lane].size(); index++)
               if (!expected[ingress][egress][lane][index].optional)
                 total++;
       return total;
@@ -422,7 +422,7 @@ package xbar_tb_pkg;
       for (int ingress = 0; ingress < PORTS; ingress++)
         for (int egress = 0; egress < PORTS; egress++)
           for (int lane = 0; lane < LANE_CODES; lane++) begin
-            foreach (expected[ingress][egress][lane][index]) begin
+            for (int index = 0; index < expected[ingress][egress][lane].size(); index++) begin
               xbar_tb_expect record = expected[ingress][egress][lane][index];
               if (!record.optional) begin
                 if (shown < 8)
