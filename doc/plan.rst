@@ -129,12 +129,13 @@ sit along the spine edge, and egress runs back to the link edge in a band of
 its own along the south. Each row bus register sits at its input pin.
 
 The outline comes from the synthesized area at the required start
-utilization of 53%. Synthesis gives 4,000 um2 of standard cells and 2,247 um2
-of SRAM (eight macros of 8.36 by 33.60 um). The scan swap and the taps bring
-the placed instances to 6,911 um2, so the core is 13,070 um2 (145.80 by
-89.64 um) at 52.9%. With a 0.54 um margin the die is 146.88 by 90.72 um. The
-height follows from the tile: four rows of partitions with three channels must
-stay close to the plan's 386 um.
+utilization of 53%. The floorplan counts 4,681 um2 of standard cells with
+the scan flip-flops that replace the plain ones, 2,247 um2 of SRAM (eight
+macros of 8.36 by 33.60 um) and 69 um2 of taps, so the core is 13,226 um2
+(144.07 by 91.80 um) at 52.9%. With a 0.54 um margin the die is 145.15 by
+92.88 um. The aspect follows from the tile: four rows of partitions with
+three channels must stay close to the plan's 386 um, and the link edge must
+hold 780 signal pins on M4.
 
 The SRAMs stand in four columns of two, bank 0 above bank 1, flush with the
 north edge. The columns alternate R0 and MY, so the pins of the two inner
@@ -151,19 +152,19 @@ The west column (ports 0 to 3) is placed MY and the east column (ports 4 to
 spine. The spine is sized by its wires. At the centre line 2,128 bits cross
 north to south (the crossbar's input buses, the announcements, grants and
 credits), and M3, M5 and M7 used at half their tracks give 32.1 tracks a
-micron, so the spine is 66.5 um wide. The allocator sits at the centre, the
+micron, so the spine is 66.5 um wide. Its 3,823 um2 of cells would need only 18 um. The allocator sits at the centre, the
 spine's row stage in row 1 at the centre line, and each crossbar output
 multiplexer and its register beside its output partition's spine edge.
 
 .. table:: Tile outline
 
-   =======================  ===========================================  ==========
-   Dimension                Derivation                                   Value (um)
-   =======================  ===========================================  ==========
-   width                    2 x 146.88 + 66.5 + 2 x 4.32 margin          368.93
-   height                   4 x 90.72 + 3 x 10.8 channel + 2 x 4.32      403.92
-   channel between rows     at most 12 by the specification              10.8
-   =======================  ===========================================  ==========
+   =======================  ================================================  ==========
+   Dimension                Derivation                                        Value (um)
+   =======================  ================================================  ==========
+   width                    2 x 145.152 + 66.504 spine + 4.344 + 4.32 margin  365.472
+   height                   4 x 92.88 + 3 x 10.8 channel + 2 x 4.32 margin    412.560
+   channel between rows     at most 12 by the specification                   10.8
+   =======================  ================================================  ==========
 
 The link pins of each port stand on the tile edge level with their
 partition's link pins, the row bus pins at the height of pair 1, the ring
@@ -180,6 +181,12 @@ The specification gives 400 ps of input and output delay to the link ports
 and 450 ps to the row bus. A link input therefore has 888.9 - 400 - 25 =
 464 ps, less setup and derate, to reach its partition's input register, and a
 row bus input has 414 ps.
+
+The ring ports take half the ring period (2 ns) on each side. The scan pins
+carry data only in the ``shift`` mode, where they take half its 10 ns period.
+In ``func`` they keep 100 ps outside the tile so that every chain end stays
+timed. Every output drives a 10 fF load and every input is driven by a
+``BUFx4``.
 
 5.2 Partition ports
 -------------------
@@ -200,7 +207,9 @@ less 25 ps of uncertainty and less the delay outside, as below.
    ============================================  ============  ================  ========================================
 
 The spine therefore has 714 ps for its longest path, the crossbar's 300 um
-and 8:1 multiplexer.
+and 8:1 multiplexer. The partition's link-edge outputs carry the tile's 10 fF load,
+and its scan pins keep 444 ps outside, which covers the tile's 100 ps and the
+run from the partition to the tile edge.
 
 6. Power
 ========
