@@ -190,8 +190,6 @@ package xbar_ref_pkg;
     lane_state_e   state[LANE_CODES];
     flit_t         open_flits[LANE_CODES][$];
 
-    // Space lost by a lane through flits that were not refunded
-    int            lost[LANE_CODES];
     int unsigned   refunds[LANE_CODES];
 
     // Packets in the order their last flit was written, for the scoreboard
@@ -208,7 +206,6 @@ package xbar_ref_pkg;
       for (int lane = 0; lane < LANE_CODES; lane++) begin
         state[lane] = LANE_IDLE;
         open_flits[lane].delete();
-        lost[lane]    = 0;
         refunds[lane] = 0;
       end
       finished.delete();
@@ -263,8 +260,8 @@ package xbar_ref_pkg;
       end
     endfunction
 
-    // One flit accepted from the link.  overrun says that its lane held
-    // LANE_DEPTH flits when it arrived.
+    // One flit accepted from the link.  overrun says that the partner held
+    // no credit for its lane when it sent it.
     function void accept(flit_t flit, bit overrun);
       int lane = lane_of(flit);
 
@@ -275,10 +272,8 @@ package xbar_ref_pkg;
 
       if (overrun) begin
         count(COUNT_OVERRUN);
-        lost[lane]++;
         if (state[lane] == LANE_PACKET) begin
           close(lane);
-          lost[lane]--;
           state[lane] = is_tail(flit) ? LANE_IDLE : LANE_DISCARD;
         end else if (state[lane] == LANE_IDLE && type_of(flit) == HEAD) begin
           state[lane] = LANE_DISCARD;
@@ -332,7 +327,6 @@ package xbar_ref_pkg;
         if (state[lane] == LANE_PACKET)
           close(lane);
         state[lane] = LANE_IDLE;
-        lost[lane]  = 0;
       end
     endfunction
 

@@ -222,15 +222,13 @@ module bannock_xbar_tb;
     core_in_reset   = faulty("reset_out");
     released        = cycle;
     row_accept_from = released + 2;
-    early_cycle     = released + 2;
+    early_cycle     = released;
     every_egress_sure();
 
     if (first_transfer)
-      for (int port = 0; port < PORTS; port++) begin
-        xbar_tb_packet packet = make_packet(port, 2, (port + 1) % PORTS, 1);
-        packet.borrow = 1'b1;
-        send(packet);
-      end
+      for (int port = 0; port < PORTS; port++)
+        for (int lane = 0; lane < LANES; lane++)
+          send(make_packet(port, lane, (port + 1 + lane) % PORTS, 1));
     for (int port = 0; port < PORTS; port++)
       send_stop[port] = 1'b0;
 
@@ -246,6 +244,16 @@ module bannock_xbar_tb;
     for (int port = 0; port < PORTS; port++)
       junk_while_down[port] = 1'b0;
     row_junk = 1'b0;
+
+    // The first credit is driven after E5, and the first flit, sent in the
+    // cycle after it, is taken at E7.
+    if (first_transfer) begin
+      wait_cycles(8);
+      for (int port = 0; port < PORTS; port++)
+        if (first_credit_cycle[port] != released + 5 || first_send_cycle[port] != released + 6)
+          fail($sformatf("port %0d: first credit in cycle E%0d and first flit sent in cycle E%0d, expected E5 and E6",
+                         port, first_credit_cycle[port] - released, first_send_cycle[port] - released));
+    end
   endtask
 
   // Core reset in mid-traffic.  Every packet in the tile is lost, and flits
@@ -279,9 +287,9 @@ module bannock_xbar_tb;
   endtask
 
   // Whole free space granted within LANES times eight cycles of link-up
-  function automatic void expect_full_credit(input int port, input int borrowed_lane);
+  function automatic void expect_full_credit(input int port, input int used);
     for (int lane = 0; lane < LANES; lane++) begin
-      int wanted = LANE_DEPTH - (lane == borrowed_lane ? 1 : 0);
+      int wanted = LANE_DEPTH - used;
       if (send_credit[port][lane] != wanted)
         fail($sformatf("port %0d lane %0d: partner holds %0d flits of credit after link-up, expected %0d", port,
                        lane, send_credit[port][lane], wanted));
@@ -317,7 +325,7 @@ module bannock_xbar_tb;
   function automatic void check_idle_credits();
     for (int port = 0; port < PORTS; port++)
       for (int lane = 0; lane < LANES; lane++) begin
-        int full = LANE_DEPTH - models[port].lost[lane] - (faulty("idle") ? CREDIT_FLITS : 0);
+        int full = LANE_DEPTH - (faulty("idle") ? CREDIT_FLITS : 0);
         if (link_up[port] && (send_credit[port][lane] > full || send_credit[port][lane] <= full - CREDIT_FLITS))
           fail($sformatf("port %0d lane %0d: partner holds %0d flits of credit with the tile empty, expected %0d to %0d",
                          port, lane, send_credit[port][lane], full - CREDIT_FLITS + 1, full));
@@ -349,8 +357,10 @@ module bannock_xbar_tb;
   endfunction
 
   // Measures each port's flits in and out over a window of cycles, and
-  // gives the lowest as percent of one flit a cycle.
-  task automatic measure(input int window, output int lowest);
+  // gives the lowest as percent of one flit a cycle.  With outputs drawn at
+  // random, an output's rate follows what was sent to it, so uniform
+  // traffic is judged by the flits each link accepted.
+  task automatic measure(input int window, input bit inputs_only, output int lowest);
     longint unsigned in_start[PORTS];
     longint unsigned out_start[PORTS];
     lowest = 100;
@@ -365,7 +375,7 @@ module bannock_xbar_tb;
       $display("port %0d: %0d%% in, %0d%% out", port, in_pct, out_pct);
       if (in_pct < lowest)
         lowest = in_pct;
-      if (out_pct < lowest)
+      if (out_pct < lowest && !inputs_only)
         lowest = out_pct;
     end
   endtask
@@ -390,7 +400,7 @@ module bannock_xbar_tb;
     traffic(GENERATE_UNIFORM, 1, 8, LANES);
     row_traffic = 1'b1;
     wait_cycles(400);
-    measure(2000, lowest);
+    measure(4000, 1'b1, lowest);
     $display("FIGURE uniform_pct %0d", lowest);
     if (lowest < 65)
       fail($sformatf("uniform random traffic: lowest port %0d%%, below 65%%", lowest));
@@ -407,11 +417,11 @@ module bannock_xbar_tb;
       generate_egress[port] = PORTS - 1 - port;
     traffic(GENERATE_PERMUTATION, 1, 16, LANES);
     wait_cycles(200);
-    measure(800, lowest);
+    measure(800, 1'b0, lowest);
     for (int port = 0; port < PORTS; port++)
       generate_egress[port] = (port + 3) % PORTS;
     wait_cycles(200);
-    measure(800, shift_lowest);
+    measure(800, 1'b0, shift_lowest);
     if (shift_lowest < lowest)
       lowest = shift_lowest;
     $display("FIGURE permutation_pct %0d", lowest);
@@ -460,7 +470,7 @@ module bannock_xbar_tb;
     // Whole space granted again, less the flit sent in the first cycle
     wait_cycles(LANES * CREDIT_FLITS + 8);
     for (int port = 0; port < PORTS; port++)
-      expect_full_credit(port, 2);
+      expect_full_credit(port, 1);
     ring_check(RING_STOP_NODE, 8'h01, 1'b0, 16'h0000, 2'b00, 16'h0001, "ring stop STATUS after core reset");
     ring_check(6, 8'h01, 1'b0, 16'h0000, 2'b00, 16'h0001, "CONTROL after core reset");
     ring_check(6, 8'h00, 1'b0, 16'h0000, 2'b00, port_status(6, 1'b1), "STATUS after core reset");
@@ -597,7 +607,6 @@ module bannock_xbar_tb;
     wait_cycles(LANE_DEPTH + 60);
     packet = make_packet(2, 3, 6, LANE_DEPTH + QUEUE_DEPTH + 8);
     packet.ignore_credit = 1'b1;
-    packet.overrun_from  = LANE_DEPTH + QUEUE_DEPTH;
     send(packet);
     wait_cycles(LANE_DEPTH + 40);
     credit_hold[6][3] = 1'b0;
@@ -683,14 +692,16 @@ module bannock_xbar_tb;
     // link_enable takes the link down and up, and the credits come back
     ring_check(2, 8'h01, 1'b1, 16'hFFFE, 2'b00, 16'h0000, "CONTROL write 0");
     ring_done();
+    keep_links_up = faulty("keep");
     wait_cycles(6);
+    keep_links_up = 1'b0;
     if (ready[2] !== 1'b0)
       fail("port 2: link_ready is 1 with link_enable 0");
     ring_check(2, 8'h00, 1'b0, 16'h0000, 2'b00, port_status(2, 1'b0), "STATUS with the link down");
     ring_check(2, 8'h01, 1'b1, 16'h0001, 2'b00, 16'h0001, "CONTROL write 1");
     ring_done();
     wait_links_up();
-    expect_full_credit(2, -1);
+    expect_full_credit(2, 0);
     every_egress_sure();
 
     // Counters count, and a write clears them
@@ -740,7 +751,7 @@ module bannock_xbar_tb;
     partner_in_reset[2] = 1'b0;
     send(make_packet(6, 1, 5, 6));
     wait_cycles(LANES * CREDIT_FLITS + 20);
-    expect_full_credit(2, -1);
+    expect_full_credit(2, 0);
     closed = expect_by_tag.exists(packet.tag) ? expect_by_tag[packet.tag] : null;
     if (closed == null || !closed.closed || closed.flits.size() != 11)
       fail("the packet cut by the partner reset was not closed with a tail");
@@ -748,7 +759,7 @@ module bannock_xbar_tb;
       fail("the packet cut by the partner reset did not come out");
 
     // A partner that holds every credit resets, and gets them back
-    expect_full_credit(4, -1);
+    expect_full_credit(4, 1);
     partner_in_reset[4] = 1'b1;
     wait_cycles(6);
     egress_unsure[4] = 1'b0;
@@ -757,7 +768,7 @@ module bannock_xbar_tb;
     wait_cycles(30);
     partner_in_reset[4] = 1'b0;
     wait_cycles(LANES * CREDIT_FLITS + 20);
-    expect_full_credit(4, -1);
+    expect_full_credit(4, 0);
     every_egress_sure();
 
     // A partner of one credit a lane, and partners that free space only
@@ -844,10 +855,10 @@ module bannock_xbar_tb;
       end
     join_none
     u_ring.release_ring(4, RING_STOP_NODE, 8'h00, 2'b00, RING_STOP_ID);
-    release_core(test_name == "core_reset");
+    release_core(1'b1);
     wait_links_up();
     for (int port = 0; port < PORTS; port++)
-      expect_full_credit(port, test_name == "core_reset" ? 2 : -1);
+      expect_full_credit(port, 1);
 
     case (test_name)
       "workload":    test_workload();

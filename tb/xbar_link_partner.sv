@@ -42,7 +42,8 @@ module xbar_link_partner
   bit    cut[LANE_CODES];
   int    credit_turn;
 
-  // Send side
+  // Send side: a credit seen in one cycle is used from the next
+  int    credit_arriving[LANE_CODES];
   int    send_turn;
   bit    was_up;
 
@@ -61,6 +62,7 @@ module xbar_link_partner
       held[lane]      = 0;
       in_packet[lane] = 1'b0;
       cut[lane]       = 1'b0;
+      credit_arriving[lane] = 0;
     end
   end
 
@@ -150,7 +152,13 @@ module xbar_link_partner
     front = send_queue[PORT][lane][0];
     if (front.sent == front.pause_at)
       return 1'b0;
-    return lane >= LANES || send_credit[PORT][lane] > 0 || front.ignore_credit || (front.borrow && front.sent == 0);
+    return lane >= LANES || send_credit[PORT][lane] > 0 || front.ignore_credit || early();
+  endfunction
+
+  // The deliberate fault "early" sends one flit a cycle before the first
+  // credit can be used, and tells the model that it had credit.
+  function automatic bit early();
+    return faulty("early") && cycle == early_cycle + 4;
   endfunction
 
   // Drives the next flit; it is accepted at the coming edge.
@@ -160,13 +168,16 @@ module xbar_link_partner
       if (can_send(lane)) begin
         xbar_tb_packet front = send_queue[PORT][lane][0];
         flit_t flit = front.flits[front.sent];
+        bit overrun = lane < LANES && send_credit[PORT][lane] <= 0 && !early();
         rx_valid = 1'b1;
         rx_flit  = flit;
-        if (lane < LANES)
+        if (lane < LANES && send_credit[PORT][lane] > 0)
           send_credit[PORT][lane]--;
+        if (first_send_cycle[PORT] == 0)
+          first_send_cycle[PORT] = cycle;
         if (trace)
           $display("cycle %0d port %0d in:  %s", cycle, PORT, flit_text(flit));
-        models[PORT].accept(flit, front.sent >= front.overrun_from);
+        models[PORT].accept(flit, overrun);
         collect(PORT);
         flits_in[PORT]++;
         front.sent++;
@@ -181,8 +192,11 @@ module xbar_link_partner
   function automatic void send_link_down();
     models[PORT].link_down();
     collect(PORT);
+    first_credit_cycle[PORT] = 0;
+    first_send_cycle[PORT]   = 0;
     for (int lane = 0; lane < LANE_CODES; lane++) begin
       send_credit[PORT][lane] = 0;
+      credit_arriving[lane]   = 0;
       if (send_queue[PORT][lane].size() != 0 && send_queue[PORT][lane][0].sent != 0)
         void'(send_queue[PORT][lane].pop_front());
     end
@@ -221,7 +235,11 @@ module xbar_link_partner
       fail($sformatf("port %0d: link_tx_valid is %b", PORT, tx_valid));
     end
 
-    // Credit returned by the tile
+    // Credit returned by the tile, usable from the next cycle
+    for (int lane = 0; lane < LANE_CODES; lane++) begin
+      send_credit[PORT][lane] += credit_arriving[lane];
+      credit_arriving[lane] = 0;
+    end
     if (armed && rx_credit_valid === 1'b1) begin
       if (!was_up && !up)
         fail($sformatf("port %0d: link_rx_credit_valid while the link is down", PORT));
@@ -231,12 +249,14 @@ module xbar_link_partner
         if (lane >= LANES)
           fail($sformatf("port %0d: credit returned on lane %0d", PORT, lane));
         else begin
-          send_credit[PORT][lane] += CREDIT_FLITS;
+          credit_arriving[lane] = CREDIT_FLITS;
+          if (first_credit_cycle[PORT] == 0)
+            first_credit_cycle[PORT] = cycle;
           if (trace)
             $display("cycle %0d port %0d credit lane %0d", cycle, PORT, lane);
-          if (send_credit[PORT][lane] > LANE_DEPTH)
+          if (send_credit[PORT][lane] + CREDIT_FLITS > LANE_DEPTH)
             fail($sformatf("port %0d lane %0d: the tile granted %0d flits of credit, more than its %0d", PORT, lane,
-                           send_credit[PORT][lane], LANE_DEPTH));
+                           send_credit[PORT][lane] + CREDIT_FLITS, LANE_DEPTH));
         end
       end
     end

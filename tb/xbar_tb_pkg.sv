@@ -60,10 +60,8 @@ package xbar_tb_pkg;
     int          lane;
     flit_t       flits[$];
     int          sent = 0;
-    bit          borrow = 1'b0;
     bit          ignore_credit = 1'b0;
     int          pause_at = -1;
-    int          overrun_from = 1 << 30;
   endclass
 
   // A head that leaves ingress port at egress, with a random pool and pointer.
@@ -103,6 +101,8 @@ package xbar_tb_pkg;
   longint unsigned flits_out[PORTS];
   longint unsigned link_down_cycle[PORTS];
   longint unsigned link_up_cycle[PORTS];
+  longint unsigned first_credit_cycle[PORTS];
+  longint unsigned first_send_cycle[PORTS];
 
 
   function automatic void send(xbar_tb_packet packet);
