@@ -202,7 +202,10 @@ launch, in the same cycle as lane selection.
 --------------
 
 A port drives ``ready`` high while its core domain is out of reset and its
-``CONTROL.link_enable`` bit is 1. The link of port ``P`` is up in a cycle in
+``CONTROL.link_enable`` bit is 1, except that after the link goes down it
+keeps ``ready`` low for nine cycles. Every flit granted against the credits
+held before the drop then reaches the link register while the link is down
+and is discarded, however briefly the partner's ``ready`` fell. The link of port ``P`` is up in a cycle in
 which ``linkP_ready`` and ``linkP_peer_ready`` are both 1. A flit on
 ``linkP_rx_*`` is accepted at a rising edge only if ``linkP_rx_valid`` and
 the link is up in the cycle before that edge. ``linkP_tx_credit_*`` is

@@ -64,13 +64,34 @@ module port_rx_frame
   logic [FLIT_BITS-1:0] rx_flit;
   logic                 rx_clk;
 
+  // After a drop the link is held down long enough for every flit granted
+  // against the old credits to reach the link register and be discarded,
+  // because a drop of one cycle would otherwise let them through after the
+  // partner has recounted its space.
+  localparam int HOLD_CYCLES = 8;
+
+  logic       link_drop;
+  logic [3:0] hold_count;
+
+  assign link_drop = link_up && !(link_ready && link_peer_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+    end else if (link_drop) begin
+      hold_count <= 4'(HOLD_CYCLES);
+    end else if (hold_count != '0) begin
+      hold_count <= hold_count - 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_ready <= 1'b0;
       link_up    <= 1'b0;
       rx_valid   <= 1'b0;
     end else begin
-      link_ready <= link_enable;
+      link_ready <= link_enable && !link_drop && hold_count == '0;
       link_up    <= link_ready && link_peer_ready;
       rx_valid   <= link_rx_valid && link_ready && link_peer_ready;
     end
