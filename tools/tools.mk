@@ -160,3 +160,21 @@ check-tools:
 	  command -v $$program > /dev/null || { echo "missing program: $$program"; exit 1; }; \
 	  echo "$$program: $$($$program --version 2>&1 | head -1)"; \
 	done
+
+# Grant-to-farthest-output latency, with the kit's clock gate model
+KIT_CELLS     ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LATENCY_FILES ?= $(BANNOCK_XBAR_RTL) sim/fakeregfile_128x64.v model/xbar_ref_pkg.sv \
+                 tb/xbar_tb_pkg.sv tb/xbar_link_partner.sv tests/latency/grant_latency_tb.sv
+
+.PHONY: test-latency
+
+test-latency:
+	@mkdir -p $(BUILD)/tests/latency
+	@log=$(BUILD)/tests/latency/run.log; \
+	if $(POPPY) sim $(LATENCY_FILES) -v $(KIT_CELLS) -DFUNCTIONAL --timescale 1ns/1ps \
+	     --top grant_latency_tb +period_ns=0.8889 $(LATENCY_ARGS) > $$log 2>&1 \
+	   && grep -q '^LATENCY PASS' $$log; then \
+	  grep FIGURE $$log; echo "latency: 1 passed, 0 failed"; \
+	else \
+	  tail -20 $$log; echo "latency: 0 passed, 1 failed"; exit 1; \
+	fi
