@@ -103,12 +103,12 @@ $(SYN)/lanes/%/synth.v: $(XBAR_PORT_RTL) constraints/xbar_port.func.sdc tools/sy
 # it runs in the real folder with the inputs in in/.
 EQ_PORT = $(abspath $(realpath $(BUILD)))/syn/xbar_port/eqcheck
 
-.PHONY: eqcheck-xbar_port
+.PHONY: equivalence-xbar_port
 
 # EQ_NETLIST picks the netlist: synthesis by default, or a placed one.
 EQ_NETLIST ?= $(SYN)/xbar_port/synth.v
 
-eqcheck-xbar_port: $(EQ_NETLIST) tools/eqcheck/xbar_port.job tools/strip_ports.tcl
+equivalence-xbar_port: $(EQ_NETLIST) tools/eqcheck/xbar_port.job tools/strip_ports.tcl
 	rm -rf $(EQ_PORT)
 	mkdir -p $(EQ_PORT)/in
 	$(GATESYN) ref --top xbar_port $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
