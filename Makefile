@@ -62,10 +62,10 @@ $(foreach target,floorplan pdn scan_swap global_place scan_stitch detail_place p
 SIGNOFF ?= signoff
 CI_DIR   = $(BUILD)/ci
 CHECK_STEPS ?= check-tools ci-bench-bannock_xbar ci-bench-xbar_port place-xbar_port check-gate-xbar_port \
-               check-floorplan-xbar_port ci-eqcheck-xbar_port ci-early-xbar_port \
+               check-floorplan-xbar_port ci-equivalence-xbar_port ci-early-xbar_port \
                synth-bannock_xbar ci-early-bannock_xbar test-allocator test-latency
 
-.PHONY: check ci-bench-bannock_xbar ci-bench-xbar_port ci-eqcheck-xbar_port \
+.PHONY: check ci-bench-bannock_xbar ci-bench-xbar_port ci-equivalence-xbar_port \
         ci-early-xbar_port ci-early-bannock_xbar
 
 check:
@@ -89,8 +89,8 @@ ci-bench-bannock_xbar:
 ci-bench-xbar_port:
 	$(SIGNOFF) run signoff/xbar_port.toml --only lock,design,bench --out $(CI_DIR)/so-xbar_port
 
-ci-eqcheck-xbar_port: place-xbar_port
-	$(MAKE) --no-print-directory eqcheck-xbar_port EQ_NETLIST=$(BUILD)/pd/xbar_port/6_detail_place.v
+ci-equivalence-xbar_port: place-xbar_port
+	$(MAKE) --no-print-directory equivalence-xbar_port EQ_NETLIST=$(BUILD)/pd/xbar_port/6_detail_place.v
 
 ci-early-xbar_port: place-xbar_port
 	$(SIGNOFF) run signoff/xbar_port.toml --early $(BUILD)/pd/xbar_port/6_detail_place.def \
