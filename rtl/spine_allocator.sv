@@ -214,7 +214,7 @@ module spine_allocator
       if (!rst_n) begin
         single_choice[i] <= 1'b0;
       end else begin
-        single_choice[i] <= $onehot(outputs);
+        single_choice[i] <= outputs != '0 && (outputs & (outputs - 1'b1)) == '0;
       end
     end
   end
