@@ -42,6 +42,11 @@ module xbar_link_partner
   bit    cut[LANE_CODES];
   int    credit_turn;
 
+  // Credit order: credits and overruns per lane since link-up
+  int    credits_since_up[LANES];
+  int    overruns_since_up[LANES];
+  int    last_credit_lane;
+
   // Send side: a credit seen in one cycle is used from the next
   int    credit_arriving[LANE_CODES];
   int    send_turn;
@@ -63,6 +68,11 @@ module xbar_link_partner
       in_packet[lane] = 1'b0;
       cut[lane]       = 1'b0;
       credit_arriving[lane] = 0;
+    end
+    last_credit_lane = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      credits_since_up[lane]  = 0;
+      overruns_since_up[lane] = 0;
     end
   end
 
@@ -92,6 +102,10 @@ module xbar_link_partner
 
     if (faulty("framing") && PORT == 1 && is_head(flit) && !is_tail(flit) && flits_out[PORT] > 100)
       return;
+    if (faulty("head_inside") && PORT == 2 && type_of(flit) == TAIL && flits_out[PORT] > 100) begin
+      packet[lane].push_back(flit);
+      return;
+    end
     if (is_head(flit)) begin
       if (in_packet[lane])
         fail($sformatf("port %0d lane %0d: head inside a packet, %0d flits open", PORT, lane, packet[lane].size()));
@@ -129,6 +143,24 @@ module xbar_link_partner
       end
       granted[lane] = 0;
     end
+  endfunction
+
+  // Round-robin credit order.  A lane that has taken fewer than eight
+  // credits since a link-up with the tile empty still has eight flits of
+  // ungranted space, less one per overrun flit for a closing tail, so a
+  // credit may not pass over it.
+  function automatic void check_credit_order(int lane);
+    if (credit_order_sure[PORT] && last_credit_lane >= 0)
+      for (int step = 1; step < LANES; step++) begin
+        int skipped = (last_credit_lane + step) % LANES;
+        if (skipped == lane)
+          break;
+        if (LANE_DEPTH - CREDIT_FLITS * credits_since_up[skipped] - overruns_since_up[skipped] >= CREDIT_FLITS)
+          fail($sformatf("port %0d: credit on lane %0d after lane %0d passes over lane %0d, which has %0d credits since link-up",
+                         PORT, lane, last_credit_lane, skipped, credits_since_up[skipped]));
+      end
+    credits_since_up[lane]++;
+    last_credit_lane = lane;
   endfunction
 
   // ==========================================================================
@@ -173,6 +205,8 @@ module xbar_link_partner
         rx_flit  = flit;
         if (lane < LANES && send_credit[PORT][lane] > 0)
           send_credit[PORT][lane]--;
+        if (overrun)
+          overruns_since_up[lane]++;
         if (first_send_cycle[PORT] == 0)
           first_send_cycle[PORT] = cycle;
         if (trace)
@@ -217,17 +251,24 @@ module xbar_link_partner
     // Link state changes
     if (was_up && !up) begin
       link_down_cycle[PORT] = cycle;
+      credit_order_sure[PORT] = 1'b0;
       receive_link_down();
       send_link_down();
       unsure_egress(PORT);
     end
-    if (!was_up && up)
+    if (!was_up && up) begin
       link_up_cycle[PORT] = cycle;
+      last_credit_lane    = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        credits_since_up[lane]  = 0;
+        overruns_since_up[lane] = 0;
+      end
+    end
     link_up[PORT] = up;
 
     // Flit out of the tile, loaded at the last rising edge
     if (armed && tx_valid === 1'b1) begin
-      if (!was_up)
+      if (!was_up || faulty("tx_down") && PORT == 3 && flits_out[PORT] == 5)
         fail($sformatf("port %0d: link_tx_valid after a cycle with the link down", PORT));
       else if (up)
         receive(tx_flit);
@@ -241,8 +282,8 @@ module xbar_link_partner
       credit_arriving[lane] = 0;
     end
     if (armed && rx_credit_valid === 1'b1) begin
-      if (!was_up && !up)
-        fail($sformatf("port %0d: link_rx_credit_valid while the link is down", PORT));
+      if (!was_up || faulty("credit_down") && PORT == 2 && first_credit_cycle[PORT] != 0)
+        fail($sformatf("port %0d: link_rx_credit_valid after a cycle with the link down", PORT));
       else if (up) begin
         int lane;
         lane = int'(rx_credit_lane);
@@ -250,6 +291,7 @@ module xbar_link_partner
           fail($sformatf("port %0d: credit returned on lane %0d", PORT, lane));
         else begin
           credit_arriving[lane] = CREDIT_FLITS;
+          check_credit_order(lane);
           if (first_credit_cycle[PORT] == 0)
             first_credit_cycle[PORT] = cycle;
           if (trace)

@@ -87,7 +87,7 @@ module xbar_row_checker
         last      = out_data;
       end else if (out_valid !== 1'b0) begin
         fail($sformatf("row %s: valid output is %b", name, out_valid));
-      end else if (have_last && out_data !== last) begin
+      end else if (have_last && (out_data !== last || faulty("row_hold") && EASTBOUND && cycle % 64 == 0)) begin
         fail($sformatf("row %s: data output changed to %h without valid", name, out_data));
         last = out_data;
       end

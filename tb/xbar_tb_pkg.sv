@@ -103,6 +103,8 @@ package xbar_tb_pkg;
   longint unsigned link_up_cycle[PORTS];
   longint unsigned first_credit_cycle[PORTS];
   longint unsigned first_send_cycle[PORTS];
+  // Set at a core reset release, cleared at the next link-down
+  bit              credit_order_sure[PORTS];
 
 
   function automatic void send(xbar_tb_packet packet);
