@@ -11,6 +11,7 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 -include tools/tools.mk
+-include tools/checks.mk
 
 OPENROAD_EXE ?= openroad
 PICTURE_EXE  ?= openroad
