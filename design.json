@@ -70,7 +70,8 @@
       "+test=route",
       "+test=ring",
       "+test=lanes",
-      "+test=partner"
+      "+test=partner",
+      "+test=closing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -224,6 +224,8 @@ module bannock_xbar_tb;
     row_accept_from = released + 2;
     early_cycle     = released;
     every_egress_sure();
+    for (int port = 0; port < PORTS; port++)
+      credit_order_sure[port] = 1'b1;
 
     if (first_transfer)
       for (int port = 0; port < PORTS; port++)
@@ -511,6 +513,38 @@ module bannock_xbar_tb;
     ring_check(3, 8'h01, 1'b0, 16'h0000, 2'b00, 16'h0001, "CONTROL after a cut write");
     wait_links_up();
     check_idle_credits();
+    short_pulses();
+  endtask
+
+  // Core reset pulses shorter than a ring cycle, swept in half nanosecond
+  // steps over the time in which a write of CONTROL crosses to port 4.  The
+  // write is refused, or done and answered with the value written, but
+  // never answered with the value of the access before it.
+  task automatic short_pulses();
+    row_traffic = 1'b0;
+    wait_cycles(10);
+    for (int step = 0; step < 24; step++) begin
+      ring_check(4, 8'h00, 1'b0, 16'h0000, 2'b00, port_status(4, 1'b1), "STATUS before a reset pulse");
+      ring_request(4, 8'h01, 1'b1, 16'h0001, 1'b0, 2'b00, 16'h0000, "CONTROL write cut by a reset pulse");
+      wait (ring_in_valid === 1'b1 && ring_in_data === 16'h4401);
+      #(24.0 + 0.5 * step);
+      expect_none();
+      u_row_east.forget_last();
+      u_row_west.forget_last();
+      core_rst_n = 1'b0;
+      #0.4;
+      core_rst_n = 1'b1;
+      for (int port = 0; port < PORTS; port++)
+        credit_order_sure[port] = 1'b1;
+      ring_done();
+      if (!ring_last.answered)
+        fail($sformatf("ring: no answer to a write cut by a reset pulse %0.1f ns after its header", 24.0 + 0.5 * step));
+      else if (ring_last.frame !== 32'hC401_0001 && ring_last.frame !== 32'hD401_0000)
+        fail($sformatf("ring: a write cut by a reset pulse %0.1f ns after its header was answered %h",
+                       24.0 + 0.5 * step, ring_last.frame));
+      wait_links_up();
+    end
+    check_idle_credits();
   endtask
 
   task automatic test_ring_reset();
@@ -628,7 +662,7 @@ module bannock_xbar_tb;
     for (int length = 3; length >= 1; length -= 2)
       foreach (pointers[index]) begin
         bit reply = index >= 3;
-        packet = make_packet(4, 1, 0, length);
+        packet = make_packet(length == 3 ? 4 : 3, 1, 0, length);
         packet.flits[0][247:216] = {2'b00, 30'(32'o1234567012)};
         set_pointer(packet, pointers[index], reply);
         send(packet);
@@ -667,6 +701,7 @@ module bannock_xbar_tb;
     drain(2000);
     check_idle_credits();
     check_counters(4, 1'b1);
+    check_counters(3, 1'b1);
   endtask
 
   task automatic test_ring();
@@ -803,6 +838,59 @@ module bannock_xbar_tb;
       check_counters(port, 1'b0);
   endtask
 
+  // Closing tails on blocked lanes.  Output lane 0 of port 2 runs out of
+  // credit, so that lane 0 of port 6 fills to its last entry inside a
+  // packet, and lane 0 of port 0 holds part of a packet behind it.  Then
+  // both partners reset.
+  task automatic test_closing();
+    xbar_tb_packet full_packet;
+    xbar_tb_packet part_packet;
+
+    // Output lane 0 of port 2 keeps 59 flits of credit
+    credit_hold[2][0] = 1'b1;
+    for (int index = 0; index < 4; index++)
+      send(make_packet(3, 0, 2, 1));
+    wait_cycles(30);
+    full_packet = make_packet(6, 0, 2, 150);
+    send(full_packet);
+    wait_cycles(30);
+    part_packet = make_packet(0, 0, 2, 30);
+    part_packet.pause_at = 20;
+    send(part_packet);
+    wait_cycles(300);
+    if (full_packet.sent != 127 || send_credit[6][0] != 0 || part_packet.sent != 20)
+      fail($sformatf("set-up: %0d and %0d flits sent, %0d flits of credit left on lane 0 of port 6",
+                     full_packet.sent, part_packet.sent, send_credit[6][0]));
+
+    partner_in_reset[0] = 1'b1;
+    partner_in_reset[6] = 1'b1;
+    wait_cycles(20);
+    partner_in_reset[0] = 1'b0;
+    partner_in_reset[6] = 1'b0;
+    wait_links_up();
+    every_egress_sure();
+
+    // Port 0 writes its tail at once and grants every free entry.  Port 6
+    // has no free entry for its tail, so it grants nothing until one drains.
+    for (int lane = 0; lane < LANES; lane++) begin
+      int wanted = lane == 0 ? (LANE_DEPTH - 21) / CREDIT_FLITS * CREDIT_FLITS : LANE_DEPTH;
+      if (send_credit[0][lane] != wanted)
+        fail($sformatf("port 0 lane %0d: partner holds %0d flits of credit after link-up, expected %0d", lane,
+                       send_credit[0][lane], wanted));
+      if (send_credit[6][lane] != 0)
+        fail($sformatf("port 6 lane %0d: partner holds %0d flits of credit with a closing tail owed", lane,
+                       send_credit[6][lane]));
+    end
+
+    credit_hold[2][0] = 1'b0;
+    drain(3000);
+    expect_full_credit(0, 0);
+    expect_full_credit(6, 0);
+    check_idle_credits();
+    check_counters(0, 1'b0);
+    check_counters(6, 1'b0);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -871,6 +959,7 @@ module bannock_xbar_tb;
       "ring":        test_ring();
       "lanes":       test_lanes();
       "partner":     test_partner();
+      "closing":     test_closing();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     ring_done();
