@@ -1,0 +1,62 @@
+# ------------------------------------------------------------------
+# clock_skew.tcl
+# Clock insertion delay and skew across both levels
+# ------------------------------------------------------------------
+
+source checks/flat_timing.tcl
+
+if {!$clock_tree} {
+  foreach fault $tree_faults {
+    puts "clock skew: no clock tree, $fault"
+  }
+  puts "clock skew: FAIL (no clock tree)"
+  exit 1
+}
+
+# Insertion delay at every register and macro clock pin, with the
+# partitions' registers counted apart from the top's.
+set limit_pct $::env(SKEW_LIMIT_PCT)
+set failed 0
+foreach clock [all_clocks] {
+  set name   [get_name $clock]
+  set period [sta::time_sta_ui [$clock period]]
+  set limit  [expr {$period * $limit_pct / 100.0}]
+  set early  {}
+  set late   {}
+  set level_sums [dict create top {0 0} partitions {0 0}]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set rise_early [get_property $pin arrival_min]
+    set rise_late  [get_property $pin arrival_max]
+    if {$rise_late eq "" || abs($rise_late) > 1e20} continue
+    lappend early $rise_early
+    lappend late  $rise_late
+    set level [expr {[string match u_port*/* [get_full_name $pin]] ? "partitions" : "top"}]
+    lassign [dict get $level_sums $level] sum count
+    dict set level_sums $level [list [expr {$sum + $rise_late}] [expr {$count + 1}]]
+  }
+  if {![llength $late]} continue
+  set insertion_min [tcl::mathfunc::min {*}$early]
+  set insertion_max [tcl::mathfunc::max {*}$late]
+  set skew [expr {$insertion_max - $insertion_min}]
+  set means {}
+  dict for {level entry} $level_sums {
+    lassign $entry sum count
+    if {$count} { dict set means $level [expr {$sum / $count}] }
+  }
+  set balance 0.0
+  if {[dict size $means] == 2} {
+    set balance [expr {abs([dict get $means top] - [dict get $means partitions])}]
+  }
+  set verdict [expr {$skew <= $limit && $balance <= $limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} { incr failed }
+  puts [format "clock skew: %s %-8s %6d sinks  insertion %6.1f to %6.1f ps  skew %6.1f ps  level means %s  limit %.1f ps" \
+    $verdict $name [llength $late] $insertion_min $insertion_max $skew \
+    [join [lmap {level mean} $means {format "%s %.1f" $level $mean}] ", "] $limit]
+}
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+if {$failed} {
+  puts "clock skew: FAIL"
+  exit 1
+}
+puts "clock skew: PASS"
