@@ -204,14 +204,15 @@ launch, in the same cycle as lane selection.
 A port drives ``ready`` high while its core domain is out of reset and its
 ``CONTROL.link_enable`` bit is 1, except that after the link goes down it
 keeps ``ready`` low for nine cycles. Every flit granted against the credits
-held before the drop then reaches the link register while the link is down
-and is discarded, however briefly the partner's ``ready`` fell. The link of port ``P`` is up in a cycle in
-which ``linkP_ready`` and ``linkP_peer_ready`` are both 1. A flit on
-``linkP_rx_*`` is accepted at a rising edge only if ``linkP_rx_valid`` and
-the link is up in the cycle before that edge. ``linkP_tx_credit_*`` is
-accepted under the same condition. While the link is down the port ignores
-both, drives ``linkP_tx_valid`` and ``linkP_rx_credit_valid`` low, and keeps
-every buffered packet, which drains once the link is up again.
+held before the drop then reaches the link register while the link is down and
+is discarded, however briefly the partner's ``ready`` fell. The link of port
+``P`` is up in a cycle in which ``linkP_ready`` and ``linkP_peer_ready`` are
+both 1. A flit on ``linkP_rx_*`` is accepted at a rising edge only if
+``linkP_rx_valid`` and the link is up in the cycle before that edge.
+``linkP_tx_credit_*`` is accepted under the same condition. While the link is
+down the port ignores both, drives ``linkP_tx_valid`` and
+``linkP_rx_credit_valid`` low, and keeps every buffered packet, which drains
+once the link is up again.
 
 5.2 Flow control
 ----------------
@@ -510,7 +511,7 @@ status 01. A reset of ``ring_rst_n`` alone clears the ring nodes and drops any
 frame on the ring, and traffic and configuration are kept. An access cut by a
 ring reset may or may not have taken effect, and it is never repeated. No
 access is repeated or invented by a reset of either domain alone, however
-short.
+short, including a reset pulse shorter than one clock cycle.
 
 11.2 First accepted transfer
 ----------------------------
@@ -585,8 +586,14 @@ synchronously.
 
 Each port moves one flit per cycle (288 Gb/s at 1.125 GHz) under permutation
 traffic, and at least 65% of that under uniform random traffic at full load.
-The testbench prints both as the lowest port's share (``FIGURE
-permutation_pct`` and ``FIGURE uniform_pct``), together with the measured row
-bus latency (``FIGURE rowbus_cycles``, exactly 3). A granted flit reaches the
-farthest output port's link register within six cycles of its grant (five by
-section 8.1).
+A granted flit reaches the farthest output port's link register within six
+cycles of its grant (five by section 8.1), and a row bus word crosses the tile
+in exactly three cycles (section 9).
+
+The testbench measures throughput at saturation. Every link partner keeps
+two packets queued on each lane, of 1 to 8 flits with an egress port drawn
+uniformly from all eight (the port's own included), or of a fixed
+permutation. After 400 cycles of warm-up it counts, over 4,000 cycles, the
+flits that each link accepts (sent with credit while the link is up), and
+reports the lowest port as ``FIGURE permutation_pct`` and ``FIGURE
+uniform_pct`` in percent of one flit a cycle, with ``FIGURE rowbus_cycles``.
