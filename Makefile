@@ -19,6 +19,7 @@ PYTHON_EXE   ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place place \
+        cts repair global_route detail_route eco final gds route \
         reports views picture check-floorplan check-gate open model FORCE
 all: place
 
@@ -29,6 +30,7 @@ all: place
 # Each level's stages run in a make of its own, so that its settings
 # never mix with the other level's.
 LEVEL_TARGETS = floorplan pdn scan_swap global_place scan_stitch detail_place place \
+                cts repair global_route detail_route eco final gds route \
                 reports views picture check-floorplan check-gate open
 
 define level_target
@@ -47,10 +49,14 @@ floorplan:       $(foreach level,$(LEVELS),floorplan-$(level))
 place:           $(foreach level,$(LEVELS),place-$(level))
 picture:         $(foreach level,$(LEVELS),picture-$(level))
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
-views:           views-xbar_port
+route:           $(foreach level,$(LEVELS),route-$(level))
+gds:             $(foreach level,$(LEVELS),gds-$(level))
+views:           $(foreach level,$(LEVELS),views-$(level))
 
-# The top places against views of the placed partition.
-$(foreach target,floorplan pdn scan_swap global_place scan_stitch detail_place place,\
+# The top places against views of the routed partition, and its GDS
+# takes in the partition's.
+$(foreach target,floorplan pdn scan_swap global_place scan_stitch detail_place place \
+  cts repair global_route detail_route eco final gds route,\
   $(target)-bannock_xbar): views-xbar_port
 
 # ------------------------------------------------------------------
@@ -132,20 +138,24 @@ settings_of = $(sort $(shell grep -ohE 'env\([A-Z_0-9]+\)' $(1) | sed -E 's/env\
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1) | cut -d' ' -f1; \
-	   $(foreach name,$(call settings_of,$(2)),echo '$(name)=$($(name))';) } \
+	   $(foreach name,$(call settings_of,$(2)),echo '$(name)=$($(name))';) \
+	   $(if $(3),echo '$(3)';) } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
 RUN = $(OPENROAD_EXE) -threads $(NUM_CORES) -no_splash -exit
 
+# A fifth argument sets variables of that stage alone, and joins the hash.
 define stage_rules
 $(STAMPS)/$(1).hash: FORCE | $(2)
-	$$(call stamp,$(2) $(SDC_FILE) $(BLOCK_LEFS) $(BLOCK_LIBS) flow/open.tcl flow/checks.tcl $(3),flow/open.tcl $(3))
+	$$(call stamp,$(2) $(SDC_FILE) $(BLOCK_LEFS) $(BLOCK_LIBS) flow/open.tcl flow/checks.tcl $(3) \
+	  $(if $(5),$(POST_CTS_FILES)),flow/open.tcl $(3),$(5))
 
 $(LEVEL_DIR)/$(1).odb: $(STAMPS)/$(1).hash
 	@mkdir -p $(LOGS) $(REPORTS_DIR)
-	STAGE_INPUT=$(2) $$(RUN) $(3) 2>&1 | tee $(LOGS)/$(1).log
+	STAGE_INPUT=$(2) $(5) /usr/bin/time -f "$(1): %e s, %M kB" -a -o $(LOGS)/runtime.txt \
+	  $$(RUN) $(3) 2>&1 | tee $(LOGS)/$(1).log
 
 $(4): $(LEVEL_DIR)/$(1).odb
 endef
@@ -158,6 +168,35 @@ $(eval $(call stage_rules,5_scan_stitch,$(LEVEL_DIR)/4_global_place.odb,flow/sca
 $(eval $(call stage_rules,6_detail_place,$(LEVEL_DIR)/5_scan_stitch.odb,flow/detail_place.tcl,detail_place))
 
 place: detail_place reports
+
+# Behind the tree every stage reads the constraints with the tree built
+# and times the slow and the fast corner together.
+BUILT = CLOCK_TREE_BUILT=1 CORNERS="$(REPAIR_CORNERS)"
+POST_CTS_FILES = flow/summary.tcl $(BLOCK_LIBS_WC) $(BLOCK_LIBS_BC)
+
+$(eval $(call stage_rules,7_cts,$(LEVEL_DIR)/6_detail_place.odb,$(CTS_TCL),cts))
+$(eval $(call stage_rules,8_repair,$(LEVEL_DIR)/7_cts.odb,flow/repair.tcl,repair,$(BUILT)))
+$(eval $(call stage_rules,9_global_route,$(LEVEL_DIR)/8_repair.odb,flow/global_route.tcl,global_route,$(BUILT)))
+$(eval $(call stage_rules,10_detail_route,$(LEVEL_DIR)/9_global_route.odb,flow/detail_route.tcl,detail_route,$(BUILT)))
+$(eval $(call stage_rules,11_eco,$(LEVEL_DIR)/10_detail_route.odb,flow/eco.tcl,eco,$(BUILT)))
+$(eval $(call stage_rules,12_final,$(LEVEL_DIR)/11_eco.odb,flow/final.tcl,final,$(BUILT)))
+
+$(addprefix $(LEVEL_DIR)/final.,def v spef sdc): $(LEVEL_DIR)/12_final.odb ;
+
+route: final gds
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+# The routed DEF is merged with the kit's cell layouts and those of the
+# partitions.  Register files have no layout and stay empty cells.
+gds: $(LEVEL_DIR)/final.gds
+$(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/12_final.odb flow/gds.py $(BLOCK_GDS)
+	klayout -zz -r flow/gds.py -rd tech=$(KLAYOUT_TECH) -rd layout_def=$(LEVEL_DIR)/final.def \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(BLOCK_LEFS)" \
+	  -rd gds_files="$(GDS_FILES) $(BLOCK_GDS)" -rd top=$(DESIGN_NAME) \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$@ 2>&1 | tee $(LOGS)/gds.log
 
 # Placed timing in each mode, with the same parasitics estimate
 MODES = func shift
@@ -173,27 +212,34 @@ open:
 	  $(if $(SCRIPT),-exit $(SCRIPT))
 
 # ------------------------------------------------------------------
-# Views of the placed partition
+# Hand-off views of the routed level
 # ------------------------------------------------------------------
 
-# Each corner's timing view is written in a session of its own, from
-# a copy of the constraints without driving cells.
+# Each corner's timing view is written in a session of its own, on
+# extracted wires and from a copy of the constraints without driving
+# cells.  The GDS, netlist, SPEF and constraints join them as they are.
 VIEW_DIR     = $(LEVEL_DIR)/views
 VIEW_CORNERS = WC BC TC
 VIEW_FILES   = $(VIEW_DIR)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(LEVEL)_$(corner).lib)
+FINAL_FILES  = $(addprefix $(LEVEL_DIR)/final.,gds v spef sdc)
 
-$(STAMPS)/views.hash: FORCE | $(LEVEL_DIR)/6_detail_place.odb
-	$(call stamp,$(LEVEL_DIR)/6_detail_place.odb $(SDC_FILE) flow/open.tcl flow/views.tcl,flow/open.tcl flow/views.tcl)
+$(STAMPS)/views.hash: FORCE | $(LEVEL_DIR)/12_final.odb
+	$(call stamp,$(LEVEL_DIR)/12_final.odb $(SDC_FILE) flow/open.tcl flow/views.tcl,flow/open.tcl flow/views.tcl)
 
 $(VIEW_DIR)/$(LEVEL).lef: $(STAMPS)/views.hash
 	@mkdir -p $(VIEW_DIR) $(LOGS)
 	grep -v '^ *set_driving_cell' $(SDC_FILE) > $(VIEW_DIR)/views.sdc
 	$(foreach corner,$(VIEW_CORNERS),\
-	  CORNER=$(corner) LIB_FILES="$($(corner)_LIB_FILES)" SDC_FILE=$(VIEW_DIR)/views.sdc \
-	  STAGE_INPUT=$(LEVEL_DIR)/6_detail_place.odb VIEW_DIR=$(VIEW_DIR) \
+	  CORNER=$(corner) LIB_FILES="$($(corner)_LIB_FILES)" BLOCK_LIBS="$(BLOCK_LIBS_$(corner))" \
+	  SDC_FILE=$(VIEW_DIR)/views.sdc CLOCK_TREE_BUILT=1 \
+	  STAGE_INPUT=$(LEVEL_DIR)/12_final.odb VIEW_DIR=$(VIEW_DIR) \
 	  $(RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$(corner).log;)
 
-views: $(VIEW_DIR)/$(LEVEL).lef
+$(VIEW_DIR)/$(LEVEL).%: $(LEVEL_DIR)/final.%
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+views: $(VIEW_DIR)/$(LEVEL).lef $(patsubst $(LEVEL_DIR)/final.%,$(VIEW_DIR)/$(LEVEL).%,$(FINAL_FILES))
 
 # ------------------------------------------------------------------
 # Picture and floorplan check

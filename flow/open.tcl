@@ -10,8 +10,21 @@ if {![string match *.odb $::env(STAGE_INPUT)]} {
     read_lef $lef
   }
 }
-foreach lib [concat $::env(LIB_FILES) $::env(BLOCK_LIBS) $::env(SRAM_LIB)] {
-  read_liberty $lib
+# Stages behind the tree repair the slow and the fast corner together,
+# each with its own views of the partitions.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : ""}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set block_libs [expr {[info exists ::env(BLOCK_LIBS_$corner)] ? $::env(BLOCK_LIBS_$corner) : ""}]
+    foreach lib [concat $::env(${corner}_LIB_FILES) $block_libs $::env(SRAM_LIB)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(LIB_FILES) $::env(BLOCK_LIBS) $::env(SRAM_LIB)] {
+    read_liberty $lib
+  }
 }
 
 # Design
@@ -28,8 +41,14 @@ if {[info exists ::env(STAGE_BREAK)] && $::env(STAGE_BREAK) ne ""} {
 }
 
 # Constraints
+# Behind the tree the port delays count from the registers' mean clock
+# arrival, which the constraints look up only with clock_tree_built set.
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 source flow/checks.tcl
 read_constraints $::env(SDC_FILE)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # Wires and layers
 source $::env(SET_RC_TCL)

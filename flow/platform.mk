@@ -45,3 +45,22 @@ export MAKE_TRACKS    = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export RCX_RULES      = $(PLATFORM_DIR)/rcx_patterns.rules
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICGx*DC_ASAP7*
 export HOLD_BUF_CELL  = BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------
+
+export SRAM_CLOCK_PINS   = wclk rclk
+export SRAM_PIN_BLOCKAGE = 0.3
+export CLOCK_WIRE_LAYER  = M5
+export MIN_CLOCK_LAYER   = M4
+export REPAIR_CORNERS    = WC BC
+export FILL_CELLS        = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+KLAYOUT_TECH          = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES             = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY       = fake.*

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # views.tcl
-# Abstract and one corner's timing view of a placed block
+# Abstract and one corner's timing view of a routed block
 # ------------------------------------------------------------------
 
 source flow/open.tcl
@@ -8,7 +8,8 @@ source flow/open.tcl
 set name $::env(DESIGN_NAME)
 set view_dir $::env(VIEW_DIR)
 
-estimate_parasitics -placement
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 write_timing_model -library_name ${name}_$::env(CORNER) -cell_name $name \
   $view_dir/${name}_$::env(CORNER).lib
 

@@ -66,3 +66,26 @@ export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
 export ROUTING_ADJUSTMENT   = 0.25
 export MAX_FANOUT           = 24
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+export CTS_TCL              = flow/cts_port.tcl
+export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_SL
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_MAX_SKEW         = 20
+export CTS_CLUSTER_SIZE     = 20
+
+# ------------------------------------------------------------------
+# Repair and routing
+# ------------------------------------------------------------------
+
+# Hold keeps 10 ps at the pins, which the top reads from the views.
+export SETUP_MARGIN         = 10
+export HOLD_MARGIN          = 10
+export ROUTE_THREADS        = 8
+export ROUTE_TIME_LIMIT     = 2400
+export ECO_ROUNDS           = 3
+export ECO_SETUP_MARGIN     = 0
+export ECO_HOLD_MARGIN      = 5

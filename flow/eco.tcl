@@ -1,0 +1,29 @@
+# ------------------------------------------------------------------
+# eco.tcl
+# Repair the last violations on the routed design
+# ------------------------------------------------------------------
+
+source flow/open.tcl
+source flow/summary.tcl
+
+set reports $::env(REPORTS_DIR)
+set_thread_count $::env(ROUTE_THREADS)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_extraction_rules_file $::env(RCX_RULES)
+
+# Each round repairs on extracted wires, routes the change and extracts
+# again; a round that loses is taken back.
+repair_routed_timing -rounds $::env(ECO_ROUNDS) \
+  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -repair_args {-skip_pin_swap} \
+  -route_args [list -droute_end_iter 64 -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+
+check_placement
+check_supplies 1
+check_endpoints
+save_stage 11_eco
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+stage_summary 11
