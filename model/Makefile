@@ -19,12 +19,13 @@ MODELS    = protocol_messages $(PIPELINES)
 # Pipeline configurations
 # ============================================================================
 
+# constant edit
 set = -e 's/^  $(1) *: [a-z0-9]*;/  $(1) : $(2);/'
 
 NO_LINK_DROPS = $(call set,INPUT_LINKS_DROP,0) $(call set,OUTPUT_LINKS_DROP,0)
 
 pipeline_contention_EDITS  = $(NO_LINK_DROPS) $(call set,MARKED_FLITS,false) \
-                             $(call set,FAR_END_EAGER,true)
+                             $(call set,FIRST_PARTNER_EAGER,true)
 pipeline_order_EDITS       = $(NO_LINK_DROPS) $(call set,LANE_1_USED,false)
 pipeline_input_link_EDITS  = $(call set,OUTPUT_LINKS_DROP,0) $(call set,LANE_1_USED,false) \
                              $(call set,MARKED_FLITS,false) $(call set,FAR_END_EAGER,true)
@@ -46,7 +47,7 @@ $(BUILD):
 $(BUILD)/protocol_messages.m: protocol_messages.m | $(BUILD)
 	cp $< $@
 
-$(addprefix $(BUILD)/,$(addsuffix .m,$(PIPELINES))): $(BUILD)/%.m: protocol_pipeline.m | $(BUILD)
+$(addprefix $(BUILD)/,$(addsuffix .m,$(PIPELINES))): $(BUILD)/%.m: protocol_pipeline.m Makefile | $(BUILD)
 	sed $($*_EDITS) $< > $@
 
 $(BUILD)/%.c: $(BUILD)/%.m

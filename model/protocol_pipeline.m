@@ -33,6 +33,7 @@ const
   BODY_FLITS           : false;
   LANE_1_USED          : true;
   MARKED_FLITS         : true;
+  FIRST_PARTNER_EAGER  : false;
   SECOND_PARTNER_EAGER : true;
   FAR_END_EAGER        : false;
 
@@ -392,14 +393,15 @@ begin
   return (choice_ends(c) ? SINGLE : HEAD);
 end;
 
--- The partner sends only with credit and only while the link is up.  Once
--- traffic stops it only finishes open packets, and does so without pause.
+-- The partner sends only with credit and only while the link is up.  An
+-- eager partner never pauses while it can send.  Once traffic stops, a
+-- partner only finishes open packets, and does so without pause.
 function send_legal(i: InputId; c: Choice): boolean;
 var
   l: LaneId;
 begin
   if c = 0 then
-    if s.stopping | (i = 1 & SECOND_PARTNER_EAGER) then
+    if s.stopping | (i = 0 & FIRST_PARTNER_EAGER) | (i = 1 & SECOND_PARTNER_EAGER) then
       return !(exists x: Choice do x != 0 & send_legal(i, x) end);
     end;
     return true;
