@@ -159,21 +159,25 @@ The models forced the decisions below.  They go into the specification.
 #. After an output link drops, it must stay down until the allocator's
    counters are held at zero and every flit granted before that has reached
    the link output register.  Either end may pulse ``ready`` for one cycle,
-   so the hold is applied at the egress, which keeps ``link_ready`` low for
-   7 cycles after it sees the link drop.  The pipeline model passes with a
-   hold of 7 edges and fails with 1 (section 6.2); values between were not
-   tried.
+   so the hold is applied where ``ready`` is driven.  The pipeline model
+   passes with a hold of 7 edges and fails with 1 (section 6.2); values
+   between were not tried.  The design keeps ``ready`` low for nine cycles
+   after a drop (interface specification, section 5.1).
 #. Every input has the same grant-to-output latency at an output.  A spare
    crossbar stage, if one is added, is added on every input.
-#. The output's round-robin pointer runs over requesters in the order
-   input times lanes plus lane, the input's over lanes.  Both move one past
-   the accepted grant only.
+#. The model's output pointer runs over requesters in the order input
+   times lanes plus lane, and the input's over lanes, both moving one past
+   the accepted grant only.  The design's output grants an input and the
+   input picks the lane, with favoured inputs first (interface
+   specification, section 8.2).  The model leaves the favoured class out.
 #. A request uses the registered output-lane credit, so grants can still be
    made at the two edges after the link drops.  The hold in item 4 covers
    them.
 #. A closing tail is written before any later flit of its lane.  At depth 2
    no credit can be returned while it is pending, so the model cannot reach
-   the case; the RTL must give it priority over a new write to the lane.
+   the case.  The design returns no credit at all while a closing tail is
+   owed (interface specification, section 5.2), which keeps this order at
+   full depth for every partner that keeps the credit rule.
 
 6. Counterexamples
 ==================
