@@ -47,17 +47,17 @@ carries single-flit packets only.
 Each message of the protocol is a Murphi record in a channel.  The messages
 are listed below.
 
-=================  ===================  =====================================
-Message            From, to             Contents
-=================  ===================  =====================================
-announcement       lane arbiter, spine  input, lane, type, egress
-grant              spine, lane arbiter  lane
-flit               lane arbiter, egress flit, in the place taken at the grant
-link flit          egress, partner      flit, lost while the link is down
-link credit        partner, egress      lane (one credit is 2 flits)
-credit             egress, spine        lane, in order with link events
-link up, down      egress, spine        none
-=================  ===================  =====================================
+=================  ======================  =====================================
+Message            From, to                Contents
+=================  ======================  =====================================
+announcement       lane arbiter, spine     input, lane, type, egress
+grant              spine, lane arbiter     lane
+flit               lane arbiter, egress    flit, in the place taken at the grant
+link flit          egress, partner         flit, lost while the link is down
+link credit        partner, egress         lane (one credit is 2 flits)
+credit             egress, spine           lane, in order with link events
+link up, down      egress, spine           none
+=================  ======================  =====================================
 
 Every message is checked against the state that receives it.  A grant for a
 lane with nothing announced, a grant that finds an empty prefetch, a credit
