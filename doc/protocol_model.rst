@@ -114,19 +114,19 @@ a dropped link is seen down for at least the hold of decision 4.
 
 The properties are listed below with the way in which each is checked.
 
-==========  ==============================================  ==================
-Group       Property                                        Check
-==========  ==============================================  ==================
-ownership   an output lane has at most one owner            owner record
-ownership   two packets never interleave on an output lane  observer at egress
-data        a launched flit is the granted prefetch front   type and egress
-data        no grant finds an empty prefetch                error
-data        the prefetch and allocator queue never overflow error
-order       flits of one lane leave in arrival order        marked pair
-credits     no counter goes negative or above the space     error
-credits     no receiver overruns                            error
-deadlock    every flit is delivered once traffic stops      see below
-==========  ==============================================  ==================
+==========  ================================================  ==================
+Group       Property                                          Check
+==========  ================================================  ==================
+ownership   an output lane has at most one owner              owner record
+ownership   two packets never interleave on an output lane    observer at egress
+data        a launched flit is the granted prefetch front     type and egress
+data        no grant finds an empty prefetch                  error
+data        the prefetch and allocator queue never overflow   error
+order       flits of one lane leave in arrival order          marked pair
+credits     no counter goes negative or above the space       error
+credits     no receiver overruns                              error
+deadlock    every flit is delivered once traffic stops        see below
+==========  ================================================  ==================
 
 Deadlock is checked without a liveness property, which rumur cannot prove
 on these state spaces in time.  At any state a rule may stop traffic.
