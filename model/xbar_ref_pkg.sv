@@ -17,6 +17,12 @@ package xbar_ref_pkg;
   localparam int QUEUE_DEPTH  = 4;
   localparam int POOL_TURNS   = 10;
 
+  // Link timing
+  localparam int LINK_HOLD_CYCLES = 9;
+  // A credit driven in cycle k is taken at edge k+1 and counted at k+4, so
+  // the first grant on it is at k+5 and its flit is sent in cycle k+10.
+  localparam int CREDIT_TO_FLIT   = 10;
+
   typedef logic [255:0] flit_t;
 
   localparam logic [1:0] BODY      = 2'b00;

@@ -772,9 +772,103 @@ module bannock_xbar_tb;
     check_idle_credits();
   endtask
 
+  // The rest of a cut packet, as its partner dropped it, must be later
+  // flits of that packet in order, ending with its tail.  Bits 31:0 are
+  // left out because egress restarts its CRC at the drop.
+  function automatic void check_cut_rest(input int port, input int lane, input xbar_tb_expect record);
+    int position = 0;
+    for (int index = 0; index < cut_rest[port][lane].size(); index++) begin
+      while (position < record.flits.size() && cut_rest[port][lane][index][255:32] !== record.flits[position][255:32])
+        position++;
+      if (position == record.flits.size()) begin
+        fail($sformatf("port %0d lane %0d: flit %0d after the drops is no later flit of the cut packet %h: %s", port,
+                       lane, index, record.tag, flit_text(cut_rest[port][lane][index])));
+        return;
+      end
+      position++;
+    end
+    if (position != record.flits.size())
+      fail($sformatf("port %0d lane %0d: the cut packet %h ended after %0d of its %0d flits", port, lane, record.tag,
+                     position, record.flits.size()));
+  endfunction
+
+  // Single-cycle drops of a partner's ready.  A long packet streams to port
+  // 3 while its partner drops three times, each drop a few cycles after the
+  // link came back.  Then port 0's partner drops once while it sends a long
+  // packet in.
+  task automatic short_drops();
+    int            drop_offset[3] = '{0, 13, 29};
+    longint unsigned first_drop;
+    xbar_tb_packet stream;
+    xbar_tb_packet cut_in;
+    xbar_tb_expect record;
+    int            sent_before;
+
+    for (int port = 0; port < PORTS; port++)
+      hold_watch[port] = 1'b1;
+
+    // Output side
+    stream = make_packet(1, 1, 3, 160);
+    send(stream);
+    for (int index = 0; index < 8; index++) begin
+      send(make_packet(5, 0, 3, 6));
+      send(make_packet(7, 2, 3, 6));
+    end
+    wait_cycles(40);
+
+    // The link is back ten cycles after each drop, and drops again three,
+    // then six cycles later, while credits are still being granted.
+    first_drop = cycle + 1;
+    foreach (drop_offset[index]) begin
+      peer_low_cycle[3] = first_drop + drop_offset[index];
+      wait_cycles(int'(peer_low_cycle[3] - cycle) + 1);
+    end
+    wait_cycles(LINK_HOLD_CYCLES + 2);
+    if (!link_up[3])
+      fail("port 3: link not up again after the single-cycle drops");
+
+    for (int waited = 0; waited < 2000; waited++) begin
+      if (cut_rest[3][1].size() != 0 && is_tail(cut_rest[3][1][$]))
+        break;
+      @(negedge core_clk);
+    end
+    wait_cycles(20);
+    if (!expect_by_tag.exists(stream.tag))
+      fail("port 1: the packet streaming to port 3 was not sent whole");
+    else if (expect_by_tag[stream.tag].delivered)
+      fail("port 3: the packet streaming through the drops came out whole");
+    else
+      check_cut_rest(3, 1, expect_by_tag[stream.tag]);
+
+    // Later packets to port 3 are scored again
+    unsure_egress(3);
+    egress_unsure[3] = 1'b0;
+    for (int index = 0; index < 16; index++)
+      send(make_packet(1 + 2 * (index % 4), index % LANES, 3, 1 + random_below(CREDIT_FLITS)));
+
+    // Input side: the open packet gets a closing tail and the space comes back
+    cut_in = make_packet(0, 3, 6, 100);
+    send(cut_in);
+    wait_cycles(30);
+    peer_low_cycle[0] = cycle + 1;
+    wait_cycles(2);
+    sent_before = cut_in.sent;
+    wait_cycles(LINK_HOLD_CYCLES + LANES * CREDIT_FLITS + 40);
+    record = expect_by_tag.exists(cut_in.tag) ? expect_by_tag[cut_in.tag] : null;
+    if (record == null || !record.closed || record.flits.size() != sent_before + 1)
+      fail($sformatf("port 0: the packet cut after %0d flits by a single-cycle drop was not closed with a tail",
+                     sent_before));
+    else if (!record.delivered)
+      fail("port 0: the packet closed after a single-cycle drop did not come out");
+    expect_full_credit(0, 0);
+    drain(3000);
+  endtask
+
   task automatic test_partner();
     xbar_tb_packet packet;
     xbar_tb_expect closed;
+
+    short_drops();
 
     // A packet loses its tail when its partner resets alone
     packet = make_packet(2, 1, 5, 20);

@@ -42,6 +42,10 @@ module xbar_link_partner
   bit    cut[LANE_CODES];
   int    credit_turn;
 
+  // Credits granted since link-up that the tile can have used by now
+  longint unsigned credit_usable_from[LANE_CODES][$];
+  int    usable[LANE_CODES];
+
   // Credit order: credits and overruns per lane since link-up
   int    credits_since_up[LANES];
   int    overruns_since_up[LANES];
@@ -51,6 +55,7 @@ module xbar_link_partner
   int    credit_arriving[LANE_CODES];
   int    send_turn;
   bit    was_up;
+  int    hold_left;
 
   initial begin
     rx_valid        = 1'b0;
@@ -61,7 +66,9 @@ module xbar_link_partner
     credit_turn     = 0;
     send_turn       = 0;
     was_up          = 1'b0;
+    hold_left       = 0;
     for (int lane = 0; lane < LANE_CODES; lane++) begin
+      usable[lane]    = 0;
       granted[lane]   = 0;
       ungranted[lane] = 0;
       held[lane]      = 0;
@@ -97,7 +104,10 @@ module xbar_link_partner
     end
     if (granted[lane] <= 0)
       fail($sformatf("port %0d sent on lane %0d without credit", PORT, lane));
+    else if (usable[lane] <= 0)
+      fail($sformatf("port %0d lane %0d: flit sent on a credit granted before the last link-up", PORT, lane));
     granted[lane]--;
+    usable[lane]--;
     held[lane]++;
 
     if (faulty("framing") && PORT == 1 && is_head(flit) && !is_tail(flit) && flits_out[PORT] > 100)
@@ -113,9 +123,13 @@ module xbar_link_partner
       in_packet[lane] = 1'b1;
       cut[lane]       = 1'b0;
     end else if (!in_packet[lane]) begin
-      // The rest of a packet cut by a link-down is dropped here, as a framing error.
+      // The rest of a packet cut by a link-down is dropped here, as a
+      // framing error, up to its tail.
       if (!cut[lane])
         fail($sformatf("port %0d lane %0d: %s outside a packet", PORT, lane, is_tail(flit) ? "tail" : "body"));
+      cut_rest[PORT][lane].push_back(flit);
+      if (is_tail(flit))
+        cut[lane] = 1'b0;
       free_flits(lane, 1);
       return;
     end
@@ -132,6 +146,8 @@ module xbar_link_partner
     end
   endfunction
 
+  // Every lane may lose flits at the tile's link register, a head included,
+  // so each may see the rest of a packet that it never opened.
   function automatic void receive_link_down();
     for (int lane = 0; lane < LANE_CODES; lane++) begin
       if (in_packet[lane]) begin
@@ -139,9 +155,11 @@ module xbar_link_partner
           free_flits(lane, packet[lane].size());
         packet[lane].delete();
         in_packet[lane] = 1'b0;
-        cut[lane]       = 1'b1;
       end
+      cut[lane]     = 1'b1;
       granted[lane] = 0;
+      usable[lane]  = 0;
+      credit_usable_from[lane].delete();
     end
   endfunction
 
@@ -245,11 +263,24 @@ module xbar_link_partner
   always @(negedge core_clk) begin
     bit up;
 
-    peer_ready = !partner_in_reset[PORT];
+    peer_ready = !partner_in_reset[PORT] && cycle != peer_low_cycle[PORT];
     up = ready === 1'b1 && peer_ready;
+
+    // Ready hold after a drop
+    if (hold_left > 0) begin
+      hold_left--;
+      if (hold_left > 0 && ready !== 1'b0)
+        fail($sformatf("port %0d: link_ready is %b %0d cycles after the link went down, inside the hold", PORT, ready,
+                       LINK_HOLD_CYCLES + 1 - hold_left));
+      else if (hold_left == 0 && ready !== 1'b1)
+        fail($sformatf("port %0d: link_ready is %b %0d cycles after the link went down, expected to rise", PORT, ready,
+                       faulty("hold") ? LINK_HOLD_CYCLES : LINK_HOLD_CYCLES + 1));
+    end
 
     // Link state changes
     if (was_up && !up) begin
+      if (hold_watch[PORT])
+        hold_left = faulty("hold") ? LINK_HOLD_CYCLES : LINK_HOLD_CYCLES + 1;
       link_down_cycle[PORT] = cycle;
       credit_order_sure[PORT] = 1'b0;
       receive_link_down();
@@ -265,6 +296,12 @@ module xbar_link_partner
       end
     end
     link_up[PORT] = up;
+
+    for (int lane = 0; lane < LANE_CODES; lane++)
+      while (credit_usable_from[lane].size() != 0 && credit_usable_from[lane][0] <= cycle) begin
+        void'(credit_usable_from[lane].pop_front());
+        usable[lane] += CREDIT_FLITS;
+      end
 
     // Flit out of the tile, loaded at the last rising edge
     if (armed && tx_valid === 1'b1) begin
@@ -333,6 +370,7 @@ module xbar_link_partner
           tx_credit_lane   = 3'(lane);
           ungranted[lane] -= CREDIT_FLITS;
           granted[lane]   += faulty("credit") && PORT == 4 ? CREDIT_FLITS / 2 : CREDIT_FLITS;
+          credit_usable_from[lane].push_back(cycle + CREDIT_TO_FLIT);
           if (trace)
             $display("cycle %0d port %0d grants lane %0d", cycle, PORT, lane);
           credit_turn      = (lane + 1) % LANE_CODES;

@@ -87,6 +87,10 @@ package xbar_tb_pkg;
   int  receive_space[PORTS][LANE_CODES];
   bit  credit_hold[PORTS][LANE_CODES];
   bit  free_on_tail[PORTS];
+  // Cycle in which the partner drives peer_ready low for one cycle
+  longint unsigned peer_low_cycle[PORTS];
+  // Check the ready hold after every drop of the link
+  bit  hold_watch[PORTS];
 
   int  generate_mode[PORTS];
   int  generate_egress[PORTS];
@@ -105,6 +109,8 @@ package xbar_tb_pkg;
   longint unsigned first_send_cycle[PORTS];
   // Set at a core reset release, cleared at the next link-down
   bit              credit_order_sure[PORTS];
+  // Flits after a link-down dropped as the rest of a cut packet
+  flit_t           cut_rest[PORTS][LANE_CODES][$];
 
 
   function automatic void send(xbar_tb_packet packet);
@@ -281,6 +287,8 @@ package xbar_tb_pkg;
         junk_while_down[port]  = 1'b0;
         send_stop[port]        = 1'b0;
         free_on_tail[port]     = 1'b0;
+        peer_low_cycle[port]   = 0;
+        hold_watch[port]       = 1'b0;
         generate_mode[port]    = GENERATE_OFF;
         generate_egress[port]  = port;
         link_up[port]          = 1'b0;
@@ -293,6 +301,7 @@ package xbar_tb_pkg;
           credit_hold[port][lane]   = 1'b0;
           send_credit[port][lane]   = 0;
           send_queue[port][lane].delete();
+          cut_rest[port][lane].delete();
         end
       end
     endfunction
