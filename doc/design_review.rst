@@ -103,3 +103,27 @@ written. Each was fixed there and in the design.
    D5   Link credits ran from every row straight into the   Low       One register beside the allocator; a credit         placed timing of the tile
         allocator's counters, 92 ps short at placement                reaches the count at C+3
    ===  ==================================================  ========  ==================================================  ====================================
+
+4. Faults found by the protocol models
+======================================
+
+The protocol models (see the protocol model note) found the faults below.
+Each counterexample became a bench case.
+
+.. table:: Faults found by the protocol models
+
+   ===  ==================================================  ========  ==================================================  ====================================
+   No.  Failing case                                        Severity  Fix                                                 Covered by
+   ===  ==================================================  ========  ==================================================  ====================================
+   M1   A link drops while a full lane holds an open        High      The counter is signed, and no credit is returned    bench closing (port 6 grants nothing
+        packet; the recount of ungranted space gives -1,              until it holds a whole credit                       while its tail has no entry); model
+        which an unsigned counter wraps                                                                                   pipeline_input_link
+   M2   The output link drops for one cycle; a flit         High      ready is held low for nine cycles after every link  bench partner (one-cycle drops of
+        granted on credit held from before the drop                   drop, so such flits are discarded at the link       peer_ready); model
+        reaches the partner after it recounted its space,             register                                            pipeline_output_link
+        which overruns it
+   M3   A single-flit packet and a head from two inputs     Medium    Every input has the same grant-to-output latency,   per-lane order checks of every bench
+        are granted one output lane in turn; with unequal             and a spare crossbar stage would be added on every  run; model protocol_messages
+        latency the head arrives first and the packets                input
+        interleave
+   ===  ==================================================  ========  ==================================================  ====================================

@@ -205,9 +205,12 @@ A port drives ``ready`` high while its core domain is out of reset and its
 ``CONTROL.link_enable`` bit is 1, except that after the link goes down it
 keeps ``ready`` low for nine cycles. Every flit granted against the credits
 held before the drop then reaches the link register while the link is down and
-is discarded, however briefly the partner's ``ready`` fell. The link of port
-``P`` is up in a cycle in which ``linkP_ready`` and ``linkP_peer_ready`` are
-both 1. A flit on ``linkP_rx_*`` is accepted at a rising edge only if
+is discarded, however briefly the partner's ``ready`` fell. The hold counts
+from the cycle after the drop (cycles t+1 to t+9 after a drop in cycle t), is
+not extended by a further drop of ``peer_ready`` within it, and ends with a
+core reset, after which ``ready`` rises as section 11.2 gives. The link of
+port ``P`` is up in a cycle in which ``linkP_ready`` and ``linkP_peer_ready``
+are both 1. A flit on ``linkP_rx_*`` is accepted at a rising edge only if
 ``linkP_rx_valid`` and the link is up in the cycle before that edge.
 ``linkP_tx_credit_*`` is accepted under the same condition. While the link is
 down the port ignores both, drives ``linkP_tx_valid`` and
