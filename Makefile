@@ -19,7 +19,7 @@ PYTHON_EXE   ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place place \
-        cts repair global_route detail_route eco final gds route \
+        cts repair global_route detail_route eco final gds route routed-picture \
         reports views picture check-floorplan check-gate open model FORCE
 all: place
 
@@ -30,7 +30,7 @@ all: place
 # Each level's stages run in a make of its own, so that its settings
 # never mix with the other level's.
 LEVEL_TARGETS = floorplan pdn scan_swap global_place scan_stitch detail_place place \
-                cts repair global_route detail_route eco final gds route \
+                cts repair global_route detail_route eco final gds route routed-picture \
                 reports views picture check-floorplan check-gate open
 
 define level_target
@@ -255,6 +255,15 @@ $(LEVEL_DIR)/placed.png: $(STAMPS)/picture.hash
 	@mkdir -p $(LOGS)
 	DEF_FILE=$(LEVEL_DIR)/6_detail_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_EXE) -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+# The routed picture is drawn from the final DEF and reduced to a
+# small copy for the run records.
+routed-picture: $(LEVEL_DIR)/routed_small.png
+$(LEVEL_DIR)/routed_small.png: $(LEVEL_DIR)/12_final.odb flow/picture.tcl
+	@mkdir -p $(LOGS)
+	DEF_FILE=$(LEVEL_DIR)/final.def IMAGE_FILE=$(LEVEL_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/routed_picture.log
+	convert $(LEVEL_DIR)/routed.png -resize 1000x -colors 128 $@
 
 # ------------------------------------------------------------------
 # Stage checks on broken inputs

@@ -74,3 +74,33 @@ export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export ROUTING_ADJUSTMENT   = 0.25
 export MAX_FANOUT           = 24
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Views of every corner for the stages that time two
+export BLOCK_LIBS_WC        = $(PARTITION_VIEWS)/xbar_port_WC.lib
+export BLOCK_LIBS_BC        = $(PARTITION_VIEWS)/xbar_port_BC.lib
+export BLOCK_LIBS_TC        = $(PARTITION_VIEWS)/xbar_port_TC.lib
+BLOCK_GDS                   = $(BUILD)/pd/xbar_port/final.gds
+
+export CTS_TCL              = flow/cts_tile.tcl
+export TRUNK_BUFFER         = BUFx12_ASAP7_75t_SL
+export TAP_BUFFER           = BUFx16f_ASAP7_75t_SL
+export TRUNK_ROOT_DROP      = 6.0
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_MAX_SKEW         = 20
+export CTS_CLUSTER_SIZE     = 20
+
+# ------------------------------------------------------------------
+# Repair and routing
+# ------------------------------------------------------------------
+
+export SETUP_MARGIN         = 10
+export HOLD_MARGIN          = 5
+export ROUTE_THREADS        = 8
+export ROUTE_TIME_LIMIT     = 3600
+export ECO_ROUNDS           = 3
+export ECO_SETUP_MARGIN     = 0
+export ECO_HOLD_MARGIN      = 0

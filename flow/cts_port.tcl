@@ -49,42 +49,86 @@ clock_tree_synthesis \
 # Register files on the register tree
 # ------------------------------------------------------------------
 
-# Each register file clock pin joins the leaf net of the nearest flop
-# of its old clock, so it is clocked like the registers around it.
+# Each register file is clocked like the registers around it: a buffer
+# of its own hangs on the net that feeds the leaf buffer of the nearest
+# flop, and drives both of its clock pins.  Only nets reached from the
+# clock port through buffers qualify, since a leaf behind a clock gate
+# would gate the register file too.  Hung on the leaf itself, the pins'
+# 50 fF slowed the leaf's edges to 128 ps.
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-proc leaf_net_near {clock x y} {
+proc free_nets {root} {
+  set found [dict create $root 1]
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+          set out_net [$output getNet]
+          if {[$output isOutputSignal] && $out_net ne "NULL" && ![dict exists $found $out_net]} {
+            dict set found $out_net 1
+            lappend next $out_net
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+proc leaf_net_near {root x y} {
+  set nets [free_nets $root]
   set best ""
   set best_distance inf
-  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "direction == input"] {
-    if {![sta::is_clock $pin]} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[$iterm getInst] getMaster] eq "" || [[[$iterm getInst] getMaster] isBlock]} continue
-    lassign [centre [$iterm getBBox]] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best [$iterm getNet]
+  dict for {net flag} $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} continue
+      lassign [centre [$iterm getBBox]] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
     }
   }
   return $best
 }
 
-set clock_of_net [dict create]
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    dict set clock_of_net [get_full_name $source] $clock
-  }
-}
+set sram_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set sram_clock_nets [dict create]
 foreach entry $sram_pins {
   lassign $entry iterm net_name
-  set clock [dict get $clock_of_net $net_name]
-  lassign [centre [$iterm getBBox]] x y
-  set leaf [leaf_net_near $clock $x $y]
-  $iterm connect $leaf
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+  set inst [$iterm getInst]
+  if {![dict exists $sram_clock_nets [$inst getName]]} {
+    lassign [centre [$iterm getBBox]] x y
+    set leaf [leaf_net_near [$block findNet $net_name] $x $y]
+    set parent $leaf
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} continue
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set parent [$input getNet] }
+      }
+    }
+    set index [dict size $sram_clock_nets]
+    set buffer [odb::dbInst_create $block $sram_master sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    dict set sram_clock_nets [$inst getName] $net
+    puts "cts: [$inst getName] on [$buffer getName] from [$parent getName]"
+  }
+  $iterm connect [dict get $sram_clock_nets [$inst getName]]
 }
+global_connect
 
 # ------------------------------------------------------------------
 # Legalize and save

@@ -45,7 +45,7 @@ global_route -congestion_report_file $reports/9_congestion.rpt
 # Repair on the global routes, rerouting what it changes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 detailed_placement

@@ -40,19 +40,25 @@ if {[info exists ::env(STAGE_BREAK)] && $::env(STAGE_BREAK) ne ""} {
   source $::env(STAGE_BREAK)
 }
 
+# Wires and layers
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Constraints
-# Behind the tree the port delays count from the registers' mean clock
-# arrival, which the constraints look up only with clock_tree_built set.
+# Behind the tree the port delays count from the register nearest the
+# mean clock arrival, which the constraints look up only with
+# clock_tree_built set.  Wires are estimated first, so that the pick
+# matches the timing that follows; without them it fell 24 ps early.
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+if {$::clock_tree_built} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  estimate_parasitics -placement
+}
 source flow/checks.tcl
 read_constraints $::env(SDC_FILE)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-
-# Wires and layers
-source $::env(SET_RC_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
 
 # Layers need tracks, so a new floorplan sets them once it has made its own.
 proc set_layers {} {

@@ -45,6 +45,7 @@ export MAKE_TRACKS    = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export RCX_RULES      = $(PLATFORM_DIR)/rcx_patterns.rules
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICGx*DC_ASAP7*
 export HOLD_BUF_CELL  = BUFx2_ASAP7_75t_R
+export PORT_BUFFER    = BUFx4_ASAP7_75t_R
 
 # ------------------------------------------------------------------
 # Clock tree and routing
@@ -52,6 +53,7 @@ export HOLD_BUF_CELL  = BUFx2_ASAP7_75t_R
 
 export SRAM_CLOCK_PINS   = wclk rclk
 export SRAM_PIN_BLOCKAGE = 0.3
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 export CLOCK_WIRE_LAYER  = M5
 export MIN_CLOCK_LAYER   = M4
 export REPAIR_CORNERS    = WC BC

@@ -7,10 +7,67 @@ source flow/open.tcl
 
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
-# Electrical limits
+# ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+
+# Every switching port needs a buffer of its own between it and the
+# logic.  A port whose net already meets exactly one buffer keeps it;
+# the others get one beside the pin, kept from later repairs.
+set block [ord::get_db_block]
+set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+proc lone_buffer {net direction} {
+  set others 0
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    set side [expr {[$iterm isOutputSignal] ? "out" : "in"}]
+    if {($direction eq "INPUT" && $side eq "in") || ($direction eq "OUTPUT" && $side eq "out")} {
+      if {[string match BUF* $master]} { incr buffers } else { incr others }
+    } elseif {$direction eq "OUTPUT"} {
+      incr others
+    }
+  }
+  return [expr {$buffers == 1 && $others == 0}]
+}
+set added 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  set direction [$term getIoType]
+  if {$net eq "NULL" || [$term getSigType] ne "SIGNAL" || $direction ni {INPUT OUTPUT}} continue
+  if {[$term getName] in $clock_ports || [lone_buffer $net $direction]} continue
+  set name [regsub -all {[^A-Za-z0-9_]} [$term getName] _]
+  set buffer [odb::dbInst_create $block $port_master port_buffer_$name]
+  set outside [odb::dbNet_create $block port_net_$name]
+  $term disconnect
+  $term connect $outside
+  set pin_side  [expr {$direction eq "INPUT" ? "A" : "Y"}]
+  set core_side [expr {$direction eq "INPUT" ? "Y" : "A"}]
+  [$buffer findITerm $pin_side] connect $outside
+  [$buffer findITerm $core_side] connect $net
+  set box [$term getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells [$buffer getName]]
+  incr added
+}
+global_connect
+detailed_placement
+puts "repair: $added ports buffered"
+
+# ------------------------------------------------------------------
+# Electrical limits and timing
+# ------------------------------------------------------------------
+
+# The scan enable is held by case analysis in this mode, so its tree
+# is repaired only when asked for.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 # Setup, then hold, at both corners.  Hold keeps a margin for the
 # routed wires and for the parent level's view of the pins.

@@ -149,6 +149,30 @@ proc port_net {name} {
   return $net
 }
 
+# A net that drives nothing loses its driver while that is a tie cell,
+# a buffer or an inverter, and so on back to the tie.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads > 0} return
+    if {$driver eq "" || ![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+      if {$driver eq ""} { odb::dbNet_destroy $net }
+      return
+    }
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 foreach bit $chain_bits chain $chains {
   lassign $chain clock members
 
@@ -172,20 +196,14 @@ foreach bit $chain_bits chain $chains {
   }
 
   # The scan output port is tied low in the netlist: its tie cell goes,
-  # and the port takes the last flop's output.
+  # with any buffers that placement put behind it, and the port takes
+  # the last flop's output.  A tie left on the old net would keep the
+  # port's name and read as a second driver of the port.
   set out [$block findBTerm "$::env(SCAN_OUT)\[$bit\]"]
   set old [$out getNet]
   if {$old ne "NULL"} {
     $out disconnect
-    foreach iterm [$old getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]] && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_dead_drivers $old
   }
   $out connect $previous
   puts [format "scan_stitch: chain %d  %-9s %5d flops  ends on %s" \

@@ -71,9 +71,13 @@ export MAX_FANOUT           = 24
 # Clock tree
 # ------------------------------------------------------------------
 
+# SLVT buffers up to x24 keep the tree near 180 ps.  The port_id paths
+# into the ring node start at the mean clock arrival and end on a
+# bound of one period, so every picosecond of the tree counts there.
 export CTS_TCL              = flow/cts_port.tcl
-export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_SL
-export CTS_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_SL
+export CTS_BUFFERS          = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
+                              BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW         = 20
 export CTS_CLUSTER_SIZE     = 20
 

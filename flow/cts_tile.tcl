@@ -1,0 +1,156 @@
+# ------------------------------------------------------------------
+# cts_tile.tcl
+# Tile clock trunk down the spine, row taps, ring tree
+# ------------------------------------------------------------------
+
+source flow/open.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# ------------------------------------------------------------------
+# Trunk geometry
+# ------------------------------------------------------------------
+
+# The trunk runs down the centre of the spine.  Each row's tap sits
+# level with the clock pins of its two partitions, which face the spine.
+set west [[$block findInst u_port0] getBBox]
+set east [[$block findInst u_port4] getBBox]
+set centre_x [expr {([$west xMax] + [$east xMin]) / 2}]
+
+set tap_y {}
+for {set row 0} {$row < 4} {incr row} {
+  set box [[[$block findInst u_port$row] findITerm core_clk] getBBox]
+  lappend tap_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# An H of equal arms from the centre of the rows: one branch point
+# between rows 0 and 1, one between rows 2 and 3.  The root sits under
+# the pin, and a repeater halves the run to the centre.
+set middle_y [expr {([lindex $tap_y 0] + [lindex $tap_y 3]) / 2}]
+set north_y  [expr {([lindex $tap_y 0] + [lindex $tap_y 1]) / 2}]
+set south_y  [expr {([lindex $tap_y 2] + [lindex $tap_y 3]) / 2}]
+set pin_box  [[$block findBTerm core_clk] getBBox]
+set root_y   [expr {[$pin_box yMin] - [dbu $::env(TRUNK_ROOT_DROP)]}]
+set repeat_y [expr {($root_y + $middle_y) / 2}]
+
+# ------------------------------------------------------------------
+# Trunk cells
+# ------------------------------------------------------------------
+
+set trunk_master [$db findMaster $::env(TRUNK_BUFFER)]
+set tap_master   [$db findMaster $::env(TAP_BUFFER)]
+proc trunk_cell {name master y input} {
+  set inst [odb::dbInst_create $::block $master $name]
+  set width [$master getWidth]
+  $inst setLocation [expr {round($::centre_x - $width / 2)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+set core_net [$block findNet core_clk]
+set root   [trunk_cell clock_trunk_root   $trunk_master $root_y   $core_net]
+set repeat [trunk_cell clock_trunk_repeat $trunk_master $repeat_y $root]
+set middle [trunk_cell clock_trunk_middle $trunk_master $middle_y $repeat]
+set north  [trunk_cell clock_trunk_north  $trunk_master $north_y  $middle]
+set south  [trunk_cell clock_trunk_south  $trunk_master $south_y  $middle]
+set taps {}
+for {set row 0} {$row < 4} {incr row} {
+  lappend taps [trunk_cell clock_tap_row$row $tap_master [lindex $tap_y $row] \
+    [expr {$row < 2 ? $north : $south}]]
+}
+global_connect
+
+# ------------------------------------------------------------------
+# Sinks onto the taps
+# ------------------------------------------------------------------
+
+# Each partition's clock pin joins its row's tap; every other sink of
+# the clock (registers and clock gates) joins the nearest tap, so each
+# row's spine registers hang on the same tap as its partitions.
+set trunk_cells {clock_trunk_root clock_trunk_repeat clock_trunk_middle clock_trunk_north
+                 clock_trunk_south clock_tap_row0 clock_tap_row1 clock_tap_row2 clock_tap_row3}
+set moved [dict create]
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst getName] in $trunk_cells} continue
+  if {[regexp {^u_port([0-7])$} [$inst getName] -> port]} {
+    set row [expr {$port % 4}]
+  } else {
+    set box [$iterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row 0
+    for {set k 1} {$k < 4} {incr k} {
+      if {abs($y - [lindex $tap_y $k]) < abs($y - [lindex $tap_y $row])} { set row $k }
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $taps $row]
+  dict incr moved $row
+}
+dict for {row count} $moved {
+  puts "cts: row $row tap takes $count sinks"
+}
+
+# The trunk stays as built: repair may not resize or rebuffer it.
+foreach name $trunk_cells {
+  set_dont_touch [get_cells $name]
+}
+
+# ------------------------------------------------------------------
+# Trees behind the gates, then under the taps and for ring_clk
+# ------------------------------------------------------------------
+
+# Trees are built only on the listed nets.  The gated branches come
+# first, each as short as it can be, so that the taps' trees then see
+# the time behind every gate and balance it.  Built together, each
+# gated tree was padded to the taps' latency and its registers ended
+# 250 ps late.  The partitions' pins count with the insertion delay of
+# their timing views, so each row's registers are balanced against the
+# partitions' own registers.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} { lappend gated_nets [$gated getName] }
+}
+set tree_nets [concat [lmap net $taps {$net getName}] ring_clk]
+
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+foreach {nets balance} [list $gated_nets -no_tree_balance $tree_nets {}] {
+  clock_tree_synthesis \
+    -clk_nets    $nets \
+    -buf_list    $::env(CTS_BUFFERS) \
+    -max_skew    $::env(CTS_MAX_SKEW) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -useful_skew 0 \
+    -apply_ndr   none \
+    {*}$balance
+}
+
+# ------------------------------------------------------------------
+# Legalize and save
+# ------------------------------------------------------------------
+
+detailed_placement
+check_placement
+check_supplies 1
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1 > $::env(REPORTS_DIR)/7_latency.rpt
+
+save_stage 7_cts
