@@ -106,7 +106,7 @@ reason = "asynchronous tile inputs, each into its own two-flop reset synchronize
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_ring_node.request", "u_ring_node.acknowledge", "u_core_reset.rst_n", "u_ring_reset.rst_n"]
+from     = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.refusal", "u_core_reset.rst_n", "u_ring_reset.rst_n"]
 gated_by = ["u_core_reset.rst_n", "u_ring_reset.rst_n"]
 reason   = "ring node handshake flags and each domain's reset, seen from the other domain"
 
@@ -115,6 +115,13 @@ scheme = "qualified"
 from   = ["u_ring_node.request_write", "u_ring_node.request_register", "u_ring_node.request_control",
           "u_ring_node.response_status", "u_ring_node.response_data"]
 reason = "request fields held while the request is high, response while the acknowledge is high"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_node.*"]
+to     = ["scan_out*"]
+modes  = ["func"]
+reason = "scan outputs carry chain data only in shift; in func the ring-clock chain's last flop meets a core_clk budget that nothing samples"
 
 [[crossing]]
 scheme = "static"
