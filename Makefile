@@ -263,7 +263,7 @@ $(LEVEL_DIR)/routed_small.png: $(LEVEL_DIR)/12_final.odb flow/picture.tcl
 	@mkdir -p $(LOGS)
 	DEF_FILE=$(LEVEL_DIR)/final.def IMAGE_FILE=$(LEVEL_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_EXE) -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/routed_picture.log
-	convert $(LEVEL_DIR)/routed.png -resize 1000x -colors 128 $@
+	convert $(LEVEL_DIR)/routed.png -resize 900x -colors 64 $@
 
 # ------------------------------------------------------------------
 # Stage checks on broken inputs

@@ -39,7 +39,11 @@ foreach inst [$block getInsts] {
 # Route and repair
 # ------------------------------------------------------------------
 
-# Without -allow_congestion the route stops on any overflow.
+# The route may take more of each layer than the placer was told, which
+# keeps the placement's spreading.  Without -allow_congestion the route
+# stops on any overflow.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(GLOBAL_ROUTE_ADJUSTMENT)
 global_route -congestion_report_file $reports/9_congestion.rpt
 
 # Repair on the global routes, rerouting what it changes

@@ -40,9 +40,14 @@ foreach term [$block getBTerms] {
   set direction [$term getIoType]
   if {$net eq "NULL" || [$term getSigType] ne "SIGNAL" || $direction ni {INPUT OUTPUT}} continue
   if {[$term getName] in $clock_ports || [lone_buffer $net $direction]} continue
+  # The port keeps its net's name, and the logic's side takes a new one,
+  # because a reader that joins nets to ports by name would otherwise
+  # see the buffer and the port drive one net.
   set name [regsub -all {[^A-Za-z0-9_]} [$term getName] _]
   set buffer [odb::dbInst_create $block $port_master port_buffer_$name]
-  set outside [odb::dbNet_create $block port_net_$name]
+  set original [$net getName]
+  $net rename port_core_$name
+  set outside [odb::dbNet_create $block $original]
   $term disconnect
   $term connect $outside
   set pin_side  [expr {$direction eq "INPUT" ? "A" : "Y"}]
