@@ -20,8 +20,18 @@ module bannock_xbar_tb;
   real  core_high_ns   = 0.444;
   logic core_clk       = 1'b0;
   logic ring_clk       = 1'b0;
-  logic core_rst_n     = 1'b0;
+  logic core_rst_n;
   logic ring_rst_n;
+
+  // Power-up reset
+  // The reset falls at 0.1 ns, ahead of the first clock edge, because the
+  // synchronizers clear only on an edge and may start in any state.  Holding
+  // the reset low from time 0 would leave them unknown until that clock edge.
+  initial begin
+    core_rst_n = 1'b1;
+    #0.1;
+    core_rst_n = 1'b0;
+  end
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))

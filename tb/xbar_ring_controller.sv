@@ -28,7 +28,6 @@ module xbar_ring_controller
   int unsigned     accesses;
 
   initial begin
-    ring_rst_n  = 1'b0;
     in_valid    = 1'b0;
     in_data     = '0;
     watching    = 1'b0;
@@ -37,6 +36,11 @@ module xbar_ring_controller
     header      = '0;
     ring_cycle  = 0;
     accesses    = 0;
+
+    // Power-up edge of the ring reset, ahead of the first ring clock edge
+    ring_rst_n = 1'b1;
+    #0.1;
+    ring_rst_n = 1'b0;
   end
 
   always @(posedge ring_clk)
