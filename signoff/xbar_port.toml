@@ -37,8 +37,9 @@ sdc  = ["constraints/xbar_port.shift.sdc"]
 # ------------------------------------------------------------------
 
 # Delays outside the partition.  Pins registered at the spine edge leave
-# the spine 714 ps, crossings of the partition 514 ps, and the link edge
-# takes the tile budget plus 50 ps for the top.
+# the spine 714 ps, except the crossbar outputs, whose register stands
+# beside the edge (600 ps); crossings of the partition get 514 ps, and the
+# link edge takes the tile budget plus 50 ps for the top.
 [[timing.port]]
 name      = "link*"
 input_ns  = [0.0, 0.45]
@@ -48,6 +49,10 @@ output_ns = [0.0, 0.45]
 name      = "row_outer_*"
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = "xb_out_*"
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name      = "xb_*"
