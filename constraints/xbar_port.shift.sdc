@@ -119,12 +119,14 @@ set_output_delay {*}$ring -min    0 [get_ports {ring_out_valid ring_out_data*}]
 # Shift moves no data between the domains, and the chains stay within
 # one domain each.  A bound of one shift period keeps the crossing paths
 # timed without tying the two clock trees together.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -comment "ring request fields held while the request flag crosses" -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Same bound for the acknowledge side, core to ring
+set_max_delay $core_period -comment "core response fields held while the acknowledge crosses" -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # The two clocks have no phase relation, so hold between them is void.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -comment "asynchronous clocks have no hold relation" -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# No hold relation in the other direction either
+set_false_path -hold -comment "asynchronous clocks have no hold relation" -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # ------------------------------------------------------------------
 # Resets
@@ -132,7 +134,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # The raw resets reach only the first stages of the reset synchronizers,
 # held inactive while the chains shift.  One shift period bounds them.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $core_period -comment "raw reset into the reset synchronizers, one period of skew" -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 
 # An asynchronous reset has no hold relation to either clock.
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -comment "asynchronous reset has no hold relation" -from [get_ports {core_rst_n ring_rst_n}]
