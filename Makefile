@@ -91,7 +91,7 @@ check:
 	test $$fail -eq 0
 
 ci-bench-bannock_xbar:
-	$(SIGNOFF) run signoff/bannock_xbar.toml --only lock,design,bench,mutants --out $(CI_DIR)/so-bannock_xbar
+	$(SIGNOFF) run signoff/bannock_xbar.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/so-bannock_xbar
 
 ci-bench-xbar_port:
 	$(SIGNOFF) run signoff/xbar_port.toml --only lock,design,bench --out $(CI_DIR)/so-xbar_port
