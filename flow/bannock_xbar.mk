@@ -102,6 +102,7 @@ export HOLD_MARGIN          = 5
 # At 0.25 the spine's middle channel stays 10 gcell edges short of
 # tracks after repair; at 0.15 the route closes.
 export GLOBAL_ROUTE_ADJUSTMENT = 0.15
+export GLOBAL_ROUTE_REPAIR  = 0
 export ROUTE_THREADS        = 8
 export ROUTE_TIME_LIMIT     = 3600
 export ECO_ROUNDS           = 3

@@ -46,14 +46,18 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
   $::env(GLOBAL_ROUTE_ADJUSTMENT)
 global_route -congestion_report_file $reports/9_congestion.rpt
 
-# Repair on the global routes, rerouting what it changes
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -case_ports
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/9_congestion_repaired.rpt
+# Repair on the global routes, rerouting what it changes.  The tile
+# leaves it to the routed ECO: there its electrical repair under the
+# incremental route had not ended after 11 minutes.
+if {$::env(GLOBAL_ROUTE_REPAIR)} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -case_ports
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/9_congestion_repaired.rpt
+}
 
 check_placement
 check_supplies 1

@@ -89,6 +89,7 @@ export CTS_CLUSTER_SIZE     = 20
 export SETUP_MARGIN         = 10
 export HOLD_MARGIN          = 10
 export GLOBAL_ROUTE_ADJUSTMENT = 0.25
+export GLOBAL_ROUTE_REPAIR  = 1
 export ROUTE_THREADS        = 8
 export ROUTE_TIME_LIMIT     = 2400
 export ECO_ROUNDS           = 3
