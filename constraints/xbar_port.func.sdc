@@ -94,8 +94,9 @@ set row_inner_outputs [get_ports {row_inner_out_valid row_inner_out_data*}]
 set_output_delay {*}$core -max 514 $row_inner_outputs
 set_output_delay {*}$core -min   0 $row_inner_outputs
 
-# Port number strap, tied at the top
-set_input_delay {*}$core -max 444 [get_ports port_id*]
+# Port number strap.  The top ties it to constants next to the pins, so
+# it never switches; 10 ps outside keeps it timed.
+set_input_delay {*}$core -max 10 [get_ports port_id*]
 set_input_delay {*}$core -min   0 [get_ports port_id*]
 
 # Scan chain ends carry no data in this mode, but they stay timed so

@@ -210,7 +210,8 @@ less 25 ps of uncertainty and less the delay outside, as below.
 The spine therefore has 714 ps for its longest path, the crossbar's 300 um
 and 8:1 multiplexer. The partition's link-edge outputs carry the tile's 10 fF load,
 and its scan pins keep 444 ps outside, which covers the tile's 100 ps and the
-run from the partition to the tile edge.
+run from the partition to the tile edge. The port number strap is tied to constants
+beside the pins, so it keeps only 10 ps outside.
 
 6. Power
 ========

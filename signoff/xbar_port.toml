@@ -69,7 +69,7 @@ output_ns = [0.0, 0.514]
 
 [[timing.port]]
 name     = "port_id*"
-input_ns = [0.0, 0.444]
+input_ns = [0.0, 0.01]
 
 [[timing.port]]
 name      = "ring_*"
