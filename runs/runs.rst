@@ -11,26 +11,28 @@ Every run that decided something is listed below, with its record in this
 folder. Slack is at the slow corner with the 5% derates. Before the clock
 tree the clocks are ideal and hold is not repaired. Overflow is the global
 router's estimate after placement (share of the die over capacity and its
-worst cell). No run has reached routing, so no DRC count exists yet. Area is
+worst cell). DRC counts are the sign-off deck's markers beyond those that stock blocks also show. Area is
 the cell area with the SRAMs, and at the tile it includes the eight
 partitions.
 
 .. table:: Implementation runs
 
-   =========  =========  ==========  ==========  ========  ========  =========  ============  ====  ==========
-   Run        Commit     Level       Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow      DRC   Area (um2)
-   =========  =========  ==========  ==========  ========  ========  =========  ============  ====  ==========
-   01         c600a44    partition   synthesis   -121      -1,057    n/a        n/a           n/a   6,247
-   01         c600a44    spine       synthesis   -14       n/a       n/a        n/a           n/a   3,492
-   02 r0      4af4de1    partition   placement   +19.7     0         -7.8       0%            n/a   7,119
-   02 r0      4af4de1    tile        placement   -132.6    -2,587    -5.7       7%, 444%      n/a   112,709
-   02 base    512d2c0    tile        placement   -25.0     -71.5     -5.7       7%, 466%      n/a   112,654
-   02 gate    512d2c0+   tile        placement   +6.6      0         -8.1       21%, 1,170%   n/a   113,282
-   02 r2      9ee3556    tile        placement   +41.6     0         -8.0       7%, 324%      n/a   112,659
-   02 r4      9ee3556+   tile        placement   +35.8     0         -8.0       5%, 138%      n/a   113,514
-   02 final   5db3932    partition   placement   +44.5     0         -10.1      0%            n/a   7,157
-   02 final   5db3932    tile        placement   +79.7     0         -8.4       6%, 143%      n/a   114,176
-   =========  =========  ==========  ==========  ========  ========  =========  ============  ====  ==========
+   =========  =========  ==========  ==============  ========  ========  =========  ============  ====  ==========
+   Run        Commit     Level       Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow      DRC   Area (um2)
+   =========  =========  ==========  ==============  ========  ========  =========  ============  ====  ==========
+   01         c600a44    partition   synthesis       -121      -1,057    n/a        n/a           n/a   6,247
+   01         c600a44    spine       synthesis       -14       n/a       n/a        n/a           n/a   3,492
+   02 r0      4af4de1    partition   placement       +19.7     0         -7.8       0%            n/a   7,119
+   02 r0      4af4de1    tile        placement       -132.6    -2,587    -5.7       7%, 444%      n/a   112,709
+   02 base    512d2c0    tile        placement       -25.0     -71.5     -5.7       7%, 466%      n/a   112,654
+   02 gate    512d2c0+   tile        placement       +6.6      0         -8.1       21%, 1,170%   n/a   113,282
+   02 r2      9ee3556    tile        placement       +41.6     0         -8.0       7%, 324%      n/a   112,659
+   02 r4      9ee3556+   tile        placement       +35.8     0         -8.0       5%, 138%      n/a   113,514
+   02 final   5db3932    partition   placement       +44.5     0         -10.1      0%            n/a   7,157
+   02 final   5db3932    tile        placement       +79.7     0         -8.4       6%, 143%      n/a   114,176
+   03 run 3   9a4944b    partition   GDS, sign-off   -54.4     -1,151    +5.3       0             0     7,731
+   =========  =========  ==========  ==============  ========  ========  =========  ============  ====  ==========
 
-The records are ``01-trial-synthesis.rst`` (cell counts and the lane count)
-and ``02-placement.rst`` (floorplan and placement of both levels).
+The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
+``02-placement.rst`` (floorplan and placement of both levels) and
+``03-partition-signoff.rst`` (the partition's route, GDS and whole sign-off).
