@@ -107,6 +107,23 @@ ci-early-bannock_xbar: synth-bannock_xbar
 	$(SIGNOFF) run signoff/bannock_xbar.toml --early $(BUILD)/syn/bannock_xbar/synth.v \
 	  --out $(CI_DIR)/early-bannock_xbar
 
+# ------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------
+
+# make signoff rebuilds both levels to GDS, runs the sign-off command on
+# the partition and then on the top, one whole run at a time because an
+# ASAP7 run can take tens of gigabytes, and then the project's own
+# checks.  It runs outside CI; the top finds the partition's run in the
+# command's default folder under build/signoff.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory gds-xbar_port views-xbar_port
+	$(SIGNOFF) run signoff/xbar_port.toml
+	$(MAKE) --no-print-directory gds-bannock_xbar
+	$(SIGNOFF) run signoff/bannock_xbar.toml
+	$(MAKE) --no-print-directory check-own
+
 else
 
 
