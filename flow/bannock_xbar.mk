@@ -31,6 +31,10 @@ export MACRO_ROWS_HALO_Y    = 1.08
 export CROSSBAR_FILL        = 0.5
 export ALLOCATOR_FILL       = 0.5
 export ROW_STAGE_FILL       = 0.5
+# Soft blockage at each channel mouth, in um into the channel and into
+# the spine.  Reaching only past the crossbar band (6.48) moved the
+# peak to the allocator's top corner and left 4 edges short.
+export CHANNEL_MOUTH        = 10.8 16.2
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 export SCAN_FLOP_MAP        = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3

@@ -136,6 +136,28 @@ tapcell \
   -halo_width_y   $::env(MACRO_ROWS_HALO_Y)
 
 # ------------------------------------------------------------------
+# Channel mouths
+# ------------------------------------------------------------------
+
+# The crossbar input buses run down the spine edges, and the placer
+# filled the gap between two crossbar bands at each channel mouth with
+# their buffers, about 450 in 9 x 9 um.  A soft blockage keeps the
+# placer out of each mouth and still lets repair buffer there.
+lassign $::env(CHANNEL_MOUTH) mouth_depth mouth_reach
+for {set row 0} {$row < 3} {incr row} {
+  set y0 [[[$block findInst u_port[expr {$row + 1}]] getBBox] yMax]
+  set y1 [[[$block findInst u_port$row] getBBox] yMin]
+  foreach {x0 x1} [list [expr {$spine_x0 - $mouth_depth}] [expr {$spine_x0 + $mouth_reach}] \
+                        [expr {$spine_x1 - $mouth_reach}] [expr {$spine_x1 + $mouth_depth}]] {
+    set mouth [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] $y0 \
+      [expr {round($x1 * $dbu)}] $y1]
+    $mouth setSoft
+  }
+}
+puts [format "floorplan: soft blockages %.1f um into each channel and %.1f um into the spine" \
+  $mouth_depth $mouth_reach]
+
+# ------------------------------------------------------------------
 # Spine regions
 # ------------------------------------------------------------------
 
