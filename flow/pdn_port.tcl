@@ -24,10 +24,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAMs take their supply from the M5 straps that cross their M4 rails.
+# Register files
+# The core's M5 straps crossed each macro's M4 rails only once or twice,
+# and the drop there exceeded the partition's share.  Denser M5 straps over
+# the macros are tied down to every rail and up to the M6 straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) \
-  -halo $::env(MACRO_PLACE_HALO)
+  -halo $::env(PDN_SRAM_HALO)
+add_pdn_stripe -grid sram -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 \
+  -pitch $::env(PDN_SRAM_M5_PITCH) -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 check_supplies

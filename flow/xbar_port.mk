@@ -39,6 +39,10 @@ export PDN_M5_WIDTH         = 0.12
 export PDN_M5_PITCH         = 5.4
 export PDN_M6_WIDTH         = 0.288
 export PDN_M6_PITCH         = 5.4
+export PDN_SRAM_M5_PITCH    = 1.08
+# Core straps run up to the register files' upper and lower edges, so
+# that the rails just outside them keep their vias up.
+export PDN_SRAM_HALO        = 1.0 0.0
 export POWER_PIN_LAYER      = M6
 
 # ------------------------------------------------------------------
