@@ -12,6 +12,25 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_extraction_rules_file $::env(RCX_RULES)
 
+# Ports under case analysis carry no slew in the timer, so the rounds
+# would leave their trees as the placement repair built them.  They are
+# set free for the rounds, because sign-off judges their slew all the
+# same, and held again afterwards.
+set held {}
+foreach port [expr {[info exists ::env(ECO_FREE_PORTS)] ? $::env(ECO_FREE_PORTS) : ""}] {
+  sta::redirect_string_begin
+  report_constant [get_ports $port]
+  if {[regexp {case=(\S+)} [sta::redirect_string_end] -> value]} {
+    lappend held $port $value
+    unset_case_analysis [get_ports $port]
+  }
+}
+
+# Tighter slew limit
+if {[info exists ::env(ECO_MAX_SLEW)]} {
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+}
+
 # Each round repairs on extracted wires, routes the change and extracts
 # again; a round that loses is taken back.
 repair_routed_timing -rounds $::env(ECO_ROUNDS) \
@@ -19,6 +38,10 @@ repair_routed_timing -rounds $::env(ECO_ROUNDS) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -repair_args {-skip_pin_swap} -design_args {-case_ports} \
   -route_args [list -droute_end_iter 64 -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+
+foreach {port value} $held {
+  set_case_analysis $value [get_ports $port]
+}
 
 check_placement
 check_supplies 1

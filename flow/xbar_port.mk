@@ -99,3 +99,9 @@ export ROUTE_TIME_LIMIT     = 2400
 export ECO_ROUNDS           = 3
 export ECO_SETUP_MARGIN     = 0
 export ECO_HOLD_MARGIN      = 5
+# The routed repair judges slew on quickly extracted wires, so it repairs
+# to 256 ps, 20% under the cells' limit.
+export ECO_MAX_SLEW         = 256
+# The scan enable's tree is timed free of its case analysis; an INVx1 on
+# it drove 12 pins at 0.42 ns where the held net showed 50 ps.
+export ECO_FREE_PORTS       = $(SCAN_ENABLE)
