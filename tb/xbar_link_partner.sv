@@ -263,6 +263,7 @@ module xbar_link_partner
   always @(negedge core_clk) begin
     bit up;
 
+    random_stream = 1 + PORT;
     peer_ready = !partner_in_reset[PORT] && cycle != peer_low_cycle[PORT];
     up = ready === 1'b1 && peer_ready;
 
@@ -380,6 +381,7 @@ module xbar_link_partner
     end
 
     was_up = up;
+    random_stream = 0;
   end
 
 endmodule

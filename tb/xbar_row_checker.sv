@@ -51,6 +51,7 @@ module xbar_row_checker
   endfunction
 
   always @(negedge core_clk) begin
+    random_stream = STREAMS - 2 + int'(EASTBOUND);
     if (armed) begin
 
       // Output, loaded at the last rising edge
@@ -109,6 +110,7 @@ module xbar_row_checker
         pending.push_back('{cycle, in_data});
       end
     end
+    random_stream = 0;
   end
 
   // A core reset may change the held data outputs.

@@ -34,8 +34,15 @@ package xbar_tb_pkg;
   // Random numbers
   // ==========================================================================
 
-  // Own generator, so that every simulator draws the same traffic
-  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+  // Own generator, so that every simulator draws the same traffic.  Each
+  // drawing process selects its own stream on entry and stream 0 on exit,
+  // because the order of processes within a time step changes from one
+  // build to the next.  Stream 0 is the test sequence, 1 + port a link
+  // partner, and the last two the row checkers.
+  localparam int STREAMS = PORTS + 3;
+
+  longint unsigned random_state [STREAMS] = '{default: 64'h2545_F491_4F6C_DD1D};
+  int              random_stream = 0;
 
 
 
@@ -46,8 +53,9 @@ package xbar_tb_pkg;
   // ==========================================================================
 
   // Every head carries a unique tag in bits 209:178, which no hop changes.
+  // Its top byte is the random stream of the process that made the packet.
   localparam logic [31:0] JUNK_TAG = 32'hDEAD_0000;
-  int unsigned next_tag = 1;
+  int unsigned next_tag [STREAMS] = '{default: 1};
 
   function automatic logic [31:0] tag_of(flit_t head);
     return head[209:178];
@@ -208,16 +216,21 @@ package xbar_tb_pkg;
   class xbar_tb_work;
 
     static function void seed_random(int unsigned seed);
-      random_state = 64'h2545_F491_4F6C_DD1D ^ (longint'(seed) * 64'h9E37_79B9_7F4A_7C15);
-      if (random_state == 0)
-        random_state = 1;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        random_state[stream] = 64'h2545_F491_4F6C_DD1D ^ (longint'(seed) * 64'h9E37_79B9_7F4A_7C15)
+                               ^ (longint'(stream) * 64'hD1B5_4A32_D192_ED03);
+        if (random_state[stream] == 0)
+          random_state[stream] = 1;
+      end
     endfunction
 
     static function int unsigned random32();
-      random_state = random_state ^ (random_state << 13);
-      random_state = random_state ^ (random_state >> 7);
-      random_state = random_state ^ (random_state << 17);
-      return random_state[63:32];
+      longint unsigned state = random_state[random_stream];
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      random_state[random_stream] = state;
+      return state[63:32];
     endfunction
 
     static function int random_below(int limit);
@@ -246,11 +259,11 @@ package xbar_tb_pkg;
 
     static function xbar_tb_packet make_packet(int ingress, int lane, int egress, int length);
       xbar_tb_packet packet = new;
-      packet.tag     = next_tag;
+      packet.tag     = (random_stream << 24) | next_tag[random_stream];
       packet.ingress = ingress;
       packet.egress  = egress;
       packet.lane    = lane;
-      next_tag++;
+      next_tag[random_stream]++;
       for (int index = 0; index < length; index++) begin
         flit_t flit = random_flit();
         flit[253:251] = 3'(lane);
