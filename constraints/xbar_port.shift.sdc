@@ -73,14 +73,15 @@ set_output_delay {*}$core -max 500 $row_outer_outputs
 set_output_delay {*}$core -min   0 $row_outer_outputs
 
 # Spine edge
-set spine_inputs  [get_ports {xb_grant_valid xb_grant_lane* row_inner_in_valid row_inner_in_data*}]
+set spine_inputs  [get_ports {xb_grant_valid xb_grant_lane*}]
 set spine_outputs [get_ports {xb_ann_valid xb_ann_lane* xb_ann_egress* xb_ann_type* xb_flit_valid xb_flit* xb_credit_valid xb_credit_lane* xb_link_up}]
 set_input_delay  {*}$core -max 714 $spine_inputs
 set_input_delay  {*}$core -min   0 $spine_inputs
 
-# The crossbar output register stands beside this edge, so xb_out keeps
-# 600 ps outside and the egress input gate gets the rest.
-set crossbar_inputs [get_ports {xb_out_valid xb_out_flit*}]
+# The crossbar output register and the spine's row stage stand beside
+# this edge, so xb_out and row_inner_in keep 600 ps outside and the
+# clock gates behind them get the rest.
+set crossbar_inputs [get_ports {xb_out_valid xb_out_flit* row_inner_in_valid row_inner_in_data*}]
 set_input_delay  {*}$core -max 600 $crossbar_inputs
 set_input_delay  {*}$core -min   0 $crossbar_inputs
 set_output_delay {*}$core -max 714 $spine_outputs

@@ -200,8 +200,8 @@ less 25 ps of uncertainty and less the delay outside, as below.
    ============================================  ============  ================  ========================================
    Ports                                         Outside (ps)  Inside (ps)       Reason
    ============================================  ============  ================  ========================================
-   ``xb_*``, ``row_inner_in_*``                  714           150               register at the pin and a port buffer
-   ``xb_out_*``                                  600           264               crossbar register beside the edge
+   ``xb_*``                                      714           150               register at the pin and a port buffer
+   ``xb_out_*``, ``row_inner_in_*``              600           264               spine register beside the edge
    ``row_inner_out_*``, ``row_outer_out_*``      514           350               crosses the partition, about 140 um
    ``link_*``                                    450           414               the tile's 400 and 50 for the top
    ``row_outer_in_*``                            500           364               the tile's 450 and 50 for the top

@@ -37,8 +37,8 @@ sdc  = ["constraints/xbar_port.shift.sdc"]
 # ------------------------------------------------------------------
 
 # Delays outside the partition.  Pins registered at the spine edge leave
-# the spine 714 ps, except the crossbar outputs, whose register stands
-# beside the edge (600 ps); crossings of the partition get 514 ps, and the
+# the spine 714 ps, except the crossbar outputs and the spine's row stage,
+# whose registers stand beside the edge (600 ps); crossings of the partition get 514 ps, and the
 # link edge takes the tile budget plus 50 ps for the top.
 [[timing.port]]
 name      = "link*"
@@ -61,7 +61,7 @@ output_ns = [0.0, 0.714]
 
 [[timing.port]]
 name     = "row_inner_in_*"
-input_ns = [0.0, 0.714]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name      = "row_inner_out_*"
