@@ -32,6 +32,9 @@ The three runs are listed below with the layout commit they judged.
                                                                        loops)
    3    9a4944b   FAIL, 22 passed  gatesim, ir, slack, electrical,     see the table of misses below
                                    exceptions, record
+   4    ba1d06b   FAIL, 19 passed  slack, bench, coverage, mutants,    IR drop, slew and exceptions fixed; setup -34.5 ps at the
+                                   gatesim, and pending rows that no   row stage's clock gate enable; the permutation run fails
+                                   longer failed                       once the bench's traffic is deterministic
    ===  ========  ===============  ==================================  ==========================================================
 
 The third run passed lock, placement, size, structure, grid, design,
@@ -71,8 +74,33 @@ the two equal; the cause is still open. The static drop of 0.97% and 1.01%
 sits at the register files, which draw their supply only from the M5 straps
 across their rails.
 
+Fourth run
+----------
+
+The fourth run judged the layout after the fixes above and two more. The
+register files now get M5 straps every 1.08 um, tied to their M4 rails and
+to the M6 power pins, which took the static drop to 0.51% on VDD and 0.48%
+on VSS. The routed ECO now repairs slew with the scan enable's case analysis
+lifted, because the timer saw no slew on a tree that a constant drives; the
+24 pins behind one INVx1 pass. The exceptions check passes, with the
+clock-to-clock bounds covering 106 and 52 endpoints. Setup missed by 34.5 ps
+at one endpoint, from ``row_inner_in_valid`` to the enable of the row stage's
+clock gate, the same pattern as ``xb_out`` before; ``row_inner_in`` now also
+keeps 600 ps outside (5edc50f). By then the bench drew its traffic per
+process (dd36008), and the permutation run fails on the RTL and on both
+netlists alike at 99%, which also stops coverage and mutants. That is the
+allocator fault D6 of the design review.
+
+.. code-block:: text
+
+   die 144.720 x 92.880 um, utilisation 59.6%
+   setup func SS -34.5 ps (1 endpoint)   hold FF +5.7 ps
+   clock latency 180 ps, skew 28 ps, slew 44.9 ps at TT
+   routing 0 violations; drc 0; lvs pass; IR drop 0.51% VDD, 0.48% VSS
+   power 78.1 mW on the workload
+
 Not checked
 -----------
 
-None of the fixes above has been confirmed by a fourth whole run, and the
-top had not reached routing when these runs were made.
+The budget change of 5edc50f has not been confirmed by a whole run, and the
+top had not been routed clean when these runs were made.

@@ -31,6 +31,7 @@ partitions.
    02 final   5db3932    partition   placement       +44.5     0         -10.1      0%            n/a   7,157
    02 final   5db3932    tile        placement       +79.7     0         -8.4       6%, 143%      n/a   114,176
    03 run 3   9a4944b    partition   GDS, sign-off   -54.4     -1,151    +5.3       0             0     7,731
+   03 run 4   ba1d06b    partition   GDS, sign-off   -34.5     -34.5     +5.7       0             0     7,790
    =========  =========  ==========  ==============  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
