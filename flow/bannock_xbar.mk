@@ -103,9 +103,9 @@ export CTS_CLUSTER_SIZE     = 20
 
 export SETUP_MARGIN         = 10
 export HOLD_MARGIN          = 5
-# At 0.25 the spine's middle channel stays 10 gcell edges short of
-# tracks after repair; at 0.15 the route closes.
-export GLOBAL_ROUTE_ADJUSTMENT = 0.15
+# With the 144.72 um partition, 0.15 leaves 3 gcell edges short at the
+# middle channel's mouths; at 0.10 the detailed route ends clean.
+export GLOBAL_ROUTE_ADJUSTMENT = 0.10
 export GLOBAL_ROUTE_REPAIR  = 0
 export ROUTE_THREADS        = 8
 export ROUTE_TIME_LIMIT     = 3600
