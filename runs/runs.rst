@@ -17,23 +17,27 @@ partitions.
 
 .. table:: Implementation runs
 
-   =========  =========  ==========  ==============  ========  ========  =========  ============  ====  ==========
-   Run        Commit     Level       Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow      DRC   Area (um2)
-   =========  =========  ==========  ==============  ========  ========  =========  ============  ====  ==========
-   01         c600a44    partition   synthesis       -121      -1,057    n/a        n/a           n/a   6,247
-   01         c600a44    spine       synthesis       -14       n/a       n/a        n/a           n/a   3,492
-   02 r0      4af4de1    partition   placement       +19.7     0         -7.8       0%            n/a   7,119
-   02 r0      4af4de1    tile        placement       -132.6    -2,587    -5.7       7%, 444%      n/a   112,709
-   02 base    512d2c0    tile        placement       -25.0     -71.5     -5.7       7%, 466%      n/a   112,654
-   02 gate    512d2c0+   tile        placement       +6.6      0         -8.1       21%, 1,170%   n/a   113,282
-   02 r2      9ee3556    tile        placement       +41.6     0         -8.0       7%, 324%      n/a   112,659
-   02 r4      9ee3556+   tile        placement       +35.8     0         -8.0       5%, 138%      n/a   113,514
-   02 final   5db3932    partition   placement       +44.5     0         -10.1      0%            n/a   7,157
-   02 final   5db3932    tile        placement       +79.7     0         -8.4       6%, 143%      n/a   114,176
-   03 run 3   9a4944b    partition   GDS, sign-off   -54.4     -1,151    +5.3       0             0     7,731
-   03 run 4   ba1d06b    partition   GDS, sign-off   -34.5     -34.5     +5.7       0             0     7,790
-   =========  =========  ==========  ==============  ========  ========  =========  ============  ====  ==========
+   =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
+   Run        Commit     Level       Stage             WNS (ps)  TNS (ps)  Hold (ps)  Overflow      DRC   Area (um2)
+   =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
+   01         c600a44    partition   synthesis         -121      -1,057    n/a        n/a           n/a   6,247
+   01         c600a44    spine       synthesis         -14       n/a       n/a        n/a           n/a   3,492
+   02 r0      4af4de1    partition   placement         +19.7     0         -7.8       0%            n/a   7,119
+   02 r0      4af4de1    tile        placement         -132.6    -2,587    -5.7       7%, 444%      n/a   112,709
+   02 base    512d2c0    tile        placement         -25.0     -71.5     -5.7       7%, 466%      n/a   112,654
+   02 gate    512d2c0+   tile        placement         +6.6      0         -8.1       21%, 1,170%   n/a   113,282
+   02 r2      9ee3556    tile        placement         +41.6     0         -8.0       7%, 324%      n/a   112,659
+   02 r4      9ee3556+   tile        placement         +35.8     0         -8.0       5%, 138%      n/a   113,514
+   02 final   5db3932    partition   placement         +44.5     0         -10.1      0%            n/a   7,157
+   02 final   5db3932    tile        placement         +79.7     0         -8.4       6%, 143%      n/a   114,176
+   03 run 3   9a4944b    partition   GDS, sign-off     -54.4     -1,151    +5.3       0             0     7,731
+   03 run 4   ba1d06b    partition   GDS, sign-off     -34.5     -34.5     +5.7       0             0     7,790
+   04 B       b660994    tile        route, ECO        -13.1     -105      +0.7       0             n/a   n/a
+   04 C       60e32af    tile        route, ECO, GDS   -92.4     -5,902    +0.3       0             n/a   n/a
+   =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
-``02-placement.rst`` (floorplan and placement of both levels) and
-``03-partition-signoff.rst`` (the partition's route, GDS and whole sign-off).
+``02-placement.rst`` (floorplan and placement of both levels),
+``03-partition-signoff.rst`` (the partition's route, GDS and whole sign-off)
+and ``04-tile-route.rst`` (detailed routing of the tile). The tile's route
+has had no DRC run, so its count stands as n/a.
