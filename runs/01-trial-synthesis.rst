@@ -11,7 +11,7 @@ The partition was synthesized with each legal ``LANES`` value by ``make
 synth-lanes``, and both levels with ``LANES`` = 4 by ``make synth``, at the
 slow corner with RVT, LVT and SLVT cells and the 888.9 ps clock. The figures
 below are from commit c600a44, with the top synthesized into its own folder
-(``make BUILD=build/lead synth-bannock_xbar``).
+(``make synth-bannock_xbar`` with ``BUILD`` set to a folder of its own).
 
 .. table:: Synthesized cells
 
