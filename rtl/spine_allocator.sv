@@ -51,12 +51,19 @@ module spine_allocator
   // Round-robin pointers as thermometer masks (bit set = eligible first)
   logic [PORTS-1:0][PORTS-1:0] output_mask;
   logic [PORTS-1:0][LANES-1:0] input_mask;
+  logic [PORTS-1:0][LANES-1:0] first_lanes;
 
   // Inputs that requested exactly one output in the previous cycle, and
   // inputs that have waited too long, are granted first
-  logic [PORTS-1:0]            single_choice;
-  logic [PORTS-1:0]            starving;
-  logic [PORTS-1:0]            favoured;
+  // Each output ranks each input in one of four classes, loaded every
+  // cycle: 3 for an input with a starving lane to this output, 2 for an
+  // input that requested exactly one output, 1 for the rest, and 0 for an
+  // input with a starving lane to another output, which would take that
+  // lane instead.
+  logic [PORTS-1:0][LANES-1:0]  lane_starving;
+  logic [PORTS-1:0]             starving;
+  logic [PORTS-1:0][PORTS-1:0]  starving_to;
+  logic [PORTS-1:0][PORTS-1:0][1:0] rank;
 
   // ==========================================================================
   // Allocation
@@ -101,7 +108,7 @@ module spine_allocator
         if (j == i) begin : g_self
           assign ahead[j] = 1'b0;
         end else begin : g_other
-          assign ahead[j] = favoured[j] != favoured[i] ? favoured[j] :
+          assign ahead[j] = rank[o][j] != rank[o][i] ? rank[o][j] > rank[o][i] :
                             output_mask[o][j] != output_mask[o][i] ? output_mask[o][j] :
                             1'(j < i);
         end
@@ -126,7 +133,7 @@ module spine_allocator
       assign candidate[i][l] = |granted;
     end
 
-    assign masked = candidate[i] & input_mask[i];
+    assign masked = candidate[i] & first_lanes[i];
     assign masked_any = |masked;
 
     for (genvar l = 0; l < LANES; l++) begin : g_bit
@@ -202,50 +209,95 @@ module spine_allocator
     end
   end
 
-  // Single-choice flags, loaded every cycle
-  for (genvar i = 0; i < PORTS; i++) begin : g_single_choice
-    logic [PORTS-1:0] outputs;
-
-    for (genvar o = 0; o < PORTS; o++) begin : g_output
-      assign outputs[o] = input_request[o][i];
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        single_choice[i] <= 1'b0;
-      end else begin
-        single_choice[i] <= outputs != '0 && (outputs & (outputs - 1'b1)) == '0;
-      end
-    end
-  end
-
-  // Starvation guard.  Single-choice inputs could hold every output that a
-  // multi-choice input asks for, so an input that requests and loses for
-  // seven cycles in a row joins the favoured class until it is served.
-  localparam int WAIT_BITS = 3;
+  // Starvation guard, per input lane. A lane whose oldest announcement
+  // waits STARVE_WAIT cycles with credit at its output lane, and is not
+  // granted, starves until the tail of its packet is granted; a granted
+  // head or body stops the count but does not clear it. The input then
+  // ranks first at that output and last at the others, and takes that lane
+  // first.
+  localparam int STARVE_WAIT = 63;
+  localparam int WAIT_BITS   = $clog2(STARVE_WAIT);
 
   for (genvar i = 0; i < PORTS; i++) begin : g_starving
-    logic [WAIT_BITS-1:0] wait_count;
-    logic [PORTS-1:0]     outputs;
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      logic [WAIT_BITS-1:0] wait_count;
+      logic [PORTS-1:0]     credited;
+
+      for (genvar o = 0; o < PORTS; o++) begin : g_output
+        assign credited[o] = front_egress[i][l][o] && credit_ok[o][l];
+      end
+
+      // The count and flag for a granted and for a refused lane are formed
+      // ahead, and the late acceptance only picks one of them.
+      logic [WAIT_BITS-1:0] count_granted;
+      logic [WAIT_BITS-1:0] count_refused;
+      logic                 starving_granted;
+      logic                 starving_refused;
+      logic                 waiting;
+      logic                 limit;
+
+      assign waiting = |credited && !lane_starving[i][l];
+      assign limit = wait_count == WAIT_BITS'(STARVE_WAIT - 1);
+      assign count_granted = front_type[i][l][0] ? '0 : wait_count;
+      assign starving_granted = !front_type[i][l][0] && lane_starving[i][l];
+      assign count_refused = waiting && !limit ? wait_count + 1'b1 : wait_count;
+      assign starving_refused = lane_starving[i][l] || (waiting && limit);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          wait_count <= '0;
+          lane_starving[i][l] <= 1'b0;
+        end else begin
+          wait_count <= accept[i][l] ? count_granted : count_refused;
+          lane_starving[i][l] <= accept[i][l] ? starving_granted : starving_refused;
+        end
+      end
+    end
+
+    assign starving[i] = |lane_starving[i];
+
+    // The lane mask starts at the lowest starving lane while there is one,
+    // so that acceptance keeps its depth
+    for (genvar l = 0; l < LANES; l++) begin : g_first
+      localparam logic [LANES-1:0] UP_TO = LANES'((2 << l) - 1);
+
+      assign first_lanes[i][l] = starving[i] ? |(lane_starving[i] & UP_TO) : input_mask[i][l];
+    end
+
+    for (genvar o = 0; o < PORTS; o++) begin : g_output
+      logic [LANES-1:0] lanes;
+
+      for (genvar l = 0; l < LANES; l++) begin : g_lane
+        assign lanes[l] = lane_starving[i][l] && front_egress[i][l][o];
+      end
+
+      assign starving_to[i][o] = |lanes;
+    end
+  end
+
+  // Ranks, loaded every cycle from this cycle's requests and starving lanes
+  for (genvar i = 0; i < PORTS; i++) begin : g_rank
+    logic [PORTS-1:0] outputs;
+    logic             single;
 
     for (genvar o = 0; o < PORTS; o++) begin : g_output
       assign outputs[o] = input_request[o][i];
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        wait_count <= '0;
-      end else if (|accept[i]) begin
-        wait_count <= '0;
-      end else if (|outputs && !(&wait_count)) begin
-        wait_count <= wait_count + 1'b1;
+    assign single = outputs != '0 && (outputs & (outputs - 1'b1)) == '0;
+
+    for (genvar o = 0; o < PORTS; o++) begin : g_output_rank
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          rank[o][i] <= 2'd1;
+        end else begin
+          rank[o][i] <= starving_to[i][o] ? 2'd3 :
+                        starving[i]       ? 2'd0 :
+                        single            ? 2'd2 : 2'd1;
+        end
       end
     end
-
-    assign starving[i] = &wait_count;
   end
-
-  assign favoured = single_choice | starving;
 
   // ==========================================================================
   // Request queues
@@ -460,7 +512,15 @@ module spine_allocator
 
   for (genvar o = 0; o < PORTS; o++) begin : g_check_output
     a_one_input_per_output: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(select[o]));
-    a_favoured_first: assert property (@(posedge clk) disable iff (!rst_n) |(input_request[o] & favoured) |-> |(output_grant[o] & favoured));
+    for (genvar i = 0; i < PORTS; i++) begin : g_rank_first
+      logic [PORTS-1:0] higher;
+
+      for (genvar j = 0; j < PORTS; j++) begin : g_rival
+        assign higher[j] = rank[o][j] > rank[o][i];
+      end
+
+      a_highest_rank_first: assert property (@(posedge clk) disable iff (!rst_n) output_grant[o][i] |-> !(|(input_request[o] & higher)));
+    end
     a_grant_requested: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(output_grant[o]) && !(|(output_grant[o] & ~input_request[o])) && (|input_request[o] == |output_grant[o]));
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
