@@ -102,12 +102,12 @@ written. Each was fixed there and in the design.
                                                                       performed
    D5   Link credits ran from every row straight into the   Low       One register beside the allocator; a credit         placed timing of the tile
         allocator's counters, 92 ps short at placement                reaches the count at C+3
-   D6   When the permutation changes, a head left on input  High      None yet: a guard per input lane, with the starved  bench permutation (fails at seed 1
-        4 for output 3 waits behind input 0, which asks               lane accepted first, cut failing seeds from 13 to   with deterministic traffic)
-        for one output and is favoured on the same output             6 of 24 and is not enough; the miss stands in
-        lane packet after packet; the guard never fires               tb/pending
-        because input 4 is served on its other output, and
-        the slowest port moves 99%
+   D6   When the permutation changes, a head left on input  High      The guard counts per input lane: a lane whose       bench permutation (failed at seed 1
+        4 for output 3 waits behind input 0, which asks               oldest announcement waits 63 cycles with credit     before the fix); ``make
+        for one output and is favoured on the same output             starves until its tail is granted; its input ranks  test-allocator`` (starvation)
+        lane packet after packet; the guard never fires               first at that output, last at the others, and
+        because input 4 is served on its other output, and            takes that lane first (commit 83bc533). The D2
+        the slowest port moves 99%                                    guard per input is replaced by it
    ===  ==================================================  ========  ==================================================  ====================================
 
 4. Faults found by the protocol models

@@ -386,13 +386,18 @@ requests the output of its oldest announcement when that output lane has
 credit and is either free (for a head or head-and-tail) or owned by the same
 input (for a body or tail). In each cycle every output grants one requesting
 input, and every input accepts one of its grants, taking its lanes in
-round-robin order. An output first considers the favoured inputs, which are
-those that requested exactly one output in the previous cycle and those that
-have requested and lost in each of the last seven cycles, and among equals it
-takes them in round-robin order. Both pointers move only when a grant is
-accepted. The favoured class raises the uniform random throughput, and the
-seven-cycle rule bounds the wait of an input that asks for outputs which
-single-choice inputs keep busy. A granted
+round-robin order. An output ranks the requesting inputs in four classes
+and takes the highest, and among equals takes them in round-robin order:
+first an input with a starving lane to this output, then an input that
+requested exactly one output in the previous cycle, then the rest, and last
+an input with a starving lane to another output. An input lane starves when
+its oldest announcement has waited 63 cycles with credit at its output lane
+without being granted, and stays starving until the tail of that packet is
+granted. An input with a starving lane takes that lane first among its
+grants. Both pointers move only when a grant is accepted. The single-choice
+class raises the uniform random throughput; the starving class bounds the
+wait of a lane whose output other inputs keep busy, such as a head left from
+an earlier permutation behind an input that asks for one output only. A granted
 head takes ownership of its output lane and the granted tail gives it back. A
 head-and-tail never takes it. Each input and each output carries at most one
 flit a cycle.
@@ -555,11 +560,12 @@ The outcome wherever two requests meet on one resource is given below.
    ====================================================  ==========================================================
    a lane buffer entry written and read                  cannot happen: an entry is readable only from the cycle
                                                          after its write
-   two inputs' heads for one free output lane            a favoured input wins, else the output's round-robin
-                                                         pointer decides; the loser waits
+   two inputs' heads for one free output lane            the input of higher rank wins (section 8.2), else the
+                                                         output's round-robin pointer decides; the loser waits
    a head for an output lane owned by another input      waits until that owner's tail is granted
-   two grants for one input                              the input's round-robin pointer accepts one; the other
-                                                         output grants nobody this cycle
+   two grants for one input                              a starving lane is accepted first, else the input's
+                                                         round-robin pointer accepts one; the other output
+                                                         grants nobody this cycle
    a credit returned and a flit received on one lane     both take effect; the returned credit does not count the
                                                          space of the flit received
    a credit accepted and a grant on one output lane      both take effect: the count adds eight and subtracts one

@@ -168,8 +168,9 @@ The models forced the decisions below.  They go into the specification.
 #. The model's output pointer runs over requesters in the order input
    times lanes plus lane, and the input's over lanes, both moving one past
    the accepted grant only.  The design's output grants an input and the
-   input picks the lane, with favoured inputs first (interface
-   specification, section 8.2).  The model leaves the favoured class out.
+   input picks the lane, with inputs ranked first by starving lanes and
+   single choice (interface specification, section 8.2).  The model leaves
+   the ranks out.
 #. A request uses the registered output-lane credit, so grants can still be
    made at the two edges after the link drops.  The hold in item 4 covers
    them.
