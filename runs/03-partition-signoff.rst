@@ -10,8 +10,8 @@ Run 03: partition to GDS and whole sign-off
 The partition was taken from placement through the clock tree, repair at
 the slow and fast corners, global and detailed routing, a routed ECO, fill
 and GDS by ``make``, and the sign-off command was run on it whole three
-times (``signoff run signoff/xbar_port.toml``, about 20 to 30 minutes and
-5 GB each).
+six times (``signoff run signoff/xbar_port.toml``, about 20 to 30 minutes
+and 5 GB each).
 
 Runs
 ----
@@ -35,6 +35,10 @@ The three runs are listed below with the layout commit they judged.
    4    ba1d06b   FAIL, 19 passed  slack, bench, coverage, mutants,    IR drop, slew and exceptions fixed; setup -34.5 ps at the
                                    gatesim, and pending rows that no   row stage's clock gate enable; the permutation run fails
                                    longer failed                       once the bench's traffic is deterministic
+   5    83bc533   FAIL, 22 passed  slack, bench, coverage, gatesim,    only pending rows under which nothing failed any more: the
+                                   mutants, record                     row stage budget (5edc50f) and the allocator fix (83bc533)
+                                                                       closed them
+   6    83bc533   PASS, 27 passed  none                                the pending rows of the partition removed
    ===  ========  ===============  ==================================  ==========================================================
 
 The third run passed lock, placement, size, structure, grid, design,
@@ -99,8 +103,29 @@ allocator fault D6 of the design review.
    routing 0 violations; drc 0; lvs pass; IR drop 0.51% VDD, 0.48% VSS
    power 78.1 mW on the workload
 
-Not checked
------------
+Fifth and sixth runs
+--------------------
 
-The budget change of 5edc50f has not been confirmed by a whole run, and the
-top had not been routed clean when these runs were made.
+The partition was rebuilt from synthesis at 83bc533 (``make gds-xbar_port
+views-xbar_port``, about 3 minutes on 4 threads) and judged twice with
+``--record``. The fifth run failed only on pending rows under which nothing
+failed any more: setup had closed with the row stage's 600 ps budget
+(5edc50f), and the bench, coverage, mutant and gate-level permutation runs
+passed with the allocator's per-lane starvation guard (83bc533, design
+review D6). With those rows removed, the sixth run gave SIGNOFF PASS and
+wrote the partition's figures to ``signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS xbar_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   die 144.720 x 92.880 um, utilisation 59.3%, 33,685 placed cells, 24,170 synthesized
+   setup  func SS +1.2 ps   func TT +46.0 ps   func FF +71.6 ps   shift SS +4,715 ps
+   hold   func SS +27.1 ps   func FF +9.0 ps
+   clock  latency 183 ps, skew 34.8 ps, clock slew 58.6 ps at TT, port skew 10.7 ps
+   routing  317 mm of wire, 0 router violations; drc 0 (18,403 stock markers); lvs pass
+   power  77.8 mW on the workload; IR drop 0.50% (3.5 mV)
+   mutants 86.7% and 90.0%; coverage 100% lines, 98.2% branches
+
+The setup margin of +1.2 ps at SS is thin. Where a path touches a register
+file, its figures rest on the register file's typical-only view and are
+estimates.
