@@ -22,14 +22,14 @@ export PARTITION_CHANNEL    = 10.8
 export TILE_MARGIN          = 4.32
 export CORE_MARGIN          = 0.54
 export SPINE_LAYERS         = M3 M5 M7
-export SPINE_TRACK_USE      = 0.5
+export SPINE_TRACK_USE      = 0.4
 export SPINE_UTILIZATION    = 0.53
 export TAPCELL_DISTANCE     = 25
 export MACRO_PLACE_HALO     = 1.08 1.08
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 export CROSSBAR_FILL        = 0.5
-export ALLOCATOR_FILL       = 0.5
+export ALLOCATOR_FILL       = 0.4
 export ROW_STAGE_FILL       = 0.5
 # Soft blockage at each channel mouth, in um into the channel and into
 # the spine.  Reaching only past the crossbar band (6.48) moved the

@@ -135,6 +135,33 @@ tapcell \
   -halo_width_x   $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y   $::env(MACRO_ROWS_HALO_Y)
 
+# The channels between partition rows carry only the ring's short
+# hops between neighbours.  Repair placed buffers of the spine's long
+# nets there, beside the mouths, and their wires crowded the channel's
+# horizontal tracks, so each channel is closed to cells from the tile's
+# edge to the spine.
+set channel_cells 0
+set removed 0
+for {set row 0} {$row < 3} {incr row} {
+  set y0 [[[$block findInst u_port[expr {$row + 1}]] getBBox] yMax]
+  set y1 [[[$block findInst u_port$row] getBBox] yMin]
+  foreach {x0 x1} [list 0.0 $spine_x0 $spine_x1 $die_width] {
+    set bx0 [expr {round($x0 * $dbu)}]
+    set bx1 [expr {round($x1 * $dbu)}]
+    odb::dbBlockage_create $block $bx0 $y0 $bx1 $y1
+    incr channel_cells
+    # The taps and end caps there serve no cell
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] >= $bx0 && [$box xMax] <= $bx1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+}
+puts "floorplan: $channel_cells channel blockages closed to cells, $removed taps and end caps removed"
+
 # ------------------------------------------------------------------
 # Channel mouths
 # ------------------------------------------------------------------
