@@ -96,12 +96,17 @@ export TRUNK_ROOT_DROP      = 6.0
 export CTS_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_MAX_SKEW         = 20
 export CTS_CLUSTER_SIZE     = 20
+# Buffers ahead of each crossbar output's data gate and each
+# partition's clock pin (useful skew, see the tree script)
+export CROSSBAR_CLOCK_BUFFERS  = 4
+export PARTITION_CLOCK_BUFFERS = 2
+export CROSSBAR_CLOCK_BUFFER   = BUFx2_ASAP7_75t_R
 
 # ------------------------------------------------------------------
 # Repair and routing
 # ------------------------------------------------------------------
 
-export SETUP_MARGIN         = 10
+export SETUP_MARGIN         = 100
 export HOLD_MARGIN          = 5
 # With the 144.72 um partition, 0.15 leaves 3 gcell edges short at the
 # middle channel's mouths; at 0.10 the detailed route ends clean.

@@ -142,6 +142,49 @@ foreach {nets balance} [list $gated_nets -no_tree_balance $tree_nets {}] {
 }
 
 # ------------------------------------------------------------------
+# Crossbar output registers clocked late
+# ------------------------------------------------------------------
+
+# A crossbar output register takes a flit from any row, up to the
+# tile's height away, and passes it to the partition beside it.  Placed
+# with a balanced tree, the far inputs missed setup by up to 115 ps
+# while the short run out kept over 400 ps.  A chain of buffers ahead
+# of each output's data gate moves that clock later, and the gate's
+# 256 registers with it.  The registers carry no tile port path.
+set late_cells {}
+for {set port 0} {$port < 8} {incr port} {
+  set gate [get_cells "u_spine.u_crossbar.g_output\\\[$port\\\].u_data_gate.u_cell"]
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  for {set stage 0} {$stage < $::env(CROSSBAR_CLOCK_BUFFERS)} {incr stage} {
+    set buffer [insert_buffer -buffer_cell $::env(CROSSBAR_CLOCK_BUFFER) -load_pins $pin \
+      -buffer_name crossbar_late_${port}_$stage -net_name crossbar_late_${port}_$stage]
+    lappend late_cells [get_full_name $buffer]
+  }
+}
+
+# The tile's port budgets count from the mean arrival at the top's own
+# registers, the late crossbar registers among them, and the partitions'
+# registers sat 60 to 80 ps before that mean, which left the link
+# inputs' longest path, link_peer_ready, 10 to 14 ps short.  A chain
+# ahead of each partition's clock pin moves them towards the mean; the
+# crossbar chains above are that much longer, so that the crossbar keeps
+# its margin.
+set partition_cells {}
+for {set port 0} {$port < 8} {incr port} {
+  set pin [get_pins u_port$port/core_clk]
+  for {set stage 0} {$stage < $::env(PARTITION_CLOCK_BUFFERS)} {incr stage} {
+    set buffer [insert_buffer -buffer_cell $::env(CROSSBAR_CLOCK_BUFFER) -load_pins $pin \
+      -buffer_name partition_late_${port}_$stage -net_name partition_late_${port}_$stage]
+    lappend partition_cells [get_full_name $buffer]
+  }
+}
+foreach name [concat $late_cells $partition_cells] {
+  set_dont_touch [get_cells $name]
+}
+puts "cts: [llength $late_cells] buffers ahead of the crossbar output gates,\
+  [llength $partition_cells] ahead of the partitions' clock pins"
+
+# ------------------------------------------------------------------
 # Legalize and save
 # ------------------------------------------------------------------
 
