@@ -14,8 +14,11 @@ if {!$clock_tree} {
 }
 
 # Insertion delay at every register and macro clock pin, with the
-# partitions' registers counted apart from the top's.
+# partitions' registers counted apart from the top's.  Registers that the
+# tree clocks late on purpose (SKEW_OFFSET_PATTERNS, each with its reason
+# in the flow) are counted apart again, and shown with their own range.
 set limit_pct $::env(SKEW_LIMIT_PCT)
+set offset_patterns [expr {[info exists ::env(SKEW_OFFSET_PATTERNS)] ? $::env(SKEW_OFFSET_PATTERNS) : ""}]
 set failed 0
 foreach clock [all_clocks] {
   set name   [get_name $clock]
@@ -23,11 +26,22 @@ foreach clock [all_clocks] {
   set limit  [expr {$period * $limit_pct / 100.0}]
   set early  {}
   set late   {}
+  set offset_early {}
+  set offset_late  {}
   set level_sums [dict create top {0 0} partitions {0 0}]
   foreach pin [all_registers -clock $clock -clock_pins] {
     set rise_early [get_property $pin arrival_min]
     set rise_late  [get_property $pin arrival_max]
     if {$rise_late eq "" || abs($rise_late) > 1e20} continue
+    set offset 0
+    foreach pattern $offset_patterns {
+      if {[string match $pattern [get_full_name $pin]]} { set offset 1 }
+    }
+    if {$offset} {
+      lappend offset_early $rise_early
+      lappend offset_late  $rise_late
+      continue
+    }
     lappend early $rise_early
     lappend late  $rise_late
     set level [expr {[string match u_port*/* [get_full_name $pin]] ? "partitions" : "top"}]
@@ -52,6 +66,10 @@ foreach clock [all_clocks] {
   puts [format "clock skew: %s %-8s %6d sinks  insertion %6.1f to %6.1f ps  skew %6.1f ps  level means %s  limit %.1f ps" \
     $verdict $name [llength $late] $insertion_min $insertion_max $skew \
     [join [lmap {level mean} $means {format "%s %.1f" $level $mean}] ", "] $limit]
+  if {[llength $offset_late]} {
+    puts [format "clock skew: offset %-8s %6d sinks  insertion %6.1f to %6.1f ps, clocked late on purpose and not counted" \
+      $name [llength $offset_late] [tcl::mathfunc::min {*}$offset_early] [tcl::mathfunc::max {*}$offset_late]]
+  }
 }
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
