@@ -121,6 +121,8 @@ FLAT_PORT_SPEF ?=
 FLAT_MODES     ?= func shift
 BUDGET_SDC     ?= constraints/xbar_port.func.sdc
 SKEW_LIMIT_PCT ?= 5
+# Registers that the tile's tree clocks late on purpose (flow/cts_tile.tcl)
+SKEW_OFFSET_PATTERNS ?= u_spine.u_crossbar.g_output*flit_held*
 
 flat_top_spef  = $(or $(FLAT_TOP_SPEF),$(FLAT_DIR)/bannock_xbar.spef)
 flat_port_spef = $(or $(FLAT_PORT_SPEF),$(FLAT_DIR)/xbar_port.spef)
@@ -175,7 +177,7 @@ check-clock-skew: flat-parasitics
 	@mkdir -p $(FLAT_DIR)
 	@start=$$(date +%s); status=0; log=$(FLAT_DIR)/clock_skew.log; \
 	for corner in WC BC; do \
-	  $(call flat_session,checks/clock_skew.tcl,$$corner,constraints/bannock_xbar.func.sdc,SKEW_LIMIT_PCT=$(SKEW_LIMIT_PCT)) \
+	  $(call flat_session,checks/clock_skew.tcl,$$corner,constraints/bannock_xbar.func.sdc,SKEW_LIMIT_PCT=$(SKEW_LIMIT_PCT) SKEW_OFFSET_PATTERNS='$(SKEW_OFFSET_PATTERNS)') \
 	    > $$log.$$corner 2>&1 || status=1; \
 	  grep -h '^clock skew' $$log.$$corner | sed "s/^/$$corner /" || status=1; \
 	  grep -q '^clock skew: PASS' $$log.$$corner || status=1; \
