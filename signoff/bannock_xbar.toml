@@ -118,116 +118,141 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # Power
 # ------------------------------------------------------------------
 
-# One bump per rail every 50 um on M9 straps, VDD on x = 25 + 50i and
-# VSS on x = 50 + 50i.  Each bump is fed at three points 7 um apart
-# along its strap, to stand for the width of the pad.
+# One bump per rail every 50 um on the M9 straps, which stand at
+# 2.54 + 25i um (VSS) and 15.04 + 25i um (VDD) from the die's west edge
+# whatever its width: VDD bumps on x = 15.04 + 50i, y = 25 + 50j, and
+# VSS bumps on x = 27.54 + 50i, y = 50 + 50j.  Each bump is fed at three
+# points 7 um apart along its strap, to stand for the width of the pad.
 [power]
 sources.VDD = [
-  ["M9",  25.0,  18.0], ["M9",  25.0,  25.0], ["M9",  25.0,  32.0],
-  ["M9",  25.0,  68.0], ["M9",  25.0,  75.0], ["M9",  25.0,  82.0],
-  ["M9",  25.0, 118.0], ["M9",  25.0, 125.0], ["M9",  25.0, 132.0],
-  ["M9",  25.0, 168.0], ["M9",  25.0, 175.0], ["M9",  25.0, 182.0],
-  ["M9",  25.0, 218.0], ["M9",  25.0, 225.0], ["M9",  25.0, 232.0],
-  ["M9",  25.0, 268.0], ["M9",  25.0, 275.0], ["M9",  25.0, 282.0],
-  ["M9",  25.0, 318.0], ["M9",  25.0, 325.0], ["M9",  25.0, 332.0],
-  ["M9",  25.0, 368.0], ["M9",  25.0, 375.0], ["M9",  25.0, 382.0],
-  ["M9",  75.0,  18.0], ["M9",  75.0,  25.0], ["M9",  75.0,  32.0],
-  ["M9",  75.0,  68.0], ["M9",  75.0,  75.0], ["M9",  75.0,  82.0],
-  ["M9",  75.0, 118.0], ["M9",  75.0, 125.0], ["M9",  75.0, 132.0],
-  ["M9",  75.0, 168.0], ["M9",  75.0, 175.0], ["M9",  75.0, 182.0],
-  ["M9",  75.0, 218.0], ["M9",  75.0, 225.0], ["M9",  75.0, 232.0],
-  ["M9",  75.0, 268.0], ["M9",  75.0, 275.0], ["M9",  75.0, 282.0],
-  ["M9",  75.0, 318.0], ["M9",  75.0, 325.0], ["M9",  75.0, 332.0],
-  ["M9",  75.0, 368.0], ["M9",  75.0, 375.0], ["M9",  75.0, 382.0],
-  ["M9", 125.0,  18.0], ["M9", 125.0,  25.0], ["M9", 125.0,  32.0],
-  ["M9", 125.0,  68.0], ["M9", 125.0,  75.0], ["M9", 125.0,  82.0],
-  ["M9", 125.0, 118.0], ["M9", 125.0, 125.0], ["M9", 125.0, 132.0],
-  ["M9", 125.0, 168.0], ["M9", 125.0, 175.0], ["M9", 125.0, 182.0],
-  ["M9", 125.0, 218.0], ["M9", 125.0, 225.0], ["M9", 125.0, 232.0],
-  ["M9", 125.0, 268.0], ["M9", 125.0, 275.0], ["M9", 125.0, 282.0],
-  ["M9", 125.0, 318.0], ["M9", 125.0, 325.0], ["M9", 125.0, 332.0],
-  ["M9", 125.0, 368.0], ["M9", 125.0, 375.0], ["M9", 125.0, 382.0],
-  ["M9", 175.0,  18.0], ["M9", 175.0,  25.0], ["M9", 175.0,  32.0],
-  ["M9", 175.0,  68.0], ["M9", 175.0,  75.0], ["M9", 175.0,  82.0],
-  ["M9", 175.0, 118.0], ["M9", 175.0, 125.0], ["M9", 175.0, 132.0],
-  ["M9", 175.0, 168.0], ["M9", 175.0, 175.0], ["M9", 175.0, 182.0],
-  ["M9", 175.0, 218.0], ["M9", 175.0, 225.0], ["M9", 175.0, 232.0],
-  ["M9", 175.0, 268.0], ["M9", 175.0, 275.0], ["M9", 175.0, 282.0],
-  ["M9", 175.0, 318.0], ["M9", 175.0, 325.0], ["M9", 175.0, 332.0],
-  ["M9", 175.0, 368.0], ["M9", 175.0, 375.0], ["M9", 175.0, 382.0],
-  ["M9", 225.0,  18.0], ["M9", 225.0,  25.0], ["M9", 225.0,  32.0],
-  ["M9", 225.0,  68.0], ["M9", 225.0,  75.0], ["M9", 225.0,  82.0],
-  ["M9", 225.0, 118.0], ["M9", 225.0, 125.0], ["M9", 225.0, 132.0],
-  ["M9", 225.0, 168.0], ["M9", 225.0, 175.0], ["M9", 225.0, 182.0],
-  ["M9", 225.0, 218.0], ["M9", 225.0, 225.0], ["M9", 225.0, 232.0],
-  ["M9", 225.0, 268.0], ["M9", 225.0, 275.0], ["M9", 225.0, 282.0],
-  ["M9", 225.0, 318.0], ["M9", 225.0, 325.0], ["M9", 225.0, 332.0],
-  ["M9", 225.0, 368.0], ["M9", 225.0, 375.0], ["M9", 225.0, 382.0],
-  ["M9", 275.0,  18.0], ["M9", 275.0,  25.0], ["M9", 275.0,  32.0],
-  ["M9", 275.0,  68.0], ["M9", 275.0,  75.0], ["M9", 275.0,  82.0],
-  ["M9", 275.0, 118.0], ["M9", 275.0, 125.0], ["M9", 275.0, 132.0],
-  ["M9", 275.0, 168.0], ["M9", 275.0, 175.0], ["M9", 275.0, 182.0],
-  ["M9", 275.0, 218.0], ["M9", 275.0, 225.0], ["M9", 275.0, 232.0],
-  ["M9", 275.0, 268.0], ["M9", 275.0, 275.0], ["M9", 275.0, 282.0],
-  ["M9", 275.0, 318.0], ["M9", 275.0, 325.0], ["M9", 275.0, 332.0],
-  ["M9", 275.0, 368.0], ["M9", 275.0, 375.0], ["M9", 275.0, 382.0],
-  ["M9", 325.0,  18.0], ["M9", 325.0,  25.0], ["M9", 325.0,  32.0],
-  ["M9", 325.0,  68.0], ["M9", 325.0,  75.0], ["M9", 325.0,  82.0],
-  ["M9", 325.0, 118.0], ["M9", 325.0, 125.0], ["M9", 325.0, 132.0],
-  ["M9", 325.0, 168.0], ["M9", 325.0, 175.0], ["M9", 325.0, 182.0],
-  ["M9", 325.0, 218.0], ["M9", 325.0, 225.0], ["M9", 325.0, 232.0],
-  ["M9", 325.0, 268.0], ["M9", 325.0, 275.0], ["M9", 325.0, 282.0],
-  ["M9", 325.0, 318.0], ["M9", 325.0, 325.0], ["M9", 325.0, 332.0],
-  ["M9", 325.0, 368.0], ["M9", 325.0, 375.0], ["M9", 325.0, 382.0],
+  ["M9",  15.04,  18.0], ["M9",  15.04,  25.0], ["M9",  15.04,  32.0],
+  ["M9",  15.04,  68.0], ["M9",  15.04,  75.0], ["M9",  15.04,  82.0],
+  ["M9",  15.04, 118.0], ["M9",  15.04, 125.0], ["M9",  15.04, 132.0],
+  ["M9",  15.04, 168.0], ["M9",  15.04, 175.0], ["M9",  15.04, 182.0],
+  ["M9",  15.04, 218.0], ["M9",  15.04, 225.0], ["M9",  15.04, 232.0],
+  ["M9",  15.04, 268.0], ["M9",  15.04, 275.0], ["M9",  15.04, 282.0],
+  ["M9",  15.04, 318.0], ["M9",  15.04, 325.0], ["M9",  15.04, 332.0],
+  ["M9",  15.04, 368.0], ["M9",  15.04, 375.0], ["M9",  15.04, 382.0],
+  ["M9",  65.04,  18.0], ["M9",  65.04,  25.0], ["M9",  65.04,  32.0],
+  ["M9",  65.04,  68.0], ["M9",  65.04,  75.0], ["M9",  65.04,  82.0],
+  ["M9",  65.04, 118.0], ["M9",  65.04, 125.0], ["M9",  65.04, 132.0],
+  ["M9",  65.04, 168.0], ["M9",  65.04, 175.0], ["M9",  65.04, 182.0],
+  ["M9",  65.04, 218.0], ["M9",  65.04, 225.0], ["M9",  65.04, 232.0],
+  ["M9",  65.04, 268.0], ["M9",  65.04, 275.0], ["M9",  65.04, 282.0],
+  ["M9",  65.04, 318.0], ["M9",  65.04, 325.0], ["M9",  65.04, 332.0],
+  ["M9",  65.04, 368.0], ["M9",  65.04, 375.0], ["M9",  65.04, 382.0],
+  ["M9", 115.04,  18.0], ["M9", 115.04,  25.0], ["M9", 115.04,  32.0],
+  ["M9", 115.04,  68.0], ["M9", 115.04,  75.0], ["M9", 115.04,  82.0],
+  ["M9", 115.04, 118.0], ["M9", 115.04, 125.0], ["M9", 115.04, 132.0],
+  ["M9", 115.04, 168.0], ["M9", 115.04, 175.0], ["M9", 115.04, 182.0],
+  ["M9", 115.04, 218.0], ["M9", 115.04, 225.0], ["M9", 115.04, 232.0],
+  ["M9", 115.04, 268.0], ["M9", 115.04, 275.0], ["M9", 115.04, 282.0],
+  ["M9", 115.04, 318.0], ["M9", 115.04, 325.0], ["M9", 115.04, 332.0],
+  ["M9", 115.04, 368.0], ["M9", 115.04, 375.0], ["M9", 115.04, 382.0],
+  ["M9", 165.04,  18.0], ["M9", 165.04,  25.0], ["M9", 165.04,  32.0],
+  ["M9", 165.04,  68.0], ["M9", 165.04,  75.0], ["M9", 165.04,  82.0],
+  ["M9", 165.04, 118.0], ["M9", 165.04, 125.0], ["M9", 165.04, 132.0],
+  ["M9", 165.04, 168.0], ["M9", 165.04, 175.0], ["M9", 165.04, 182.0],
+  ["M9", 165.04, 218.0], ["M9", 165.04, 225.0], ["M9", 165.04, 232.0],
+  ["M9", 165.04, 268.0], ["M9", 165.04, 275.0], ["M9", 165.04, 282.0],
+  ["M9", 165.04, 318.0], ["M9", 165.04, 325.0], ["M9", 165.04, 332.0],
+  ["M9", 165.04, 368.0], ["M9", 165.04, 375.0], ["M9", 165.04, 382.0],
+  ["M9", 215.04,  18.0], ["M9", 215.04,  25.0], ["M9", 215.04,  32.0],
+  ["M9", 215.04,  68.0], ["M9", 215.04,  75.0], ["M9", 215.04,  82.0],
+  ["M9", 215.04, 118.0], ["M9", 215.04, 125.0], ["M9", 215.04, 132.0],
+  ["M9", 215.04, 168.0], ["M9", 215.04, 175.0], ["M9", 215.04, 182.0],
+  ["M9", 215.04, 218.0], ["M9", 215.04, 225.0], ["M9", 215.04, 232.0],
+  ["M9", 215.04, 268.0], ["M9", 215.04, 275.0], ["M9", 215.04, 282.0],
+  ["M9", 215.04, 318.0], ["M9", 215.04, 325.0], ["M9", 215.04, 332.0],
+  ["M9", 215.04, 368.0], ["M9", 215.04, 375.0], ["M9", 215.04, 382.0],
+  ["M9", 265.04,  18.0], ["M9", 265.04,  25.0], ["M9", 265.04,  32.0],
+  ["M9", 265.04,  68.0], ["M9", 265.04,  75.0], ["M9", 265.04,  82.0],
+  ["M9", 265.04, 118.0], ["M9", 265.04, 125.0], ["M9", 265.04, 132.0],
+  ["M9", 265.04, 168.0], ["M9", 265.04, 175.0], ["M9", 265.04, 182.0],
+  ["M9", 265.04, 218.0], ["M9", 265.04, 225.0], ["M9", 265.04, 232.0],
+  ["M9", 265.04, 268.0], ["M9", 265.04, 275.0], ["M9", 265.04, 282.0],
+  ["M9", 265.04, 318.0], ["M9", 265.04, 325.0], ["M9", 265.04, 332.0],
+  ["M9", 265.04, 368.0], ["M9", 265.04, 375.0], ["M9", 265.04, 382.0],
+  ["M9", 315.04,  18.0], ["M9", 315.04,  25.0], ["M9", 315.04,  32.0],
+  ["M9", 315.04,  68.0], ["M9", 315.04,  75.0], ["M9", 315.04,  82.0],
+  ["M9", 315.04, 118.0], ["M9", 315.04, 125.0], ["M9", 315.04, 132.0],
+  ["M9", 315.04, 168.0], ["M9", 315.04, 175.0], ["M9", 315.04, 182.0],
+  ["M9", 315.04, 218.0], ["M9", 315.04, 225.0], ["M9", 315.04, 232.0],
+  ["M9", 315.04, 268.0], ["M9", 315.04, 275.0], ["M9", 315.04, 282.0],
+  ["M9", 315.04, 318.0], ["M9", 315.04, 325.0], ["M9", 315.04, 332.0],
+  ["M9", 315.04, 368.0], ["M9", 315.04, 375.0], ["M9", 315.04, 382.0],
+  ["M9", 365.04,  18.0], ["M9", 365.04,  25.0], ["M9", 365.04,  32.0],
+  ["M9", 365.04,  68.0], ["M9", 365.04,  75.0], ["M9", 365.04,  82.0],
+  ["M9", 365.04, 118.0], ["M9", 365.04, 125.0], ["M9", 365.04, 132.0],
+  ["M9", 365.04, 168.0], ["M9", 365.04, 175.0], ["M9", 365.04, 182.0],
+  ["M9", 365.04, 218.0], ["M9", 365.04, 225.0], ["M9", 365.04, 232.0],
+  ["M9", 365.04, 268.0], ["M9", 365.04, 275.0], ["M9", 365.04, 282.0],
+  ["M9", 365.04, 318.0], ["M9", 365.04, 325.0], ["M9", 365.04, 332.0],
+  ["M9", 365.04, 368.0], ["M9", 365.04, 375.0], ["M9", 365.04, 382.0],
 ]
 sources.VSS = [
-  ["M9",  50.0,  43.0], ["M9",  50.0,  50.0], ["M9",  50.0,  57.0],
-  ["M9",  50.0,  93.0], ["M9",  50.0, 100.0], ["M9",  50.0, 107.0],
-  ["M9",  50.0, 143.0], ["M9",  50.0, 150.0], ["M9",  50.0, 157.0],
-  ["M9",  50.0, 193.0], ["M9",  50.0, 200.0], ["M9",  50.0, 207.0],
-  ["M9",  50.0, 243.0], ["M9",  50.0, 250.0], ["M9",  50.0, 257.0],
-  ["M9",  50.0, 293.0], ["M9",  50.0, 300.0], ["M9",  50.0, 307.0],
-  ["M9",  50.0, 343.0], ["M9",  50.0, 350.0], ["M9",  50.0, 357.0],
-  ["M9", 100.0,  43.0], ["M9", 100.0,  50.0], ["M9", 100.0,  57.0],
-  ["M9", 100.0,  93.0], ["M9", 100.0, 100.0], ["M9", 100.0, 107.0],
-  ["M9", 100.0, 143.0], ["M9", 100.0, 150.0], ["M9", 100.0, 157.0],
-  ["M9", 100.0, 193.0], ["M9", 100.0, 200.0], ["M9", 100.0, 207.0],
-  ["M9", 100.0, 243.0], ["M9", 100.0, 250.0], ["M9", 100.0, 257.0],
-  ["M9", 100.0, 293.0], ["M9", 100.0, 300.0], ["M9", 100.0, 307.0],
-  ["M9", 100.0, 343.0], ["M9", 100.0, 350.0], ["M9", 100.0, 357.0],
-  ["M9", 150.0,  43.0], ["M9", 150.0,  50.0], ["M9", 150.0,  57.0],
-  ["M9", 150.0,  93.0], ["M9", 150.0, 100.0], ["M9", 150.0, 107.0],
-  ["M9", 150.0, 143.0], ["M9", 150.0, 150.0], ["M9", 150.0, 157.0],
-  ["M9", 150.0, 193.0], ["M9", 150.0, 200.0], ["M9", 150.0, 207.0],
-  ["M9", 150.0, 243.0], ["M9", 150.0, 250.0], ["M9", 150.0, 257.0],
-  ["M9", 150.0, 293.0], ["M9", 150.0, 300.0], ["M9", 150.0, 307.0],
-  ["M9", 150.0, 343.0], ["M9", 150.0, 350.0], ["M9", 150.0, 357.0],
-  ["M9", 200.0,  43.0], ["M9", 200.0,  50.0], ["M9", 200.0,  57.0],
-  ["M9", 200.0,  93.0], ["M9", 200.0, 100.0], ["M9", 200.0, 107.0],
-  ["M9", 200.0, 143.0], ["M9", 200.0, 150.0], ["M9", 200.0, 157.0],
-  ["M9", 200.0, 193.0], ["M9", 200.0, 200.0], ["M9", 200.0, 207.0],
-  ["M9", 200.0, 243.0], ["M9", 200.0, 250.0], ["M9", 200.0, 257.0],
-  ["M9", 200.0, 293.0], ["M9", 200.0, 300.0], ["M9", 200.0, 307.0],
-  ["M9", 200.0, 343.0], ["M9", 200.0, 350.0], ["M9", 200.0, 357.0],
-  ["M9", 250.0,  43.0], ["M9", 250.0,  50.0], ["M9", 250.0,  57.0],
-  ["M9", 250.0,  93.0], ["M9", 250.0, 100.0], ["M9", 250.0, 107.0],
-  ["M9", 250.0, 143.0], ["M9", 250.0, 150.0], ["M9", 250.0, 157.0],
-  ["M9", 250.0, 193.0], ["M9", 250.0, 200.0], ["M9", 250.0, 207.0],
-  ["M9", 250.0, 243.0], ["M9", 250.0, 250.0], ["M9", 250.0, 257.0],
-  ["M9", 250.0, 293.0], ["M9", 250.0, 300.0], ["M9", 250.0, 307.0],
-  ["M9", 250.0, 343.0], ["M9", 250.0, 350.0], ["M9", 250.0, 357.0],
-  ["M9", 300.0,  43.0], ["M9", 300.0,  50.0], ["M9", 300.0,  57.0],
-  ["M9", 300.0,  93.0], ["M9", 300.0, 100.0], ["M9", 300.0, 107.0],
-  ["M9", 300.0, 143.0], ["M9", 300.0, 150.0], ["M9", 300.0, 157.0],
-  ["M9", 300.0, 193.0], ["M9", 300.0, 200.0], ["M9", 300.0, 207.0],
-  ["M9", 300.0, 243.0], ["M9", 300.0, 250.0], ["M9", 300.0, 257.0],
-  ["M9", 300.0, 293.0], ["M9", 300.0, 300.0], ["M9", 300.0, 307.0],
-  ["M9", 300.0, 343.0], ["M9", 300.0, 350.0], ["M9", 300.0, 357.0],
-  ["M9", 350.0,  43.0], ["M9", 350.0,  50.0], ["M9", 350.0,  57.0],
-  ["M9", 350.0,  93.0], ["M9", 350.0, 100.0], ["M9", 350.0, 107.0],
-  ["M9", 350.0, 143.0], ["M9", 350.0, 150.0], ["M9", 350.0, 157.0],
-  ["M9", 350.0, 193.0], ["M9", 350.0, 200.0], ["M9", 350.0, 207.0],
-  ["M9", 350.0, 243.0], ["M9", 350.0, 250.0], ["M9", 350.0, 257.0],
-  ["M9", 350.0, 293.0], ["M9", 350.0, 300.0], ["M9", 350.0, 307.0],
-  ["M9", 350.0, 343.0], ["M9", 350.0, 350.0], ["M9", 350.0, 357.0],
+  ["M9",  27.54,  43.0], ["M9",  27.54,  50.0], ["M9",  27.54,  57.0],
+  ["M9",  27.54,  93.0], ["M9",  27.54, 100.0], ["M9",  27.54, 107.0],
+  ["M9",  27.54, 143.0], ["M9",  27.54, 150.0], ["M9",  27.54, 157.0],
+  ["M9",  27.54, 193.0], ["M9",  27.54, 200.0], ["M9",  27.54, 207.0],
+  ["M9",  27.54, 243.0], ["M9",  27.54, 250.0], ["M9",  27.54, 257.0],
+  ["M9",  27.54, 293.0], ["M9",  27.54, 300.0], ["M9",  27.54, 307.0],
+  ["M9",  27.54, 343.0], ["M9",  27.54, 350.0], ["M9",  27.54, 357.0],
+  ["M9",  27.54, 393.0], ["M9",  27.54, 400.0], ["M9",  27.54, 407.0],
+  ["M9",  77.54,  43.0], ["M9",  77.54,  50.0], ["M9",  77.54,  57.0],
+  ["M9",  77.54,  93.0], ["M9",  77.54, 100.0], ["M9",  77.54, 107.0],
+  ["M9",  77.54, 143.0], ["M9",  77.54, 150.0], ["M9",  77.54, 157.0],
+  ["M9",  77.54, 193.0], ["M9",  77.54, 200.0], ["M9",  77.54, 207.0],
+  ["M9",  77.54, 243.0], ["M9",  77.54, 250.0], ["M9",  77.54, 257.0],
+  ["M9",  77.54, 293.0], ["M9",  77.54, 300.0], ["M9",  77.54, 307.0],
+  ["M9",  77.54, 343.0], ["M9",  77.54, 350.0], ["M9",  77.54, 357.0],
+  ["M9",  77.54, 393.0], ["M9",  77.54, 400.0], ["M9",  77.54, 407.0],
+  ["M9", 127.54,  43.0], ["M9", 127.54,  50.0], ["M9", 127.54,  57.0],
+  ["M9", 127.54,  93.0], ["M9", 127.54, 100.0], ["M9", 127.54, 107.0],
+  ["M9", 127.54, 143.0], ["M9", 127.54, 150.0], ["M9", 127.54, 157.0],
+  ["M9", 127.54, 193.0], ["M9", 127.54, 200.0], ["M9", 127.54, 207.0],
+  ["M9", 127.54, 243.0], ["M9", 127.54, 250.0], ["M9", 127.54, 257.0],
+  ["M9", 127.54, 293.0], ["M9", 127.54, 300.0], ["M9", 127.54, 307.0],
+  ["M9", 127.54, 343.0], ["M9", 127.54, 350.0], ["M9", 127.54, 357.0],
+  ["M9", 127.54, 393.0], ["M9", 127.54, 400.0], ["M9", 127.54, 407.0],
+  ["M9", 177.54,  43.0], ["M9", 177.54,  50.0], ["M9", 177.54,  57.0],
+  ["M9", 177.54,  93.0], ["M9", 177.54, 100.0], ["M9", 177.54, 107.0],
+  ["M9", 177.54, 143.0], ["M9", 177.54, 150.0], ["M9", 177.54, 157.0],
+  ["M9", 177.54, 193.0], ["M9", 177.54, 200.0], ["M9", 177.54, 207.0],
+  ["M9", 177.54, 243.0], ["M9", 177.54, 250.0], ["M9", 177.54, 257.0],
+  ["M9", 177.54, 293.0], ["M9", 177.54, 300.0], ["M9", 177.54, 307.0],
+  ["M9", 177.54, 343.0], ["M9", 177.54, 350.0], ["M9", 177.54, 357.0],
+  ["M9", 177.54, 393.0], ["M9", 177.54, 400.0], ["M9", 177.54, 407.0],
+  ["M9", 227.54,  43.0], ["M9", 227.54,  50.0], ["M9", 227.54,  57.0],
+  ["M9", 227.54,  93.0], ["M9", 227.54, 100.0], ["M9", 227.54, 107.0],
+  ["M9", 227.54, 143.0], ["M9", 227.54, 150.0], ["M9", 227.54, 157.0],
+  ["M9", 227.54, 193.0], ["M9", 227.54, 200.0], ["M9", 227.54, 207.0],
+  ["M9", 227.54, 243.0], ["M9", 227.54, 250.0], ["M9", 227.54, 257.0],
+  ["M9", 227.54, 293.0], ["M9", 227.54, 300.0], ["M9", 227.54, 307.0],
+  ["M9", 227.54, 343.0], ["M9", 227.54, 350.0], ["M9", 227.54, 357.0],
+  ["M9", 227.54, 393.0], ["M9", 227.54, 400.0], ["M9", 227.54, 407.0],
+  ["M9", 277.54,  43.0], ["M9", 277.54,  50.0], ["M9", 277.54,  57.0],
+  ["M9", 277.54,  93.0], ["M9", 277.54, 100.0], ["M9", 277.54, 107.0],
+  ["M9", 277.54, 143.0], ["M9", 277.54, 150.0], ["M9", 277.54, 157.0],
+  ["M9", 277.54, 193.0], ["M9", 277.54, 200.0], ["M9", 277.54, 207.0],
+  ["M9", 277.54, 243.0], ["M9", 277.54, 250.0], ["M9", 277.54, 257.0],
+  ["M9", 277.54, 293.0], ["M9", 277.54, 300.0], ["M9", 277.54, 307.0],
+  ["M9", 277.54, 343.0], ["M9", 277.54, 350.0], ["M9", 277.54, 357.0],
+  ["M9", 277.54, 393.0], ["M9", 277.54, 400.0], ["M9", 277.54, 407.0],
+  ["M9", 327.54,  43.0], ["M9", 327.54,  50.0], ["M9", 327.54,  57.0],
+  ["M9", 327.54,  93.0], ["M9", 327.54, 100.0], ["M9", 327.54, 107.0],
+  ["M9", 327.54, 143.0], ["M9", 327.54, 150.0], ["M9", 327.54, 157.0],
+  ["M9", 327.54, 193.0], ["M9", 327.54, 200.0], ["M9", 327.54, 207.0],
+  ["M9", 327.54, 243.0], ["M9", 327.54, 250.0], ["M9", 327.54, 257.0],
+  ["M9", 327.54, 293.0], ["M9", 327.54, 300.0], ["M9", 327.54, 307.0],
+  ["M9", 327.54, 343.0], ["M9", 327.54, 350.0], ["M9", 327.54, 357.0],
+  ["M9", 327.54, 393.0], ["M9", 327.54, 400.0], ["M9", 327.54, 407.0],
+  ["M9", 377.54,  43.0], ["M9", 377.54,  50.0], ["M9", 377.54,  57.0],
+  ["M9", 377.54,  93.0], ["M9", 377.54, 100.0], ["M9", 377.54, 107.0],
+  ["M9", 377.54, 143.0], ["M9", 377.54, 150.0], ["M9", 377.54, 157.0],
+  ["M9", 377.54, 193.0], ["M9", 377.54, 200.0], ["M9", 377.54, 207.0],
+  ["M9", 377.54, 243.0], ["M9", 377.54, 250.0], ["M9", 377.54, 257.0],
+  ["M9", 377.54, 293.0], ["M9", 377.54, 300.0], ["M9", 377.54, 307.0],
+  ["M9", 377.54, 343.0], ["M9", 377.54, 350.0], ["M9", 377.54, 357.0],
+  ["M9", 377.54, 393.0], ["M9", 377.54, 400.0], ["M9", 377.54, 407.0],
 ]
