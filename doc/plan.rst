@@ -20,16 +20,16 @@ seen at the ports and registers is specified in the interface specification.
 
 The levels are listed below with their planned and synthesized sizes. The
 synthesized figures come from ``make synth`` at the slow corner with
-``LANES`` = 4 (section 9).
+``LANES`` = 4 (section 8), at the RTL freeze (section 9).
 
 .. table:: Levels
 
    =========  ================  ===================  ========  ===========  ===========
    Level      Module            Instances            Planned   Synthesized  Registers
    =========  ================  ===================  ========  ===========  ===========
-   Top        ``bannock_xbar``  1 (spine inside)     18,000    25,574       4,534
-   Partition  ``xbar_port``     8 (``u_port0-7``)    21,000    23,751       7,573
-   Tile       flat              1                    186,000   215,582      65,118
+   Top        ``bannock_xbar``  1 (spine inside)     18,000    26,930       4,854
+   Partition  ``xbar_port``     8 (``u_port0-7``)    21,000    24,178       7,642
+   Tile       flat              1                    186,000   220,354      65,990
    =========  ================  ===================  ========  ===========  ===========
 
 The partition contains the units below, one module each, and the wrappers
@@ -129,10 +129,10 @@ sit along the spine edge, and egress runs back to the link edge in a band of
 its own along the south. Each row bus register sits at its input pin.
 
 The outline comes from the synthesized area at the required start
-utilization of 53%. The floorplan counts 4,681 um2 of standard cells with
+utilization of 53%. The floorplan counts 4,656 um2 of standard cells with
 the scan flip-flops that replace the plain ones, 2,247 um2 of SRAM (eight
-macros of 8.36 by 33.60 um) and 69 um2 of taps, so the core is 13,226 um2
-(144.07 by 91.80 um) at 52.9%. With a 0.54 um margin the die is 145.15 by
+macros of 8.36 by 33.60 um) and 69 um2 of taps, so the core is 13,186 um2
+(143.64 by 91.80 um) at 52.9%. With a 0.54 um margin the die is 144.72 by
 92.88 um. The aspect follows from the tile: four rows of partitions with
 three channels must stay close to the plan's 386 um, and the link edge must
 hold 780 signal pins on M4.
@@ -151,18 +151,24 @@ The west column (ports 0 to 3) is placed MY and the east column (ports 4 to
 7) R0, so every link edge faces the tile edge and every spine edge faces the
 spine. The spine is sized by its wires. At the centre line 2,128 bits cross
 north to south (the crossbar's input buses, the announcements, grants and
-credits), and M3, M5 and M7 used at half their tracks give 32.1 tracks a
-micron, so the spine is 66.5 um wide. Its 3,823 um2 of cells would need only 18 um. The allocator sits at the centre, the
-spine's row stage in row 1 at the centre line, and each crossbar output
-multiplexer and its register beside its output partition's spine edge.
+credits), and M3, M5 and M7 used at 40% of their tracks give 25.7 tracks a
+micron, so the spine is 82.9 um wide. Its 4,065 um2 of cells would need
+only 19 um. At half the tracks (66.5 um) global routing failed once the
+allocator had grown by its per-lane starvation guard, with the allocator's
+own wires and the crossbar buses crowding its edges (run 05). The allocator
+sits at the centre at 40% fill, the spine's row stage in row 1 at the
+centre line, and each crossbar output multiplexer and its register beside
+its output partition's spine edge. The channels between partition rows are
+closed to cells.
 
 .. table:: Tile outline
 
    =======================  ================================================  ==========
    Dimension                Derivation                                        Value (um)
    =======================  ================================================  ==========
-   width                    2 x 145.152 + 66.504 spine + 4.344 + 4.32 margin  365.472
+   width                    2 x 144.72 + 82.944 spine + 2 x 4.32 margin       381.024
    height                   4 x 92.88 + 3 x 10.8 channel + 2 x 4.32 margin    412.560
+   area                     381.024 x 412.560 um                              157,195 um2
    channel between rows     at most 12 by the specification                   10.8
    =======================  ================================================  ==========
 
@@ -266,3 +272,13 @@ cycle ("single first"). The excess in cells comes from the scan-ready
 registers that synthesis keeps (7,573 where the plan counted 7,500) and from
 two 256-bit CRC trees and the 256-bit prefetch multiplexer, which the plan's
 0.1 um2 a cell did not count. No logic was added or removed to reach a size.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at commit 83bc533, the allocator's per-lane starvation
+guard, which the bench's permutation run asked for (design review D6). From
+it the partitions at 53% start utilization give the tile outline of section
+4.2: 381.024 um wide, 412.560 um high, 157,195 um2. The outline is fixed and
+never grows. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
