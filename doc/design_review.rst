@@ -133,3 +133,27 @@ Each counterexample became a bench case.
         latency the head arrives first and the packets                input
         interleave
    ===  ==================================================  ========  ==================================================  ====================================
+
+5. Weaknesses found by probes
+=============================
+
+The weaknesses below were found by runs beyond the bench's own (more seeds,
+the mutant check's survivors) and stand open.
+
+.. table:: Open weaknesses
+
+   ===  ==================================================  ==================================================  ========================================
+   No.  Finding                                             Cause                                               Status
+   ===  ==================================================  ==================================================  ========================================
+   W1   The bench permutation run passes at +seed=1, and    After the permutation changes, an input pair holds  Not fixed; the specification measures a
+        at 47 of 48 seeds from 1 to 48 on the RTL           unequal numbers of flits for its old outputs, so    fixed permutation (interface
+        (83bc533); at seed 38 port 4 loses one flit in the  one output must idle for the difference; the lane   specification, section 14), which this
+        first cycle of the second 800-cycle window          arbiter gives a lane with old flits one             does not reach
+                                                            announcement in four, and the last idle cycle fell
+                                                            200 cycles after the change
+   W2   Four mutants of the top survive the bench in the    By reasoning, not proven: no bench run depends on   No better test yet; the mutant scores
+        allocator (mutant check at 83bc533): a wait-count   the exact 63-cycle wait or on one input ranking     pass at 90% and 70%
+        bit inverted, a starving flag stuck at 0 in the     last, and a write to the slot not yet pushed is
+        ranks, a rank bit stuck at 1 at reset, and the      overwritten by the push before it is read
+        queue write enable stuck at 1
+   ===  ==================================================  ==================================================  ========================================
