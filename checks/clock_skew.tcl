@@ -26,13 +26,17 @@ foreach clock [all_clocks] {
   set limit  [expr {$period * $limit_pct / 100.0}]
   set early  {}
   set late   {}
+  set mids   {}
   set offset_early {}
   set offset_late  {}
   set level_sums [dict create top {0 0} partitions {0 0}]
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set rise_early [get_property $pin arrival_min]
-    set rise_late  [get_property $pin arrival_max]
-    if {$rise_late eq "" || abs($rise_late) > 1e20} continue
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    # The rising edge early and late, and its midpoint for skew; the
+    # plain arrival_max of a clock pin is its falling edge.
+    set rise_early [get_property $pin arrival_min_rise]
+    set rise_late  [get_property $pin arrival_max_rise]
+    if {$rise_late eq "" || abs($rise_late) > 1e20 || $rise_early eq "" || abs($rise_early) > 1e20} continue
+    set rise_mid [expr {($rise_early + $rise_late) / 2.0}]
     set offset 0
     foreach pattern $offset_patterns {
       if {[string match $pattern [get_full_name $pin]]} { set offset 1 }
@@ -44,14 +48,18 @@ foreach clock [all_clocks] {
     }
     lappend early $rise_early
     lappend late  $rise_late
+    lappend mids  $rise_mid
     set level [expr {[string match u_port*/* [get_full_name $pin]] ? "partitions" : "top"}]
     lassign [dict get $level_sums $level] sum count
-    dict set level_sums $level [list [expr {$sum + $rise_late}] [expr {$count + 1}]]
+    dict set level_sums $level [list [expr {$sum + $rise_mid}] [expr {$count + 1}]]
   }
   if {![llength $late]} continue
+  # Insertion is shown from the earliest early edge to the latest late
+  # one; skew is the spread of the midpoints, so that the 5% derates of
+  # the two edges do not count as skew.
   set insertion_min [tcl::mathfunc::min {*}$early]
   set insertion_max [tcl::mathfunc::max {*}$late]
-  set skew [expr {$insertion_max - $insertion_min}]
+  set skew [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}]
   set means {}
   dict for {level entry} $level_sums {
     lassign $entry sum count

@@ -77,15 +77,20 @@ proc budget_of {direction port} {
 # ------------------------------------------------------------------
 
 # With ideal clocks every register sees its clock at 0.  With a tree,
-# budgets count from the mean arrival at the instance's own registers.
+# budgets count from the mean arrival at the instance's own registers,
+# each taken midway between its early and late rising edge.  (The plain
+# arrival_max of a clock pin is its falling edge, half a period later.)
 set mean_arrival [dict create]
 proc mean_arrival {instance clock} {
   if {!$::clock_tree} { return 0.0 }
   if {![dict exists $::mean_arrival $instance $clock]} {
     set times {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
       if {[string match $instance/* [get_full_name $pin]]} {
-        lappend times [get_property $pin arrival_max]
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {$late eq "" || abs($late) > 1e20 || $early eq "" || abs($early) > 1e20} continue
+        lappend times [expr {($early + $late) / 2.0}]
       }
     }
     dict set ::mean_arrival $instance $clock [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0}]
