@@ -114,15 +114,17 @@ ci-early-bannock_xbar: synth-bannock_xbar
 # make signoff rebuilds both levels to GDS, runs the sign-off command on
 # the partition and then on the top, one whole run at a time because an
 # ASAP7 run can take tens of gigabytes, and then the project's own
-# checks.  It runs outside CI; the top finds the partition's run in the
-# command's default folder under build/signoff.
+# checks on the routed netlists and their extracted parasitics.  It
+# runs outside CI; the top finds the partition's run in the command's
+# default folder under build/signoff.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory gds-xbar_port views-xbar_port
 	$(SIGNOFF) run signoff/xbar_port.toml
 	$(MAKE) --no-print-directory gds-bannock_xbar
 	$(SIGNOFF) run signoff/bannock_xbar.toml
-	$(MAKE) --no-print-directory check-own
+	$(MAKE) --no-print-directory -k check-own FLAT_STAGE=final \
+	  FLAT_TOP_SPEF=$(BUILD)/pd/bannock_xbar/final.spef FLAT_PORT_SPEF=$(BUILD)/pd/xbar_port/final.spef
 
 else
 
