@@ -10,8 +10,8 @@ Run 03: partition to GDS and whole sign-off
 The partition was taken from placement through the clock tree, repair at
 the slow and fast corners, global and detailed routing, a routed ECO, fill
 and GDS by ``make``, and the sign-off command was run on it whole three
-six times (``signoff run signoff/xbar_port.toml``, about 20 to 30 minutes
-and 5 GB each).
+seven times (``signoff run signoff/xbar_port.toml``, about 20 to 40
+minutes and 5 GB each).
 
 Runs
 ----
@@ -39,6 +39,8 @@ The three runs are listed below with the layout commit they judged.
                                    mutants, record                     row stage budget (5edc50f) and the allocator fix (83bc533)
                                                                        closed them
    6    83bc533   PASS, 27 passed  none                                the pending rows of the partition removed
+   7    7f7e282   PASS, 27 passed  none                                the same layout, its GDS written again by the fixed merge
+                                                                       (eaa3baa)
    ===  ========  ===============  ==================================  ==========================================================
 
 The third run passed lock, placement, size, structure, grid, design,
@@ -126,6 +128,9 @@ wrote the partition's figures to ``signoff.csv``.
    power  77.8 mW on the workload; IR drop 0.50% (3.5 mV)
    mutants 86.7% and 90.0%; coverage 100% lines, 98.2% branches
 
-The setup margin of +1.2 ps at SS is thin. Where a path touches a register
+A seventh run at 7f7e282, after the GDS merge was fixed for the tile's
+mirrored partitions (eaa3baa) and the partition's GDS was written again,
+gave SIGNOFF PASS with the same figures. The setup margin of +1.2 ps at SS
+is thin. Where a path touches a register
 file, its figures rest on the register file's typical-only view and are
 estimates.
