@@ -6,6 +6,10 @@
 include = "signoff/bannock_xbar.limits.toml"
 design  = "design.json"
 
+# The tile's timing audit at func/SS had not finished after 60 minutes in
+# run 05 (run 2), so every tool's time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/syn/bannock_xbar/synth.v"
 def   = "build/pd/bannock_xbar/final.def"
