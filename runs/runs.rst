@@ -34,10 +34,20 @@ partitions.
    03 run 4   ba1d06b    partition   GDS, sign-off     -34.5     -34.5     +5.7       0             0     7,790
    04 B       b660994    tile        route, ECO        -13.1     -105      +0.7       0             n/a   n/a
    04 C       60e32af    tile        route, ECO, GDS   -92.4     -5,902    +0.3       0             n/a   n/a
+   03 run 6   83bc533    partition   GDS, sign-off     +1.2      0         +9.0       0             0     7,758
+   05 start   83bc533    tile        global route      n/a       n/a       n/a        2,716 edges   n/a   n/a
+   05 X6      83bc533+   tile        route, ECO        -90.5     -1,427    +0.9       0             n/a   114,843
+   05 X8      83bc533+   tile        route, ECO        -13.5     -58       +1.3       0             n/a   n/a
+   05 X11     83bc533+   tile        route, ECO        +1.2      0         +0.4       0             n/a   114,746
+   05 flow    557f3e4    tile        GDS               +2.5      0         +4.2       0             n/a   114,889
+   05 run 2   7f7e282    tile        sign-off          +9.3      0         +2.5       0             0     n/a
    =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
 ``02-placement.rst`` (floorplan and placement of both levels),
-``03-partition-signoff.rst`` (the partition's route, GDS and whole sign-off)
-and ``04-tile-route.rst`` (detailed routing of the tile). The tile's route
-has had no DRC run, so its count stands as n/a.
+``03-partition-signoff.rst`` (the partition's route, GDS and whole sign-off),
+``04-tile-route.rst`` (detailed routing of the tile) and
+``05-tile-signoff.rst`` (the tile after the allocator fix, to GDS and its
+whole sign-off). Figures of the tile's runs in 05 are the flow's own reports;
+the sign-off figures are in that record. A plus after a commit marks
+settings given on the command line in a scratch folder.
