@@ -74,3 +74,13 @@ min    = 65.0
 figure = "bench_rowbus_cycles"
 min    = 3
 max    = 3
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Fixed at the RTL freeze: 381.024 x 412.560 um from the partitions at
+# 53% start utilization.  The outline never grows.
+[[goal]]
+figure = "die_area_um2"
+max    = 157196
