@@ -124,28 +124,54 @@ module grant_latency_tb;
   // Grant and output edges
   // ==========================================================================
 
-  // The allocator's grant register drives the input partition's
-  // xb_grant_* pins directly, so these pins show edge G.
-  logic       grant_valid;
-  logic [2:0] grant_lane;
+  // The grant is taken from the xb_grant_* pins of the input partition,
+  // which the allocator's grant register drives with no logic between, so
+  // the pins show edge G.  The partition is a hardened block, so these
+  // pins keep their names in the routed netlists as in the RTL.  The tile
+  // bench cannot measure this latency, because the grant has no tile port
+  // and the bench sees only the tile ports, where a flit's time from
+  // link_rx to link_tx also holds its buffering, announcement and wait
+  // for allocation.
+  logic       grant_valid [PORTS];
+  logic [2:0] grant_lane  [PORTS];
 
-  assign grant_valid = dut.u_port0.xb_grant_valid;
-  assign grant_lane  = dut.u_port0.xb_grant_lane;
+`define GRANT(P) \
+  assign grant_valid[P] = dut.u_port``P``.xb_grant_valid; \
+  assign grant_lane[P]  = dut.u_port``P``.xb_grant_lane;
 
-  int              watched_lane = -1;
-  longint unsigned grant_cycle = 0;
-  longint unsigned output_cycle = 0;
+  `GRANT(0)
+  `GRANT(1)
+  `GRANT(2)
+  `GRANT(3)
+  `GRANT(4)
+  `GRANT(5)
+  `GRANT(6)
+  `GRANT(7)
+
+`undef GRANT
+
+  int              watched_input  = -1;
+  int              watched_output = -1;
+  int              watched_lane   = -1;
+  longint unsigned grant_cycle    = 0;
+  longint unsigned output_cycle   = 0;
 
   always @(negedge core_clk) begin
-    if (watched_lane >= 0 && grant_cycle == 0 && grant_valid === 1'b1 && int'(grant_lane) == watched_lane)
+    if (watched_lane >= 0 && grant_cycle == 0 && grant_valid[watched_input] === 1'b1
+        && int'(grant_lane[watched_input]) == watched_lane)
       grant_cycle = cycle;
-    if (grant_cycle != 0 && output_cycle == 0 && tx_valid[7] === 1'b1)
+    if (grant_cycle != 0 && output_cycle == 0 && tx_valid[watched_output] === 1'b1)
       output_cycle = cycle;
   end
 
   // ==========================================================================
   // Test
   // ==========================================================================
+
+  // Corner partitions, each to the one diagonally across the spine
+  localparam int PAIRS = 4;
+  localparam int INPUTS  [PAIRS] = '{0, 3, 4, 7};
+  localparam int OUTPUTS [PAIRS] = '{7, 4, 3, 0};
 
   initial begin
     int worst = 0;
@@ -163,26 +189,31 @@ module grant_latency_tb;
     core_rst_n = 1'b1;
     repeat (LANES * CREDIT_FLITS + 40) @(negedge core_clk);
 
-    // One packet at a time from port 0 to port 7, on each lane
-    for (int lane = 0; lane < LANES; lane++) begin
-      int latency;
-      grant_cycle  = 0;
-      output_cycle = 0;
-      watched_lane = lane;
-      send(make_packet(0, lane, 7, 3));
-      repeat (60) @(negedge core_clk);
-      if (grant_cycle == 0 || output_cycle == 0) begin
-        fail($sformatf("lane %0d: no grant or no output seen", lane));
-        continue;
+    // One packet at a time, on each lane of each pair
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int latency;
+        grant_cycle    = 0;
+        output_cycle   = 0;
+        watched_input  = INPUTS[pair];
+        watched_output = OUTPUTS[pair];
+        watched_lane   = lane;
+        send(make_packet(INPUTS[pair], lane, OUTPUTS[pair], 3));
+        repeat (60) @(negedge core_clk);
+        if (grant_cycle == 0 || output_cycle == 0) begin
+          fail($sformatf("port %0d to %0d, lane %0d: no grant or no output seen", INPUTS[pair], OUTPUTS[pair],
+                         lane));
+          continue;
+        end
+        latency = int'(output_cycle - grant_cycle);
+        $display("port %0d to %0d, lane %0d: grant at cycle %0d, link_tx at cycle %0d, %0d cycles", INPUTS[pair],
+                 OUTPUTS[pair], lane, grant_cycle, output_cycle, latency);
+        if (latency > worst)
+          worst = latency;
       end
-      latency = int'(output_cycle - grant_cycle);
-      $display("lane %0d: grant at cycle %0d, link_tx at cycle %0d, %0d cycles", lane, grant_cycle, output_cycle,
-               latency);
-      if (latency > worst)
-        worst = latency;
     end
     if (pending_required() != 0)
-      fail("a packet did not reach port 7");
+      fail("a packet did not reach its output");
 
     $display("FIGURE grant_latency_cycles %0d", worst);
     if (worst > limit_cycles)
