@@ -161,20 +161,106 @@ check-tools:
 	  echo "$$program: $$($$program --version 2>&1 | head -1)"; \
 	done
 
-# Grant-to-farthest-output latency, with the kit's clock gate model
-KIT_CELLS     ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-LATENCY_FILES ?= $(BANNOCK_XBAR_RTL) sim/fakeregfile_128x64.v model/xbar_ref_pkg.sv \
-                 tb/xbar_tb_pkg.sv tb/xbar_link_partner.sv tests/latency/grant_latency_tb.sv
+# ------------------------------------------------------------------
+# Latencies
+# ------------------------------------------------------------------
 
-.PHONY: test-latency
+# Grant to the farthest output's link register (tests/latency) and the
+# row bus (the tile bench's rowbus test), on the RTL and on the routed
+# netlists of both levels.  The netlist runs read RVT copies of the
+# netlists with the kit cell models of tools/checks.mk, without specify
+# blocks.  Every verdict line names the commit, and a netlist run also
+# names the netlists it read.
+KIT_CELLS        ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_THREADS      ?= 4
+SIM_OPTIONS       = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+LATENCY_DIR      ?= $(BUILD)/tests/latency
+ROWBUS_DIR       ?= $(BUILD)/tests/rowbus
+TEST_STAGE       ?= final
+TEST_NETLIST_DIR ?= $(BUILD)/tests/netlist
+TEST_NETLISTS     = $(TEST_NETLIST_DIR)/bannock_xbar.$(TEST_STAGE).v $(TEST_NETLIST_DIR)/xbar_port.$(TEST_STAGE).v
+
+TB_COMMON   = model/xbar_ref_pkg.sv tb/xbar_tb_pkg.sv tb/xbar_link_partner.sv
+LATENCY_TB  = $(TB_COMMON) tests/latency/grant_latency_tb.sv
+ROWBUS_TB   = $(TB_COMMON) tb/xbar_ring_controller.sv tb/xbar_row_checker.sv tb/bannock_xbar_tb.sv
+ROWBUS_ARGS ?= +test=rowbus +seed=1
+
+# A case names a sed script whose first line gives the RTL file it
+# breaks; the RTL run then reads a broken copy of that file.
+LATENCY_CASE ?=
+ROWBUS_CASE  ?=
+case_target   = $(if $(1),$(shell sed -n 's/^# breaks //p' $(1)))
+case_rtl      = $(if $(call case_target,$(1)),$(patsubst $(call case_target,$(1)),$(2)/$(notdir $(call case_target,$(1))),$(BANNOCK_XBAR_RTL)),$(BANNOCK_XBAR_RTL))
+# break_copy CASE DIR
+break_copy    = $(if $(1),sed -f $(1) $(call case_target,$(1)) > $(2)/$(notdir $(call case_target,$(1))) && \
+                  ! cmp -s $(call case_target,$(1)) $(2)/$(notdir $(call case_target,$(1))) || \
+                  { echo "case $(1) changes nothing"; exit 1; };)
+
+commit_name = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl tb tests/latency model sim || echo ' with local changes')
+netlist_names = $(foreach level,bannock_xbar xbar_port,$(BUILD)/pd/$(level)/$(TEST_STAGE).v $$(sha256sum $(BUILD)/pd/$(level)/$(TEST_STAGE).v | cut -c1-12))
+
+# verdict NAME LOG PASS_LINE RUN
+define verdict
+if grep -q '^$(3)' $(2); then \
+  echo "$(1): $$(grep -h '^FIGURE' $(2)), $(4) at $(commit_name): PASS"; \
+else \
+  tail -20 $(2); echo "$(1): $$(grep -h '^FIGURE' $(2) || echo 'no figure'), $(4) at $(commit_name): FAIL"; exit 1; \
+fi
+endef
+
+$(TEST_NETLIST_DIR)/%.$(TEST_STAGE).v: $(BUILD)/pd/%/$(TEST_STAGE).v
+	@mkdir -p $(@D)
+	$(call rvt_copy,$<,$@)
+
+.PHONY: test-latency test-latency-netlist test-rowbus test-rowbus-netlist test-latency-cases
 
 test-latency:
-	@mkdir -p $(BUILD)/tests/latency
-	@log=$(BUILD)/tests/latency/run.log; \
-	if $(POPPY) sim $(LATENCY_FILES) -v $(KIT_CELLS) -DFUNCTIONAL --timescale 1ns/1ps \
-	     --top grant_latency_tb +period_ns=0.8889 $(LATENCY_ARGS) > $$log 2>&1 \
-	   && grep -q '^LATENCY PASS' $$log; then \
-	  grep FIGURE $$log; echo "latency: 1 passed, 0 failed"; \
-	else \
-	  tail -20 $$log; echo "latency: 0 passed, 1 failed"; exit 1; \
-	fi
+	@mkdir -p $(LATENCY_DIR)
+	@$(call break_copy,$(LATENCY_CASE),$(LATENCY_DIR)) \
+	log=$(LATENCY_DIR)/rtl.log; \
+	$(POPPY) sim $(SIM_OPTIONS) --timescale 1ns/1ps $(call case_rtl,$(LATENCY_CASE),$(LATENCY_DIR)) sim/fakeregfile_128x64.v \
+	  -v $(KIT_CELLS) $(LATENCY_TB) --top grant_latency_tb +period_ns=0.8889 $(LATENCY_ARGS) > $$log 2>&1 || true; \
+	grep -h '^port' $$log || true; \
+	$(call verdict,test-latency,$$log,LATENCY PASS,RTL$(if $(LATENCY_CASE), broken by $(LATENCY_CASE)))
+
+test-latency-netlist: $(TEST_NETLISTS)
+	@mkdir -p $(LATENCY_DIR)
+	@log=$(LATENCY_DIR)/netlist.log; \
+	$(NETLIST_SIM) $(SIM_OPTIONS) $(RTL_PACKAGE) $(LATENCY_TB) $(TEST_NETLISTS) \
+	  --top grant_latency_tb +period_ns=0.8889 $(LATENCY_ARGS) > $$log 2>&1 || true; \
+	grep -h '^port' $$log || true; \
+	$(call verdict,test-latency-netlist,$$log,LATENCY PASS,$(netlist_names))
+
+test-rowbus:
+	@mkdir -p $(ROWBUS_DIR)
+	@$(call break_copy,$(ROWBUS_CASE),$(ROWBUS_DIR)) \
+	log=$(ROWBUS_DIR)/rtl.log; \
+	$(POPPY) sim $(SIM_OPTIONS) --timescale 1ns/1ps $(call case_rtl,$(ROWBUS_CASE),$(ROWBUS_DIR)) sim/fakeregfile_128x64.v \
+	  -v $(KIT_CELLS) $(ROWBUS_TB) --top bannock_xbar_tb +period_ns=0.8889 $(ROWBUS_ARGS) > $$log 2>&1 || true; \
+	grep -h '^row bus' $$log || true; \
+	$(call verdict,test-rowbus,$$log,BENCH PASS,RTL$(if $(ROWBUS_CASE), broken by $(ROWBUS_CASE)))
+
+test-rowbus-netlist: $(TEST_NETLISTS)
+	@mkdir -p $(ROWBUS_DIR)
+	@log=$(ROWBUS_DIR)/netlist.log; \
+	$(NETLIST_SIM) $(SIM_OPTIONS) $(RTL_PACKAGE) $(ROWBUS_TB) $(TEST_NETLISTS) \
+	  --top bannock_xbar_tb +period_ns=0.8889 $(ROWBUS_ARGS) > $$log 2>&1 || true; \
+	grep -h '^row bus' $$log || true; \
+	$(call verdict,test-rowbus-netlist,$$log,BENCH PASS,$(netlist_names))
+
+# Each run must fail on its case in tests/cases.  A case counts as
+# caught only when its run reached a verdict and failed.
+test-latency-cases:
+	@mkdir -p $(LATENCY_DIR)
+	@status=0; log=$(LATENCY_DIR)/case.log; \
+	for run in "test-latency LATENCY_CASE=tests/cases/latency_egress_late.sed" \
+	           "test-rowbus ROWBUS_CASE=tests/cases/rowbus_valid_late.sed"; do \
+	  if $(MAKE) --no-print-directory $$run LATENCY_DIR=$(LATENCY_DIR)/case ROWBUS_DIR=$(ROWBUS_DIR)/case \
+	       > $$log 2>&1 || ! grep -q '^test-.*: FIGURE .*: FAIL$$' $$log; then \
+	    echo "test-latency-cases: $$run not caught"; tail -5 $$log; status=1; \
+	  else \
+	    echo "test-latency-cases: $$run caught: $$(grep -h 'ERROR' $$log | head -2 | tr '\n' '|')"; \
+	    grep -h '^test-.*: FAIL$$' $$log; \
+	  fi; \
+	done; \
+	exit $$status
