@@ -599,10 +599,25 @@ A granted flit reaches the farthest output port's link register within six
 cycles of its grant (five by section 8.1), and a row bus word crosses the tile
 in exactly three cycles (section 9).
 
-The testbench measures throughput at saturation. Every link partner keeps
-two packets queued on each lane, of 1 to 8 flits with an egress port drawn
-uniformly from all eight (the port's own included), or of a fixed
-permutation. After 400 cycles of warm-up it counts, over 4,000 cycles, the
-flits that each link accepts (sent with credit while the link is up), and
-reports the lowest port as ``FIGURE permutation_pct`` and ``FIGURE
-uniform_pct`` in percent of one flit a cycle, with ``FIGURE rowbus_cycles``.
+The testbench measures throughput at saturation, with every link partner
+keeping two packets queued on each lane. A flit is counted at a link when it
+is accepted there (sent with credit while the link is up), and a figure is
+the lowest count of any port in percent of one flit a cycle.
+
+Under uniform random traffic the packets have 1 to 8 flits and an egress port
+drawn uniformly from all eight, the port's own included. After 400 cycles of
+warm-up the flits that each input link accepts are counted over 4,000 cycles
+and reported as ``FIGURE uniform_pct``.
+
+Under permutation traffic the packets have 1 to 16 flits, and each port sends
+every packet to the port that a fixed permutation gives it. Two permutations
+are measured in turn, port P to port 7-P and then port P to port P+3 modulo
+8, each over a window of 800 cycles in which both the flits that each link
+accepts from its partner and the flits that it sends are counted. The first
+window opens 200 cycles after the traffic starts. The second opens 200 cycles
+after the change of permutation, or later, once every packet sent under the
+first permutation has been delivered. Until then the traffic is not a
+permutation: while an input still sends flits of the first permutation, the
+output that it alone feeds under the second one can idle. The lower result
+of the two windows is reported as ``FIGURE permutation_pct``. The row bus
+latency of section 9 is reported as ``FIGURE rowbus_cycles``.

@@ -332,6 +332,35 @@ module bannock_xbar_tb;
     close_scoreboard();
   endtask
 
+  // Packets whose egress is not the port's present permutation target,
+  // still queued at a partner or not yet delivered
+  function automatic int earlier_packets();
+    int total = 0;
+    for (int port = 0; port < PORTS; port++)
+      for (int lane = 0; lane < LANE_CODES; lane++) begin
+        foreach (send_queue[port][lane][index])
+          if (send_queue[port][lane][index].egress != generate_egress[port])
+            total++;
+        for (int egress = 0; egress < PORTS; egress++)
+          if (egress != generate_egress[port])
+            total += expected[port][egress][lane].size();
+      end
+    return total;
+  endfunction
+
+  // Waits at least settle cycles after a permutation change, and until
+  // every packet of the earlier permutation has left the tile.
+  task automatic wait_permutation_settled(input int settle, input int limit);
+    longint unsigned changed = cycle;
+    wait_cycles(settle);
+    for (int waited = settle; waited < limit && earlier_packets() != 0; waited++)
+      @(negedge core_clk);
+    if (earlier_packets() != 0)
+      fail($sformatf("%0d packets of the earlier permutation still in flight %0d cycles after the change",
+                     earlier_packets(), limit));
+    $display("permutation change: window opens %0d cycles after the change", cycle - changed);
+  endtask
+
   // With the tile empty, each partner holds its lane's space less what
   // the tile has not yet granted, fewer than eight flits.
   function automatic void check_idle_credits();
@@ -432,7 +461,10 @@ module bannock_xbar_tb;
     measure(800, 1'b0, lowest);
     for (int port = 0; port < PORTS; port++)
       generate_egress[port] = (port + 3) % PORTS;
-    wait_cycles(200);
+    // An input pair that swapped outputs leaves one output idle while the
+    // other input still sends flits of the earlier permutation, so the
+    // window opens only once they have all left.
+    wait_permutation_settled(200, 3000);
     measure(800, 1'b0, shift_lowest);
     if (shift_lowest < lowest)
       lowest = shift_lowest;
