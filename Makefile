@@ -107,7 +107,7 @@ ci-early-bannock_xbar: synth-bannock_xbar
 	$(SIGNOFF) run signoff/bannock_xbar.toml --early $(BUILD)/syn/bannock_xbar/synth.v \
 	  --out $(CI_DIR)/early-bannock_xbar
 
-# Pin orders and their checks
+# Pin orders, their checks and the hand-off package
 include flow/handoff.mk
 
 # ------------------------------------------------------------------
