@@ -522,7 +522,7 @@ were found in the pin and supply data read for these notes.
    6    constraint audits (sdc, exceptions,   not run: time-out after 60 minutes          run 05, run 2 (7f7e282)
         clocks, constrained)
    7    partition GDS in the top's run        not judged by the partition's own run       run 05, run 2; run 03, run 7
-                                              when the top ran; run 7 judged it later    
+                                              when the top ran; run 7 judged it later
    8    row bus pins for west-east abutment   outputs 0.096 um above the inputs on both   routed DEF of run 05 (section 2.4)
                                               edges, so outputs face outputs
    9    bump columns for abutted tiles        tile pitch 381.024 um is not a multiple     ``signoff/bannock_xbar.toml``, DEF
