@@ -21,4 +21,9 @@ foreach {side name} $checks {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   puts [format "flat %-5s %-2s %-5s worst %8.1f ps  total %10.1f ps" $mode $corner $name $worst $total]
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$path ne ""} {
+    puts "flat $mode $corner $name path from [get_full_name [get_property $path startpoint]]\
+ to [get_full_name [get_property $path endpoint]]"
+  }
 }

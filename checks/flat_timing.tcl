@@ -40,12 +40,6 @@ if {$clock_tree} {
 }
 read_sdc $::env(SDC_FILE)
 
-# The top's constraints carry no register file derate, because the top
-# has no register file of its own.  The partition's 10% on its typical
-# view is applied here so that flat paths through the SRAMs match it.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
-
 if {$clock_tree} {
   set_propagated_clock [all_clocks]
 }
@@ -59,5 +53,9 @@ foreach partition $partitions {
 }
 tee -variable annotation -quiet {report_parasitic_annotation}
 regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+
+# Partition constraints, once the wires are read, since finding where
+# they overlap the top's times the tile
+source checks/flat_constraints.tcl
 puts "flat: [llength $partitions] partitions, clocks [expr {$clock_tree ? "propagated" : "ideal (no tree)"}],\
  $unannotated drivers without parasitics"
