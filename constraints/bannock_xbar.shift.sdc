@@ -65,12 +65,22 @@ set_output_delay {*}$core -max 450 $row_outputs
 set_output_delay {*}$core -min   0 $row_outputs
 
 # Scan chains: the tester takes half the shift period on each side of
-# the pins.  A chain of ring_clk flops is bounded by the crossing limit
-# below instead.
-set_input_delay  {*}$core -max 5000 [get_ports scan_in*]
-set_input_delay  {*}$core -min    0 [get_ports scan_in*]
-set_output_delay {*}$core -max 5000 [get_ports scan_out*]
-set_output_delay {*}$core -min    0 [get_ports scan_out*]
+# the pins.  Each partition's chain 3 and the spine's chain 35 hold
+# ring_clk flops and are timed with the ring ports.
+set ring_chains {3 7 11 15 19 23 27 31 35}
+set core_scan_inputs  {}
+set core_scan_outputs {}
+set ring_scan_inputs  {}
+set ring_scan_outputs {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  set domain [expr {$chain in $ring_chains ? "ring" : "core"}]
+  lappend ${domain}_scan_inputs  "scan_in\[$chain\]"
+  lappend ${domain}_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay  {*}$core -max 5000 [get_ports $core_scan_inputs]
+set_input_delay  {*}$core -min    0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core -max 5000 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min    0 [get_ports $core_scan_outputs]
 
 # ------------------------------------------------------------------
 # ring_clk ports
@@ -81,6 +91,12 @@ set_input_delay  {*}$ring -max 2000 [get_ports {ring_in_valid ring_in_data*}]
 set_input_delay  {*}$ring -min    0 [get_ports {ring_in_valid ring_in_data*}]
 set_output_delay {*}$ring -max 2000 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring -min    0 [get_ports {ring_out_valid ring_out_data*}]
+
+# The ring_clk chains shift on ring_clk.
+set_input_delay  {*}$ring -max 5000 [get_ports $ring_scan_inputs]
+set_input_delay  {*}$ring -min    0 [get_ports $ring_scan_inputs]
+set_output_delay {*}$ring -max 5000 [get_ports $ring_scan_outputs]
+set_output_delay {*}$ring -min    0 [get_ports $ring_scan_outputs]
 
 # ------------------------------------------------------------------
 # Crossings
@@ -106,10 +122,11 @@ set_false_path -hold -comment "asynchronous clocks have no hold relation" -from 
 # held inactive while the chains shift.  One shift period bounds them.
 set_max_delay $core_period -comment "raw reset into the reset synchronizers, one period of skew" -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 
-# The partitions' timing views end the reset paths at their pins, where
-# each partition's own bound takes over, so the same bound is set up to
-# those pins.
-set_max_delay $core_period -comment "raw reset into the reset synchronizers, one period of skew" -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/ring_rst_n}]
+# The partitions' timing views end the reset paths at their pins.  The
+# top takes 588.9 ps of the period up to those pins and each partition
+# the rest, so that every synchronizer sees the raw reset within one
+# period.
+set_max_delay 588.9 -comment "raw reset to the partitions' reset pins, the top's share of one period" -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] -to [get_pins {u_port*/core_rst_n u_port*/ring_rst_n}]
 
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -comment "asynchronous reset has no hold relation" -from [get_ports {core_rst_n ring_rst_n}]

@@ -199,25 +199,72 @@ timed. Every output drives a 10 fF load and every input is driven by a
 
 The partition budgets hold in every placed instance, because every path
 inside a partition is the same in R0 and MY. The partition keeps the period
-less 25 ps of uncertainty and less the delay outside, as below.
+less 25 ps of uncertainty and less the delay outside, as below, so that the
+two sides of every port add up to 863.9 ps of ``core_clk`` or 3,975 ps of
+``ring_clk``.
 
 .. table:: Partition port budgets
 
-   ============================================  ============  ================  ========================================
-   Ports                                         Outside (ps)  Inside (ps)       Reason
-   ============================================  ============  ================  ========================================
-   ``xb_*``                                      714           150               register at the pin and a port buffer
-   ``xb_out_*``, ``row_inner_in_*``              600           264               spine register beside the edge
-   ``row_inner_out_*``, ``row_outer_out_*``      514           350               crosses the partition, about 140 um
-   ``link_*``                                    450           414               the tile's 400 and 50 for the top
-   ``row_outer_in_*``                            500           364               the tile's 450 and 50 for the top
-   ============================================  ============  ================  ========================================
+   ===============================================================  ============  ===========  ==========================================
+   Ports                                                            Outside (ps)  Inside (ps)  Reason
+   ===============================================================  ============  ===========  ==========================================
+   ``xb_flit*``                                                     714           149.9        register at the pin and a port buffer
+   ``xb_ann_*``, ``xb_grant_*``, ``xb_credit_*``, ``xb_link_up``    664           199.9        register at the pin and a port buffer
+   ``xb_out_*``, ``row_inner_in_*``                                 600           263.9        spine register beside the edge
+   ``row_inner_out_*``                                              514           349.9        crosses the partition, about 140 um
+   ``link_*``                                                       450           413.9        the tile's 400 and 50 for the top
+   ``row_outer_in_*``, ``row_outer_out_*``                          500           363.9        the tile's 450 and 50 for the top
+   ``scan_in[0-2]``, ``scan_out[0-2]`` (``core_clk``, ``func``)     444           419.9        the tile's 100 and the run to its edge
+   ``scan_in[3]``, ``scan_out[3]`` (``ring_clk``, ``func``)         444           3,531        the same, on the ring period
+   ``ring_*`` (``ring_clk``)                                        2,000         1,975        half the ring period on each side
+   ===============================================================  ============  ===========  ==========================================
 
 The spine therefore has 714 ps for its longest path, the crossbar's 300 um
-and 8:1 multiplexer. The partition's link-edge outputs carry the tile's 10 fF load,
-and its scan pins keep 444 ps outside, which covers the tile's 100 ps and the
-run from the partition to the tile edge. The port number strap is tied to constants
-beside the pins, so it keeps only 10 ps outside.
+and 8:1 multiplexer. The announcements, grants and credits run at most
+190 um to the allocator and the credit registers at the spine centre with
+no logic, so they keep 664 ps outside and leave the partition 199.9 ps. On
+the routed layouts of run 05 (``make check-port-budgets FLAT_STAGE=final``
+with both levels' SPEF) they used at most 180 ps inside, at
+``u_port6/xb_ann_type[1]``, and at most 612 ps outside, at
+``u_port7/xb_ann_egress[0]``. The flits used up to 191 ps inside
+(``u_port2/xb_flit[221]``) and, on other pins, up to 728 ps outside
+(``u_port5/xb_flit[118]``). Together these exceed the 863.9 ps that the two
+sides share, so no split fits that layout, and the flits keep theirs. The
+partition's outputs assume the 4 fF of its own constraints, so the top must
+place the first buffer of every spine-edge net beside the partition pin. On
+run 05 the port buffer of ``u_port2/xb_flit[221]`` drove 29 fF of the top's
+wire and took 73 ps where 38 ps is usual.
+
+The partition's link-edge outputs carry the tile's 10 fF load. Every scan
+chain end is timed on its own chain's clock. Chains 0 to 2 of each partition
+are ``core_clk`` chains, and chain 3 holds the ring node's flops. On the
+tile, each partition's chain 3 (tile chains 3, 7, ... 31) and the spine's
+chain 35 are the ``ring_clk`` chains. In ``shift`` every chain end keeps half
+of the 10 ns shift period on each side. The port number strap is tied to
+constants beside the pins, so it keeps only 10 ps outside.
+
+The raw resets ``core_rst_n`` and ``ring_rst_n`` must reach every reset
+synchronizer within one core period (888.9 ps), with clock latency ignored
+and the recovery time of the synchronizer's first flip-flop counted. That
+period is split between the levels as below.
+
+.. table:: Raw reset budget
+
+   ====================================  =========  =====================================================
+   Part                                  Time (ps)  Constraint
+   ====================================  =========  =====================================================
+   tile pin to partition pin (top)       588.9      top's bound from the tile pins to the partition pins
+   partition pin to synchronizer         300.0      partition's input delay of 588.9 under its bound
+   whole path                            888.9      bound from the tile pins in both levels
+   ====================================  =========  =====================================================
+
+Before the split each level took the whole period, and the flat path from
+``core_rst_n`` to the synchronizer of ``u_port7`` took 954 ps on run 05:
+631 ps through 20 buffers of the top and 323 ps inside the partition. The
+partition's own routed layout meets its 300 ps with 10.3 ps to spare. In the
+flat run, which drives the pin through the top's real wire, the partition
+takes up to 317 ps (``u_port5``) and the top up to 633 ps (``u_port7``), so
+both levels must be routed again with the new constraints.
 
 6. Power
 ========

@@ -36,10 +36,12 @@ sdc  = ["constraints/xbar_port.shift.sdc"]
 # Port budgets
 # ------------------------------------------------------------------
 
-# Delays outside the partition.  Pins registered at the spine edge leave
-# the spine 714 ps, except the crossbar outputs and the spine's row stage,
-# whose registers stand beside the edge (600 ps); crossings of the partition get 514 ps, and the
-# link edge takes the tile budget plus 50 ps for the top.
+# Delays outside the partition.  The flits leave the crossbar 714 ps and
+# the allocator's pins 664 ps, except the crossbar outputs and the
+# spine's row stage, whose registers stand beside the edge (600 ps);
+# crossings of the partition get 514 ps, the link edge takes the tile
+# budget plus 50 ps for the top, and the raw resets reach the pins
+# 588.9 ps into the period.
 [[timing.port]]
 name      = "link*"
 input_ns  = [0.0, 0.45]
@@ -55,9 +57,13 @@ name     = "xb_out_*"
 input_ns = [0.0, 0.6]
 
 [[timing.port]]
-name      = "xb_*"
-input_ns  = [0.0, 0.714]
+name      = "xb_flit*"
 output_ns = [0.0, 0.714]
+
+[[timing.port]]
+name      = "xb_*"
+input_ns  = [0.0, 0.664]
+output_ns = [0.0, 0.664]
 
 [[timing.port]]
 name     = "row_inner_in_*"
@@ -66,6 +72,10 @@ input_ns = [0.0, 0.6]
 [[timing.port]]
 name      = "row_inner_out_*"
 output_ns = [0.0, 0.514]
+
+[[timing.port]]
+name     = "*_rst_n"
+input_ns = [0.0, 0.5889]
 
 [[timing.port]]
 name     = "port_id*"
