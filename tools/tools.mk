@@ -128,26 +128,83 @@ equivalence-xbar_port: $(EQ_NETLIST) tools/eqcheck/xbar_port.job tools/strip_por
 # ------------------------------------------------------------------
 
 POPPY           ?= poppy
-ALLOCATOR_TESTS ?= uniform permutation starvation
-ALLOCATOR_RTL   ?= rtl/xbar_pkg.sv rtl/spine_allocator.sv
+ALLOCATOR_TESTS ?= uniform permutation starvation starving_wait lane_order
+ALLOCATOR_DIR   ?= $(BUILD)/tests/allocator
+ALLOCATOR_CASE  ?=
+ALLOCATOR_RTL    = rtl/xbar_pkg.sv $(if $(ALLOCATOR_CASE),$(ALLOCATOR_DIR)/spine_allocator.sv,rtl/spine_allocator.sv)
 
-.PHONY: test-allocator
+.PHONY: test-allocator test-allocator-cases prove-allocator-queue
 
+# A test passes only with its pass line and no failed assertion of the
+# allocator's own.  ALLOCATOR_CASE runs every test on a broken copy.
 test-allocator:
-	@mkdir -p $(BUILD)/tests/allocator
-	@pass=0; fail=0; \
+	@mkdir -p $(ALLOCATOR_DIR)
+	@$(call break_copy,$(ALLOCATOR_CASE),$(ALLOCATOR_DIR)) \
+	pass=0; fail=0; \
 	for test in $(ALLOCATOR_TESTS); do \
-	  log=$(BUILD)/tests/allocator/$$test.log; \
+	  log=$(ALLOCATOR_DIR)/$$test.log; \
 	  if $(POPPY) sim $(ALLOCATOR_RTL) tests/allocator/allocator_tb.sv --top allocator_tb \
-	       +test=$$test +cycles=20000 > $$log 2>&1 && grep -q "TEST PASS" $$log; then \
+	       +test=$$test +cycles=20000 > $$log 2>&1 && grep -q "TEST PASS" $$log && \
+	     ! grep -q "assertion failed" $$log; then \
 	    pass=$$((pass + 1)); \
 	  else \
 	    fail=$$((fail + 1)); echo "allocator $$test failed, see $$log"; \
 	  fi; \
 	  grep FIGURE $$log || true; \
 	done; \
-	echo "allocator: $$pass passed, $$fail failed"; \
+	echo "allocator$(if $(ALLOCATOR_CASE), broken by $(ALLOCATOR_CASE)): $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+# The queue write case is proved equal at the ports instead; the proof
+# must in turn fail on a case that changes the grants.
+ALLOCATOR_CASES ?= $(filter-out tests/cases/allocator_queue_write.sed,$(sort $(wildcard tests/cases/allocator_*.sed)))
+PROOF_DIR       ?= $(ALLOCATOR_DIR)/proof
+PROOF_CASE      ?= tests/cases/allocator_queue_write.sed
+PROOF_TASK      ?= prove
+PROOF_SECONDS   ?= 3600
+SBY             ?= sby
+
+test-allocator-cases:
+	@mkdir -p $(ALLOCATOR_DIR)/cases
+	@status=0; \
+	for case in $(ALLOCATOR_CASES); do \
+	  name=$$(basename $$case .sed); log=$(ALLOCATOR_DIR)/cases/$$name.log; \
+	  if $(MAKE) --no-print-directory test-allocator ALLOCATOR_CASE=$$case \
+	       ALLOCATOR_DIR=$(ALLOCATOR_DIR)/cases/$$name > $$log 2>&1 || \
+	     ! grep -q '^allocator broken by .*: [0-9]* passed, [1-9][0-9]* failed$$' $$log; then \
+	    echo "test-allocator-cases: $$case not caught"; tail -5 $$log; status=1; \
+	  else \
+	    echo "test-allocator-cases: $$case caught by $$(grep -h '^allocator .* failed, see' $$log | awk '{print $$2}' | tr '\n' ' ')"; \
+	  fi; \
+	done; \
+	log=$(ALLOCATOR_DIR)/cases/proof.log; \
+	if $(MAKE) --no-print-directory prove-allocator-queue PROOF_CASE=tests/cases/allocator_lane_pointer.sed \
+	     PROOF_TASK=bmc PROOF_DIR=$(ALLOCATOR_DIR)/cases/proof > $$log 2>&1 || ! grep -q 'DONE (FAIL' $$log; then \
+	  echo "test-allocator-cases: proof not failed on tests/cases/allocator_lane_pointer.sed"; tail -5 $$log; status=1; \
+	else \
+	  echo "test-allocator-cases: proof failed on tests/cases/allocator_lane_pointer.sed:" \
+	    "$$(grep -h 'failed assertion' $(ALLOCATOR_DIR)/cases/proof/sby.log | head -1 | sed 's/.*summary: *//')"; \
+	fi; \
+	exit $$status
+
+# Ports of the allocator equal to those of a copy broken by PROOF_CASE,
+# for every input sequence that keeps fewer than four announced, ungranted
+# flits per input lane, by induction (task prove) or over the first 12
+# cycles (task bmc).  The copies lose their own assertions, which the
+# front-end cannot read.  A time-out is a failure.
+prove-allocator-queue:
+	@rm -rf $(PROOF_DIR)
+	@mkdir -p $(PROOF_DIR)
+	@sed '/assert property/d' rtl/spine_allocator.sv > $(PROOF_DIR)/spine_allocator.sv
+	@sed -f $(PROOF_CASE) rtl/spine_allocator.sv > $(PROOF_DIR)/broken.sv
+	@! cmp -s rtl/spine_allocator.sv $(PROOF_DIR)/broken.sv || { echo "case $(PROOF_CASE) changes nothing"; exit 1; }
+	@sed -e 's/^module spine_allocator$$/module spine_allocator_changed/' -e '/assert property/d' \
+	  $(PROOF_DIR)/broken.sv > $(PROOF_DIR)/spine_allocator_changed.sv
+	@cp rtl/xbar_pkg.sv tests/allocator/queue_write_proof.sv tests/allocator/queue_write_proof.sby $(PROOF_DIR)/
+	@cd $(PROOF_DIR) && status=0 && \
+	{ timeout $(PROOF_SECONDS) $(SBY) -f queue_write_proof.sby $(PROOF_TASK) > sby.log 2>&1 || status=$$?; } && \
+	echo "prove-allocator-queue $(PROOF_TASK) on $(PROOF_CASE): $$(grep -h 'DONE' sby.log | sed 's/.*DONE/DONE/' || echo 'no verdict, status '$$status)" && \
+	grep -q 'DONE (PASS, rc=0)' sby.log
 
 # ------------------------------------------------------------------
 # Tool presence
