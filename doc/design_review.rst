@@ -145,15 +145,25 @@ the mutant check's survivors) and stand open.
    ===  ==================================================  ==================================================  ========================================
    No.  Finding                                             Cause                                               Status
    ===  ==================================================  ==================================================  ========================================
-   W1   The bench permutation run passes at +seed=1, and    After the permutation changes, an input pair holds  Not fixed; the specification measures a
-        at 47 of 48 seeds from 1 to 48 on the RTL           unequal numbers of flits for its old outputs, so    fixed permutation (interface
-        (83bc533); at seed 38 port 4 loses one flit in the  one output must idle for the difference; the lane   specification, section 14), which this
-        first cycle of the second 800-cycle window          arbiter gives a lane with old flits one             does not reach
-                                                            announcement in four, and the last idle cycle fell
-                                                            200 cycles after the change
-   W2   Four mutants of the top survive the bench in the    By reasoning, not proven: no bench run depends on   No better test yet; the mutant scores
-        allocator (mutant check at 83bc533): a wait-count   the exact 63-cycle wait or on one input ranking     pass at 90% and 70%
-        bit inverted, a starving flag stuck at 0 in the     last, and a write to the slot not yet pushed is
-        ranks, a rank bit stuck at 1 at reset, and the      overwritten by the push before it is read
-        queue write enable stuck at 1
+   W1   The bench permutation run passes at +seed=1, and    After the permutation changes, an input pair holds  The second window opens once every
+        at 47 of 48 seeds from 1 to 48 on the RTL           unequal numbers of flits for its old outputs, so    packet of the first permutation has been
+        (83bc533); at seed 38 port 4 loses one flit in the  one output must idle for the difference. At seed    delivered, and not before 200 cycles
+        first cycle of the second 800-cycle window          38 output 4 idles in 58 cycles after the change,    (interface specification, section 14).
+                                                            each while input 1, its only source under the new   Bench permutation (7541021) gives 100%
+                                                            permutation, sends its last old packets to output   at seeds 1 to 48, with the window
+                                                            6 (the last granted 196 cycles after the change).   opening after 200 cycles at 47 seeds and
+                                                            The last idle cycle falls at the start of the       202 at seed 38
+                                                            window and no port idles in the rest of it, so
+                                                            there is no bubble in steady traffic
+   W2   Six mutants of the allocator survive the bench in   No bench run depends on the exact 63-cycle wait,    make test-allocator kills five in its
+        the tile's mutant check (run 05, run 2): wait       on a starving input ranking last at its other       starving_wait and lane_order runs, as
+        count bit 1 inverted on refusal (input 2, lane 0),  outputs, or on the order in which an input takes    make test-allocator-cases shows on each
+        the starving flag stuck at 0 in the rank of input   its lanes when several are granted. The entry that  mutant's case in tests/cases. The write
+        3 at output 5, rank bit 0 stuck at 1 out of reset   the stuck write enable overwrites is free or        enable is proved equal at the
+        (input 4 at output 1), the egress entry write       already copied to the front register, so the        allocator's ports for announcements
+        enable of input 0, lane 1 stuck at 1, the starving  grants never change                                 within section 8.1 of the interface
+        flag set on every refusal (input 2, lane 0) and                                                         specification, by induction (make
+        the lane pointer of input 2 held                                                                        prove-allocator-queue). The tile's
+                                                                                                                mutant check runs the bench alone and
+                                                                                                                still counts all six
    ===  ==================================================  ==================================================  ========================================
