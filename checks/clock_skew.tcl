@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # clock_skew.tcl
-# Clock insertion delay and skew across both levels
+# Clock insertion delay of each register group across both levels
 # ------------------------------------------------------------------
 
 source checks/flat_timing.tcl
@@ -13,70 +13,102 @@ if {!$clock_tree} {
   exit 1
 }
 
-# Insertion delay at every register and macro clock pin, with the
-# partitions' registers counted apart from the top's.  Registers that the
-# tree clocks late on purpose (SKEW_OFFSET_PATTERNS, each with its reason
-# in the flow) are counted apart again, and shown with their own range.
-set limit_pct $::env(SKEW_LIMIT_PCT)
+# ------------------------------------------------------------------
+# Groups and plan
+# ------------------------------------------------------------------
+
+# Every register and register file clock pin falls in one group: the
+# crossbar output registers (SKEW_OFFSET_PATTERNS, clocked late on
+# purpose), the partitions' register files, the partitions' other
+# registers, and the spine's registers.  SKEW_PLAN_<corner> gives the
+# planned insertion of each group as "clock group ps" triples, and a
+# group without one fails.  Each pin's rising edge, midway between early
+# and late, must lie within a window of SKEW_LIMIT_PCT of the period
+# centred on the planned value.
+set limit_pct       $::env(SKEW_LIMIT_PCT)
 set offset_patterns [expr {[info exists ::env(SKEW_OFFSET_PATTERNS)] ? $::env(SKEW_OFFSET_PATTERNS) : ""}]
+set plan_name       SKEW_PLAN_$::env(CORNER)
+set plan            [expr {[info exists ::env($plan_name)] ? $::env($plan_name) : ""}]
+set groups          {spine crossbar partition register_file}
+
+proc group_of {pin} {
+  set name [get_full_name $pin]
+  foreach pattern $::offset_patterns {
+    if {[string match $pattern $name]} { return crossbar }
+  }
+  if {[string match u_port*/* $name]} { return partition }
+  return spine
+}
+
+proc rising_edge {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq "" || abs($early) > 1e20 || abs($late) > 1e20} { return "" }
+  list $early $late [expr {($early + $late) / 2.0}]
+}
+
+set macro_clock_pins {}
+foreach cell [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+  foreach name {rclk wclk} {
+    lappend macro_clock_pins [get_pins [get_full_name $cell]/$name]
+  }
+}
+
+# ------------------------------------------------------------------
+# Measure
+# ------------------------------------------------------------------
+
 set failed 0
 foreach clock [all_clocks] {
-  set name   [get_name $clock]
+  set clock_name [get_name $clock]
   set period [sta::time_sta_ui [$clock period]]
-  set limit  [expr {$period * $limit_pct / 100.0}]
-  set early  {}
-  set late   {}
-  set mids   {}
-  set offset_early {}
-  set offset_late  {}
-  set level_sums [dict create top {0 0} partitions {0 0}]
+  set window [expr {$period * $limit_pct / 100.0}]
+  set sinks  [dict create]
+  set pins [dict create]
   foreach pin [all_registers -rise_clock $clock -clock_pins] {
-    # The rising edge early and late, and its midpoint for skew; the
-    # plain arrival_max of a clock pin is its falling edge.
-    set rise_early [get_property $pin arrival_min_rise]
-    set rise_late  [get_property $pin arrival_max_rise]
-    if {$rise_late eq "" || abs($rise_late) > 1e20 || $rise_early eq "" || abs($rise_early) > 1e20} continue
-    set rise_mid [expr {($rise_early + $rise_late) / 2.0}]
-    set offset 0
-    foreach pattern $offset_patterns {
-      if {[string match $pattern [get_full_name $pin]]} { set offset 1 }
+    dict set pins [get_full_name $pin] [list $pin [group_of $pin]]
+  }
+  foreach pin $macro_clock_pins {
+    if {$clock_name in [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]} {
+      dict set pins [get_full_name $pin] [list $pin register_file]
     }
-    if {$offset} {
-      lappend offset_early $rise_early
-      lappend offset_late  $rise_late
+  }
+  dict for {name entry} $pins {
+    lassign $entry pin group
+    set edge [rising_edge $pin]
+    if {$edge eq ""} continue
+    dict lappend sinks $group [list $name {*}$edge]
+  }
+  if {![dict size $sinks]} continue
+
+  foreach group $groups {
+    if {![dict exists $sinks $group]} continue
+    set entries [dict get $sinks $group]
+    set mids  [lmap entry $entries {lindex $entry 3}]
+    set mean  [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+    set planned ""
+    foreach {plan_clock plan_group value} $plan {
+      if {$plan_clock eq $clock_name && $plan_group eq $group} { set planned $value }
+    }
+    set sorted [lsort -real -index 3 $entries]
+    lassign [lindex $sorted 0] first_pin - - first
+    lassign [lindex $sorted end] last_pin - - last
+    if {$planned eq ""} {
+      incr failed
+      puts [format "clock skew: FAIL %-8s %-13s %6d sinks  edge %6.1f to %6.1f ps  mean %6.1f ps  no planned value in %s" \
+        $clock_name $group [llength $entries] $first $last $mean $plan_name]
       continue
     }
-    lappend early $rise_early
-    lappend late  $rise_late
-    lappend mids  $rise_mid
-    set level [expr {[string match u_port*/* [get_full_name $pin]] ? "partitions" : "top"}]
-    lassign [dict get $level_sums $level] sum count
-    dict set level_sums $level [list [expr {$sum + $rise_mid}] [expr {$count + 1}]]
-  }
-  if {![llength $late]} continue
-  # Insertion is shown from the earliest early edge to the latest late
-  # one; skew is the spread of the midpoints, so that the 5% derates of
-  # the two edges do not count as skew.
-  set insertion_min [tcl::mathfunc::min {*}$early]
-  set insertion_max [tcl::mathfunc::max {*}$late]
-  set skew [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}]
-  set means {}
-  dict for {level entry} $level_sums {
-    lassign $entry sum count
-    if {$count} { dict set means $level [expr {$sum / $count}] }
-  }
-  set balance 0.0
-  if {[dict size $means] == 2} {
-    set balance [expr {abs([dict get $means top] - [dict get $means partitions])}]
-  }
-  set verdict [expr {$skew <= $limit && $balance <= $limit ? "PASS" : "FAIL"}]
-  if {$verdict eq "FAIL"} { incr failed }
-  puts [format "clock skew: %s %-8s %6d sinks  insertion %6.1f to %6.1f ps  skew %6.1f ps  level means %s  limit %.1f ps" \
-    $verdict $name [llength $late] $insertion_min $insertion_max $skew \
-    [join [lmap {level mean} $means {format "%s %.1f" $level $mean}] ", "] $limit]
-  if {[llength $offset_late]} {
-    puts [format "clock skew: offset %-8s %6d sinks  insertion %6.1f to %6.1f ps, clocked late on purpose and not counted" \
-      $name [llength $offset_late] [tcl::mathfunc::min {*}$offset_early] [tcl::mathfunc::max {*}$offset_late]]
+    set low  [expr {$planned - $window / 2.0}]
+    set high [expr {$planned + $window / 2.0}]
+    set outside [lsearch -all -inline -not [lmap entry $entries {
+      expr {[lindex $entry 3] < $low || [lindex $entry 3] > $high ? $entry : ""}
+    }] {}]
+    set verdict [expr {[llength $outside] ? "FAIL" : "PASS"}]
+    if {[llength $outside]} { incr failed }
+    puts [format "clock skew: %s %-8s %-13s %6d sinks  edge %6.1f to %6.1f ps  mean %6.1f ps  plan %6.1f +- %.1f ps  %d outside" \
+      $verdict $clock_name $group [llength $entries] $first $last $mean $planned [expr {$window / 2.0}] [llength $outside]]
+    puts [format "clock skew:   earliest %s, latest %s" $first_pin $last_pin]
   }
 }
 report_clock_skew -setup -digits 1

@@ -16,6 +16,7 @@ $reader eval {
   set periods {}
   set uncertainty 0
   set budgets {}
+  set bounds {}
   proc unknown {args} { return "" }
   proc source {args} {}
   proc get_ports {patterns} { return $patterns }
@@ -50,6 +51,18 @@ $reader eval {
   }
   proc set_input_delay {args}  { port_delay input $args }
   proc set_output_delay {args} { port_delay output $args }
+
+  # An asynchronous input bounded from its pin, with its clock latency
+  # ignored, keeps that bound in place of the period.
+  proc set_max_delay {args} {
+    set from [lsearch -exact $args -from]
+    if {$from < 0 || [lsearch -exact $args -ignore_clock_latency] < 0} return
+    foreach word $args {
+      if {[string is double -strict $word]} { set value $word }
+    }
+    lappend ::bounds [list [lindex $args $from+1] $value]
+  }
+  proc get_clocks {args} { return "" }
 }
 set file [open $::env(BUDGET_SDC)]
 $reader eval [read $file]
@@ -57,7 +70,14 @@ close $file
 set periods     [$reader eval {set periods}]
 set uncertainty [$reader eval {set uncertainty}]
 set budgets     [$reader eval {set budgets}]
+set bounds      [$reader eval {set bounds}]
 interp delete $reader
+
+# Bus bits name their index in brackets, which string match would read
+# as a set of characters.
+proc port_match {pattern port} {
+  string match [string map {[ \\[ ] \\]} $pattern] $port
+}
 
 # The last delay that names a port wins, as in the constraints.
 proc budget_of {direction port} {
@@ -66,10 +86,35 @@ proc budget_of {direction port} {
     lassign $entry kind patterns clock delay
     if {$kind ne $direction} continue
     foreach pattern $patterns {
-      if {[string match $pattern $port]} { set found [list $clock $delay] }
+      if {[port_match $pattern $port]} { set found [list $clock $delay] }
     }
   }
   return $found
+}
+
+proc bound_of {port} {
+  set found ""
+  foreach entry $::bounds {
+    lassign $entry patterns value
+    foreach pattern $patterns {
+      if {[port_match $pattern $port]} { set found $value }
+    }
+  }
+  return $found
+}
+
+# The worst path through a pin, as {slack startpoint clock, endpoint
+# clock}, or empty where no timed path runs through it.
+proc worst_path {pin} {
+  set paths [find_timing_paths -through $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} { return "" }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  if {$slack eq "" || abs($slack) > 1e20} { return "" }
+  set start_clock [get_property $path startpoint_clock]
+  set end_clock   [get_property $path endpoint_clock]
+  list $slack [expr {$start_clock eq "" ? "" : [get_name $start_clock]}] \
+    [expr {$end_clock eq "" ? "" : [get_name $end_clock]}]
 }
 
 # ------------------------------------------------------------------
@@ -115,11 +160,30 @@ proc arrival {pins} {
 # The net that crosses the partition edge counts inside the partition on
 # both sides: an input is measured from the driver outside and an output
 # to the loads outside.  A pin with no timed path (a tied row input, an
-# open row output, a strap) has nothing to measure.
+# open row output, a strap) has nothing to measure.  The outside margin
+# is what the flat path's slack leaves beyond the inside margin.
+proc worst_slack {pins} {
+  set worst ""
+  foreach pin $pins {
+    set value [get_property $pin slack_max]
+    if {$value eq "" || abs($value) > 1e20} continue
+    if {$worst eq "" || $value < $worst} { set worst $value }
+  }
+  return $worst
+}
+
+proc pins_of_direction {pins direction} {
+  lsearch -all -inline -not [lmap pin $pins {expr {[get_property $pin direction] eq $direction ? $pin : ""}}] {}
+}
+
 set measured 0
 set untimed  [dict create]
 set failed   {}
 set worst    [dict create]
+set outside_worst [dict create]
+set flat_worst    [dict create]
+set outside_over  0
+set wrong_clock   {}
 foreach partition $partitions {
   set instance [get_full_name $partition]
   foreach pin [get_pins $instance/*] {
@@ -129,38 +193,62 @@ foreach partition $partitions {
     if {$budget eq ""} continue
     lassign $budget clock delay
     set period [dict get $periods $clock]
+    set bound  [expr {$direction eq "input" ? [bound_of $port] : ""}]
+    set share  [expr {$bound ne "" ? $bound - $delay : $period - $uncertainty - $delay}]
     set outer  [get_nets -of_objects $pin]
-    set inner  [get_nets -quiet $instance/$port]
+    set term   [$pin term]
+    set inner  [expr {$term eq "NULL" ? "" : [$term net]}]
     set group "$direction [regsub {\[\d+\]$} $port {}]"
     if {$inner eq ""} { dict incr untimed $group; continue }
     set outside [get_pins -quiet -of_objects $outer -filter "is_hierarchical == 0"]
     set ports   [get_ports -quiet -of_objects $outer]
     set inside  [get_pins -quiet -of_objects $inner -filter "is_hierarchical == 0"]
 
+    # A bound that ignores clock latency counts from the launch alone.
+    set latency [expr {$bound ne "" ? 0.0 : [mean_arrival $instance $clock]}]
     if {$direction eq "input"} {
-      set start [arrival [concat [lsearch -all -inline -not [lmap p $outside {expr {[get_property $p direction] eq "output" ? $p : ""}}] {}] $ports]]
-      set slack ""
-      foreach load $inside {
-        if {[get_property $load direction] ne "input"} continue
-        set value [get_property $load slack_max]
-        if {$value eq "" || abs($value) > 1e20} continue
-        if {$slack eq "" || $value < $slack} { set slack $value }
-      }
+      set start [arrival [concat [pins_of_direction $outside output] $ports]]
+      set slack [worst_slack [pins_of_direction $inside input]]
       if {$start eq "" || $slack eq ""} { dict incr untimed $group; continue }
-      set margin [expr {$slack + $start - $delay - [mean_arrival $instance $clock]}]
+      set margin [expr {$slack + $start - $delay - $latency}]
     } else {
-      set loads [concat [lsearch -all -inline -not [lmap p $outside {expr {[get_property $p direction] eq "input" ? $p : ""}}] {}] $ports]
-      set end [arrival $loads]
-      if {$end eq ""} {
-        set end [arrival [lsearch -all -inline -not [lmap p $inside {expr {[get_property $p direction] eq "output" ? $p : ""}}] {}]]
+      set loads [concat [pins_of_direction $outside input] $ports]
+      if {![llength $loads]} {
+        set loads [pins_of_direction $inside output]
       }
-      if {$end eq ""} { dict incr untimed $group; continue }
-      set margin [expr {$period - $uncertainty - $delay + [mean_arrival $instance $clock] - $end}]
+      set end   [arrival $loads]
+      set slack [worst_slack $loads]
+      if {$end eq "" || $slack eq ""} { dict incr untimed $group; continue }
+      set margin [expr {$period - $uncertainty - $delay + $latency - $end}]
+    }
+    set outside_margin [expr {$slack - $margin}]
+
+    # The budget's clock must be the clock of the registers that the pin
+    # reaches inside: the capturing one for an input, the launching one
+    # for an output.
+    if {$bound eq ""} {
+      set path [worst_path $pin]
+      if {$path ne ""} {
+        lassign $path path_slack start_clock end_clock
+        set inner_clock [expr {$direction eq "input" ? $end_clock : $start_clock}]
+        if {$inner_clock ne "" && $inner_clock ne $clock} {
+          lappend wrong_clock "$instance/$port ($clock, registers on $inner_clock)"
+        }
+      }
     }
 
     incr measured
     if {![dict exists $worst $group] || $margin < [lindex [dict get $worst $group] 0]} {
-      dict set worst $group [list $margin "$instance/$port" [expr {$period - $uncertainty - $delay}]]
+      dict set worst $group [list $margin "$instance/$port" $share [expr {$bound ne "" ? "bound $bound" : "$clock"}]]
+    }
+    if {![dict exists $outside_worst $group] || $outside_margin < [lindex [dict get $outside_worst $group] 0]} {
+      dict set outside_worst $group [list $outside_margin "$instance/$port" $delay]
+    }
+    if {![dict exists $flat_worst $group] || $slack < [dict get $flat_worst $group]} {
+      dict set flat_worst $group $slack
+    }
+    if {$outside_margin < 0} {
+      incr outside_over
     }
     if {$margin < 0} {
       lappend failed [list $margin "$instance/$port"]
@@ -173,19 +261,27 @@ foreach partition $partitions {
 # ------------------------------------------------------------------
 
 foreach group [lsort [dict keys $worst]] {
-  lassign [dict get $worst $group] margin where share
-  puts [format "budget %-28s share %6.1f ps  worst margin %7.1f ps  at %s" $group $share $margin $where]
+  lassign [dict get $worst $group] margin where share clock
+  lassign [dict get $outside_worst $group] outside_margin outside_where outside_delay
+  puts [format "budget %-26s %-11s inside %6.1f ps margin %7.1f ps at %-26s outside %6.1f ps margin %7.1f ps at %-26s flat slack %7.1f ps" \
+    $group $clock $share $margin $where $outside_delay $outside_margin $outside_where [dict get $flat_worst $group]]
 }
 dict for {group count} $untimed {
-  puts [format "budget %-28s %4d pins untimed" $group $count]
+  puts [format "budget %-26s %4d pins untimed" $group $count]
 }
 foreach entry [lrange [lsort -real -index 0 $failed] 0 9] {
   puts [format "budget missed by %6.1f ps at %s" [expr {-[lindex $entry 0]}] [lindex $entry 1]]
 }
+foreach entry [lrange $wrong_clock 0 9] {
+  puts "budget on the wrong clock at $entry"
+}
 set least [tcl::mathfunc::min {*}[lmap {group entry} $worst {lindex $entry 0}]]
-puts [format "port budgets: %d pins measured in %d instances, %d untimed, %d over budget, least margin %.1f ps" \
-  $measured [llength $partitions] [tcl::mathop::+ 0 {*}[dict values $untimed]] [llength $failed] $least]
-if {[llength $failed] || $measured == 0} {
+puts [format "port budgets: %d pins measured in %d instances, %d untimed, %d over budget, %d on the wrong clock, least margin %.1f ps" \
+  $measured [llength $partitions] [tcl::mathop::+ 0 {*}[dict values $untimed]] [llength $failed] [llength $wrong_clock] $least]
+
+# The top's side is judged by the top's own timing; it is shown here.
+puts "port budgets: $outside_over pins over the delay outside, which the top must keep"
+if {[llength $failed] || [llength $wrong_clock] || $measured == 0} {
   puts "port budgets: FAIL"
   exit 1
 }

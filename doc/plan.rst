@@ -177,6 +177,47 @@ partition's link pins, the row bus pins at the height of pair 1, the ring
 input at the north edge and its output at the south, the scan pins north and
 south, and ``core_clk`` at the middle of the north edge.
 
+4.3 Clock insertion
+-------------------
+
+The top's tree is built by clock tree synthesis with a 20 ps skew target.
+It reaches the spine's registers and the partitions' clock pins, and counts
+each partition pin with the insertion delay of the partition's timing view,
+so that the partitions' registers stand level with the spine's. Two groups
+are then moved later on purpose. Four ``BUFx2`` stages ahead of each
+crossbar output's data gate clock its 256 output registers late, because
+their inputs come from up to the tile's height away. Two stages ahead of
+each partition's clock pin move the partitions' registers towards the mean
+that the tile's port budgets count from.
+
+The planned insertion delay of each group is given below at SS and FF. It
+follows from the top's latency to the spine's registers (the mean of the
+routed tree of run 05) and from the delay of one ``BUFx2`` stage on the
+clock, 23.2 ps at SS and 12.7 ps at FF on the same layout.
+
+.. table:: Planned clock insertion delay
+
+   ==============================  =======  ==========================================  ========  ========
+   Group                           Sinks    Clock path                                  SS (ps)   FF (ps)
+   ==============================  =======  ==========================================  ========  ========
+   spine registers                 2,772    top's tree                                  410       262
+   crossbar output registers       2,048    top's tree, 4 ``BUFx2``, data gate          503       313
+   partition registers             59,128   top's tree, 2 ``BUFx2``, partition's tree   456       288
+   register file clock pins        128      as the partition registers                  456       288
+   ``ring_clk`` registers          506      ring tree of both levels                    280       175
+   ==============================  =======  ==========================================  ========  ========
+
+The crossbar output registers are the flops named
+``u_spine.u_crossbar.g_output*flit_held*``, and the register file clock pins
+are ``rclk`` and ``wclk`` of every ``fakeregfile_128x64``. Every clock pin's
+rising edge, taken midway between its early and late arrival, must lie in a
+window of 5% of the period centred on its group's planned value, that is
+within 22.2 ps for ``core_clk`` and 100 ps for ``ring_clk``. The skew inside
+a group is then at most 5% of the period, and the offsets between groups
+are the planned ones, which the paths that cross between them are timed
+with. ``make check-clock-skew`` judges every group in this way across both
+levels, flat, at both corners.
+
 5. Budgets
 ==========
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
 # checks_budget_tight.sed
-# Spine-edge output budget tightened by 10 ps
+# Allocator-side output budget tightened by 30 ps
 # ------------------------------------------------------------------
-s/^set_output_delay {\*}\$core -max 714 \$spine_outputs$/set_output_delay {*}$core -max 724 $spine_outputs/
+s/^set_output_delay {\*}\$core -max 664 \$allocator_outputs$/set_output_delay {*}$core -max 694 $allocator_outputs/
