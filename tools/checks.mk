@@ -119,17 +119,26 @@ FLAT_STAGE     ?= 6_detail_place
 FLAT_TOP_SPEF  ?=
 FLAT_PORT_SPEF ?=
 FLAT_MODES     ?= func shift
+FLAT_CORNERS   ?= WC BC
+FLAT_PORT_SDC  ?= constraints/xbar_port.MODE.sdc
 BUDGET_SDC     ?= constraints/xbar_port.func.sdc
 SKEW_LIMIT_PCT ?= 5
 # Registers that the tile's tree clocks late on purpose (flow/cts_tile.tcl)
 SKEW_OFFSET_PATTERNS ?= u_spine.u_crossbar.g_output*flit_held*
+# Planned insertion delay of each register group (ps), from the plan's
+# clock insertion table
+SKEW_PLAN_WC ?= core_clk spine 410 core_clk crossbar 503 core_clk partition 456 core_clk register_file 456 \
+                ring_clk spine 280 ring_clk partition 280
+SKEW_PLAN_BC ?= core_clk spine 262 core_clk crossbar 313 core_clk partition 288 core_clk register_file 288 \
+                ring_clk spine 175 ring_clk partition 175
 
 flat_top_spef  = $(or $(FLAT_TOP_SPEF),$(FLAT_DIR)/bannock_xbar.spef)
 flat_port_spef = $(or $(FLAT_PORT_SPEF),$(FLAT_DIR)/xbar_port.spef)
 
-# flat_session SCRIPT CORNER SDC [SETTINGS]
+# flat_session SCRIPT CORNER MODE [SETTINGS]
 define flat_session
-$(MAKE) --no-print-directory LEVEL=bannock_xbar open CORNER=$(2) SCRIPT=$(1) SDC_FILE=$(3) \
+$(MAKE) --no-print-directory LEVEL=bannock_xbar open CORNER=$(2) SCRIPT=$(1) \
+  SDC_FILE=constraints/bannock_xbar.$(3).sdc PORT_SDC_FILE=$(subst MODE,$(3),$(FLAT_PORT_SDC)) \
   PORT_NETLIST=$(PD)/xbar_port/$(FLAT_STAGE).v TOP_NETLIST=$(PD)/bannock_xbar/$(FLAT_STAGE).v \
   TOP_SPEF=$(flat_top_spef) PORT_SPEF=$(flat_port_spef) REPORT_DIR=$(FLAT_DIR) $(4)
 endef
@@ -147,9 +156,9 @@ flat-parasitics:
 check-flat-timing: flat-parasitics
 	@start=$$(date +%s); status=0; \
 	for mode in $(FLAT_MODES); do \
-	  for corner in WC BC; do \
+	  for corner in $(FLAT_CORNERS); do \
 	    log=$(FLAT_DIR)/$${mode}_$$corner.log; \
-	    $(call flat_session,checks/flat_report.tcl,$$corner,constraints/bannock_xbar.$$mode.sdc,MODE=$$mode) \
+	    $(call flat_session,checks/flat_report.tcl,$$corner,$$mode,MODE=$$mode) \
 	      > $$log 2>&1 || status=1; \
 	    grep -h '^flat' $$log || status=1; \
 	    if grep '^flat .* worst' $$log | awk '$$6 < 0 { bad = 1 } END { exit !bad }'; then status=1; fi; \
@@ -160,7 +169,7 @@ check-flat-timing: flat-parasitics
 
 check-port-budgets: flat-parasitics
 	@start=$$(date +%s); status=0; log=$(FLAT_DIR)/port_budgets.log; \
-	$(call flat_session,checks/port_budgets.tcl,WC,constraints/bannock_xbar.func.sdc,BUDGET_SDC=$(BUDGET_SDC)) \
+	$(call flat_session,checks/port_budgets.tcl,WC,func,BUDGET_SDC=$(BUDGET_SDC)) \
 	  > $$log 2>&1 || status=1; \
 	grep -h '^budget\|^port budgets\|^flat' $$log || status=1; \
 	grep -q '^port budgets: PASS' $$log || status=1; \
@@ -172,16 +181,17 @@ check-port-budgets: flat-parasitics
 # ------------------------------------------------------------------
 
 # Until both levels have a clock tree the check fails with the clock
-# nets that still drive registers directly.
+# nets that still drive registers directly.  Each register group is
+# judged against its planned insertion delay at both corners.
 check-clock-skew: flat-parasitics
 	@mkdir -p $(FLAT_DIR)
 	@start=$$(date +%s); status=0; log=$(FLAT_DIR)/clock_skew.log; \
 	for corner in WC BC; do \
-	  $(call flat_session,checks/clock_skew.tcl,$$corner,constraints/bannock_xbar.func.sdc,SKEW_LIMIT_PCT=$(SKEW_LIMIT_PCT) SKEW_OFFSET_PATTERNS='$(SKEW_OFFSET_PATTERNS)') \
+	  $(call flat_session,checks/clock_skew.tcl,$$corner,func,SKEW_LIMIT_PCT=$(SKEW_LIMIT_PCT) \
+	    SKEW_OFFSET_PATTERNS='$(SKEW_OFFSET_PATTERNS)' SKEW_PLAN_WC='$(SKEW_PLAN_WC)' SKEW_PLAN_BC='$(SKEW_PLAN_BC)') \
 	    > $$log.$$corner 2>&1 || status=1; \
 	  grep -h '^clock skew' $$log.$$corner | sed "s/^/$$corner /" || status=1; \
 	  grep -q '^clock skew: PASS' $$log.$$corner || status=1; \
-	  [ $$status -eq 0 ] || break; \
 	done; \
 	verdict=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
 	echo "check-clock-skew: $$verdict ($$(( $$(date +%s) - start )) s)"; exit $$status
@@ -190,33 +200,61 @@ check-clock-skew: flat-parasitics
 # Broken inputs
 # ------------------------------------------------------------------
 
-# Each check must fail on its case in tests/cases.  The scan case cuts
-# one chain in a copy of the placed partition, and the simulation is
-# then also run against the chain table of the intact netlist, so that
-# the shift itself and not only the walk is seen to fail.
+# Each check must fail on its case in tests/cases, with the line that
+# the case is meant to bring out, since a layout that already misses
+# fails any case.  The scan case cuts one chain in a copy of the placed
+# partition, and the simulation is then also run against the chain
+# table of the intact netlist, so that the shift itself and not only
+# the walk is seen to fail.  The budget and flat cases change a copy of
+# the partition's functional constraints.
 CASES_DIR = $(CHECKS_DIR)/cases
 
-# expect_failure NAME COMMAND
+# expect_failure NAME COMMAND EXPECTED
 define expect_failure
 if $(2) > $(CASES_DIR)/$(1).log 2>&1; then \
   echo "check-own-cases: $(1) not caught"; status=1; \
+elif ! grep -Eq '$(3)' $(CASES_DIR)/$(1).log; then \
+  echo "check-own-cases: $(1) failed without the line '$(3)'"; status=1; \
 else \
-  echo "check-own-cases: $(1) caught: $$(grep -h 'FAIL\|wrong\|reaches\|missed\|unknown' $(CASES_DIR)/$(1).log | grep -v ' 0 wrong\| 0 with' | head -3 | tr '\n' '|')"; \
+  echo "check-own-cases: $(1) caught: $$(grep -Eh '$(3)' $(CASES_DIR)/$(1).log | head -3 | tr '\n' '|')"; \
 fi
 endef
 
-check-own-cases: check-scan-shift
+# budget_case NAME EXPECTED
+define budget_case
+sed -f tests/cases/checks_$(1).sed $(BUDGET_SDC) > $(CASES_DIR)/$(1).sdc; \
+! cmp -s $(BUDGET_SDC) $(CASES_DIR)/$(1).sdc || { echo "check-own-cases: $(1) changes nothing"; status=1; }; \
+$(call expect_failure,$(1),$(MAKE) --no-print-directory check-port-budgets $(case_spef) BUDGET_SDC=$(CASES_DIR)/$(1).sdc FLAT_DIR=$(CASES_DIR)/$(1),$(2))
+endef
+
+# flat_case NAME EXPECTED
+define flat_case
+sed -f tests/cases/checks_$(1).sed constraints/xbar_port.func.sdc > $(CASES_DIR)/$(1).func.sdc; \
+! cmp -s constraints/xbar_port.func.sdc $(CASES_DIR)/$(1).func.sdc || { echo "check-own-cases: $(1) changes nothing"; status=1; }; \
+$(call expect_failure,$(1),$(MAKE) --no-print-directory check-flat-timing $(case_spef) FLAT_MODES=func FLAT_CORNERS=WC \
+  FLAT_PORT_SDC=$(CASES_DIR)/$(1).MODE.sdc FLAT_DIR=$(CASES_DIR)/$(1),$(2))
+endef
+
+# The cases read the parasitics of the intact run.
+case_spef = FLAT_TOP_SPEF=$(flat_top_spef) FLAT_PORT_SPEF=$(flat_port_spef)
+
+check-own-cases: check-scan-shift flat-parasitics
 	@mkdir -p $(CASES_DIR)
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=xbar_port open STAGE=6_detail_place \
 	  SCRIPT=tests/cases/checks_scan_cut.tcl CUT_NETLIST=$(CASES_DIR)/scan_cut.v > $(CASES_DIR)/scan_cut_write.log 2>&1; \
 	cp $(SCAN_DIR)/xbar_port.args $(CASES_DIR)/intact.args; \
 	$(call expect_failure,scan_cut,$(MAKE) --no-print-directory check-scan-shift SCAN_PORT_NETLIST=$(CASES_DIR)/scan_cut.v \
-	  SCAN_PORT_ARGS=$(CASES_DIR)/intact.args SCAN_DIR=$(CASES_DIR)/scan); \
+	  SCAN_PORT_ARGS=$(CASES_DIR)/intact.args SCAN_DIR=$(CASES_DIR)/scan,reaches nothing|[1-9][0-9]* wrong); \
 	$(call expect_failure,four_state_reset,$(MAKE) --no-print-directory check-four-state \
-	  FOUR_STATE_CASE=tests/cases/checks_four_state_reset.sed FOUR_STATE_DIR=$(CASES_DIR)/four_state); \
+	  FOUR_STATE_CASE=tests/cases/checks_four_state_reset.sed FOUR_STATE_DIR=$(CASES_DIR)/four_state,unknown at); \
 	sed -f tests/cases/checks_slvt_swap.sed $(PD)/xbar_port/6_detail_place.v > $(CASES_DIR)/slvt_swap.v; \
-	$(call expect_failure,slvt_swap,$(MAKE) --no-print-directory check-slvt SLVT_NETLISTS=xbar_port/swapped=$(CASES_DIR)/slvt_swap.v); \
-	sed -f tests/cases/checks_budget_tight.sed $(BUDGET_SDC) > $(CASES_DIR)/budget_tight.sdc; \
-	$(call expect_failure,budget_tight,$(MAKE) --no-print-directory check-port-budgets BUDGET_SDC=$(CASES_DIR)/budget_tight.sdc); \
+	$(call expect_failure,slvt_swap,$(MAKE) --no-print-directory check-slvt SLVT_NETLISTS=xbar_port/swapped=$(CASES_DIR)/slvt_swap.v,^FAIL slvt); \
+	$(call budget_case,budget_tight,^budget output xb_ann_[a-z]+ +core_clk +inside +169.9 ps margin +-); \
+	$(call budget_case,budget_scan_clock,^budget on the wrong clock at u_port[0-7]/scan_in.3.); \
+	$(call budget_case,budget_reset_share,^budget input core_rst_n +bound 888.9 +inside +188.9 ps margin +-); \
+	$(call flat_case,flat_reset_bound,^flat func +WC setup worst +-[1-9][0-9]{2}[.]); \
+	$(call flat_case,flat_unknown,^flat: FAIL. partition command .set_disable_timing); \
+	$(call expect_failure,skew_plan,$(MAKE) --no-print-directory check-clock-skew $(case_spef) FLAT_DIR=$(CASES_DIR)/skew_plan \
+	  SKEW_PLAN_WC="$$(echo '$(SKEW_PLAN_WC)' | sed -f tests/cases/checks_skew_plan.sed)",^WC clock skew: FAIL core_clk +crossbar ); \
 	exit $$status
