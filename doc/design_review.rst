@@ -163,7 +163,9 @@ the mutant check's survivors) and stand open.
         (input 4 at output 1), the egress entry write       already copied to the front register, so the        allocator's ports for announcements
         enable of input 0, lane 1 stuck at 1, the starving  grants never change                                 within section 8.1 of the interface
         flag set on every refusal (input 2, lane 0) and                                                         specification, by induction (make
-        the lane pointer of input 2 held                                                                        prove-allocator-queue). The tile's
-                                                                                                                mutant check runs the bench alone and
-                                                                                                                still counts all six
+        the lane pointer of input 2 held                                                                        prove-allocator-queue), and only the
+                                                                                                                allocator's own front register assertion
+                                                                                                                fails on it. The tile's mutant check
+                                                                                                                runs the bench alone and still counts
+                                                                                                                all six
    ===  ==================================================  ==================================================  ========================================
