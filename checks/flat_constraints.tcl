@@ -54,7 +54,8 @@ set top_exceptions [lsearch -all -inline -regexp -index 0 $top_commands [join $e
 
 # A top exception that ends at a partition pin ends no flat path, since
 # that pin is hierarchical here.  The whole path keeps the top's other
-# bound from the same ports, and the share is judged as a port budget.
+# bound from the same ports.  The share itself is the top's own timing's
+# to judge, and the port budget check shows the margin left on it.
 set top_shares 0
 foreach command $top_exceptions {
   set index [lsearch -exact $command -to]
@@ -63,7 +64,7 @@ foreach command $top_exceptions {
   if {$kind eq "pins" && [llength [lsearch -all -inline -glob $patterns u_port*]]} {
     incr top_shares
     set comment [lindex $command [lsearch -exact $command -comment]+1]
-    puts "flat: top share to the partition pins [join $patterns { }] ($comment), judged by the port budgets"
+    puts "flat: top share to the partition pins [join $patterns { }] ($comment), shown as the outside margin of the port budgets"
   }
 }
 puts "flat: top constraints $::env(SDC_FILE): [llength $top_exceptions] exceptions read as written,\
