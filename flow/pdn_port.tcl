@@ -36,6 +36,38 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# Supply pins in segments
+# The tile's drop analysis feeds a block's current into the middle of
+# each of its supply pin shapes.  A pin that spans the whole strap then
+# takes the partition's whole current on its centre line, so each M6
+# pin is cut into shapes of about PDN_PIN_SEGMENT along the same metal.
+set block [ord::get_db_block]
+set segment [expr {round($::env(PDN_PIN_SEGMENT) * [$block getDefUnits])}]
+set shapes 0
+foreach name {VDD VSS} {
+  set term [$block findBTerm $name]
+  foreach pin [$term getBPins] {
+    set boxes [lmap box [$pin getBoxes] {
+      list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set status [$pin getPlacementStatus]
+    odb::dbBPin_destroy $pin
+    set pin [odb::dbBPin_create $term]
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      set count [expr {max(1, round(double($x1 - $x0) / $segment))}]
+      for {set i 0} {$i < $count} {incr i} {
+        set left  [expr {$x0 + ($x1 - $x0) * $i / $count}]
+        set right [expr {$x0 + ($x1 - $x0) * ($i + 1) / $count}]
+        odb::dbBox_create $pin $layer $left $y0 $right $y1
+        incr shapes
+      }
+    }
+    $pin setPlacementStatus $status
+  }
+}
+puts "pdn: supply pins in $shapes shapes"
 check_supplies
 
 save_stage 2_pdn

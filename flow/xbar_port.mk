@@ -44,6 +44,7 @@ export PDN_SRAM_M5_PITCH    = 1.08
 # that the rails just outside them keep their vias up.
 export PDN_SRAM_HALO        = 1.0 0.0
 export POWER_PIN_LAYER      = M6
+export PDN_PIN_SEGMENT      = 18.0
 
 # ------------------------------------------------------------------
 # Scan
