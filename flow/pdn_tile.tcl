@@ -22,9 +22,9 @@ add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing 0.096 \
   -pitch $::env(PDN_M6_PITCH) -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) \
   -pitch $::env(PDN_M7_PITCH) -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) \
+add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -spacing $::env(PDN_M8_SPACING) \
   -pitch $::env(PDN_M8_PITCH) -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) \
+add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $::env(PDN_M9_SPACING) \
   -pitch $::env(PDN_M9_PITCH) -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -36,10 +36,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(PDN_M67_CUT_PITCH)
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M89_CUT_PITCH)
 
-# Partitions: the M7 straps drop onto their M6 supply pins.
+# Partitions: denser M7 straps, tied up to the M8 mesh and down to the
+# partitions' M6 supply pins at every crossing.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells xbar_port \
-  -halo $::env(MACRO_PLACE_HALO)
+  -halo $::env(PDN_PARTITION_HALO)
+add_pdn_stripe -grid partition -layer M7 -width $::env(PDN_PARTITION_M7_WIDTH) \
+  -spacing $::env(PDN_PARTITION_M7_SPACING) -pitch $::env(PDN_PARTITION_M7_PITCH) -offset 0.5
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $::env(PDN_M67_CUT_PITCH)
+add_pdn_connect -grid partition -layers {M7 M8}
 
 pdngen
 check_supplies

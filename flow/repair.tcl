@@ -60,9 +60,42 @@ foreach term [$block getBTerms] {
   set_dont_touch [get_cells [$buffer getName]]
   incr added
 }
+
+# A partition's view is timed with its budget's small load on each
+# output, so the spine-edge outputs that feed the top's long wires get a
+# buffer of their own beside the pin.
+proc setting {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+set pin_buffers 0
+if {[setting PARTITION_PIN_BUFFER] ne ""} {
+  set pin_master [[ord::get_db] findMaster $::env(PARTITION_PIN_BUFFER)]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {![string match $::env(PARTITION_PIN_PATTERN) $pin]} continue
+      set name [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_$pin" _]
+      set buffer [odb::dbInst_create $block $pin_master pin_buffer_$name]
+      set inner [odb::dbNet_create $block pin_net_$name]
+      $iterm disconnect
+      $iterm connect $inner
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+      set box [$iterm getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set_dont_touch [get_cells [$buffer getName]]
+      incr pin_buffers
+    }
+  }
+}
+
 global_connect
 detailed_placement
-puts "repair: $added ports buffered"
+puts "repair: $added ports and $pin_buffers partition pins buffered"
 
 # ------------------------------------------------------------------
 # Electrical limits and timing
@@ -72,7 +105,11 @@ puts "repair: $added ports buffered"
 # is repaired only when asked for.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
-repair_design -case_ports
+set design_options {}
+if {[setting REPAIR_SLEW_MARGIN] ne ""} { lappend design_options -slew_margin $::env(REPAIR_SLEW_MARGIN) }
+if {[setting REPAIR_CAP_MARGIN] ne ""}  { lappend design_options -cap_margin $::env(REPAIR_CAP_MARGIN) }
+if {[setting REPAIR_WIRE_LENGTH] ne ""} { lappend design_options -max_wire_length $::env(REPAIR_WIRE_LENGTH) }
+repair_design -case_ports {*}$design_options
 
 # Setup, then hold, at both corners.  Hold keeps a margin for the
 # routed wires and for the parent level's view of the pins.

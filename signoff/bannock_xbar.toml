@@ -147,141 +147,148 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # Power
 # ------------------------------------------------------------------
 
-# One bump per rail every 50 um on the M9 straps, which stand at
-# 2.54 + 25i um (VSS) and 15.04 + 25i um (VDD) from the die's west edge
-# whatever its width: VDD bumps on x = 15.04 + 50i, y = 25 + 50j, and
-# VSS bumps on x = 27.54 + 50i, y = 50 + 50j.  Each bump is fed at three
-# points 7 um apart along its strap, to stand for the width of the pad.
+# One bump per rail every 50 um, each fed at three points 7 um apart
+# along one M9 strap of its net, to stand for the width of the pad.  The
+# M9 straps stand every 6.25 um per rail, VSS at 2.54 + 6.25i um and VDD
+# at 5.665 + 6.25i um from the die's west edge, so VDD bumps are placed
+# at x = 18.165 + 50i, y = 25 + 50j and VSS bumps at x = 27.54 + 50i,
+# y = 50 + 50j.
+#
+# The partitions' own runs cannot give their power (see signoff/pending),
+# so each partition counts with the 61.792 mW of its run 7, which is the
+# 77.792 mW measured there less the 8 x 2.0 mW that its limits then
+# added to the register files' Liberty power.
 [power]
+macro_mw.xbar_port = 61.792
 sources.VDD = [
-  ["M9",  15.04,  18.0], ["M9",  15.04,  25.0], ["M9",  15.04,  32.0],
-  ["M9",  15.04,  68.0], ["M9",  15.04,  75.0], ["M9",  15.04,  82.0],
-  ["M9",  15.04, 118.0], ["M9",  15.04, 125.0], ["M9",  15.04, 132.0],
-  ["M9",  15.04, 168.0], ["M9",  15.04, 175.0], ["M9",  15.04, 182.0],
-  ["M9",  15.04, 218.0], ["M9",  15.04, 225.0], ["M9",  15.04, 232.0],
-  ["M9",  15.04, 268.0], ["M9",  15.04, 275.0], ["M9",  15.04, 282.0],
-  ["M9",  15.04, 318.0], ["M9",  15.04, 325.0], ["M9",  15.04, 332.0],
-  ["M9",  15.04, 368.0], ["M9",  15.04, 375.0], ["M9",  15.04, 382.0],
-  ["M9",  65.04,  18.0], ["M9",  65.04,  25.0], ["M9",  65.04,  32.0],
-  ["M9",  65.04,  68.0], ["M9",  65.04,  75.0], ["M9",  65.04,  82.0],
-  ["M9",  65.04, 118.0], ["M9",  65.04, 125.0], ["M9",  65.04, 132.0],
-  ["M9",  65.04, 168.0], ["M9",  65.04, 175.0], ["M9",  65.04, 182.0],
-  ["M9",  65.04, 218.0], ["M9",  65.04, 225.0], ["M9",  65.04, 232.0],
-  ["M9",  65.04, 268.0], ["M9",  65.04, 275.0], ["M9",  65.04, 282.0],
-  ["M9",  65.04, 318.0], ["M9",  65.04, 325.0], ["M9",  65.04, 332.0],
-  ["M9",  65.04, 368.0], ["M9",  65.04, 375.0], ["M9",  65.04, 382.0],
-  ["M9", 115.04,  18.0], ["M9", 115.04,  25.0], ["M9", 115.04,  32.0],
-  ["M9", 115.04,  68.0], ["M9", 115.04,  75.0], ["M9", 115.04,  82.0],
-  ["M9", 115.04, 118.0], ["M9", 115.04, 125.0], ["M9", 115.04, 132.0],
-  ["M9", 115.04, 168.0], ["M9", 115.04, 175.0], ["M9", 115.04, 182.0],
-  ["M9", 115.04, 218.0], ["M9", 115.04, 225.0], ["M9", 115.04, 232.0],
-  ["M9", 115.04, 268.0], ["M9", 115.04, 275.0], ["M9", 115.04, 282.0],
-  ["M9", 115.04, 318.0], ["M9", 115.04, 325.0], ["M9", 115.04, 332.0],
-  ["M9", 115.04, 368.0], ["M9", 115.04, 375.0], ["M9", 115.04, 382.0],
-  ["M9", 165.04,  18.0], ["M9", 165.04,  25.0], ["M9", 165.04,  32.0],
-  ["M9", 165.04,  68.0], ["M9", 165.04,  75.0], ["M9", 165.04,  82.0],
-  ["M9", 165.04, 118.0], ["M9", 165.04, 125.0], ["M9", 165.04, 132.0],
-  ["M9", 165.04, 168.0], ["M9", 165.04, 175.0], ["M9", 165.04, 182.0],
-  ["M9", 165.04, 218.0], ["M9", 165.04, 225.0], ["M9", 165.04, 232.0],
-  ["M9", 165.04, 268.0], ["M9", 165.04, 275.0], ["M9", 165.04, 282.0],
-  ["M9", 165.04, 318.0], ["M9", 165.04, 325.0], ["M9", 165.04, 332.0],
-  ["M9", 165.04, 368.0], ["M9", 165.04, 375.0], ["M9", 165.04, 382.0],
-  ["M9", 215.04,  18.0], ["M9", 215.04,  25.0], ["M9", 215.04,  32.0],
-  ["M9", 215.04,  68.0], ["M9", 215.04,  75.0], ["M9", 215.04,  82.0],
-  ["M9", 215.04, 118.0], ["M9", 215.04, 125.0], ["M9", 215.04, 132.0],
-  ["M9", 215.04, 168.0], ["M9", 215.04, 175.0], ["M9", 215.04, 182.0],
-  ["M9", 215.04, 218.0], ["M9", 215.04, 225.0], ["M9", 215.04, 232.0],
-  ["M9", 215.04, 268.0], ["M9", 215.04, 275.0], ["M9", 215.04, 282.0],
-  ["M9", 215.04, 318.0], ["M9", 215.04, 325.0], ["M9", 215.04, 332.0],
-  ["M9", 215.04, 368.0], ["M9", 215.04, 375.0], ["M9", 215.04, 382.0],
-  ["M9", 265.04,  18.0], ["M9", 265.04,  25.0], ["M9", 265.04,  32.0],
-  ["M9", 265.04,  68.0], ["M9", 265.04,  75.0], ["M9", 265.04,  82.0],
-  ["M9", 265.04, 118.0], ["M9", 265.04, 125.0], ["M9", 265.04, 132.0],
-  ["M9", 265.04, 168.0], ["M9", 265.04, 175.0], ["M9", 265.04, 182.0],
-  ["M9", 265.04, 218.0], ["M9", 265.04, 225.0], ["M9", 265.04, 232.0],
-  ["M9", 265.04, 268.0], ["M9", 265.04, 275.0], ["M9", 265.04, 282.0],
-  ["M9", 265.04, 318.0], ["M9", 265.04, 325.0], ["M9", 265.04, 332.0],
-  ["M9", 265.04, 368.0], ["M9", 265.04, 375.0], ["M9", 265.04, 382.0],
-  ["M9", 315.04,  18.0], ["M9", 315.04,  25.0], ["M9", 315.04,  32.0],
-  ["M9", 315.04,  68.0], ["M9", 315.04,  75.0], ["M9", 315.04,  82.0],
-  ["M9", 315.04, 118.0], ["M9", 315.04, 125.0], ["M9", 315.04, 132.0],
-  ["M9", 315.04, 168.0], ["M9", 315.04, 175.0], ["M9", 315.04, 182.0],
-  ["M9", 315.04, 218.0], ["M9", 315.04, 225.0], ["M9", 315.04, 232.0],
-  ["M9", 315.04, 268.0], ["M9", 315.04, 275.0], ["M9", 315.04, 282.0],
-  ["M9", 315.04, 318.0], ["M9", 315.04, 325.0], ["M9", 315.04, 332.0],
-  ["M9", 315.04, 368.0], ["M9", 315.04, 375.0], ["M9", 315.04, 382.0],
-  ["M9", 365.04,  18.0], ["M9", 365.04,  25.0], ["M9", 365.04,  32.0],
-  ["M9", 365.04,  68.0], ["M9", 365.04,  75.0], ["M9", 365.04,  82.0],
-  ["M9", 365.04, 118.0], ["M9", 365.04, 125.0], ["M9", 365.04, 132.0],
-  ["M9", 365.04, 168.0], ["M9", 365.04, 175.0], ["M9", 365.04, 182.0],
-  ["M9", 365.04, 218.0], ["M9", 365.04, 225.0], ["M9", 365.04, 232.0],
-  ["M9", 365.04, 268.0], ["M9", 365.04, 275.0], ["M9", 365.04, 282.0],
-  ["M9", 365.04, 318.0], ["M9", 365.04, 325.0], ["M9", 365.04, 332.0],
-  ["M9", 365.04, 368.0], ["M9", 365.04, 375.0], ["M9", 365.04, 382.0],
+  ["M9",  18.165,   18.0], ["M9",  18.165,   25.0], ["M9",  18.165,   32.0],
+  ["M9",  18.165,   68.0], ["M9",  18.165,   75.0], ["M9",  18.165,   82.0],
+  ["M9",  18.165,  118.0], ["M9",  18.165,  125.0], ["M9",  18.165,  132.0],
+  ["M9",  18.165,  168.0], ["M9",  18.165,  175.0], ["M9",  18.165,  182.0],
+  ["M9",  18.165,  218.0], ["M9",  18.165,  225.0], ["M9",  18.165,  232.0],
+  ["M9",  18.165,  268.0], ["M9",  18.165,  275.0], ["M9",  18.165,  282.0],
+  ["M9",  18.165,  318.0], ["M9",  18.165,  325.0], ["M9",  18.165,  332.0],
+  ["M9",  18.165,  368.0], ["M9",  18.165,  375.0], ["M9",  18.165,  382.0],
+  ["M9",  68.165,   18.0], ["M9",  68.165,   25.0], ["M9",  68.165,   32.0],
+  ["M9",  68.165,   68.0], ["M9",  68.165,   75.0], ["M9",  68.165,   82.0],
+  ["M9",  68.165,  118.0], ["M9",  68.165,  125.0], ["M9",  68.165,  132.0],
+  ["M9",  68.165,  168.0], ["M9",  68.165,  175.0], ["M9",  68.165,  182.0],
+  ["M9",  68.165,  218.0], ["M9",  68.165,  225.0], ["M9",  68.165,  232.0],
+  ["M9",  68.165,  268.0], ["M9",  68.165,  275.0], ["M9",  68.165,  282.0],
+  ["M9",  68.165,  318.0], ["M9",  68.165,  325.0], ["M9",  68.165,  332.0],
+  ["M9",  68.165,  368.0], ["M9",  68.165,  375.0], ["M9",  68.165,  382.0],
+  ["M9", 118.165,   18.0], ["M9", 118.165,   25.0], ["M9", 118.165,   32.0],
+  ["M9", 118.165,   68.0], ["M9", 118.165,   75.0], ["M9", 118.165,   82.0],
+  ["M9", 118.165,  118.0], ["M9", 118.165,  125.0], ["M9", 118.165,  132.0],
+  ["M9", 118.165,  168.0], ["M9", 118.165,  175.0], ["M9", 118.165,  182.0],
+  ["M9", 118.165,  218.0], ["M9", 118.165,  225.0], ["M9", 118.165,  232.0],
+  ["M9", 118.165,  268.0], ["M9", 118.165,  275.0], ["M9", 118.165,  282.0],
+  ["M9", 118.165,  318.0], ["M9", 118.165,  325.0], ["M9", 118.165,  332.0],
+  ["M9", 118.165,  368.0], ["M9", 118.165,  375.0], ["M9", 118.165,  382.0],
+  ["M9", 168.165,   18.0], ["M9", 168.165,   25.0], ["M9", 168.165,   32.0],
+  ["M9", 168.165,   68.0], ["M9", 168.165,   75.0], ["M9", 168.165,   82.0],
+  ["M9", 168.165,  118.0], ["M9", 168.165,  125.0], ["M9", 168.165,  132.0],
+  ["M9", 168.165,  168.0], ["M9", 168.165,  175.0], ["M9", 168.165,  182.0],
+  ["M9", 168.165,  218.0], ["M9", 168.165,  225.0], ["M9", 168.165,  232.0],
+  ["M9", 168.165,  268.0], ["M9", 168.165,  275.0], ["M9", 168.165,  282.0],
+  ["M9", 168.165,  318.0], ["M9", 168.165,  325.0], ["M9", 168.165,  332.0],
+  ["M9", 168.165,  368.0], ["M9", 168.165,  375.0], ["M9", 168.165,  382.0],
+  ["M9", 218.165,   18.0], ["M9", 218.165,   25.0], ["M9", 218.165,   32.0],
+  ["M9", 218.165,   68.0], ["M9", 218.165,   75.0], ["M9", 218.165,   82.0],
+  ["M9", 218.165,  118.0], ["M9", 218.165,  125.0], ["M9", 218.165,  132.0],
+  ["M9", 218.165,  168.0], ["M9", 218.165,  175.0], ["M9", 218.165,  182.0],
+  ["M9", 218.165,  218.0], ["M9", 218.165,  225.0], ["M9", 218.165,  232.0],
+  ["M9", 218.165,  268.0], ["M9", 218.165,  275.0], ["M9", 218.165,  282.0],
+  ["M9", 218.165,  318.0], ["M9", 218.165,  325.0], ["M9", 218.165,  332.0],
+  ["M9", 218.165,  368.0], ["M9", 218.165,  375.0], ["M9", 218.165,  382.0],
+  ["M9", 268.165,   18.0], ["M9", 268.165,   25.0], ["M9", 268.165,   32.0],
+  ["M9", 268.165,   68.0], ["M9", 268.165,   75.0], ["M9", 268.165,   82.0],
+  ["M9", 268.165,  118.0], ["M9", 268.165,  125.0], ["M9", 268.165,  132.0],
+  ["M9", 268.165,  168.0], ["M9", 268.165,  175.0], ["M9", 268.165,  182.0],
+  ["M9", 268.165,  218.0], ["M9", 268.165,  225.0], ["M9", 268.165,  232.0],
+  ["M9", 268.165,  268.0], ["M9", 268.165,  275.0], ["M9", 268.165,  282.0],
+  ["M9", 268.165,  318.0], ["M9", 268.165,  325.0], ["M9", 268.165,  332.0],
+  ["M9", 268.165,  368.0], ["M9", 268.165,  375.0], ["M9", 268.165,  382.0],
+  ["M9", 318.165,   18.0], ["M9", 318.165,   25.0], ["M9", 318.165,   32.0],
+  ["M9", 318.165,   68.0], ["M9", 318.165,   75.0], ["M9", 318.165,   82.0],
+  ["M9", 318.165,  118.0], ["M9", 318.165,  125.0], ["M9", 318.165,  132.0],
+  ["M9", 318.165,  168.0], ["M9", 318.165,  175.0], ["M9", 318.165,  182.0],
+  ["M9", 318.165,  218.0], ["M9", 318.165,  225.0], ["M9", 318.165,  232.0],
+  ["M9", 318.165,  268.0], ["M9", 318.165,  275.0], ["M9", 318.165,  282.0],
+  ["M9", 318.165,  318.0], ["M9", 318.165,  325.0], ["M9", 318.165,  332.0],
+  ["M9", 318.165,  368.0], ["M9", 318.165,  375.0], ["M9", 318.165,  382.0],
+  ["M9", 368.165,   18.0], ["M9", 368.165,   25.0], ["M9", 368.165,   32.0],
+  ["M9", 368.165,   68.0], ["M9", 368.165,   75.0], ["M9", 368.165,   82.0],
+  ["M9", 368.165,  118.0], ["M9", 368.165,  125.0], ["M9", 368.165,  132.0],
+  ["M9", 368.165,  168.0], ["M9", 368.165,  175.0], ["M9", 368.165,  182.0],
+  ["M9", 368.165,  218.0], ["M9", 368.165,  225.0], ["M9", 368.165,  232.0],
+  ["M9", 368.165,  268.0], ["M9", 368.165,  275.0], ["M9", 368.165,  282.0],
+  ["M9", 368.165,  318.0], ["M9", 368.165,  325.0], ["M9", 368.165,  332.0],
+  ["M9", 368.165,  368.0], ["M9", 368.165,  375.0], ["M9", 368.165,  382.0],
 ]
 sources.VSS = [
-  ["M9",  27.54,  43.0], ["M9",  27.54,  50.0], ["M9",  27.54,  57.0],
-  ["M9",  27.54,  93.0], ["M9",  27.54, 100.0], ["M9",  27.54, 107.0],
-  ["M9",  27.54, 143.0], ["M9",  27.54, 150.0], ["M9",  27.54, 157.0],
-  ["M9",  27.54, 193.0], ["M9",  27.54, 200.0], ["M9",  27.54, 207.0],
-  ["M9",  27.54, 243.0], ["M9",  27.54, 250.0], ["M9",  27.54, 257.0],
-  ["M9",  27.54, 293.0], ["M9",  27.54, 300.0], ["M9",  27.54, 307.0],
-  ["M9",  27.54, 343.0], ["M9",  27.54, 350.0], ["M9",  27.54, 357.0],
-  ["M9",  27.54, 393.0], ["M9",  27.54, 400.0], ["M9",  27.54, 407.0],
-  ["M9",  77.54,  43.0], ["M9",  77.54,  50.0], ["M9",  77.54,  57.0],
-  ["M9",  77.54,  93.0], ["M9",  77.54, 100.0], ["M9",  77.54, 107.0],
-  ["M9",  77.54, 143.0], ["M9",  77.54, 150.0], ["M9",  77.54, 157.0],
-  ["M9",  77.54, 193.0], ["M9",  77.54, 200.0], ["M9",  77.54, 207.0],
-  ["M9",  77.54, 243.0], ["M9",  77.54, 250.0], ["M9",  77.54, 257.0],
-  ["M9",  77.54, 293.0], ["M9",  77.54, 300.0], ["M9",  77.54, 307.0],
-  ["M9",  77.54, 343.0], ["M9",  77.54, 350.0], ["M9",  77.54, 357.0],
-  ["M9",  77.54, 393.0], ["M9",  77.54, 400.0], ["M9",  77.54, 407.0],
-  ["M9", 127.54,  43.0], ["M9", 127.54,  50.0], ["M9", 127.54,  57.0],
-  ["M9", 127.54,  93.0], ["M9", 127.54, 100.0], ["M9", 127.54, 107.0],
-  ["M9", 127.54, 143.0], ["M9", 127.54, 150.0], ["M9", 127.54, 157.0],
-  ["M9", 127.54, 193.0], ["M9", 127.54, 200.0], ["M9", 127.54, 207.0],
-  ["M9", 127.54, 243.0], ["M9", 127.54, 250.0], ["M9", 127.54, 257.0],
-  ["M9", 127.54, 293.0], ["M9", 127.54, 300.0], ["M9", 127.54, 307.0],
-  ["M9", 127.54, 343.0], ["M9", 127.54, 350.0], ["M9", 127.54, 357.0],
-  ["M9", 127.54, 393.0], ["M9", 127.54, 400.0], ["M9", 127.54, 407.0],
-  ["M9", 177.54,  43.0], ["M9", 177.54,  50.0], ["M9", 177.54,  57.0],
-  ["M9", 177.54,  93.0], ["M9", 177.54, 100.0], ["M9", 177.54, 107.0],
-  ["M9", 177.54, 143.0], ["M9", 177.54, 150.0], ["M9", 177.54, 157.0],
-  ["M9", 177.54, 193.0], ["M9", 177.54, 200.0], ["M9", 177.54, 207.0],
-  ["M9", 177.54, 243.0], ["M9", 177.54, 250.0], ["M9", 177.54, 257.0],
-  ["M9", 177.54, 293.0], ["M9", 177.54, 300.0], ["M9", 177.54, 307.0],
-  ["M9", 177.54, 343.0], ["M9", 177.54, 350.0], ["M9", 177.54, 357.0],
-  ["M9", 177.54, 393.0], ["M9", 177.54, 400.0], ["M9", 177.54, 407.0],
-  ["M9", 227.54,  43.0], ["M9", 227.54,  50.0], ["M9", 227.54,  57.0],
-  ["M9", 227.54,  93.0], ["M9", 227.54, 100.0], ["M9", 227.54, 107.0],
-  ["M9", 227.54, 143.0], ["M9", 227.54, 150.0], ["M9", 227.54, 157.0],
-  ["M9", 227.54, 193.0], ["M9", 227.54, 200.0], ["M9", 227.54, 207.0],
-  ["M9", 227.54, 243.0], ["M9", 227.54, 250.0], ["M9", 227.54, 257.0],
-  ["M9", 227.54, 293.0], ["M9", 227.54, 300.0], ["M9", 227.54, 307.0],
-  ["M9", 227.54, 343.0], ["M9", 227.54, 350.0], ["M9", 227.54, 357.0],
-  ["M9", 227.54, 393.0], ["M9", 227.54, 400.0], ["M9", 227.54, 407.0],
-  ["M9", 277.54,  43.0], ["M9", 277.54,  50.0], ["M9", 277.54,  57.0],
-  ["M9", 277.54,  93.0], ["M9", 277.54, 100.0], ["M9", 277.54, 107.0],
-  ["M9", 277.54, 143.0], ["M9", 277.54, 150.0], ["M9", 277.54, 157.0],
-  ["M9", 277.54, 193.0], ["M9", 277.54, 200.0], ["M9", 277.54, 207.0],
-  ["M9", 277.54, 243.0], ["M9", 277.54, 250.0], ["M9", 277.54, 257.0],
-  ["M9", 277.54, 293.0], ["M9", 277.54, 300.0], ["M9", 277.54, 307.0],
-  ["M9", 277.54, 343.0], ["M9", 277.54, 350.0], ["M9", 277.54, 357.0],
-  ["M9", 277.54, 393.0], ["M9", 277.54, 400.0], ["M9", 277.54, 407.0],
-  ["M9", 327.54,  43.0], ["M9", 327.54,  50.0], ["M9", 327.54,  57.0],
-  ["M9", 327.54,  93.0], ["M9", 327.54, 100.0], ["M9", 327.54, 107.0],
-  ["M9", 327.54, 143.0], ["M9", 327.54, 150.0], ["M9", 327.54, 157.0],
-  ["M9", 327.54, 193.0], ["M9", 327.54, 200.0], ["M9", 327.54, 207.0],
-  ["M9", 327.54, 243.0], ["M9", 327.54, 250.0], ["M9", 327.54, 257.0],
-  ["M9", 327.54, 293.0], ["M9", 327.54, 300.0], ["M9", 327.54, 307.0],
-  ["M9", 327.54, 343.0], ["M9", 327.54, 350.0], ["M9", 327.54, 357.0],
-  ["M9", 327.54, 393.0], ["M9", 327.54, 400.0], ["M9", 327.54, 407.0],
-  ["M9", 377.54,  43.0], ["M9", 377.54,  50.0], ["M9", 377.54,  57.0],
-  ["M9", 377.54,  93.0], ["M9", 377.54, 100.0], ["M9", 377.54, 107.0],
-  ["M9", 377.54, 143.0], ["M9", 377.54, 150.0], ["M9", 377.54, 157.0],
-  ["M9", 377.54, 193.0], ["M9", 377.54, 200.0], ["M9", 377.54, 207.0],
-  ["M9", 377.54, 243.0], ["M9", 377.54, 250.0], ["M9", 377.54, 257.0],
-  ["M9", 377.54, 293.0], ["M9", 377.54, 300.0], ["M9", 377.54, 307.0],
-  ["M9", 377.54, 343.0], ["M9", 377.54, 350.0], ["M9", 377.54, 357.0],
-  ["M9", 377.54, 393.0], ["M9", 377.54, 400.0], ["M9", 377.54, 407.0],
+  ["M9",  27.540,   43.0], ["M9",  27.540,   50.0], ["M9",  27.540,   57.0],
+  ["M9",  27.540,   93.0], ["M9",  27.540,  100.0], ["M9",  27.540,  107.0],
+  ["M9",  27.540,  143.0], ["M9",  27.540,  150.0], ["M9",  27.540,  157.0],
+  ["M9",  27.540,  193.0], ["M9",  27.540,  200.0], ["M9",  27.540,  207.0],
+  ["M9",  27.540,  243.0], ["M9",  27.540,  250.0], ["M9",  27.540,  257.0],
+  ["M9",  27.540,  293.0], ["M9",  27.540,  300.0], ["M9",  27.540,  307.0],
+  ["M9",  27.540,  343.0], ["M9",  27.540,  350.0], ["M9",  27.540,  357.0],
+  ["M9",  27.540,  393.0], ["M9",  27.540,  400.0], ["M9",  27.540,  407.0],
+  ["M9",  77.540,   43.0], ["M9",  77.540,   50.0], ["M9",  77.540,   57.0],
+  ["M9",  77.540,   93.0], ["M9",  77.540,  100.0], ["M9",  77.540,  107.0],
+  ["M9",  77.540,  143.0], ["M9",  77.540,  150.0], ["M9",  77.540,  157.0],
+  ["M9",  77.540,  193.0], ["M9",  77.540,  200.0], ["M9",  77.540,  207.0],
+  ["M9",  77.540,  243.0], ["M9",  77.540,  250.0], ["M9",  77.540,  257.0],
+  ["M9",  77.540,  293.0], ["M9",  77.540,  300.0], ["M9",  77.540,  307.0],
+  ["M9",  77.540,  343.0], ["M9",  77.540,  350.0], ["M9",  77.540,  357.0],
+  ["M9",  77.540,  393.0], ["M9",  77.540,  400.0], ["M9",  77.540,  407.0],
+  ["M9", 127.540,   43.0], ["M9", 127.540,   50.0], ["M9", 127.540,   57.0],
+  ["M9", 127.540,   93.0], ["M9", 127.540,  100.0], ["M9", 127.540,  107.0],
+  ["M9", 127.540,  143.0], ["M9", 127.540,  150.0], ["M9", 127.540,  157.0],
+  ["M9", 127.540,  193.0], ["M9", 127.540,  200.0], ["M9", 127.540,  207.0],
+  ["M9", 127.540,  243.0], ["M9", 127.540,  250.0], ["M9", 127.540,  257.0],
+  ["M9", 127.540,  293.0], ["M9", 127.540,  300.0], ["M9", 127.540,  307.0],
+  ["M9", 127.540,  343.0], ["M9", 127.540,  350.0], ["M9", 127.540,  357.0],
+  ["M9", 127.540,  393.0], ["M9", 127.540,  400.0], ["M9", 127.540,  407.0],
+  ["M9", 177.540,   43.0], ["M9", 177.540,   50.0], ["M9", 177.540,   57.0],
+  ["M9", 177.540,   93.0], ["M9", 177.540,  100.0], ["M9", 177.540,  107.0],
+  ["M9", 177.540,  143.0], ["M9", 177.540,  150.0], ["M9", 177.540,  157.0],
+  ["M9", 177.540,  193.0], ["M9", 177.540,  200.0], ["M9", 177.540,  207.0],
+  ["M9", 177.540,  243.0], ["M9", 177.540,  250.0], ["M9", 177.540,  257.0],
+  ["M9", 177.540,  293.0], ["M9", 177.540,  300.0], ["M9", 177.540,  307.0],
+  ["M9", 177.540,  343.0], ["M9", 177.540,  350.0], ["M9", 177.540,  357.0],
+  ["M9", 177.540,  393.0], ["M9", 177.540,  400.0], ["M9", 177.540,  407.0],
+  ["M9", 227.540,   43.0], ["M9", 227.540,   50.0], ["M9", 227.540,   57.0],
+  ["M9", 227.540,   93.0], ["M9", 227.540,  100.0], ["M9", 227.540,  107.0],
+  ["M9", 227.540,  143.0], ["M9", 227.540,  150.0], ["M9", 227.540,  157.0],
+  ["M9", 227.540,  193.0], ["M9", 227.540,  200.0], ["M9", 227.540,  207.0],
+  ["M9", 227.540,  243.0], ["M9", 227.540,  250.0], ["M9", 227.540,  257.0],
+  ["M9", 227.540,  293.0], ["M9", 227.540,  300.0], ["M9", 227.540,  307.0],
+  ["M9", 227.540,  343.0], ["M9", 227.540,  350.0], ["M9", 227.540,  357.0],
+  ["M9", 227.540,  393.0], ["M9", 227.540,  400.0], ["M9", 227.540,  407.0],
+  ["M9", 277.540,   43.0], ["M9", 277.540,   50.0], ["M9", 277.540,   57.0],
+  ["M9", 277.540,   93.0], ["M9", 277.540,  100.0], ["M9", 277.540,  107.0],
+  ["M9", 277.540,  143.0], ["M9", 277.540,  150.0], ["M9", 277.540,  157.0],
+  ["M9", 277.540,  193.0], ["M9", 277.540,  200.0], ["M9", 277.540,  207.0],
+  ["M9", 277.540,  243.0], ["M9", 277.540,  250.0], ["M9", 277.540,  257.0],
+  ["M9", 277.540,  293.0], ["M9", 277.540,  300.0], ["M9", 277.540,  307.0],
+  ["M9", 277.540,  343.0], ["M9", 277.540,  350.0], ["M9", 277.540,  357.0],
+  ["M9", 277.540,  393.0], ["M9", 277.540,  400.0], ["M9", 277.540,  407.0],
+  ["M9", 327.540,   43.0], ["M9", 327.540,   50.0], ["M9", 327.540,   57.0],
+  ["M9", 327.540,   93.0], ["M9", 327.540,  100.0], ["M9", 327.540,  107.0],
+  ["M9", 327.540,  143.0], ["M9", 327.540,  150.0], ["M9", 327.540,  157.0],
+  ["M9", 327.540,  193.0], ["M9", 327.540,  200.0], ["M9", 327.540,  207.0],
+  ["M9", 327.540,  243.0], ["M9", 327.540,  250.0], ["M9", 327.540,  257.0],
+  ["M9", 327.540,  293.0], ["M9", 327.540,  300.0], ["M9", 327.540,  307.0],
+  ["M9", 327.540,  343.0], ["M9", 327.540,  350.0], ["M9", 327.540,  357.0],
+  ["M9", 327.540,  393.0], ["M9", 327.540,  400.0], ["M9", 327.540,  407.0],
+  ["M9", 377.540,   43.0], ["M9", 377.540,   50.0], ["M9", 377.540,   57.0],
+  ["M9", 377.540,   93.0], ["M9", 377.540,  100.0], ["M9", 377.540,  107.0],
+  ["M9", 377.540,  143.0], ["M9", 377.540,  150.0], ["M9", 377.540,  157.0],
+  ["M9", 377.540,  193.0], ["M9", 377.540,  200.0], ["M9", 377.540,  207.0],
+  ["M9", 377.540,  243.0], ["M9", 377.540,  250.0], ["M9", 377.540,  257.0],
+  ["M9", 377.540,  293.0], ["M9", 377.540,  300.0], ["M9", 377.540,  307.0],
+  ["M9", 377.540,  343.0], ["M9", 377.540,  350.0], ["M9", 377.540,  357.0],
+  ["M9", 377.540,  393.0], ["M9", 377.540,  400.0], ["M9", 377.540,  407.0],
 ]
