@@ -132,13 +132,6 @@ from   = ["u_ring_node.request_write", "u_ring_node.request_register", "u_ring_n
 reason = "request fields held while the request is high, response while the acknowledge is high"
 
 [[crossing]]
-scheme = "other"
-from   = ["u_ring_node.*"]
-to     = ["scan_out*"]
-modes  = ["func"]
-reason = "scan outputs carry chain data only in shift; in func the ring-clock chain's last flop meets a core_clk budget that nothing samples"
-
-[[crossing]]
 scheme = "static"
 from   = ["port_id"]
 reason = "port number strap, tied per instance at the top"
