@@ -44,8 +44,8 @@ export SCAN_FLOP_MAP        = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 # ------------------------------------------------------------------
 
 # M8 and M9 carry the mesh at the widest strap and closest spacing that
-# the rules allow, M7 straps over the spine, and denser M7 straps over
-# each partition reach its M6 pins (plan, section 6).
+# the rules allow, and the M7 straps reach the partitions' M6 pins (plan,
+# section 6).
 export PDN_TCL              = flow/pdn_tile.tcl
 export PDN_RAIL_WIDTH       = 0.018
 export PDN_M5_WIDTH         = 0.12
@@ -60,13 +60,6 @@ export PDN_M8_PITCH         = 6.25
 export PDN_M9_WIDTH         = 2.0
 export PDN_M9_SPACING       = 1.125
 export PDN_M9_PITCH         = 6.25
-export PDN_PARTITION_M7_WIDTH   = 0.608
-export PDN_PARTITION_M7_SPACING = 0.742
-export PDN_PARTITION_M7_PITCH   = 2.7
-# The partition grid stands back half a channel from each partition's
-# north and south edges, so that it meets the next row's grid in the
-# channel; the rows there are taken out (floorplan).
-export PDN_PARTITION_HALO   = 1.08 5.4
 export PDN_M67_CUT_PITCH    = 0.34 0.08
 export PDN_M89_CUT_PITCH    = 0.114
 
@@ -119,15 +112,11 @@ export CROSSBAR_CLOCK_BUFFER   = BUFx2_ASAP7_75t_R
 
 export SETUP_MARGIN         = 100
 export HOLD_MARGIN          = 5
-# Placement repair keeps a fifth of the slew and capacitance limits in
-# hand and cuts wires at 120 um, so that the spine's long nets keep
-# their slew once routed (plan, section 5.3).
-export REPAIR_SLEW_MARGIN   = 20
-export REPAIR_CAP_MARGIN    = 20
-export REPAIR_WIRE_LENGTH   = 120
-# The partitions' spine-edge outputs are timed with 4 fF (their budget),
-# and each gets a buffer beside its pin.
-export PARTITION_PIN_BUFFER  = BUFx4f_ASAP7_75t_R
+# Placement repair works to the plain limits.  Slew and capacitance
+# margins, a wire length limit and a buffer beside each partition output
+# (PARTITION_PIN_BUFFER) each crowded the spine and lost 70 to 180 ps at
+# global routing (plan, section 5.3), so none is set.
+export PARTITION_PIN_BUFFER  =
 export PARTITION_PIN_PATTERN = xb_*
 # With the 144.72 um partition, 0.15 leaves 3 gcell edges short at the
 # middle channel's mouths; at 0.10 the detailed route ends clean.

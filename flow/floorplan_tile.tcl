@@ -125,61 +125,6 @@ for {set port 0} {$port < 8} {incr port} {
 }
 
 # ------------------------------------------------------------------
-# Rows beside the partitions
-# ------------------------------------------------------------------
-
-# The partitions' power grid stands back half a channel from their north
-# and south edges (pdn), so no rail reaches the rows there.  Those rows
-# take no cell, because no pin stands above or below a partition and the
-# channels are closed to cells, so they are cut out over each partition
-# column.
-lassign $::env(PDN_PARTITION_HALO) grid_halo_x grid_halo_y
-set cuts {}
-for {set port 0} {$port < 8} {incr port} {
-  set box [[$block findInst u_port$port] getBBox]
-  set x0 [expr {[$box xMin] - round($grid_halo_x * $dbu)}]
-  set x1 [expr {[$box xMax] + round($grid_halo_x * $dbu)}]
-  lappend cuts [list $x0 [expr {[$box yMin] - round($grid_halo_y * $dbu)}] $x1 [$box yMin]]
-  lappend cuts [list $x0 [$box yMax] $x1 [expr {[$box yMax] + round($grid_halo_y * $dbu)}]]
-}
-set cut_rows 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set gaps {}
-  foreach cut $cuts {
-    lassign $cut x0 y0 x1 y1
-    if {[$box yMax] > $y0 && [$box yMin] < $y1 && [$box xMax] > $x0 && [$box xMin] < $x1} {
-      lappend gaps [list $x0 $x1]
-    }
-  }
-  if {$gaps eq ""} continue
-  set site  [$row getSite]
-  set width [$site getWidth]
-  set name  [$row getName]
-  set orient [$row getOrient]
-  set start [$box xMin]
-  set y     [$box yMin]
-  set end   [$box xMax]
-  odb::dbRow_destroy $row
-  set piece 0
-  foreach gap [lsort -integer -index 0 $gaps] {
-    lassign $gap x0 x1
-    set sites [expr {($x0 - $start) / $width}]
-    if {$sites > 0} {
-      odb::dbRow_create $block ${name}_$piece $site $start $y $orient HORIZONTAL $sites $width
-      incr piece
-    }
-    set start [expr {max($start, $start + int(ceil(double($x1 - $start) / $width)) * $width)}]
-  }
-  set sites [expr {($end - $start) / $width}]
-  if {$sites > 0} {
-    odb::dbRow_create $block ${name}_$piece $site $start $y $orient HORIZONTAL $sites $width
-  }
-  incr cut_rows
-}
-puts "floorplan: $cut_rows rows cut beside the partitions' north and south edges"
-
-# ------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------
 

@@ -36,14 +36,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(PDN_M67_CUT_PITCH)
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M89_CUT_PITCH)
 
-# Partitions: denser M7 straps, tied up to the M8 mesh and down to the
-# partitions' M6 supply pins at every crossing.
+# Partitions: the M7 straps drop onto their M6 supply pins.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells xbar_port \
-  -halo $::env(PDN_PARTITION_HALO)
-add_pdn_stripe -grid partition -layer M7 -width $::env(PDN_PARTITION_M7_WIDTH) \
-  -spacing $::env(PDN_PARTITION_M7_SPACING) -pitch $::env(PDN_PARTITION_M7_PITCH) -offset 0.5
+  -halo $::env(MACRO_PLACE_HALO)
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $::env(PDN_M67_CUT_PITCH)
-add_pdn_connect -grid partition -layers {M7 M8}
 
 pdngen
 check_supplies

@@ -109,24 +109,6 @@ from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "asynchronous tile inputs, each into the two-flop reset synchronizers of the spine and the partitions"
 
-# In func the scan pins carry no data: scan_en is held at 0, so no
-# chain shifts.  They are timed on core_clk only so that no chain end is
-# unbounded, and the ring_clk chains' ends therefore meet ring_clk
-# registers across the clocks.
-[[crossing]]
-scheme = "other"
-from   = ["scan_in"]
-to     = ["u_port*.scan_in"]
-modes  = ["func"]
-reason = "scan inputs of the ring_clk chains; no chain shifts while scan_en is 0 in this mode"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_port*.scan_out", "u_spine.u_core_ready.q"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "scan outputs of the ring_clk chains; no chain shifts while scan_en is 0 in this mode"
-
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_spine.u_core_reset.rst_n"]
