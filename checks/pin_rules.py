@@ -146,12 +146,23 @@ def main():
           f'{die_height:.3f} um, four partition rows of {part_height:.3f} um and three '
           f'{channel} um channels give {expected_height:.3f} um')
 
-    # Link and row pins stand level with the partition pin they meet.
-    # Mirroring a column leaves every height as it is.
+    # Link and west row pins stand level with the partition pin they meet.
+    # Mirroring a column leaves every height as it is.  Each east row pin
+    # stands level with the west pin of the same bit, so that abutted
+    # tiles meet pin to pin.
     level_faults = []
     level_count = 0
     for name, pin in pins.items():
         if not re.match(r'link[0-7]_|row_(eb|wb)_', name):
+            continue
+        partner = re.sub(r'^row_eb_out', 'row_eb_in', re.sub(r'^row_wb_in', 'row_wb_out', name))
+        if partner != name:
+            level_count += 1
+            west = pins.get(partner)
+            if west is None:
+                level_faults.append(f'{name} has no west pin {partner}')
+            elif abs(west['position'] - pin['position']) > TOLERANCE:
+                level_faults.append(f'{name} at {pin["position"]:.3f}, {partner} at {west["position"]:.3f}')
             continue
         partition = None
         for net in (name, netlist.alias.get(name)):
@@ -172,7 +183,7 @@ def main():
         level_count += 1
         if abs(height - pin['position']) > TOLERANCE:
             level_faults.append(f'{name} at {pin["position"]:.3f}, {instance}/{port_pin} at {height:.3f}')
-    check('pins.level', level_faults, f'{level_count} link and row pins level with their partition pins')
+    check('pins.level', level_faults, f'{level_count} link and row pins level with their partition pins or west twins')
 
     # Clock at the middle of the north edge, and the rows of pins
     centre = die_width / 2
