@@ -307,17 +307,119 @@ flat run, which drives the pin through the top's real wire, the partition
 takes up to 317 ps (``u_port5``) and the top up to 633 ps (``u_port7``), so
 both levels must be routed again with the new constraints.
 
+5.3 Slew and load
+-----------------
+
+Sign-off holds every pin to the cells' 320 ps slew limit at SS. After the
+routed ECO of run 05 ten pins of the top missed it, worst 354.5 ps at
+``rebuffer917/A`` at the end of a 190 um spine net driven by a ``BUFx2``.
+Three ways of meeting the limit in placement repair were tried on the
+tile (run 06): a fifth of the slew and capacitance limits kept in hand
+with wires cut at 120 um, the same with a ``BUFx4f`` beside each of the
+2,168 partition spine-edge outputs, and wires cut at 150 um alone. Each
+put between 600 and 5,300 buffers into the spine, whose tracks are sized
+for its wires alone, and global routing then read 70 to 180 ps worse than
+without them. Placement repair therefore works to the plain limits, and
+the routed ECO repairs the last slew misses on extracted wires.
+
 6. Power
 ========
 
+6.1 Drop shares and currents
+----------------------------
+
 The static drop limit of 3% per rail is shared as 0.8% inside a partition,
-measured from its M6 power pins with 2 mW per SRAM, and 2.1% at the top, from
-the bumps to the partition pins and the spine cells. The partition grid runs
-on M1 to M6 with its pins on M6. The top's grid adds M7 straps, which reach the
-partitions' M6 pins, and an M8 and M9 mesh. The 64 SRAMs alone give about
-1 W/mm2 and the tile about 2 W/mm2, so the top's share holds only with bump
-sources on M9 no more than 50 um apart on each rail, as the sign-off
-configuration places them.
+measured from its M6 power pins, and 2.1% at the top, from the bumps to the
+partition pins and the spine cells. The specification assumes 2 mW per
+register file at full load. The register file's Liberty view already draws
+about 6 mW an instance from its two clock pins at 1.125 GHz (1.345 pJ an
+edge), so sign-off counts each register file at its Liberty power alone,
+which is above 2 mW, and the drop figures of both levels are pessimistic.
+
+The currents below are those of the sign-off's power check at its typical
+corner (0.7 V). The partition's figure is the 77.792 mW of its run 7 less
+the 2 mW that its limits then added to each of its eight register files.
+The tile's 3.4 W/mm2 is well above the 2 W/mm2 first planned.
+
+.. table:: Supply currents
+
+   ===========================  =========  ============  ==============================
+   Load                         Power      Current       Source
+   ===========================  =========  ============  ==============================
+   one partition                61.8 mW    88.3 mA       run 03 run 7, less 8 x 2 mW
+   spine                        35.8 mW    51.1 mA       run 05 run 2 (``ir`` check)
+   tile                         530 mW     757 mA        sum
+   one bump, tile average       \-         11.8 mA       64 bumps a rail
+   one bump over a partition    \-         16.4 mA       2,500 of the partition's 13,442 um2
+   ===========================  =========  ============  ==============================
+
+The bump model is one bump per rail every 50 um on M9, each fed over a
+pad's width (three points 7 um apart along one strap of its net). The top's
+share of 2.1% is 14.7 mV.
+
+6.2 Top grid
+------------
+
+The path from a bump to a partition's M6 pins runs through the M9 and M8
+mesh, down the M7 straps and through the V6 vias onto the pins. Every
+metal from M7 to M9 has 0.401 ohm a square, V6 and V7 have 8.2 ohm a cut
+and V8 6.3 ohm a cut (the sign-off's values). The rules limit M8 and M9 to
+2 um a strap with 1 um between edges of 1 um or more, and M7 to 0.64 um.
+The grid is therefore built as below.
+
+.. table:: Tile grid
+
+   ==========  ===============  ==================  ==============  ==============================
+   Layer       Width (um)       Pitch a rail (um)   Share a rail    Where
+   ==========  ===============  ==================  ==============  ==============================
+   M9          2.0              6.25                32%             whole tile, north to south
+   M8          2.0              6.25                32%             whole tile, west to east
+   M7          0.544            10.8                5%              whole tile
+   M5, M6      0.12, 0.288      5.4                 2%, 5%          spine, margins and channels
+   ==========  ===============  ==================  ==============  ==============================
+
+Each element of the path was sized for its drop at the currents of section
+6.1, as below.
+
+.. table:: Drop from a bump to a partition pin
+
+   ===============================  =====================================================  =========  ========
+   Element                          Model                                                  Current    Drop
+   ===============================  =====================================================  =========  ========
+   M9 and M8 mesh                   1.25 ohm a square a rail, one bump's 50 um cell,        16.4 mA    5.1 mV
+                                    fed over the pad and drawn evenly (sheet model)
+   V8, V7                           306 and 208 cuts at each crossing                      \-         < 0.1 mV
+   M7 over a partition              4.6 ohm between M8 straps, fed from both ends           0.44 mA    0.3 mV
+   V6 onto the M6 pins              6 cuts (1.37 ohm) at each of 238 crossings a rail      0.37 mA    0.5 mV
+   pin shape to nearest V6          up to 5.1 um of M6 pin each way and a V6 array          0.65 mA    2.7 mV
+   total                                                                                              8.7 mV
+   ===============================  =====================================================  =========  ========
+
+The estimate of 8.7 mV (1.2%) leaves 40% of the 14.7 mV share. The
+sign-off's drop analysis feeds a hardened block's current into the middle
+of each of its supply pin shapes. A partition pin that spans the whole
+143.6 um strap takes the partition's 88 mA on its centre line, and the
+top's mesh must then carry it sideways from bumps up to 25 um away. Each M6
+strap of the partition is therefore drawn as eight pin shapes of about
+18 um (``PDN_PIN_SEGMENT``), so that each shape takes 0.65 mA and every
+point of the partition is within 9 um of a feed. The metal is the same, so
+the partition's own drop does not change.
+
+The sign-off's ``ir`` check was run on the routed tile of run 05 with its
+grid rebuilt with the M8 and M9 of the table, the M7 straps over the
+partitions drawn four times as dense, and the partition pins in segments.
+It gave 1.08% on each rail (run 06). With the whole-strap pins the same
+grid read 2.6%, and the old grid 13.0%, in the router's own drop analysis.
+The M7 straps of the table keep the density that the spine was sized with,
+because the denser straps over the partitions gave no better drop, and
+the tile built with them, whose grid halo took out the rows beside the
+partitions, read 45 ps worse at global routing (run 06).
+
+Over the spine the M7 straps keep 10% of M7, and the M5 and M6 straps take
+4.4% of M5 and 10.7% of M6, as before, so the spine keeps the vertical and
+horizontal tracks for which it was sized. M8 and M9 carry no signals. The
+rows in the tile's margins and channels keep the spine's rails and straps,
+so their cells and fillers are fed through the same mesh.
 
 7. Verification
 ===============
