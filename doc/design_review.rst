@@ -138,7 +138,10 @@ Each counterexample became a bench case.
 =============================
 
 The weaknesses below were found by runs beyond the bench's own (more seeds,
-the mutant check's survivors) and stand open.
+the mutant check's survivors). The last column gives what covers each now.
+W1 stays listed because its figure rests on the measurement rule, and W2
+because the tile's mutant check, which runs the bench alone, still counts
+its survivors.
 
 .. table:: Open weaknesses
 
