@@ -409,7 +409,8 @@ The sign-off's ``ir`` check was run on the routed tile of run 05 with its
 grid rebuilt with the M8 and M9 of the table, the M7 straps over the
 partitions drawn four times as dense, and the partition pins in segments.
 It gave 1.08% on each rail (run 06). With the whole-strap pins the same
-grid read 2.6%, and the old grid 13.0%, in the router's own drop analysis.
+grid read 2.2% on VDD and 3.2% on VSS, and the old grid 13.0% on VDD, in
+the router's own drop analysis.
 The M7 straps of the table keep the density that the spine was sized with,
 because the denser straps over the partitions gave no better drop, and
 the tile built with them, whose grid halo took out the rows beside the
