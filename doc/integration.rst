@@ -50,15 +50,16 @@ The outline is fixed at the RTL freeze (plan, section 9) and is given below.
 
 The block is signed off in R0 and must be placed in R0. A mirror about the
 x axis (MX, R180) puts the ring's entry on the south edge, and a mirror
-about the y axis (MY) reverses the row bus and moves the M9 supply straps off
-the bump columns of section 6.1. A rotation by 90 degrees puts the M4 edge
-pins on layers across their routing direction. No routing may cross the
-block, so every signal reaches it at its edges.
+about the y axis (MY) reverses the row bus and moves the M9 supply straps
+against the bumps for which the drop was judged (section 6.1). A rotation
+by 90 degrees puts the M4 edge pins on layers across their routing
+direction. No routing may cross the block, so every signal reaches it at
+its edges.
 
 2.2 Pins by edge
 ----------------
 
-The pins below are read from the routed DEF of run 05 (tile flow at 557f3e4).
+The pins below are read from the routed DEF of run 06 (tile flow at 36916a2).
 Positions are pin centres in um from the lower left corner. Every signal
 pin is 24 nm wide on its routing track, and the whole order is listed pin
 by pin in ``pins/bannock_xbar.pins``.
@@ -78,15 +79,17 @@ by pin in ``pins/bannock_xbar.pins``.
    ``link2_*``                                         W     in, out    110.028 - 198.876  524
    ``link3_*``                                         W     in, out    6.348 - 95.196     524
    ``link4_*`` to ``link7_*``                          E     in, out    as ports 0 to 3    4 x 524
-   ``row_wb_in_valid``, ``row_wb_in_data``             E     in         245.772 - 270.348  129
-   ``row_eb_out_valid``, ``row_eb_out_data``           E     out        245.868 - 270.444  129
+   ``row_eb_out_valid``, ``row_eb_out_data``           E     out        245.772 - 270.348  129
+   ``row_wb_in_valid``, ``row_wb_in_data``             E     in         245.868 - 270.444  129
    ==================================================  ====  =========  =================  =========
 
 Each link port spans 88.85 um of its edge, level with its partition's link
 pins, and port ``P + 4`` stands at the height of port ``P`` on the other
-edge. The row bus runs in the span of ports 1 and 5, with its input and
-output bits on alternate tracks (bit ``i`` of an input at 245.964 + 0.192
-``i`` um, the same bit of the output 0.096 um higher).
+edge. The row bus runs in the span of ports 1 and 5, with its eastbound
+and westbound bits on alternate tracks. Bit ``i`` of the eastbound bus
+stands at 245.964 + 0.192 ``i`` um on both edges (``row_eb_in`` on the
+west, ``row_eb_out`` on the east), and the same bit of the westbound bus
+0.096 um higher (``row_wb_out`` on the west, ``row_wb_in`` on the east).
 
 .. table:: North and south edges, M5, pins 0.084 um deep
 
@@ -136,15 +139,18 @@ upper tile's outputs meet the lower tile's inputs. The clock, reset and
 ``scan_en`` pins of the lower tile's north edge then have no way in, so a
 stack needs a channel or a feed for them.
 
-Two tiles placed west to east do not line up. Bit ``i`` of every row bus
-input stands at the same height on both edges, and so does bit ``i`` of
-every output, 0.096 um above it. On a shared edge the east tile's
-``row_eb_in`` therefore faces the west tile's ``row_wb_in``, and the two
-outputs face each other two tracks higher. Every one of the 258 row bus
-connections needs a jog of 0.096 um, and each eastbound bit crosses
-its westbound neighbour, which needs a channel between the tiles. Placing
-each output on the east edge at the height of the matching input on the
-west edge would let the tiles abut (section 8, item 8).
+Two tiles placed west to east meet pin to pin on the row bus. Each row
+bus pin of the east edge stands at the height of the west edge pin of the
+same bus and bit (``flow/floorplan_tile.tcl``, held by
+``checks/pin_rules.py``), so the west tile's ``row_eb_out`` faces the east
+tile's ``row_eb_in`` and the east tile's ``row_wb_out`` faces the west
+tile's ``row_wb_in``, all 258 connections with no jog and no crossing.
+The link ports of the shared edge face each other in the same way, port
+``P + 4`` of the west tile against port ``P`` of the east tile, outputs
+against outputs and inputs against inputs. Abutted tiles would short
+those pins, so a row of tiles needs a channel between them for its links
+(section 8, item 11), across which every row bus bit runs straight on
+its own track.
 
 3. Clocks
 =========
@@ -184,9 +190,10 @@ rising edge, and the mean is that of the midpoints.
 
 The planned offsets show in the means at SS: the crossbar output registers
 sit 93 ps after the top's other registers and the partitions' registers
-49 ps after them. ``core_clk`` spreads 124 ps across both levels at SS, with
-the crossbar output registers counted apart, against the 44.4 ps of the
-clock skew check (``make check-clock-skew``, run 05, section 8, item 2).
+49 ps after them. ``make check-clock-skew`` judges every group across both
+levels against its planned insertion delay, within 5% of the period
+(plan, section 4.3). On the routed layouts of run 06 part of every
+``core_clk`` group falls outside its window at SS (section 8, item 2).
 
 3.2 What the chip must deliver
 ------------------------------
@@ -244,9 +251,11 @@ specification, section 11.1). The kit's timing view of the synchronizer
 flip-flop (``DFFASRHQNx1``) gives no minimum pulse width for its clear pin,
 so none is signed off. The raw reset must reach every synchronizer within
 one core period (888.9 ps), so that the copies release within a cycle of
-each other. The top meets this with +118.1 ps at SS and 432.0 ps of recovery
-slack (run 05, run 2), and the flat path into ``u_port7`` misses by 49.1 ps
-(section 8, item 1). The release needs no alignment to either clock.
+each other. The period is split as 588.9 ps from the tile pin to the
+partition pin and 300 ps inside the partition (section 5.2). On the routed
+layouts of run 06 the flat paths meet the whole period at SS with 379.8 ps
+to spare on ``core_rst_n`` and 595.1 ps on ``ring_rst_n``. The release
+needs no alignment to either clock.
 
 The first transfer that each interface accepts after its reset is given in
 the interface specification, section 11.2, and summarized below. E1 is the
@@ -300,35 +309,67 @@ Every minimum delay is 0. The worst internal paths of the same run have
 only in shift, and in func they keep 100 ps outside so that every chain end
 stays timed.
 
+The tile was placed and routed again in run 06 (36916a2) with the grid of
+section 6.1. After its routed ECO the flow reports +5.0 ps of setup at SS
+and +0.3 ps of hold at FF, and read flat with the partition the same layout
+gives +6.0 ps of setup at SS and -0.6 ps of hold at FF (section 8, item 1).
+
 5.2 Partition budgets
 ---------------------
 
 The partition budgets are the contract between the top and the hardened
 partition (plan, section 5.2). The partition is signed off against them,
-and the top against the partitions' timing views. The least margins below
-come from ``make check-port-budgets`` on the routed layouts of both levels,
-read flat (run 05). It measures each pin's path inside each instance from
-that instance's own mean clock arrival, with the net across the edge
-counted inside, and a margin below 0 means that this path takes longer than
-its inside share.
+and the top against the partitions' timing views. Each pin keeps inside
+the period less 25 ps of uncertainty and less its delay outside, so that
+both sides add up to 863.9 ps of ``core_clk`` or 3,975 ps of ``ring_clk``.
 
-.. table:: Partition port budgets and least margin across eight instances (ps)
+The least margins below were measured by ``make check-own FLAT_STAGE=final``
+with both levels' SPEF at e357cf2, on the routed tile of run 06 (36916a2)
+and the routed partition of run 06 (85d00e1), read flat. The check
+measures each pin's path inside each instance from that instance's own
+mean clock arrival, with the net across the edge counted inside. The
+inside margin is what the pin's inside share leaves, and the outside
+margin is what the flat path's slack leaves beyond it, so a margin below 0
+means that that side takes longer than its share.
 
-   ==========================================  =======  ======  ======================================
-   Ports                                       Outside  Inside  Least margin
-   ==========================================  =======  ======  ======================================
-   ``xb_*`` other than ``xb_out_*``            714      150     -41.3 (``u_port2/xb_flit[221]``)
-   ``xb_out_*``, ``row_inner_in_*``            600      264     +18.1 (``u_port1/xb_out_flit[196]``)
-   ``row_inner_out_*``, ``row_outer_out_*``    514      350     +1.0 (``u_port5/row_inner_out_data``)
-   ``link_*``                                  450      414     +82.0 (``u_port2/link_tx_flit[16]``)
-   ``row_outer_in_*``                          500      364     +152.3 (``u_port1``)
-   ``scan_in``, ``scan_out``                   444      420     -128.8 (``u_port2/scan_in[3]``)
-   ``ring_*``                                  2,000    1,975   +1,509.0
-   ==========================================  =======  ======  ======================================
+.. table:: Partition port budgets and least margins across eight instances (ps)
 
-The scan figure counts a ``ring_clk`` chain input on ``core_clk``, which the
-partition's budget does. The ``port_id`` strap keeps 10 ps outside, because
-its tie cells stand beside the pins.
+   ===============================================================  =======  =========  ===========================================  ===========================================
+   Ports                                                            Outside  Inside     Least inside margin                          Least outside margin
+   ===============================================================  =======  =========  ===========================================  ===========================================
+   ``xb_flit*``                                                     714      149.9      -91.3 (``u_port1/xb_flit[85]``)              -7.0 (``u_port5/xb_flit[37]``)
+   ``xb_ann_*``, ``xb_grant_*``, ``xb_credit_*``, ``xb_link_up``    664      199.9      -9.2 (``u_port2/xb_ann_egress[0]``)          +65.8 (``u_port3/xb_ann_type[0]``)
+   ``xb_out_*``, ``row_inner_in_*``                                 600      263.9      -14.6 (``u_port1/xb_out_flit[149]``)         +75.7 (``u_port2/xb_out_flit[230]``)
+   ``row_inner_out_*``                                              514      349.9      -12.7 (``u_port1/row_inner_out_data[43]``)   +221.7 (``u_port1/row_inner_out_valid``)
+   ``link_*``                                                       450      413.9      +110.5 (``u_port6/link_tx_flit[185]``)       -48.1 (``u_port2/link_tx_flit[22]``)
+   ``row_outer_in_*``, ``row_outer_out_*``                          500      363.9      +51.2 (``u_port1/row_outer_out_data[69]``)   -84.7 (``u_port5/row_outer_out_data[116]``)
+   ``scan_in[0-2]``, ``scan_out[0-2]`` (``core_clk``)               444      419.9      +189.7 (``u_port2/scan_out[2]``)             see below
+   ``scan_in[3]``, ``scan_out[3]`` (``ring_clk``)                   444      3,531      see below                                    -208.5 (``u_port3/scan_in[3]``)
+   ``ring_*``                                                       2,000    1,975      +1,530.8 (``u_port0/ring_in_data[10]``)      -90.9 (``u_port7/ring_out_data[8]``)
+   ``core_rst_n``, ``ring_rst_n``                                   588.9    300.0      +232.1 (``u_port4/core_rst_n``)              +108.3 (``u_port3/core_rst_n``)
+   ===============================================================  =======  =========  ===========================================  ===========================================
+
+The raw resets are bounded at 888.9 ps from the tile pins with clock
+latency ignored, and the partition keeps the last 300 ps of the bound.
+Of the 9,730 pins measured, 1,410 miss their inside share and 4,390 their
+outside share. A further 3,222 pins have no timed path and are not
+counted, most of them the row bus pins of the six partitions that carry
+it tied off.
+
+The check takes the least margin of a pin name over all of its bits, so
+each scan figure covers both chain clocks. The least inside margin of the
+scan pins falls on a ``core_clk`` chain and the least outside margin on a
+``ring_clk`` chain (chain 3 of ``u_port3``, at the far end of the tile
+from its pin on the north edge), and the check gives no separate figure
+for the other two cells. ``scan_out[3]`` keeps -162.7 ps outside at
+``u_port4``.
+
+No split of the flits' 863.9 ps fits this layout, as on run 05 (plan,
+section 5.2). Each flat flit path meets its period with +6.0 ps or more,
+but the longest inside part (241.2 ps at ``u_port1/xb_flit[85]``) and the
+longest outside part (721.0 ps at ``u_port5/xb_flit[37]``) add up to
+962.2 ps. The ``port_id`` strap keeps 10 ps outside, because its tie
+cells stand beside the pins.
 
 5.3 Switch latencies
 --------------------
@@ -371,21 +412,24 @@ nothing of the paths' timing, which section 5.1 covers.
 ---------------------
 
 The tile has one supply, VDD at 0.7 V nominal (0.63 V at SS), and VSS. Both
-are pins on M9 straps, 1.6 um wide, over the whole height (0.531 to
-412.029 um), as listed below.
+are pins on the M9 straps, 2.0 um wide and over the whole height (0.531 to
+412.029 um), as listed below from the routed DEF of run 06. Each VDD strap
+stands 3.125 um east of a VSS strap with 1.125 um between their edges, so
+a strap of each rail comes every 6.25 um across the whole width.
 
 .. table:: Supply pins
 
    =====  ======  ================================  ==========
    Net    Layer   Strap x (um)                      Straps
    =====  ======  ================================  ==========
-   VDD    M9      15.04 + 25 i, i = 0 to 14         15
-   VSS    M9      2.54 + 25 i, i = 0 to 15          16
+   VDD    M9      5.665 + 6.25 i, i = 0 to 59       60
+   VSS    M9      2.54 + 6.25 i, i = 0 to 60        61
    =====  ======  ================================  ==========
 
-The grid below is the present one. The top's grid is being redesigned,
-because its straps are too few for the partitions' current (section 6.3),
-so the M7 to M9 rows will change.
+The grid of the top is given below. M8 and M9 were rebuilt for the top's
+drop share in run 06 (plan, section 6.2), and M7, M5, M6 and the rails
+are as in run 05. M8 carries VSS at y = 2.54 + 6.25 j and VDD at
+y = 5.665 + 6.25 j, 66 and 65 straps.
 
 .. table:: Power grid of the top
 
@@ -396,20 +440,32 @@ so the M7 to M9 rows will change.
    M5      vertical    0.12        5.4         spine, channels and margins
    M6      horizontal  0.288       5.4         spine, channels and margins
    M7      vertical    0.544       10.8        over the whole tile, onto the partitions' M6 pins
-   M8      horizontal  1.6         25          mesh
-   M9      vertical    1.6         25          mesh and supply pins
+   M8      horizontal  2.0         6.25        mesh over the whole tile
+   M9      vertical    2.0         6.25        mesh over the whole tile, supply pins
    ======  ==========  ==========  ==========  ================================================
 
 The partition has its own grid on M1 to M6 with its supply pins on M6, and
-each register file gets M5 straps every 1.08 um (run 03).
+each register file gets M5 straps every 1.08 um (run 03). Each of its 17
+M6 straps a rail is drawn as eight pin shapes of about 18 um (17.955 um)
+along the same metal (``PDN_PIN_SEGMENT`` in ``flow/pdn_port.tcl``, from
+85d00e1). The sign-off's drop analysis feeds a hardened block's current
+into the middle of each of its supply pin shapes. A pin that spans the
+whole 143.6 um strap takes the partition's current on its centre line,
+which the top's mesh must then carry sideways from bumps up to 25 um away.
+With eight shapes every point of the partition is within 9 um of a feed
+(plan, section 6.2). The metal is unchanged, so the partition's own drop
+is not affected.
 
 The sign-off assumes one bump a rail every 50 um on the M9 straps, 64 a
-rail: VDD at x = 15.04 + 50 i, y = 25 + 50 j and VSS at x = 27.54 + 50 i,
-y = 50 + 50 j (i, j = 0 to 7, from the tile's lower left corner), each fed
-at three points 7 um apart along its strap. A bump must land on a strap of
-its rail. The pattern is drawn from the tile's own corner, so in a row of
-abutted tiles it repeats at the tile's pitch of 381.024 um, not at 50 um
-(section 8, item 9).
+rail: VDD at x = 18.165 + 50 i, y = 25 + 50 j and VSS at x = 27.54 + 50 i,
+y = 50 + 50 j (i, j = 0 to 7, in um from the tile's lower left corner).
+Each is fed at three points 7 um apart along one M9 strap of its net
+(``signoff/bannock_xbar.toml``). A bump must land on a strap of its rail.
+With a strap of each rail every 6.25 um, a pad wider than 6.25 um covers a
+strap of its rail wherever it stands, so a bump array common to a row of
+tiles no longer needs to repeat at the tile's pitch of 381.024 um. The
+drop figures of section 6.3 hold for the array as modelled only (section
+8, item 9).
 
 6.2 Power
 ---------
@@ -422,49 +478,65 @@ power is that view's. Both of its clock pins draw 1.345 pJ at each rising
 and each falling edge, about 6 mW an instance at 1.125 GHz (6.19 mW in the
 partition's run), against the specification's 2 mW at full load.
 
+The partition's own sign-off runs no longer measure power. Since the lock
+of 26fc017 the locked limit ``macro_mw.fakeregfile_128x64`` is 0.0, and the
+sign-off command then stops its power and drop checks ("power.macro_mw:
+fakeregfile_128x64 must be a macro of the layout, with a power above
+zero", run 06, partition runs 8 to 10). The tile therefore counts each
+partition at 61.792 mW (``macro_mw.xbar_port`` in
+``signoff/bannock_xbar.toml``). This is the 77.792 mW of the partition's
+run 7 less the 8 x 2.0 mW that its limits then added to the register
+files' Liberty power.
+
 .. table:: Power in func at TT, workload (mW)
 
-   ===========================  ==========  ===========  ===========  ============================
+   ===========================  ==========  ===========  ===========  ================================
    Part                         Cells       Register     Total        Run
                                             files
-   ===========================  ==========  ===========  ===========  ============================
-   one partition                12.24       65.55        77.79        run 03, run 6 (83bc533)
+   ===========================  ==========  ===========  ===========  ================================
+   one partition, own run       12.24       65.55        77.79        run 03, run 6 (83bc533), run 7
+   one partition, as counted    12.24       49.55        61.79        run 03, run 7, less 8 x 2.0 mW
    top (spine)                  35.77       none         35.77        run 05, run 2 (7f7e282)
-   tile, as counted             133.7       524.4        658.1        eight partitions and the top
-   tile, Liberty alone          133.7       396.4        530.1        sum, 6.19 mW a register file
+   tile, as counted             133.7       396.4        530.1        eight partitions and the top
    tile, 2 mW a register file   133.7       128.0        261.7        sum, specification's figure
-   ===========================  ==========  ===========  ===========  ============================
+   ===========================  ==========  ===========  ===========  ================================
 
-The partition's run counted each register file at its Liberty power plus
-the 2 mW of the specification (8.19 mW an instance). From 26fc017 the
-sign-off limits add nothing, so later runs count the Liberty power alone.
-Either way the register files count three to four times the specification's
-figure. The top's run 2 counted the partitions with no power because their
-GDS had been written again after their run. At 658 mW the tile draws about
-0.94 A at 0.7 V, 14.7 mA a bump.
+The partition's own run counted each register file at its Liberty power
+plus the 2 mW of the specification (8.19 mW an instance), and the tile
+counts the Liberty power alone (6.19 mW). Either way the register files
+count three to four times the specification's figure. The top's run 2
+counted the partitions with no power, because their GDS had been written
+again after their run, so its figure is the spine's alone. At 530 mW the
+tile draws about 0.76 A at 0.7 V, 11.8 mA a bump.
 
 6.3 IR drop
 -----------
 
 The static drop limit of 3% a rail is shared as 0.8% inside a partition and
-2.1% at the top (plan, section 6). The figures below are the sign-off's,
-with ideal sources at the bumps of section 6.1.
+2.1% at the top (plan, section 6.1). The figures below are those of the
+sign-off's ``ir`` check, with ideal sources at the bumps of section 6.1.
 
 .. table:: Static IR drop
 
-   =========  ===============  ===============  ======  ==========================================
+   =========  ===============  ===============  ======  ================================================
    Level      VDD              VSS              Limit   Run
-   =========  ===============  ===============  ======  ==========================================
-   partition  0.50% (3.49 mV)  0.48% (3.33 mV)  0.8%    run 03, run 6, register files at 8.19 mW
-   top        16.3% (114 mV)   12.3% (86.1 mV)  2.1%    run 05, run 1, partitions at 77.79 mW
-   =========  ===============  ===============  ======  ==========================================
+   =========  ===============  ===============  ======  ================================================
+   partition  0.50% (3.49 mV)  0.48% (3.33 mV)  0.8%    run 03, run 7, register files at 8.19 mW
+   top        1.08% (7.55 mV)  1.08% (7.56 mV)  2.1%    run 06, routed tile of run 05 with the grid
+                                                        rebuilt, partitions at 61.792 mW
+   =========  ===============  ===============  ======  ================================================
 
-Both figures are pessimistic, because each counts every register file at
-its Liberty power or more. The top's figure is open (section 8, item 3).
-Its worst nodes stand for the partitions (``u_port3`` on VDD, ``u_port7``
-on VSS), the spine's cells drop 3 to 5% and the filler rows of the margins
-up to 12.7%. Run 2's 2.04% counted the partitions with no power and does
-not stand.
+The top's figure was taken before the tile was routed again, on the
+routed tile of run 05 with its grid rebuilt. That grid had M8 and M9 as in
+section 6.1, the M7 straps over the partitions four times as dense, and
+the partition pins in 18 um shapes. Its worst nodes on both rails are
+clock buffers in the spine. The grid of run 05 had dropped 16.3% on VDD
+(run 05, run 1).
+
+The partition's own drop has not been measured since the lock change
+(section 6.2). Its grid is unchanged in metal since run 03, run 7, which
+gave 0.50% with 16 mW more power. Both figures are pessimistic, because
+each counts every register file at its Liberty power or more.
 
 7. Test
 =======
@@ -473,8 +545,8 @@ The tile has full scan with mux-D scan flip-flops (``SDFHx1`` to
 ``SDFHx4``) on 36 chains, each on its own pin pair and each within one
 clock domain. ``scan_en`` is 1 in shift, and both clocks then run at 10 ns
 (100 MHz). The chains below were walked on the placed netlists of both
-levels and shifted in the simulator by ``make check-scan-shift`` (run 05),
-which passes on all 36.
+levels and shifted in the simulator by ``make check-scan-shift``, which
+passes on all 36 (run 05, and again on the layouts of run 06).
 
 .. table:: Scan chains
 
@@ -501,38 +573,58 @@ resets must be held high while the chains shift.
 8. Known limits and open items
 ==============================
 
-The items below stand open. Items 1 to 7 have rows in ``signoff/pending``
-and items 13 and 14 stand in the design review, section 5. Items 8 and 9
-were found in the pin and supply data read for these notes.
+The items below stand open. Items 1 to 6 are misses of the sign-off
+command and of the project's own checks, and items 12 and 13 stand in the
+design review, section 5. Items 9 and 11 were found in the pin and supply
+data read for these notes.
 
 .. table:: Known limits and open items
 
    ===  ====================================  ==========================================  ==========================================
    No.  Item                                  Figure                                      Run
    ===  ====================================  ==========================================  ==========================================
-   1    flat timing across both levels        setup -49.1 ps at SS (``core_rst_n`` to     ``make check-flat-timing``, routed
-                                              ``u_port7``'s synchronizer), -37.3 ps       layouts with both SPEF (run 05)
-                                              (``scan_in[15]``); hold -1.0 ps func,
-                                              -3.1 ps shift at FF (``scan_out[34]``)
-   2    clock skew across both levels         124.0 ps at SS against 44.4 ps              ``make check-clock-skew`` (run 05)
-   3    static IR drop of the top             16.3% VDD, 12.3% VSS against 2.1%           run 05, run 1 (2cc3e5b)
-   4    partition port budgets                1,046 of 9,694 pins over, least -128.8 ps   ``make check-port-budgets`` (run 05)
-   5    slew                                  10 pins over 320 ps at SS, worst 354.5 ps   run 05, run 2 (7f7e282)
-                                              (``rebuffer917/A``)
-   6    constraint audits (sdc, exceptions,   not run: time-out after 60 minutes          run 05, run 2 (7f7e282)
-        clocks, constrained)
-   7    partition GDS in the top's run        not judged by the partition's own run       run 05, run 2; run 03, run 7
-                                              when the top ran; run 7 judged it later
-   8    row bus pins for west-east abutment   outputs 0.096 um above the inputs on both   routed DEF of run 05 (section 2.4)
-                                              edges, so outputs face outputs
-   9    bump columns for abutted tiles        tile pitch 381.024 um is not a multiple     ``signoff/bannock_xbar.toml``, DEF
-                                              of 25 um, so a bump grid common to a row
-                                              of tiles misses the straps of most
-   10   power at SS, FF and in shift          not run; TT func only                       run 03, run 6; run 05, run 2
-   11   register file power                   about 6.2 mW an instance from its Liberty   kit Liberty view; run 03, run 6
+   1    flat timing across both levels        hold -0.6 ps at FF in func and shift,       ``make check-own FLAT_STAGE=final`` with
+                                              from the flit register of ``u_port2``       both SPEF at e357cf2, layouts of run 06
+                                              (bit 142) into a crossbar output            (36916a2, 85d00e1)
+                                              register; setup +6.0 ps at SS
+   2    clock groups across both levels       at SS 1,054 of 2,772 spine, 338 of 2,048    the same run
+                                              crossbar output, 139 of 59,128 partition
+                                              and 70 of 128 register file clock pins
+                                              outside their plan; at FF 739, 256, 0
+                                              and 30
+   3    partition port budgets                1,410 of 9,730 pins over their inside       the same run
+                                              share, least -91.3 ps
+                                              (``u_port1/xb_flit[85]``); 4,390 over
+                                              their outside share
+   4    slew                                  51 pins over 320 ps after the routed ECO    flow's report, run 06 (36916a2)
+                                              in the flow's report, worst 503.3 ps
+                                              (``rebuffer2356/A``)
+   5    partition power and IR drop           not measured, because the sign-off          run 06, partition runs 8 to 10
+                                              command stops on the locked limit
+                                              ``macro_mw.fakeregfile_128x64 = 0.0``
+                                              (tool)
+   6    tile levels check                     fails while the partition's own run         run 06
+                                              cannot pass (item 5)
+   7    thin setup margin                     tile +5.0 ps at SS after the routed ECO,    flow's report, run 06 (36916a2); item 1
+                                              +6.0 ps read flat
+   8    power at SS, FF and in shift          not run; TT func only                       run 03, run 6; run 05, run 2
+   9    bump placement for a row of tiles     a pad wider than 6.25 um covers a strap     ``signoff/bannock_xbar.toml``, routed DEF
+                                              of its rail wherever it stands, but the     of run 06; drop of run 06
+                                              drop was judged for the modelled array
+                                              only, not for other placements of it
+                                              against the tile
+   10   register file power                   about 6.2 mW an instance from its Liberty   kit Liberty view; run 03, run 6
                                               view against 2 mW specified; power and IR
                                               figures are pessimistic estimates
-   12   thin setup margin                     +9.3 ps tile, +1.2 ps partition at SS       run 05, run 2; run 03, run 6
-   13   permutation change at one seed        47 of 48 seeds pass (design review W1)      bench ``permutation`` (83bc533)
-   14   surviving mutants in the allocator    four (design review W2)                     mutant check (83bc533)
+   11   link pins on a shared west-east edge  port ``P + 4`` of one tile faces port       ``pins/bannock_xbar.pins``, routed DEF of
+                                              ``P`` of the next, outputs against          run 06 (section 2.4)
+                                              outputs, so abutted tiles would short
+                                              them and a row needs a channel
+   12   permutation change                    100% at seeds 1 to 48 with the second       bench ``permutation`` (7541021)
+                                              window opening after 200 cycles (202 at
+                                              seed 38, design review W1)
+   13   surviving mutants in the allocator    six in the tile's mutant check; five        mutant check (run 05, run 2);
+                                              killed by ``make test-allocator``, the      ``make test-allocator``;
+                                              sixth proved harmless at the ports          ``make prove-allocator-queue``
+                                              (design review W2)
    ===  ====================================  ==========================================  ==========================================
