@@ -48,8 +48,10 @@ runs are named by their ``+test`` argument in ``design.json``.
         the required start of 53%                                     53%                                                 (``utilization.start``)
    R1   SRAM inputs need about 50 ps of hold at FF, about   Risk      Room for five buffers an input is left beside the   not yet measured: hold repair comes
         3,500 buffers a partition                                     SRAM pins                                           with the clock tree
-   R2   The top's 2.1% share of IR drop at about 2 W/mm2    Risk      Bump sources on M9 no more than 50 um apart on      not yet run: ``ir`` of the whole
-        holds only with bumps close together                          each rail in the sign-off configuration             sign-off
+   R2   The top's 2.1% share of IR drop at about 2 W/mm2    Risk      Bump sources on M9 no more than 50 um apart on      run 05: 16.3% at 3.4 W/mm2; run 06
+        holds only with bumps close together                          each rail in the sign-off configuration; M8 and     run 3: 1.27% VDD, 1.30% VSS
+                                                                      M9 at 2 um every 6.25 um a rail, partition pins
+                                                                      in 18 um shapes (plan, section 6)
    ===  ==================================================  ========  ==================================================  ====================================
 
 2. Second review

@@ -41,6 +41,15 @@ partitions.
    05 X11     83bc533+   tile        route, ECO        +1.2      0         +0.4       0             n/a   114,746
    05 flow    557f3e4    tile        GDS               +2.5      0         +4.2       0             n/a   114,889
    05 run 2   7f7e282    tile        sign-off          +9.3      0         +2.5       0             0     n/a
+   06 run 8   26fc017    partition   sign-off          +1.2      0         +9.0       0             0     7,758
+   06 run 10  d4e563b    partition   GDS, sign-off     +28.0     0         +9.2       0             0     7,741
+   06 A       b43e005    tile        global route      -250.9    -8,543    n/a        226 edges     n/a   n/a
+   06 B       b43e005+   tile        global route      -192.9    -11,001   n/a        298 edges     n/a   n/a
+   06 C       b43e005    tile        route             -164.2    -10,773   +1.4       0             n/a   n/a
+   06 T2      877e866+   tile        global route      -75.0     -1,281    n/a        84 edges      n/a   n/a
+   06 T5      b43e005+   tile        global route      -203.8    -12,678   n/a        210 edges     n/a   n/a
+   06 F1      36916a2+   tile        global route      -168.9    -6,088    n/a        2,281 edges   n/a   n/a
+   06 F2      36916a2    tile        route, ECO, GDS   +5.0      0         +0.3       0             n/a   114,814
    =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
@@ -48,6 +57,7 @@ The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
 ``03-partition-signoff.rst`` (the partition's route, GDS and whole sign-off),
 ``04-tile-route.rst`` (detailed routing of the tile) and
 ``05-tile-signoff.rst`` (the tile after the allocator fix, to GDS and its
-whole sign-off). Figures of the tile's runs in 05 are the flow's own reports;
+whole sign-off) and ``06-tile-closure.rst`` (the tile's grid for its drop
+share, the slew and timing runs, and the whole runs on the new lock). Figures of the tile's runs in 05 are the flow's own reports;
 the sign-off figures are in that record. A plus after a commit marks
 settings given on the command line in a scratch folder.
