@@ -522,16 +522,19 @@ sign-off's ``ir`` check, with ideal sources at the bumps of section 6.1.
    Level      VDD              VSS              Limit   Run
    =========  ===============  ===============  ======  ================================================
    partition  0.50% (3.49 mV)  0.48% (3.33 mV)  0.8%    run 03, run 7, register files at 8.19 mW
+   top        1.27% (8.87 mV)  1.30% (9.10 mV)  2.1%    run 06, run 3, the tile routed on its grid,
+                                                        partitions at 61.792 mW
    top        1.08% (7.55 mV)  1.08% (7.56 mV)  2.1%    run 06, routed tile of run 05 with the grid
                                                         rebuilt, partitions at 61.792 mW
    =========  ===============  ===============  ======  ================================================
 
-The top's figure was taken before the tile was routed again, on the
-routed tile of run 05 with its grid rebuilt. That grid had M8 and M9 as in
-section 6.1, the M7 straps over the partitions four times as dense, and
-the partition pins in 18 um shapes. Its worst nodes on both rails are
-clock buffers in the spine. The grid of run 05 had dropped 16.3% on VDD
-(run 05, run 1).
+The tile's own figure (run 06, run 3) is worst at ``rebuffer12995`` beside
+the spine's east edge. The second top figure was taken before the tile was
+routed again, on the routed tile of run 05 with its grid rebuilt. That grid
+had M8 and M9 as in section 6.1, the M7 straps over the partitions four
+times as dense, and the partition pins in 18 um shapes. Its worst nodes on
+both rails are clock buffers in the spine. The grid of run 05 had dropped
+16.3% on VDD (run 05, run 1).
 
 The partition's own drop has not been measured since the lock change
 (section 6.2). Its grid is unchanged in metal since run 03, run 7, which
@@ -573,7 +576,7 @@ resets must be held high while the chains shift.
 8. Known limits and open items
 ==============================
 
-The items below stand open. Items 1 to 6 are misses of the sign-off
+The items below stand open. Items 1 to 6 and 14 are misses of the sign-off
 command and of the project's own checks, and items 12 and 13 stand in the
 design review, section 5. Items 9 and 11 were found in the pin and supply
 data read for these notes.
@@ -596,9 +599,9 @@ data read for these notes.
                                               share, least -91.3 ps
                                               (``u_port1/xb_flit[85]``); 4,390 over
                                               their outside share
-   4    slew                                  51 pins over 320 ps after the routed ECO    flow's report, run 06 (36916a2)
-                                              in the flow's report, worst 503.3 ps
-                                              (``rebuffer2356/A``)
+   4    slew                                  45 pins over 320 ps at SS, worst 470.8 ps   run 06, run 3 (36916a2)
+                                              (``rebuffer2356/A``); 51 in the flow's
+                                              report
    5    partition power and IR drop           not measured, because the sign-off          run 06, partition runs 8 to 10
                                               command stops on the locked limit
                                               ``macro_mw.fakeregfile_128x64 = 0.0``
@@ -627,4 +630,8 @@ data read for these notes.
                                               killed by ``make test-allocator``, the      ``make test-allocator``;
                                               sixth proved harmless at the ports          ``make prove-allocator-queue``
                                               (design review W2)
+   14   tile timing audits                    sdc, exceptions, clocks and constrained     run 06, run 3
+                                              not judged: the audit at func and SS
+                                              searches each of 4,819 ports in turn and
+                                              needs about three hours
    ===  ====================================  ==========================================  ==========================================
