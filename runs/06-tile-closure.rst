@@ -134,6 +134,7 @@ stopped at the end of the session.
    OPEN  electrical   7 of 13 items passed, 2139 s
            fail slew/func/SS: 45 pins over; worst rebuffer2356/A 0.4708 ns (at most 0.32)
    PASS  lvs          7 of 7 items passed, 2745 s
+   PASS  drc          3 of 3 items passed, 8487 s
    FAIL  ir           2 of 4 items passed, 3544 s
            fail pending/drop/VDD: nothing fails under the pending row bannock_xbar:ir:drop/VDD: remove the row
 
@@ -193,6 +194,6 @@ Not run
 ``make signoff`` from a clean checkout was not run in this session: the
 flows of both levels, the two whole runs and the own checks were run one by
 one on the build folder instead. The tile's run 3 was stopped before its
-audits, DRC, routing, levels and record checks ended, so it wrote no
+audits, routing, levels and record checks ended, so it wrote no
 figures to ``runs/signoff.csv``. The tile's hand-off views were not built
 again for F2's layout.
