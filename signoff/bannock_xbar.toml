@@ -6,9 +6,10 @@
 include = "signoff/bannock_xbar.limits.toml"
 design  = "design.json"
 
-# The tile's timing audit at func/SS had not finished after 60 minutes in
-# run 05 (run 2), so every tool's time-out is tripled.
-patience = 3
+# The timing audit searches from each of the tile's 4,819 ports twice, at
+# about 1.2 s a search on one thread, so it needs about 200 minutes (run 06).
+# Every tool's time-out is multiplied by five to cover it.
+patience = 5
 
 [files]
 synth = "build/syn/bannock_xbar/synth.v"
