@@ -13,6 +13,18 @@ GATESYN      ?= gatesyn
 EQCHECK      ?= eqcheck
 OPENROAD_EXE ?= laypnr
 
+# ------------------------------------------------------------------
+# Layout hooks
+# ------------------------------------------------------------------
+
+# Options and scripts of laypnr's own, which the flow's stages take
+# through these variables
+export CTS_ARGS           = -max_skew $(CTS_MAX_SKEW) -useful_skew 0
+export CTS_GATED_ARGS     = -no_tree_balance
+export REPAIR_DESIGN_ARGS = -case_ports
+export DETAIL_ROUTE_ARGS  = -droute_time_limit $(ROUTE_TIME_LIMIT)
+export ECO_REPAIR_TCL     = tools/eco_repair.tcl
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
