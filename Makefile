@@ -175,11 +175,15 @@ endef
 
 RUN = $(OPENROAD_EXE) -threads $(NUM_CORES) -no_splash -exit
 
+# Scripts that a stage sources, its hooks in tools/ among them, join its
+# hash too.
+STAGE_FILES_11_eco = $(ECO_REPAIR_TCL)
+
 # A fifth argument sets variables of that stage alone, and joins the hash.
 define stage_rules
 $(STAMPS)/$(1).hash: FORCE | $(2)
 	$$(call stamp,$(2) $(SDC_FILE) $(BLOCK_LEFS) $(BLOCK_LIBS) flow/open.tcl flow/checks.tcl $(3) \
-	  $(if $(5),$(POST_CTS_FILES)),flow/open.tcl $(3),$(5))
+	  $(STAGE_FILES_$(1)) $(if $(5),$(POST_CTS_FILES)),flow/open.tcl $(3) $(STAGE_FILES_$(1)),$(5))
 
 $(LEVEL_DIR)/$(1).odb: $(STAMPS)/$(1).hash
 	@mkdir -p $(LOGS) $(REPORTS_DIR)

@@ -23,7 +23,7 @@ proc check_result {name ok detail} {
 proc read_constraints {file} {
   tee -variable text -quiet [list read_sdc $file]
   puts -nonewline $text
-  set unmatched [regexp -all -line {(not found|does nothing)} $text]
+  set unmatched [regexp -all -line {(not found|does nothing|no valid objects)} $text]
   check_result sdc.objects [expr {$unmatched == 0}] \
     "$unmatched constraints in [file tail $file] name nothing"
 }

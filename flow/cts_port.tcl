@@ -40,10 +40,9 @@ estimate_parasitics -placement
 clock_tree_synthesis \
   -root_buf    $::env(CTS_ROOT_BUFFER) \
   -buf_list    $::env(CTS_BUFFERS) \
-  -max_skew    $::env(CTS_MAX_SKEW) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -useful_skew 0 \
-  -apply_ndr   none
+  -apply_ndr   none \
+  {*}$::env(CTS_ARGS)
 
 # ------------------------------------------------------------------
 # Register files on the register tree

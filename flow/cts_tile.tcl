@@ -130,15 +130,14 @@ set tree_nets [concat [lmap net $taps {$net getName}] ring_clk]
 
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
-foreach {nets balance} [list $gated_nets -no_tree_balance $tree_nets {}] {
+foreach {nets options} [list $gated_nets $::env(CTS_GATED_ARGS) $tree_nets {}] {
   clock_tree_synthesis \
     -clk_nets    $nets \
     -buf_list    $::env(CTS_BUFFERS) \
-    -max_skew    $::env(CTS_MAX_SKEW) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -useful_skew 0 \
     -apply_ndr   none \
-    {*}$balance
+    {*}$::env(CTS_ARGS) \
+    {*}$options
 }
 
 # ------------------------------------------------------------------

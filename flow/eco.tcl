@@ -10,7 +10,6 @@ set reports $::env(REPORTS_DIR)
 set_thread_count $::env(ROUTE_THREADS)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_extraction_rules_file $::env(RCX_RULES)
 
 # Ports under case analysis carry no slew in the timer, so the rounds
 # would leave their trees as the placement repair built them.  They are
@@ -31,13 +30,8 @@ if {[info exists ::env(ECO_MAX_SLEW)]} {
   set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 }
 
-# Each round repairs on extracted wires, routes the change and extracts
-# again; a round that loses is taken back.
-repair_routed_timing -rounds $::env(ECO_ROUNDS) \
-  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -repair_args {-skip_pin_swap} -design_args {-case_ports} \
-  -route_args [list -droute_end_iter 64 -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+# Routed repair rounds
+source $::env(ECO_REPAIR_TCL)
 
 foreach {port value} $held {
   set_case_analysis $value [get_ports $port]
@@ -48,5 +42,7 @@ check_supplies 1
 check_endpoints
 save_stage 11_eco
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::results/11_eco.spef
+read_spef $::results/11_eco.spef
 stage_summary 11

@@ -22,7 +22,7 @@ check_placement
 check_supplies 1
 check_endpoints
 
-detailed_route -check_only -output_drc $reports/12_drc.rpt
+drt::check_drc -output_file $reports/12_drc.rpt
 set markers [regexp -all {violation type} [exec cat $reports/12_drc.rpt]]
 puts "final: $markers router violations"
 

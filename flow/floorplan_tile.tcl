@@ -248,7 +248,7 @@ dict for {name registers} $groups {
   set data_pins [lmap inst $registers {
     set pin [$inst findITerm D]
     if {$pin eq "NULL"} continue
-    sta::db_to_sta_pin $pin
+    sta::find_pin [$pin getName]
   }]
   foreach cell [get_fanin -to $data_pins -only_cells -flat -trace_arcs timing] {
     set inst [sta::sta_to_db_inst $cell]

@@ -109,7 +109,7 @@ set design_options {}
 if {[setting REPAIR_SLEW_MARGIN] ne ""} { lappend design_options -slew_margin $::env(REPAIR_SLEW_MARGIN) }
 if {[setting REPAIR_CAP_MARGIN] ne ""}  { lappend design_options -cap_margin $::env(REPAIR_CAP_MARGIN) }
 if {[setting REPAIR_WIRE_LENGTH] ne ""} { lappend design_options -max_wire_length $::env(REPAIR_WIRE_LENGTH) }
-repair_design -case_ports {*}$design_options
+repair_design {*}$::env(REPAIR_DESIGN_ARGS) {*}$design_options
 
 # Setup, then hold, at both corners.  Hold keeps a margin for the
 # routed wires and for the parent level's view of the pins.

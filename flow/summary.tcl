@@ -8,11 +8,11 @@
 proc stage_summary {stage} {
   set reports $::env(REPORTS_DIR)
   set file [open $reports/${stage}_summary.rpt w]
-  foreach corner [sta::corners] {
-    set name [$corner name]
+  set names [expr {[llength $::corners] > 1 ? $::corners : "default"}]
+  foreach name $names {
     puts $file [format "%-4s setup wns %8.1f tns %10.1f   hold wns %8.1f tns %10.1f" $name \
-      [worst_slack -max -corner $name] [total_negative_slack -max -corner $name] \
-      [worst_slack -min -corner $name] [total_negative_slack -min -corner $name]]
+      [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
+      [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
   }
   close $file
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \

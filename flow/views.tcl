@@ -9,7 +9,9 @@ set name $::env(DESIGN_NAME)
 set view_dir $::env(VIEW_DIR)
 
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $view_dir/${name}_$::env(CORNER).spef
+read_spef $view_dir/${name}_$::env(CORNER).spef
 write_timing_model -library_name ${name}_$::env(CORNER) -cell_name $name \
   $view_dir/${name}_$::env(CORNER).lib
 

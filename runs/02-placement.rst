@@ -63,8 +63,9 @@ the middle channel meets them.
 
    6_func.rpt (tile, final)        worst slack max 79.7   worst slack min -8.4
    6_func.rpt (partition, final)   worst slack max 44.5   worst slack min -10.1
-   GRT-9012  6% of the die asks for more than detailed routing can fill,
-             up to 143% near (208.6, 210.9) um
+
+The global router found 6% of the die's area asking for more tracks than
+detailed routing can fill, up to 143% near (208.6, 210.9) um.
 
 Not checked
 -----------

@@ -109,13 +109,18 @@ The denser M7 over the partitions with the rows cut beside them cost
 the spine (slew margins, wire limits, buffers at the partition outputs)
 crowded its tracks. C routed at -164.2 ps with a TNS of -10.8 ns, and its
 ECO started with 45,291 router markers and was stopped. F2 routed at
--77.5 ps with 49 slew pins, and its ECO kept two of five rounds:
+-77.5 ps with 49 slew pins, and its ECO kept two of five rounds, as the
+table below shows.
 
-.. code-block:: text
+.. table:: F2's routed repair rounds, slow corner for setup, fast for hold
 
-   [INFO RCX-0910] Routed: setup slack -77.495, total -562.579, hold slack -1.957
-   [INFO RCX-0911] Round 2 kept: setup slack 5.524, total 0.000, hold slack 0.094
-   [INFO RCX-0911] Round 5 kept: setup slack 4.946, total 0.000, hold slack 0.276
+   ===============  ==========  ===========  =========
+   Step             WNS (ps)    TNS (ps)     Hold (ps)
+   ===============  ==========  ===========  =========
+   Routed           -77.5       -562.6       -2.0
+   Round 2, kept    +5.5        0.0          +0.1
+   Round 5, kept    +4.9        0.0          +0.3
+   ===============  ==========  ===========  =========
 
 F2's settings are the flow's (36916a2). After its ECO the flow reports
 setup +5.0 ps at SS and hold +0.3 ps at FF, with 0 router violations and
