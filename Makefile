@@ -177,7 +177,7 @@ RUN = $(OPENROAD_EXE) -threads $(NUM_CORES) -no_splash -exit
 
 # Scripts that a stage sources, its hooks in tools/ among them, join its
 # hash too.
-STAGE_FILES_11_eco = $(ECO_REPAIR_TCL)
+STAGE_FILES_11_eco = flow/slew_repair.tcl $(ECO_REPAIR_TCL)
 
 # A fifth argument sets variables of that stage alone, and joins the hash.
 define stage_rules

@@ -127,3 +127,10 @@ export ROUTE_TIME_LIMIT     = 3600
 export ECO_ROUNDS           = 3
 export ECO_SETUP_MARGIN     = 0
 export ECO_HOLD_MARGIN      = 0
+# Spine nets of 120 to 140 um over the slew limit after the rounds are
+# mended one by one (plan, section 5.3).  The target lies 30 ps under
+# the cells' 320 ps limit.
+export ECO_SLEW_ROUNDS      = 2
+export ECO_SLEW_TARGET      = 290
+export ECO_SLEW_STRONG_DRIVE = 6
+export ECO_SLEW_FREE_PORTS  = $(SCAN_ENABLE)

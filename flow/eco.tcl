@@ -30,6 +30,13 @@ if {[info exists ::env(ECO_MAX_SLEW)]} {
   set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 }
 
+# Long wires over the slew limit
+# They are mended ahead of the rounds, which then repair the timing
+# that the new repeaters and routes leave.
+if {$::env(ECO_SLEW_ROUNDS) > 0} {
+  source flow/slew_repair.tcl
+}
+
 # Routed repair rounds
 source $::env(ECO_REPAIR_TCL)
 

@@ -106,3 +106,4 @@ export ECO_MAX_SLEW         = 256
 # The scan enable's tree is timed free of its case analysis; an INVx1 on
 # it drove 12 pins at 0.42 ns where the held net showed 50 ps.
 export ECO_FREE_PORTS       = $(SCAN_ENABLE)
+export ECO_SLEW_ROUNDS      = 0
