@@ -52,16 +52,7 @@ set dbu [$block getDefUnits]
 set limit $::env(ECO_SLEW_TARGET)
 set strong $::env(ECO_SLEW_STRONG_DRIVE)
 
-# Ports under case analysis carry no slew, so they are set free here.
-set held {}
-foreach port [expr {[info exists ::env(ECO_SLEW_FREE_PORTS)] ? $::env(ECO_SLEW_FREE_PORTS) : ""}] {
-  sta::redirect_string_begin
-  report_constant [get_ports $port]
-  if {[regexp {case=(\S+)} [sta::redirect_string_end] -> value]} {
-    lappend held $port $value
-    unset_case_analysis [get_ports $port]
-  }
-}
+set slew_held [free_ports [expr {[info exists ::env(ECO_SLEW_FREE_PORTS)] ? $::env(ECO_SLEW_FREE_PORTS) : ""}]]
 
 set touched {}
 set added 0
@@ -159,9 +150,7 @@ extract_for_timing
 set nets [slew_violations $limit]
 puts "slew repair: $resized drivers sized up, $added repeaters, [llength $nets] nets left over $limit ps"
 
-foreach {port value} $held {
-  set_case_analysis $value [get_ports $port]
-}
+hold_ports $slew_held
 
 # The constraints set no limit of their own, so the cells' limits hold
 # again once this one lies far above them.
