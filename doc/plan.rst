@@ -310,17 +310,38 @@ both levels must be routed again with the new constraints.
 5.3 Slew and load
 -----------------
 
-Sign-off holds every pin to the cells' 320 ps slew limit at SS. After the
-routed ECO of run 05 ten pins of the top missed it, worst 354.5 ps at
-``rebuffer917/A`` at the end of a 190 um spine net driven by a ``BUFx2``.
+Sign-off holds every pin to the cells' 320 ps slew limit at SS. In the
+tile the limit is set by the spine's long vertical nets. After routing
+and the routed repair rounds of run 06, 45 pins missed it at sign-off,
+each at the far end of a spine wire of 120 to 140 um. Most of these
+wires are driven by a ``BUFx6f`` to ``BUFx12f``, so the wire's
+resistance, not the driver, sets the slew, and a larger driver gains
+little.
+
 Three ways of meeting the limit in placement repair were tried on the
 tile (run 06): a fifth of the slew and capacitance limits kept in hand
 with wires cut at 120 um, the same with a ``BUFx4f`` beside each of the
 2,168 partition spine-edge outputs, and wires cut at 150 um alone. Each
 put between 600 and 5,300 buffers into the spine, whose tracks are sized
 for its wires alone, and global routing then read 70 to 180 ps worse than
-without them. Placement repair therefore works to the plain limits, and
-the routed ECO repairs the last slew misses on extracted wires.
+without them. Placement repair therefore works to the plain limits.
+
+The ECO stage mends the remaining nets one at a time, ahead of its
+routed repair rounds. Each net over 290 ps is handled as follows:
+
+- A buffer or inverter weaker than x6 is sized up to x6.
+- A stronger driver gets a ``BUFx6f`` repeater halfway to its far loads,
+  which are those more than half the net's longest driver-to-load
+  distance away.
+
+Only the new and resized cells move, and only their nets are routed
+again, so the spine's other wires keep their tracks. A wire's own delay
+and slew grow with the square of its length, so each half of a split
+wire has about a quarter of them. The target of 290 ps lies 30 ps under
+the limit, which covers the difference between the flow's extraction and
+sign-off's (503.3 ps against 470.8 ps at the worst pin in run 06). The
+routed repair rounds then repair the setup and hold that the repeaters
+and new routes leave.
 
 6. Power
 ========
