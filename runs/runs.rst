@@ -50,6 +50,9 @@ partitions.
    06 T5      b43e005+   tile        global route      -203.8    -12,678   n/a        210 edges     n/a   n/a
    06 F1      36916a2+   tile        global route      -168.9    -6,088    n/a        2,281 edges   n/a   n/a
    06 F2      36916a2    tile        route, ECO, GDS   +5.0      0         +0.3       0             n/a   114,814
+   07 S1      d60df5a    tile        route, ECO, GDS   +2.4      0         +0.6       0             n/a   114,823
+   07 S2      201337a    tile        route, ECO, GDS   +2.6      0         +3.5       0             n/a   114,804
+   07 X1      7df64f7    tile        route, ECO, GDS   -76.6     -462      -0.8       0             n/a   114,780
    =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
@@ -57,7 +60,9 @@ The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
 ``03-partition-signoff.rst`` (the partition's route, GDS and whole sign-off),
 ``04-tile-route.rst`` (detailed routing of the tile) and
 ``05-tile-signoff.rst`` (the tile after the allocator fix, to GDS and its
-whole sign-off) and ``06-tile-closure.rst`` (the tile's grid for its drop
-share, the slew and timing runs, and the whole runs on the new lock). Figures of the tile's runs in 05 are the flow's own reports;
+whole sign-off), ``06-tile-closure.rst`` (the tile's grid for its drop
+share, the slew and timing runs, and the whole runs on the new lock) and
+``07-slew-and-audits.rst`` (the tile's slew repair, the layout hooks and
+the tile's whole run with its timing audits). Figures of the tile's runs in 05 are the flow's own reports;
 the sign-off figures are in that record. A plus after a commit marks
 settings given on the command line in a scratch folder.
