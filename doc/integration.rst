@@ -149,7 +149,7 @@ The link ports of the shared edge face each other in the same way, port
 ``P + 4`` of the west tile against port ``P`` of the east tile, outputs
 against outputs and inputs against inputs. Abutted tiles would short
 those pins, so a row of tiles needs a channel between them for its links
-(section 8, item 11), across which every row bus bit runs straight on
+(section 8, item 9), across which every row bus bit runs straight on
 its own track.
 
 3. Clocks
@@ -193,7 +193,7 @@ sit 93 ps after the top's other registers and the partitions' registers
 49 ps after them. ``make check-clock-skew`` judges every group across both
 levels against its planned insertion delay, within 5% of the period
 (plan, section 4.3). On the routed layouts of run 06 part of every
-``core_clk`` group falls outside its window at SS (section 8, item 2).
+``core_clk`` group falls outside its window at SS (section 8, item 1).
 
 3.2 What the chip must deliver
 ------------------------------
@@ -310,9 +310,10 @@ only in shift, and in func they keep 100 ps outside so that every chain end
 stays timed.
 
 The tile was placed and routed again in run 06 (36916a2) with the grid of
-section 6.1. After its routed ECO the flow reports +5.0 ps of setup at SS
-and +0.3 ps of hold at FF, and read flat with the partition the same layout
-gives +6.0 ps of setup at SS and -0.6 ps of hold at FF (section 8, item 1).
+section 6.1, and its last slew misses were repaired in run 07. On the
+layout of run 07 the sign-off gives +27.7 ps of setup at SS and +2.7 ps of
+hold at FF, and read flat with the partition the same layout gives
++3.6 ps of setup at SS and +2.8 ps of hold at FF (section 8, item 5).
 
 5.2 Partition budgets
 ---------------------
@@ -465,7 +466,7 @@ With a strap of each rail every 6.25 um, a pad wider than 6.25 um covers a
 strap of its rail wherever it stands, so a bump array common to a row of
 tiles no longer needs to repeat at the tile's pitch of 381.024 um. The
 drop figures of section 6.3 hold for the array as modelled only (section
-8, item 9).
+8, item 7).
 
 6.2 Power
 ---------
@@ -576,62 +577,58 @@ resets must be held high while the chains shift.
 8. Known limits and open items
 ==============================
 
-The items below stand open. Items 1 to 6 and 14 are misses of the sign-off
-command and of the project's own checks, and items 12 and 13 stand in the
-design review, section 5. Items 9 and 11 were found in the pin and supply
-data read for these notes.
+The items below stand open. Items 1 to 4 and 12 are misses of the
+sign-off command and of the project's own checks, and items 10 and 11
+stand in the design review, section 5. Items 7 and 9 were found in the
+pin and supply data read for these notes.
 
 .. table:: Known limits and open items
 
    ===  ====================================  ==========================================  ==========================================
    No.  Item                                  Figure                                      Run
    ===  ====================================  ==========================================  ==========================================
-   1    flat timing across both levels        hold -0.6 ps at FF in func and shift,       ``make check-own FLAT_STAGE=final`` with
-                                              from the flit register of ``u_port2``       both SPEF at e357cf2, layouts of run 06
-                                              (bit 142) into a crossbar output            (36916a2, 85d00e1)
-                                              register; setup +6.0 ps at SS
-   2    clock groups across both levels       at SS 1,054 of 2,772 spine, 338 of 2,048    the same run
-                                              crossbar output, 139 of 59,128 partition
-                                              and 70 of 128 register file clock pins
-                                              outside their plan; at FF 739, 256, 0
-                                              and 30
-   3    partition port budgets                1,410 of 9,730 pins over their inside       the same run
-                                              share, least -91.3 ps
-                                              (``u_port1/xb_flit[85]``); 4,390 over
+   1    clock groups across both levels       at SS 1,033 of 2,772 spine, 341 of 2,048    ``make check-own FLAT_STAGE=final`` with
+                                              crossbar output, 140 of 59,128 partition    both SPEF, layouts of run 07
+                                              and 69 of 128 register file clock pins
+                                              outside their plan; at FF 747, 256, 0
+                                              and 28
+   2    partition port budgets                1,410 of 9,730 pins over their inside       the same run
+                                              share, least -91.0 ps
+                                              (``u_port1/xb_flit[85]``); 4,386 over
                                               their outside share
-   4    slew                                  45 pins over 320 ps at SS, worst 470.8 ps   run 06, run 3 (36916a2)
-                                              (``rebuffer2356/A``); 51 in the flow's
-                                              report
-   5    partition power and IR drop           not measured, because the sign-off          run 06, partition runs 8 to 10
+   3    partition power and IR drop           not measured, because the sign-off          run 06, partition runs 8 to 10; run 07
                                               command stops on the locked limit
                                               ``macro_mw.fakeregfile_128x64 = 0.0``
                                               (tool)
-   6    tile levels check                     fails while the partition's own run         run 06
-                                              cannot pass (item 5)
-   7    thin setup margin                     tile +5.0 ps at SS after the routed ECO,    flow's report, run 06 (36916a2); item 1
-                                              +6.0 ps read flat
-   8    power at SS, FF and in shift          not run; TT func only                       run 03, run 6; run 05, run 2
-   9    bump placement for a row of tiles     a pad wider than 6.25 um covers a strap     ``signoff/bannock_xbar.toml``, routed DEF
+   4    tile levels check                     fails while the partition's own run         run 06
+                                              cannot pass (item 3)
+   5    thin setup margin                     tile +2.6 ps at SS after the routed ECO,    flow's report and ``make check-own``,
+                                              +3.6 ps read flat, +27.7 ps at sign-off     run 07
+   6    power at SS, FF and in shift          not run; TT func only                       run 03, run 6; run 05, run 2
+   7    bump placement for a row of tiles     a pad wider than 6.25 um covers a strap     ``signoff/bannock_xbar.toml``, routed DEF
                                               of its rail wherever it stands, but the     of run 06; drop of run 06
                                               drop was judged for the modelled array
                                               only, not for other placements of it
                                               against the tile
-   10   register file power                   about 6.2 mW an instance from its Liberty   kit Liberty view; run 03, run 6
+   8    register file power                   about 6.2 mW an instance from its Liberty   kit Liberty view; run 03, run 6
                                               view against 2 mW specified; power and IR
                                               figures are pessimistic estimates
-   11   link pins on a shared west-east edge  port ``P + 4`` of one tile faces port       ``pins/bannock_xbar.pins``, routed DEF of
+   9    link pins on a shared west-east edge  port ``P + 4`` of one tile faces port       ``pins/bannock_xbar.pins``, routed DEF of
                                               ``P`` of the next, outputs against          run 06 (section 2.4)
                                               outputs, so abutted tiles would short
                                               them and a row needs a channel
-   12   permutation change                    100% at seeds 1 to 48 with the second       bench ``permutation`` (7541021)
+   10   permutation change                    100% at seeds 1 to 48 with the second       bench ``permutation`` (7541021)
                                               window opening after 200 cycles (202 at
                                               seed 38, design review W1)
-   13   surviving mutants in the allocator    six in the tile's mutant check; five        mutant check (run 05, run 2);
+   11   surviving mutants in the allocator    six in the tile's mutant check; five        mutant check (run 05, run 2);
                                               killed by ``make test-allocator``, the      ``make test-allocator``;
                                               sixth proved harmless at the ports          ``make prove-allocator-queue``
                                               (design review W2)
-   14   tile timing audits                    sdc, exceptions, clocks and constrained     run 06, run 3
-                                              not judged: the audit at func and SS
-                                              searches each of 4,819 ports in turn and
-                                              needs about three hours
+   12   tile timing audits                    sdc and constrained pass; clocks fails on   run 07, whole run 4 (feb7421)
+                                              62.5 ps of port register skew at SS
+                                              (44.4 ps allowed), at spine scan chain
+                                              ends; exceptions finds four crossing
+                                              exceptions that match no path, whose
+                                              removal left the tile 76.6 ps short of
+                                              setup after its ECO (run 07, X1)
    ===  ====================================  ==========================================  ==========================================
