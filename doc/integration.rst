@@ -284,28 +284,28 @@ first rising edge at which the reset is sampled high.
 The tile is signed off with the port delays below (plan, section 5.1),
 counted from the reference arrivals of section 3.2. Every input is driven by
 a ``BUFx4`` and every output drives 10 fF. The worst slacks are those of the
-sign-off run 05, run 2, which times the top against the partitions' timing
-views. A path into a partition there ends at the partition pin, and the
+sign-off's slack check on the layout of run 07 (S2, 201337a), which times
+the top against the partitions' timing views. A path into a partition there ends at the partition pin, and the
 partition's share is judged by the budgets of section 5.2.
 
-.. table:: Tile port delays and worst slack of run 05, run 2 (ps)
+.. table:: Tile port delays and worst slack of run 07, S2 (ps)
 
    ===================  ========  ==========  ============  ===========  ==========  ==========
    Ports                Clock     Max delay   Setup SS      Setup FF     Hold SS     Hold FF
    ===================  ========  ==========  ============  ===========  ==========  ==========
-   link inputs          core      400         +70.2         +235.9       +44.0       +5.0
-   link outputs         core      400         +70.8         +268.0       +185.8      +81.9
-   row inputs           core      450         +135.9        +257.4       +44.3       +13.3
-   row outputs          core      450         +58.8         +206.1       +190.4      +98.2
-   ring inputs          ring      2,000       +1,549.1      +1,766.2     +33.0       +5.4
-   ring outputs         ring      2,000       +1,691.6      +1,832.0     +211.5      +106.2
-   scan inputs, func    core      100         +26.9         +311.2       +65.2       +24.2
-   scan outputs, func   core      100         +144.2        +417.5       +81.3       +31.3
-   scan, shift          core      5,000       +4,238.0      +4,522.3     +65.2       +24.2
+   link inputs          core      400         +76.8         +252.8       +40.2       +6.7
+   link outputs         core      400         +123.7        +293.7       +168.8      +71.7
+   row inputs           core      450         +111.4        +243.3       +66.3       +24.7
+   row outputs          core      450         +84.2         +224.5       +171.4      +85.6
+   ring inputs          ring      2,000       +1,573.1      +1,780.2     +29.5       +3.6
+   ring outputs         ring      2,000       +1,675.3      +1,820.1     +215.7      +111.2
+   scan inputs, func    core      100         +97.7         +367.0       +48.5       +9.6
+   scan outputs, func   core      100         +186.2        +446.5       +160.1      +78.6
+   scan, shift          core      5,000       +4,299.3      +4,578.1     +48.5       +9.6
    ===================  ========  ==========  ============  ===========  ==========  ==========
 
 Every minimum delay is 0. The worst internal paths of the same run have
-+9.3 ps of setup at SS and +2.5 ps of hold at FF. The scan ports carry data
++27.7 ps of setup at SS and +2.7 ps of hold at FF. The scan ports carry data
 only in shift, and in func they keep 100 ps outside so that every chain end
 stays timed.
 
