@@ -182,7 +182,14 @@ so the three ``tool:`` rows stay.
    OPEN  power        0 of 1 items passed, 1172 s
            error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
 
-5. Not run
+5. Landing checks
+=================
+
+``.ci/run`` on a clean clone of 8fabf71 with an empty HOME passed 13 of 13
+steps in 1,308 s, among them the partition through placement with the new
+layout scripts and the early sign-off of both levels.
+
+6. Not run
 ==========
 
 No whole run was made on the layout of section 1, and no run judged the
