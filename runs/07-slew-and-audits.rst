@@ -170,12 +170,19 @@ electrical (the 45 slew pins of F2, repaired in section 1) and levels
    07 run 4     +27.7       +0.6        45          2 of 4 pass  FAIL (clocks, exceptions)
    ===========  ==========  ==========  ==========  ===========  =======================
 
-4. Partition power and IR drop
-==============================
+4. Partition
+============
 
 ``signoff run signoff/xbar_port.toml --only power`` was run again with the
 locked ``macro_mw.fakeregfile_128x64 = 0.0``. The command stops as before,
 so the three ``tool:`` rows stay.
+
+The partition's whole run 11 (4692b65) ran on the partition as built again
+in section 2, as the first step of ``make signoff``, whose recipe runs
+even under ``make -n`` because it calls make itself. The tile's run that
+followed was stopped. The partition's verdict is SIGNOFF OPEN: 26 checks
+pass, with setup +28.0 ps at SS and hold +9.2 ps at FF, and power and IR
+drop stop on the locked limit above. Its figures were not recorded.
 
 .. code-block:: text
 
