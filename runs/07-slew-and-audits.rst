@@ -151,9 +151,10 @@ The port skew check takes the tile's registers on port paths, which at
 this level are the spine's scan chain ends and ``link_up_q[2]``. Three
 chain ends are crossbar output registers, which plan section 4.3 clocks
 late (507.7 to 515.2 ps at SS), and one is a row stage register at
-402.3 ps, against a mean of 464.7 ps. The chains' ends must be moved to
-registers of the spine's planned group when the chains are stitched
-again. Both items stand in ``signoff/pending``.
+402.3 ps, against a mean of 464.7 ps. The mean also counts the
+partitions' clock pins, whose planned insertion (456 ps) lies 46 ps after
+the spine's, so moving the chain ends off the offset registers may not be
+enough alone. Both items stand in ``signoff/pending``.
 
 DRC passed on 328 windows, and so did routing, goals, LVS, IR drop (1.27%
 on VDD and 1.30% on VSS, as in run 3) and every other check but
