@@ -15,6 +15,10 @@ import tomllib
 
 VARIABLE = re.compile(r'^set\s+(\w+)\s+(.*)$')
 DELAY = re.compile(r'^set_(input|output)_delay\s+\{\*\}\$(\w+)\s+-(max|min)\s+([\d.]+)\s+(.*)$')
+# A delay from the clock's source, for a port under a bound that
+# ignores clock latency
+SOURCE_DELAY = re.compile(r'^set_(input|output)_delay\s+-clock\s+(\w+)\s+-(max|min)\s+([\d.]+)\s+(.*)$')
+BOUND = re.compile(r'^set_max_delay\s+\$?(\S+)\s.*-ignore_clock_latency\s.*-from\s+(\[get_ports\s+.*\])\s*$')
 PORTS = re.compile(r'^\[get_ports\s+(?:\{([^}]*)\}|(\S+?))\]$')
 
 
@@ -34,6 +38,7 @@ def read_delays(path):
     periods = {}
     uncertainty = 0.0
     delays = {}
+    bounds = {}
     loads = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -48,8 +53,20 @@ def read_delays(path):
                 key = (ports_of(target, variables, path, number), direction, clock_match.group(1))
                 delays.setdefault(key, {})[side] = float(value)
                 continue
+            match = SOURCE_DELAY.match(line)
+            if match:
+                direction, clock, side, value, target = match.groups()
+                key = (ports_of(target, variables, path, number), direction, clock)
+                delays.setdefault(key, {})[side] = float(value)
+                continue
             if line.startswith(('set_input_delay', 'set_output_delay')):
                 raise SystemExit(f'{path}:{number}: port delay not understood: {line}')
+            match = BOUND.match(line)
+            if match:
+                value = variables.get(match.group(1), match.group(1))
+                for port in ports_of(match.group(2), variables, path, number).split():
+                    bounds[port] = float(value)
+                continue
             match = re.match(r'^set_load\s+([\d.]+)\s+(.*)$', line)
             if match:
                 target = match.group(2).strip()
@@ -74,17 +91,26 @@ def read_delays(path):
                 variables[match.group(1)] = match.group(2).strip()
     if not delays:
         raise SystemExit(f'{path}: no port delays')
-    return periods, uncertainty, delays, loads
+    return periods, uncertainty, delays, bounds, loads
 
 
 def delay_table(path):
-    periods, uncertainty, delays, loads = read_delays(path)
+    periods, uncertainty, delays, bounds, loads = read_delays(path)
     lines = [f'{"dir":<6}  {"clock":<8}  {"outside":>7}  {"min":>5}  {"inside":>7}  ports']
     for (ports, direction, clock), sides in delays.items():
         if 'max' not in sides or 'min' not in sides:
             raise SystemExit(f'{path}: {ports} lacks a maximum or a minimum delay')
-        inside = periods[clock] - uncertainty - sides['max']
-        lines.append(f'{direction:<6}  {clock:<8}  {sides["max"]:>7.0f}  '
+        # A port under a bound that ignores clock latency keeps the bound
+        # less the delay outside, counted from the clock's source.
+        bound = {bounds[port] for port in ports.split() if port in bounds}
+        if len(bound) > 1:
+            raise SystemExit(f'{path}: {ports} lie under different bounds')
+        if bound:
+            inside = bound.pop() - sides['max']
+            ports = f'{ports} (bound {inside + sides["max"]:g} ps from the clock source)'
+        else:
+            inside = periods[clock] - uncertainty - sides['max']
+        lines.append(f'{direction:<6}  {clock:<8}  {sides["max"]:>7.1f}  '
                      f'{sides["min"]:>5.0f}  {inside:>7.1f}  {ports}')
     clocks = ', '.join(f'{clock} {period:g} ps' for clock, period in periods.items())
     return clocks, uncertainty, lines + [''] + loads
