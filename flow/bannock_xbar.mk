@@ -73,6 +73,10 @@ export SCAN_OUT             = scan_out
 export SYNC_FIRST_STAGE     = *.first$$*
 export SCAN_BITS            = 32 33 34 35
 
+# Crossbar output registers are clocked late by plan, so no chain starts
+# or ends on one.
+export SCAN_OFFSET_FLOPS    = *u_crossbar.g_output*flit_held*
+
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------

@@ -356,10 +356,7 @@ proc domain_of {inst} {
   return [expr {$net eq "NULL" ? "" : [clock_root $net]}]
 }
 
-# First stage of a synchronizer, by the wrapper's register name
-proc first_stage {inst} {
-  return [string match $::env(SYNC_FIRST_STAGE) [$inst getName]]
-}
+source flow/scan_rules.tcl
 
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -402,6 +399,7 @@ foreach bit $::env(SCAN_BITS) {
   set net [$in getNet]
   set domains {}
   set length 0
+  set first ""
   set last ""
   set ended 0
   while {$length <= $scan_flops} {
@@ -412,6 +410,7 @@ foreach bit $::env(SCAN_BITS) {
     }
     if {$next eq ""} break
     incr length
+    if {$first eq ""} { set first $next }
     set last $next
     set domain [domain_of $next]
     if {[lsearch -exact $domains $domain] < 0} { lappend domains $domain }
@@ -424,6 +423,8 @@ foreach bit $::env(SCAN_BITS) {
   check scan.domain [expr {[llength $domains] == 1}] "chain $bit in $domains"
   if {$last ne ""} {
     check scan.tail [expr {![first_stage $last]}] "chain $bit ends on [$last getName]"
+    check scan.ends [expr {![offset_clock $first] && ![offset_clock $last]}] \
+      "chain $bit runs from [$first getName] to [$last getName]"
   }
 }
 check scan.count [expr {$chain_count == [llength $::env(SCAN_BITS)]}] \

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source flow/open.tcl
+source flow/scan_rules.tcl
 
 set block [ord::get_db_block]
 
@@ -46,17 +47,6 @@ foreach inst [$block getInsts] {
   set clock_net [[$inst findITerm CLK] getNet]
   dict set domain $inst [expr {$clock_net eq "NULL" ? "" : [clock_root $clock_net]}]
   lappend flops $inst
-}
-
-# ------------------------------------------------------------------
-# Synchronizer first stages
-# ------------------------------------------------------------------
-
-# No chain ends on the first stage of a synchronizer, because its
-# output would reach the scan port through a crossing.  The wrapper's
-# first stage keeps its register name through synthesis.
-proc first_stage {inst} {
-  return [string match $::env(SYNC_FIRST_STAGE) [$inst getName]]
 }
 
 # ------------------------------------------------------------------
@@ -176,9 +166,15 @@ proc remove_dead_drivers {net} {
 foreach bit $chain_bits chain $chains {
   lassign $chain clock members
 
-  # The chain may not end on a synchronizer's first stage.
-  for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
-    if {![first_stage [lindex $members $last]]} break
+  # Chain ends
+  for {set first 0} {$first < [llength $members]} {incr first} {
+    if {![offset_clock [lindex $members $first]]} break
+  }
+  set head [lindex $members $first]
+  set members [concat [list $head] [lreplace $members $first $first]]
+  for {set last [expr {[llength $members] - 1}]} {$last > 0} {incr last -1} {
+    set inst [lindex $members $last]
+    if {![first_stage $inst] && ![offset_clock $inst]} break
   }
   set tail [lindex $members $last]
   set members [concat [lreplace $members $last $last] [list $tail]]
@@ -206,8 +202,8 @@ foreach bit $chain_bits chain $chains {
     remove_dead_drivers $old
   }
   $out connect $previous
-  puts [format "scan_stitch: chain %d  %-9s %5d flops  ends on %s" \
-    $bit $clock [llength $members] [$tail getName]]
+  puts [format "scan_stitch: chain %d  %-9s %5d flops  starts on %s  ends on %s" \
+    $bit $clock [llength $members] [$head getName] [$tail getName]]
 }
 
 check_endpoints

@@ -54,6 +54,7 @@ export SCAN_ENABLE          = scan_en
 export SCAN_IN              = scan_in
 export SCAN_OUT             = scan_out
 export SYNC_FIRST_STAGE     = *.first$$*
+export SCAN_OFFSET_FLOPS    =
 export SCAN_BITS            = 0 1 2 3
 
 # Chains 0 to 2 take the core_clk flops in strips of equal count from
