@@ -19,9 +19,11 @@ if {!$clock_tree} {
 
 # Every register and register file clock pin falls in one group: the
 # crossbar output registers (SKEW_OFFSET_PATTERNS, clocked late on
-# purpose), the partitions' register files, the partitions' other
-# registers, and the spine's registers.  SKEW_PLAN_<corner> gives the
-# planned insertion of each group as "clock group ps" triples, and a
+# purpose), the spine's scan chain ends (whose clock nets match
+# SKEW_CHAIN_END_NETS, also clocked late on purpose), the partitions'
+# register files, the partitions' other registers, and the spine's
+# registers.  SKEW_PLAN_<corner> gives the planned insertion of each
+# group as "clock group ps" triples, and a
 # group without one fails.  Each pin's rising edge, midway between early
 # and late, must lie within a window of SKEW_LIMIT_PCT of the period
 # centred on the planned value.
@@ -29,7 +31,8 @@ set limit_pct       $::env(SKEW_LIMIT_PCT)
 set offset_patterns [expr {[info exists ::env(SKEW_OFFSET_PATTERNS)] ? $::env(SKEW_OFFSET_PATTERNS) : ""}]
 set plan_name       SKEW_PLAN_$::env(CORNER)
 set plan            [expr {[info exists ::env($plan_name)] ? $::env($plan_name) : ""}]
-set groups          {spine crossbar partition register_file}
+set chain_end_nets  [expr {[info exists ::env(SKEW_CHAIN_END_NETS)] ? $::env(SKEW_CHAIN_END_NETS) : ""}]
+set groups          {spine crossbar chain_end partition register_file}
 
 proc group_of {pin} {
   set name [get_full_name $pin]
@@ -37,6 +40,10 @@ proc group_of {pin} {
     if {[string match $pattern $name]} { return crossbar }
   }
   if {[string match u_port*/* $name]} { return partition }
+  set net [get_nets -quiet -of_objects $pin]
+  foreach pattern $::chain_end_nets {
+    if {$net ne "" && [string match $pattern [get_full_name $net]]} { return chain_end }
+  }
   return spine
 }
 

@@ -183,12 +183,32 @@ south, and ``core_clk`` at the middle of the north edge.
 The top's tree is built by clock tree synthesis with a 20 ps skew target.
 It reaches the spine's registers and the partitions' clock pins, and counts
 each partition pin with the insertion delay of the partition's timing view,
-so that the partitions' registers stand level with the spine's. Two groups
+so that the partitions' registers stand level with the spine's. Three groups
 are then moved later on purpose. Four ``BUFx2`` stages ahead of each
 crossbar output's data gate clock its 256 output registers late, because
 their inputs come from up to the tile's height away. Two stages ahead of
 each partition's clock pin move the partitions' registers towards the mean
-that the tile's port budgets count from.
+that the tile's port budgets count from. The third group, the spine's scan
+chain ends, follows from the port skew check.
+
+The sign-off's port skew check counts every register on a tile port path
+against one mean, at every corner, within 5% of the period (44.4 ps). At
+the tile those registers are the partitions' clock pins, counted with their
+views' insertion, and the first and last flops of the spine's scan chains.
+The mean is dominated by the partitions' registers, so a chain end clocked
+like any other spine register stands about 46 ps before it, and a crossbar
+output register about 47 ps after it. Two rules follow:
+
+- No chain starts or ends on a crossbar output register
+  (``SCAN_OFFSET_FLOPS``). The stitcher moves the first and last other flop
+  of each chain to its ends, and ``make check-floorplan`` fails a chain that
+  still starts or ends on one.
+- The first and last flops of each ``core_clk`` chain of the spine hang
+  behind two ``BUFx2`` stages of their own, the same as the partitions'
+  clock pins (``SCAN_END_LATE_CLOCK``), so that they stand level with the
+  partitions' registers.
+
+The ``ring_clk`` chain of the spine keeps its ends on the ring tree.
 
 The planned insertion delay of each group is given below at SS and FF. It
 follows from the top's latency to the spine's registers (the mean of the
@@ -200,18 +220,21 @@ clock, 23.2 ps at SS and 12.7 ps at FF on the same layout.
    ==============================  =======  ==========================================  ========  ========
    Group                           Sinks    Clock path                                  SS (ps)   FF (ps)
    ==============================  =======  ==========================================  ========  ========
-   spine registers                 2,772    top's tree                                  410       262
+   spine registers                 2,766    top's tree                                  410       262
    crossbar output registers       2,048    top's tree, 4 ``BUFx2``, data gate          503       313
+   spine scan chain ends           6        top's tree, 2 ``BUFx2``                     456       288
    partition registers             59,128   top's tree, 2 ``BUFx2``, partition's tree   456       288
    register file clock pins        128      as the partition registers                  456       288
    ``ring_clk`` registers          506      ring tree of both levels                    280       175
    ==============================  =======  ==========================================  ========  ========
 
 The crossbar output registers are the flops named
-``u_spine.u_crossbar.g_output*flit_held*``, and the register file clock pins
-are ``rclk`` and ``wclk`` of every ``fakeregfile_128x64``. Every clock pin's
-rising edge, taken midway between its early and late arrival, must lie in a
-window of 5% of the period centred on its group's planned value, that is
+``u_spine.u_crossbar.g_output*flit_held*``, the scan chain ends are the
+registers whose clock net is named ``chain_end_late_*``, and the register
+file clock pins are ``rclk`` and ``wclk`` of every ``fakeregfile_128x64``.
+Every clock pin's rising edge, taken midway between its early and late
+arrival, must lie in a window of 5% of the period centred on its group's
+planned value, that is
 within 22.2 ps for ``core_clk`` and 100 ps for ``ring_clk``. The skew inside
 a group is then at most 5% of the period, and the offsets between groups
 are the planned ones, which the paths that cross between them are timed

@@ -110,6 +110,10 @@ export CROSSBAR_CLOCK_BUFFERS  = 4
 export PARTITION_CLOCK_BUFFERS = 2
 export CROSSBAR_CLOCK_BUFFER   = BUFx2_ASAP7_75t_R
 
+# The core_clk scan chains' first and last flops are the spine's port
+# registers, clocked behind the same stages as the partitions' pins.
+export SCAN_END_LATE_CLOCK     = core_clk
+
 # ------------------------------------------------------------------
 # Repair and routing
 # ------------------------------------------------------------------

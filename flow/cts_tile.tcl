@@ -177,11 +177,54 @@ for {set port 0} {$port < 8} {incr port} {
     lappend partition_cells [get_full_name $buffer]
   }
 }
-foreach name [concat $late_cells $partition_cells] {
+# At the tile, the registers on port paths are the partitions' clock
+# pins and the first and last flops of the spine's scan chains.  The
+# sign-off's port skew counts them all against one mean, and the
+# partitions' registers stand two stages after the spine's.  The ends of
+# each core_clk chain therefore hang behind the same stages as the
+# partitions' clock pins, so that every port register of the tile is
+# clocked at the partitions' planned insertion.
+
+# The clock pin of the register behind a chain's port, through the
+# buffers and inverters that may stand between them.
+proc chain_end_clock {port direction} {
+  set net [get_nets -of_objects $port]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set pins [get_pins -quiet -of_objects $net -filter "direction == $direction"]
+    foreach pin $pins {
+      set clock [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+      if {[llength $clock] == 1} { return $clock }
+    }
+    if {[llength $pins] != 1} break
+    set through [expr {$direction eq "input" ? "output" : "input"}]
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pins] \
+      -filter "direction == $through"]]
+  }
+  error "cts: no register behind port [get_full_name $port]"
+}
+
+set end_cells {}
+foreach bit $::env(SCAN_BITS) {
+  set ends [list first [chain_end_clock [get_ports "$::env(SCAN_IN)\[$bit\]"] input] \
+                 last  [chain_end_clock [get_ports "$::env(SCAN_OUT)\[$bit\]"] output]]
+  foreach {side pin} $ends {
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {$clocks ne $::env(SCAN_END_LATE_CLOCK)} continue
+    for {set stage 0} {$stage < $::env(PARTITION_CLOCK_BUFFERS)} {incr stage} {
+      set buffer [insert_buffer -buffer_cell $::env(CROSSBAR_CLOCK_BUFFER) -load_pins $pin \
+        -buffer_name chain_end_late_${bit}_${side}_$stage -net_name chain_end_late_${bit}_${side}_$stage]
+      lappend end_cells [get_full_name $buffer]
+    }
+    puts "cts: chain $bit $side register [get_full_name $pin] clocked with the partitions"
+  }
+}
+
+foreach name [concat $late_cells $partition_cells $end_cells] {
   set_dont_touch [get_cells $name]
 }
 puts "cts: [llength $late_cells] buffers ahead of the crossbar output gates,\
-  [llength $partition_cells] ahead of the partitions' clock pins"
+  [llength $partition_cells] ahead of the partitions' clock pins,\
+  [llength $end_cells] ahead of the scan chain ends"
 
 # ------------------------------------------------------------------
 # Legalize and save
