@@ -125,11 +125,14 @@ BUDGET_SDC     ?= constraints/xbar_port.func.sdc
 SKEW_LIMIT_PCT ?= 5
 # Registers that the tile's tree clocks late on purpose (flow/cts_tile.tcl)
 SKEW_OFFSET_PATTERNS ?= u_spine.u_crossbar.g_output*flit_held*
+# Clock nets of the spine's scan chain ends, which the tile's tree also
+# clocks late on purpose (flow/cts_tile.tcl)
+SKEW_CHAIN_END_NETS ?= chain_end_late_*
 # Planned insertion delay of each register group (ps), from the plan's
 # clock insertion table
-SKEW_PLAN_WC ?= core_clk spine 410 core_clk crossbar 503 core_clk partition 456 core_clk register_file 456 \
+SKEW_PLAN_WC ?= core_clk spine 410 core_clk crossbar 503 core_clk chain_end 456 core_clk partition 456 core_clk register_file 456 \
                 ring_clk spine 280 ring_clk partition 280
-SKEW_PLAN_BC ?= core_clk spine 262 core_clk crossbar 313 core_clk partition 288 core_clk register_file 288 \
+SKEW_PLAN_BC ?= core_clk spine 262 core_clk crossbar 313 core_clk chain_end 288 core_clk partition 288 core_clk register_file 288 \
                 ring_clk spine 175 ring_clk partition 175
 
 flat_top_spef  = $(or $(FLAT_TOP_SPEF),$(FLAT_DIR)/bannock_xbar.spef)
@@ -188,7 +191,7 @@ check-clock-skew: flat-parasitics
 	@start=$$(date +%s); status=0; log=$(FLAT_DIR)/clock_skew.log; \
 	for corner in WC BC; do \
 	  $(call flat_session,checks/clock_skew.tcl,$$corner,func,SKEW_LIMIT_PCT=$(SKEW_LIMIT_PCT) \
-	    SKEW_OFFSET_PATTERNS='$(SKEW_OFFSET_PATTERNS)' SKEW_PLAN_WC='$(SKEW_PLAN_WC)' SKEW_PLAN_BC='$(SKEW_PLAN_BC)') \
+	    SKEW_OFFSET_PATTERNS='$(SKEW_OFFSET_PATTERNS)' SKEW_CHAIN_END_NETS='$(SKEW_CHAIN_END_NETS)' SKEW_PLAN_WC='$(SKEW_PLAN_WC)' SKEW_PLAN_BC='$(SKEW_PLAN_BC)') \
 	    > $$log.$$corner 2>&1 || status=1; \
 	  grep -h '^clock skew' $$log.$$corner | sed "s/^/$$corner /" || status=1; \
 	  grep -q '^clock skew: PASS' $$log.$$corner || status=1; \
@@ -257,4 +260,6 @@ check-own-cases: check-scan-shift flat-parasitics
 	$(call flat_case,flat_unknown,^flat: FAIL. partition command .set_disable_timing); \
 	$(call expect_failure,skew_plan,$(MAKE) --no-print-directory check-clock-skew $(case_spef) FLAT_DIR=$(CASES_DIR)/skew_plan \
 	  SKEW_PLAN_WC="$$(echo '$(SKEW_PLAN_WC)' | sed -f tests/cases/checks_skew_plan.sed)",^WC clock skew: FAIL core_clk +crossbar ); \
+	$(call expect_failure,skew_chain_end,$(MAKE) --no-print-directory check-clock-skew $(case_spef) FLAT_DIR=$(CASES_DIR)/skew_chain_end \
+	  SKEW_PLAN_WC="$$(echo '$(SKEW_PLAN_WC)' | sed -f tests/cases/checks_skew_chain_end.sed)",^WC clock skew: FAIL core_clk +chain_end ); \
 	exit $$status
