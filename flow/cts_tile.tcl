@@ -189,7 +189,7 @@ for {set port 0} {$port < 8} {incr port} {
 # buffers and inverters that may stand between them.
 proc chain_end_clock {port direction} {
   set net [get_nets -of_objects $port]
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set pins [get_pins -quiet -of_objects $net -filter "direction == $direction"]
     foreach pin $pins {
       set clock [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
@@ -215,6 +215,18 @@ foreach bit $::env(SCAN_BITS) {
         -buffer_name chain_end_late_${bit}_${side}_$stage -net_name chain_end_late_${bit}_${side}_$stage]
       lappend end_cells [get_full_name $buffer]
     }
+    # A chain's scan input counts its hold from the port registers'
+    # mean, which its first flop is now clocked after.  The same stages
+    # on the scan input keep that hold as it was: the flat run of the
+    # tile built without them (X4) missed it by 6.3 ps at FF.
+    if {$side eq "first"} {
+      set scan_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == SI"]
+      for {set stage 0} {$stage < $::env(PARTITION_CLOCK_BUFFERS)} {incr stage} {
+        set buffer [insert_buffer -buffer_cell $::env(CROSSBAR_CLOCK_BUFFER) -load_pins $scan_pin \
+          -buffer_name chain_start_hold_${bit}_$stage -net_name chain_start_hold_${bit}_$stage]
+        lappend end_cells [get_full_name $buffer]
+      }
+    }
     puts "cts: chain $bit $side register [get_full_name $pin] clocked with the partitions"
   }
 }
@@ -224,7 +236,7 @@ foreach name [concat $late_cells $partition_cells $end_cells] {
 }
 puts "cts: [llength $late_cells] buffers ahead of the crossbar output gates,\
   [llength $partition_cells] ahead of the partitions' clock pins,\
-  [llength $end_cells] ahead of the scan chain ends"
+  [llength $end_cells] at the scan chain ends"
 
 # ------------------------------------------------------------------
 # Legalize and save
