@@ -105,16 +105,13 @@ set_output_delay {*}$ring -min   0 [get_ports $ring_scan_outputs]
 # Crossings
 # ------------------------------------------------------------------
 
-# The ring nodes and the ring stop hold each value in the sending
-# domain while its flag crosses a two-flop synchronizer.  A bound of one
-# core period keeps the held bits ahead of the flag on either side.
-set_max_delay $core_period -comment "ring request fields held while the request flag crosses" -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Same bound for the acknowledge side, core to ring
+# The sending side holds each value while its flag crosses a two-flop
+# synchronizer.  A bound of one core period keeps the held bits ahead of
+# the flag.  At this level only core_clk to ring_clk paths cross, since
+# the ring nodes' crossings into core_clk lie inside the partitions.
 set_max_delay $core_period -comment "core response fields held while the acknowledge crosses" -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # The two clocks have no phase relation, so hold between them is void.
-set_false_path -hold -comment "asynchronous clocks have no hold relation" -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# No hold relation in the other direction either
 set_false_path -hold -comment "asynchronous clocks have no hold relation" -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # ------------------------------------------------------------------

@@ -104,14 +104,12 @@ set_output_delay {*}$ring -min    0 [get_ports $ring_scan_outputs]
 
 # Shift moves no data between the domains, and the chains stay within
 # one domain each.  A bound of one shift period keeps the crossing paths
-# timed without tying the two clock trees together.
-set_max_delay $core_period -comment "ring request fields held while the request flag crosses" -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Same bound for the acknowledge side, core to ring
+# timed without tying the two clock trees together.  At this level only
+# core_clk to ring_clk paths cross, since the ring nodes' crossings into
+# core_clk lie inside the partitions.
 set_max_delay $core_period -comment "core response fields held while the acknowledge crosses" -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # The two clocks have no phase relation, so hold between them is void.
-set_false_path -hold -comment "asynchronous clocks have no hold relation" -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# No hold relation in the other direction either
 set_false_path -hold -comment "asynchronous clocks have no hold relation" -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # ------------------------------------------------------------------
