@@ -206,7 +206,9 @@ output register about 47 ps after it. Two rules follow:
 - The first and last flops of each ``core_clk`` chain of the spine hang
   behind two ``BUFx2`` stages of their own, the same as the partitions'
   clock pins (``SCAN_END_LATE_CLOCK``), so that they stand level with the
-  partitions' registers.
+  partitions' registers. A chain start's scan input passes two more such
+  stages, so that its hold from the tile's scan pin, which counts from the
+  mean, stays as it was.
 
 The ``ring_clk`` chain of the spine keeps its ends on the ring tree.
 
