@@ -23,7 +23,9 @@ and their behaviour are given in the interface specification.
 The block is handed over as GDS, LEF, Liberty at the slow, typical and fast
 corners, netlist, SPEF and SDC of each mode (``make views``, gathered with
 the partition's by ``make handoff``). The tile is not signed off. Its open
-items, each with its figure and run, are listed in section 8. Figures that
+items, each with its figure and run, are listed in section 8. These notes
+describe release 1.0 (commit c1c724e, run 08); section 9 lists what the
+later commits change, which no whole sign-off run has judged yet. Figures that
 touch a register file rest on the register file's typical-only timing and
 power views and are estimates.
 
@@ -311,8 +313,8 @@ stays timed.
 
 The tile was placed and routed again in run 06 (36916a2) with the grid of
 section 6.1, and its last slew misses were repaired in run 07. On the
-layout of run 07 the sign-off gives +27.7 ps of setup at SS and +2.7 ps of
-hold at FF, and read flat with the partition the same layout gives
+layout of run 07, rebuilt for the release (run 08), the sign-off gives
++27.7 ps of setup at SS and +2.7 ps of hold at FF, and read flat with the partition the same layout gives
 +3.6 ps of setup at SS and +2.8 ps of hold at FF (section 8, item 5).
 
 5.2 Partition budgets
@@ -523,14 +525,16 @@ sign-off's ``ir`` check, with ideal sources at the bumps of section 6.1.
    Level      VDD              VSS              Limit   Run
    =========  ===============  ===============  ======  ================================================
    partition  0.50% (3.49 mV)  0.48% (3.33 mV)  0.8%    run 03, run 7, register files at 8.19 mW
+   top        1.27% (8.92 mV)  1.31% (9.17 mV)  2.1%    run 08, the release layout, partitions at
+                                                        61.792 mW
    top        1.27% (8.87 mV)  1.30% (9.10 mV)  2.1%    run 06, run 3, the tile routed on its grid,
                                                         partitions at 61.792 mW
    top        1.08% (7.55 mV)  1.08% (7.56 mV)  2.1%    run 06, routed tile of run 05 with the grid
                                                         rebuilt, partitions at 61.792 mW
    =========  ===============  ===============  ======  ================================================
 
-The tile's own figure (run 06, run 3) is worst at ``rebuffer12995`` beside
-the spine's east edge. The second top figure was taken before the tile was
+The release's figure (run 08) and the tile's own figure of run 06, run 3,
+are worst at ``rebuffer12995`` on VDD, beside the spine's east edge. The second top figure was taken before the tile was
 routed again, on the routed tile of run 05 with its grid rebuilt. That grid
 had M8 and M9 as in section 6.1, the M7 straps over the partitions four
 times as dense, and the partition pins in 18 um shapes. Its worst nodes on
@@ -588,7 +592,7 @@ pin and supply data read for these notes.
    No.  Item                                  Figure                                      Run
    ===  ====================================  ==========================================  ==========================================
    1    clock groups across both levels       at SS 1,033 of 2,772 spine, 341 of 2,048    ``make check-own FLAT_STAGE=final`` with
-                                              crossbar output, 140 of 59,128 partition    both SPEF, layouts of run 07
+                                              crossbar output, 140 of 59,128 partition    both SPEF, layouts of run 07 and run 08
                                               and 69 of 128 register file clock pins
                                               outside their plan; at FF 747, 256, 0
                                               and 28
@@ -624,11 +628,35 @@ pin and supply data read for these notes.
                                               killed by ``make test-allocator``, the      ``make test-allocator``;
                                               sixth proved harmless at the ports          ``make prove-allocator-queue``
                                               (design review W2)
-   12   tile timing audits                    sdc and constrained pass; clocks fails on   run 07, whole run 4 (feb7421)
-                                              62.5 ps of port register skew at SS
-                                              (44.4 ps allowed), at spine scan chain
-                                              ends; exceptions finds four crossing
-                                              exceptions that match no path, whose
-                                              removal left the tile 76.6 ps short of
-                                              setup after its ECO (run 07, X1)
+   12   tile timing audits                    sdc and constrained pass; clocks fails on   run 08, the release's tile run
+                                              62.6 ps of port register skew at SS and     (9c9ca32); run 07, X1; run 09
+                                              45.3 ps at TT (44.4 ps allowed), at spine
+                                              scan chain ends; exceptions finds four
+                                              crossing exceptions that match no path,
+                                              whose removal left the tile 76.6 ps short
+                                              of setup after its ECO in run 07; both
+                                              are changed after the release (section 9)
    ===  ====================================  ==========================================  ==========================================
+
+9. Changes after release 1.0
+============================
+
+The commits after c1c724e change the tile's layout; the partition is the
+release's. ``make handoff`` at those commits packages the new tile. The
+changes were judged with the flow's own timing and ``make check-own``
+(run 09), not by a whole sign-off run.
+
+.. table:: Changes after release 1.0
+
+   ==========  ==============================================  ==============================================
+   Commit      Change                                          Effect for integration
+   ==========  ==============================================  ==============================================
+   d7f515e,    no spine scan chain starts or ends on a         tile chain lengths and pins unchanged; the
+   0877ded,    crossbar output register; the first and last    spine's scan chain ends are clocked two
+   2ccef44     flops of each spine ``core_clk`` chain and the  ``BUFx2`` stages late (plan, section 4.3)
+               chain start's scan input get two ``BUFx2``
+               stages
+   6b75a4e     the tile's ``ring_clk`` to ``core_clk`` bound   the tile's SDC holds only the ``core_clk`` to
+               and hold cut dropped in both modes              ``ring_clk`` crossing exceptions
+   ==========  ==============================================  ==============================================
+

@@ -53,6 +53,21 @@ partitions.
    07 S1      d60df5a    tile        route, ECO, GDS   +2.4      0         +0.6       0             n/a   114,823
    07 S2      201337a    tile        route, ECO, GDS   +2.6      0         +3.5       0             n/a   114,804
    07 X1      7df64f7    tile        route, ECO, GDS   -76.6     -462      -0.8       0             n/a   114,780
+   08 rel     9c9ca32    partition   GDS, sign-off     +28.0     0         +9.2       0             0     7,808
+   08 rel     9c9ca32    tile        GDS, sign-off     +27.7     0         +2.7       0             0     114,804
+   09 S3      d7f515e    tile        route, ECO, GDS   +1.5      0         +3.5       0             n/a   114,966
+   09 X3      d7f515e+   tile        route, ECO, GDS   +1.1      0         +4.4       0             n/a   114,987
+   09 S4      0877ded    tile        route, ECO, GDS   +0.6      0         +3.4       0             n/a   115,125
+   09 X4      0877ded+   tile        route, ECO, GDS   +1.7      0         +3.1       0             n/a   115,084
+   09 X5      0877ded+   tile        route, ECO, GDS   +0.6      0         +3.1       0             n/a   114,920
+   09 X6      6b75a4e    tile        route, ECO, GDS   +1.8      0         +3.3       0             n/a   115,086
+   09 P1      6b75a4e+   partition   GDS               -13.7     -1,672    +6.5       0             n/a   7,786
+   09 P2      6b75a4e+   partition   GDS               +2.9      0         +8.8       0             n/a   7,851
+   09 P2      6b75a4e+   tile        route, ECO, GDS   +2.1      0         +3.3       0             n/a   115,142
+   09 P4      6b75a4e+   partition   GDS, --only       +11.2     0         +7.7       0             n/a   7,958
+   09 P4      6b75a4e+   tile        route, ECO, GDS   +2.3      0         +4.3       0             n/a   115,234
+   09 P5      6b75a4e+   partition   GDS, --only       +17.8     0         +9.5       0             n/a   7,857
+   09 P5      6b75a4e+   tile        route, ECO, GDS   +19.2     0         +3.0       0             n/a   114,910
    =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
@@ -63,6 +78,11 @@ The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
 whole sign-off), ``06-tile-closure.rst`` (the tile's grid for its drop
 share, the slew and timing runs, and the whole runs on the new lock) and
 ``07-slew-and-audits.rst`` (the tile's slew repair, the layout hooks and
-the tile's whole run with its timing audits). Figures of the tile's runs in 05 are the flow's own reports;
-the sign-off figures are in that record. A plus after a commit marks
-settings given on the command line in a scratch folder.
+the tile's whole run with its timing audits), ``08-release.rst`` (release
+1.0 from one whole sign-off of a clean checkout) and ``09-chain-ends.rst``
+(the tile's port registers, crossing exceptions and the partition's output
+buffers). From run 08 on, area is the design area of the flow's final
+report. Figures of the tile's runs in 05 and of every run in 09 are the
+flow's own reports; the sign-off figures are in those records. A plus
+after a commit marks settings given on the command line or changes not
+committed, in a scratch folder.
