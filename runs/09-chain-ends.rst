@@ -173,7 +173,25 @@ P4 is the best of these layouts for the budgets. Keeping it needs the
 partition's die held at its frozen 144.720 um while the loads change its
 synthesis, which is the next step.
 
-4. Not run
+4. Sign-off checks on X6
+========================
+
+The sign-off's placement, electrical, slack and LVS checks were run on
+X6's layout alone (``signoff run signoff/bannock_xbar.toml --only
+electrical,slack,lvs,placement``, 1,506 s). All four pass: setup +11.4 ps
+at SS and hold +3.6 ps at FF in both modes, 0 pins over the slew limit at
+any corner (worst 296.8 ps at SS), LVS with no short or open. The hold on
+``scan_out[34]``, the last flop of a delayed chain, is +52.7 ps at FF.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 133 s
+   PASS  electrical   13 of 13 items passed, 1191 s
+   PASS  slack        42 of 42 items passed, 1192 s
+   PASS  lvs          7 of 7 items passed, 1506 s
+   SIGNOFF PARTIAL bannock_xbar (not signed off): 4 passed
+
+5. Not run
 ==========
 
 No whole sign-off run judged any layout of this run. The tile's
