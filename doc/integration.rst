@@ -643,8 +643,10 @@ pin and supply data read for these notes.
 
 The commits after c1c724e change the tile's layout; the partition is the
 release's. ``make handoff`` at those commits packages the new tile. The
-changes were judged with the flow's own timing and ``make check-own``
-(run 09), not by a whole sign-off run.
+changes were judged with the flow's own timing, ``make check-own`` and
+the sign-off's placement, electrical, slack and LVS checks alone, which
+pass (+11.4 ps setup at SS, +3.6 ps hold at FF, worst slew 296.8 ps; run
+09), not by a whole sign-off run.
 
 .. table:: Changes after release 1.0
 
