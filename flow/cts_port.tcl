@@ -99,6 +99,17 @@ proc leaf_net_near {root x y} {
   return $best
 }
 
+# The net that feeds the driver of a net, or the net itself at the port
+proc driver_input {net} {
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { return [$input getNet] }
+    }
+  }
+  return $net
+}
+
 set sram_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set sram_clock_nets [dict create]
 foreach entry $sram_pins {
@@ -106,14 +117,7 @@ foreach entry $sram_pins {
   set inst [$iterm getInst]
   if {![dict exists $sram_clock_nets [$inst getName]]} {
     lassign [centre [$iterm getBBox]] x y
-    set leaf [leaf_net_near [$block findNet $net_name] $x $y]
-    set parent $leaf
-    foreach driver [$leaf getITerms] {
-      if {![$driver isOutputSignal]} continue
-      foreach input [[$driver getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set parent [$input getNet] }
-      }
-    }
+    set parent [driver_input [leaf_net_near [$block findNet $net_name] $x $y]]
     set index [dict size $sram_clock_nets]
     set buffer [odb::dbInst_create $block $sram_master sram_clock_buffer_$index]
     set net [odb::dbNet_create $block sram_clock_$index]
@@ -128,6 +132,64 @@ foreach entry $sram_pins {
   $iterm connect [dict get $sram_clock_nets [$inst getName]]
 }
 global_connect
+
+# A register file's buffer takes about 44 ps into its pins' load, where
+# a leaf buffer takes 31 ps into its flops, so beside the leaf the
+# register files stood 26 ps after the flops (run 10).  Each buffer
+# moves up the tree to the net whose arrival, with the buffer's own
+# delay, lands closest to the mean of the flops.
+proc rising_edge {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+proc net_arrival {net} {
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [rising_edge [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    }
+  }
+  return 0.0
+}
+proc sram_edge {inst} {
+  set sum 0.0
+  foreach name $::clock_pins { set sum [expr {$sum + [rising_edge [get_pins [$inst getName]/$name]]}] }
+  expr {$sum / [llength $::clock_pins]}
+}
+
+estimate_parasitics -placement
+set flop_sum 0.0
+set flop_count 0
+foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM_MASTER)} continue
+  set flop_sum [expr {$flop_sum + [rising_edge $pin]}]
+  incr flop_count
+}
+set flop_mean [expr {$flop_sum / $flop_count}]
+
+dict for {name net} $sram_clock_nets {
+  set inst [$block findInst $name]
+  set buffer_input ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer_input [[$iterm getInst] findITerm A] }
+  }
+  set parent [$buffer_input getNet]
+  set delay [expr {[sram_edge $inst] - [net_arrival $parent]}]
+  set best $parent
+  set candidate $parent
+  while {[set upper [driver_input $candidate]] ne $candidate} {
+    set candidate $upper
+    set miss [expr {abs([net_arrival $candidate] + $delay - $flop_mean)}]
+    if {$miss < abs([net_arrival $best] + $delay - $flop_mean)} { set best $candidate }
+  }
+  if {$best ne $parent} {
+    $buffer_input disconnect
+    $buffer_input connect $best
+  }
+  puts [format "cts: %s from %s, %.1f ps through its buffer" $name [$best getName] $delay]
+}
+estimate_parasitics -placement
+dict for {name net} $sram_clock_nets {
+  puts [format "cts: %s clocked at %.1f ps, flops' mean %.1f ps" $name [sram_edge [$block findInst $name]] $flop_mean]
+}
 
 # ------------------------------------------------------------------
 # Legalize and save
