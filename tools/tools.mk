@@ -21,6 +21,7 @@ OPENROAD_EXE ?= laypnr
 # through these variables
 export CTS_ARGS           = -max_skew $(CTS_MAX_SKEW) -useful_skew 0
 export CTS_GATED_ARGS     = -no_tree_balance
+export CTS_TAP_ARGS       = -no_timing
 export REPAIR_DESIGN_ARGS = -case_ports
 export DETAIL_ROUTE_ARGS  = -droute_time_limit $(ROUTE_TIME_LIMIT)
 export ECO_REPAIR_TCL     = tools/eco_repair.tcl
