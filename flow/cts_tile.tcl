@@ -119,7 +119,9 @@ foreach name $trunk_cells {
 # gated tree was padded to the taps' latency and its registers ended
 # 250 ps late.  The partitions' pins count with the insertion delay of
 # their timing views, so each row's registers are balanced against the
-# partitions' own registers.
+# partitions' own registers.  The taps' trees are built without regard
+# to the data paths (CTS_TAP_ARGS): built with it, the tree clocked 230
+# allocator registers about 60 ps after the rest of the spine (run 10).
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -130,7 +132,7 @@ set tree_nets [concat [lmap net $taps {$net getName}] ring_clk]
 
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
-foreach {nets options} [list $gated_nets $::env(CTS_GATED_ARGS) $tree_nets {}] {
+foreach {nets options} [list $gated_nets $::env(CTS_GATED_ARGS) $tree_nets $::env(CTS_TAP_ARGS)] {
   clock_tree_synthesis \
     -clk_nets    $nets \
     -buf_list    $::env(CTS_BUFFERS) \
