@@ -121,10 +121,11 @@ export SCAN_END_LATE_CLOCK     = core_clk
 export SETUP_MARGIN         = 100
 export HOLD_MARGIN          = 5
 # Placement repair works to the plain limits.  Slew and capacitance
-# margins, a wire length limit and a buffer beside each partition output
-# (PARTITION_PIN_BUFFER) each crowded the spine and lost 70 to 180 ps at
-# global routing (plan, section 5.3), so none is set.
-export PARTITION_PIN_BUFFER  =
+# margins and a wire length limit each crowded the spine and lost 70 to
+# 180 ps at global routing (plan, section 5.3), so none is set.  Every
+# spine-edge partition output gets a buffer of its own beside the pin,
+# so that the top's wire counts outside the partition's budget.
+export PARTITION_PIN_BUFFER  = BUFx4f_ASAP7_75t_R
 export PARTITION_PIN_PATTERN = xb_*
 # With the 144.72 um partition, 0.15 leaves 3 gcell edges short at the
 # middle channel's mouths; at 0.10 the detailed route ends clean.
