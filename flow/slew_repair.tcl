@@ -70,7 +70,15 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
     if {$driver eq ""} continue
     set inst [sta::sta_to_db_inst [$driver instance]]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} $master -> kind drive vt]} continue
+
+    # A partition's output is driven by the port buffer inside it, and a
+    # buffer beside a partition pin keeps its size, so their nets get a
+    # repeater like a strong driver's.
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+      lassign [list BUF $strong R] kind drive vt
+    } elseif {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} $master -> kind drive vt]} {
+      continue
+    }
 
     # Weak driver
     if {$drive < $strong} {
@@ -110,7 +118,10 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
     incr added
     set buffer [insert_buffer -buffer_cell BUFx${strong}f_ASAP7_75t_$vt -load_pins $pins \
       -location [list $x $y] -buffer_name slew_buffer$added -net_name slew_net$added]
-    lappend changed $inst [sta::sta_to_db_inst $buffer]
+    lappend changed [sta::sta_to_db_inst $buffer]
+    if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+      lappend changed $inst
+    }
     puts [format "slew repair: [get_full_name $net] of %.0f um, %d of %d loads behind a repeater at %.1f %.1f" \
       [expr {double($far) / $dbu}] $count [llength $loads] $x $y]
   }
