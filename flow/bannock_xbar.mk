@@ -135,10 +135,9 @@ export ROUTE_THREADS        = 8
 export ROUTE_TIME_LIMIT     = 3600
 export ECO_ROUNDS           = 3
 export ECO_SETUP_MARGIN     = 0
-# Flat timing across both levels read hold 1 ps worse than the top's
-# own timing with the partition's views, at crossbar output registers
-# (run 07), so the rounds keep 3 ps in hand.
-export ECO_HOLD_MARGIN      = 3
+# The sign-off read hold 6 ps worse than the rounds on scan paths inside
+# the allocator (run 10, T4), so the rounds keep 10 ps in hand.
+export ECO_HOLD_MARGIN      = 10
 # Spine nets of 120 to 140 um over the slew limit after the rounds are
 # mended one by one (plan, section 5.3).  The target lies 30 ps under
 # the cells' 320 ps limit.
