@@ -68,6 +68,15 @@ partitions.
    09 P4      6b75a4e+   tile        route, ECO, GDS   +2.3      0         +4.3       0             n/a   115,234
    09 P5      6b75a4e+   partition   GDS, --only       +17.8     0         +9.5       0             n/a   7,857
    09 P5      6b75a4e+   tile        route, ECO, GDS   +19.2     0         +3.0       0             n/a   114,910
+   10 r10     f316c86    partition   GDS, sign-off     +28.0     0         +9.2       0             0     7,808
+   10 r10     f316c86    tile        GDS, sign-off     +11.4     0         +3.6       0             0     115,086
+   10 T1      e9c792e    partition   GDS, --only       +17.4     0         +9.8       0             n/a   7,766
+   10 T1      7dee10b    tile        global route      -128.3    -3,142    -10.4      n/a           n/a   114,777
+   10 T2      d6765da    tile        route, ECO, GDS   +1.5      0         +3.1       0             n/a   115,576
+   10 T3      d6765da+   tile        global route      -192.9    -2,580    -20.9      n/a           n/a   114,899
+   10 T4      a9099f0    tile        GDS, --only       +1.4      0         +3.1       0             n/a   115,577
+   10 T6      a9099f0+   tile        global route      -192.3    -4,623    -49.8      n/a           n/a   n/a
+   10 T7      047a9a8    tile        GDS, --only       +1.5      0         +10.1      0             n/a   115,617
    =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
@@ -79,10 +88,12 @@ whole sign-off), ``06-tile-closure.rst`` (the tile's grid for its drop
 share, the slew and timing runs, and the whole runs on the new lock) and
 ``07-slew-and-audits.rst`` (the tile's slew repair, the layout hooks and
 the tile's whole run with its timing audits), ``08-release.rst`` (release
-1.0 from one whole sign-off of a clean checkout) and ``09-chain-ends.rst``
+1.0 from one whole sign-off of a clean checkout), ``09-chain-ends.rst``
 (the tile's port registers, crossing exceptions and the partition's output
-buffers). From run 08 on, area is the design area of the flow's final
-report. Figures of the tile's runs in 05 and of every run in 09 are the
+buffers) and ``10-clock-tree-and-pin-buffers.rst`` (the whole run of
+f316c86, the clock trees of both levels and the partition pin buffers).
+From run 08 on, area is the design area of the flow's final report.
+Figures of the tile's runs in 05 and of every trial in 09 and 10 are the
 flow's own reports; the sign-off figures are in those records. A plus
 after a commit marks settings given on the command line or changes not
 committed, in a scratch folder.
