@@ -25,7 +25,8 @@ corners, netlist, SPEF and SDC of each mode (``make views``, gathered with
 the partition's by ``make handoff``). The tile is not signed off. Its open
 items, each with its figure and run, are listed in section 8. These notes
 describe release 1.0 (commit c1c724e, run 08); section 9 lists what the
-later commits change, which no whole sign-off run has judged yet. Figures that
+later commits change and which of them a whole sign-off run has judged
+(run 10). Figures that
 touch a register file rest on the register file's typical-only timing and
 power views and are estimates.
 
@@ -596,10 +597,13 @@ pin and supply data read for these notes.
                                               and 69 of 128 register file clock pins
                                               outside their plan; at FF 747, 256, 0
                                               and 28
+                                              (1,560 at SS and 277 at FF at 047a9a8,
+                                              run 10)
    2    partition port budgets                1,410 of 9,730 pins over their inside       the same run
                                               share, least -91.0 ps
                                               (``u_port1/xb_flit[85]``); 4,386 over
                                               their outside share
+                                              (10 pins, -25.5 ps at 047a9a8, run 10)
    3    partition power and IR drop           not measured, because the sign-off          run 06, partition runs 8 to 10; run 07
                                               command stops on the locked limit
                                               ``macro_mw.fakeregfile_128x64 = 0.0``
@@ -635,18 +639,22 @@ pin and supply data read for these notes.
                                               crossing exceptions that match no path,
                                               whose removal left the tile 76.6 ps short
                                               of setup after its ECO in run 07; both
-                                              are changed after the release (section 9)
+                                              are changed after the release (section 9),
+                                              and the whole run of f316c86 passes both,
+                                              with 28.1 ps of port skew at SS (run 10)
    ===  ====================================  ==========================================  ==========================================
 
 9. Changes after release 1.0
 ============================
 
-The commits after c1c724e change the tile's layout; the partition is the
-release's. ``make handoff`` at those commits packages the new tile. The
-changes were judged with the flow's own timing, ``make check-own`` and
-the sign-off's placement, electrical, slack and LVS checks alone, which
-pass (+11.4 ps setup at SS, +3.6 ps hold at FF, worst slew 296.8 ps; run
-09), not by a whole sign-off run.
+The commits up to f316c86 change the tile's layout only. Commit f316c86
+had a whole sign-off run of its own from a clean checkout (run 10). The
+commits after it, from e9c792e on, change the clock trees of both levels,
+put a buffer beside each spine-edge partition output and widen the tile's
+hold margin in its routed repair. They were judged with the flow's own
+timing, ``make check-own`` and the sign-off's checks named in run 10, not
+by a whole sign-off run. ``make handoff`` at those commits packages both
+levels as built by them.
 
 .. table:: Changes after release 1.0
 
@@ -660,5 +668,16 @@ pass (+11.4 ps setup at SS, +3.6 ps hold at FF, worst slew 296.8 ps; run
                stages
    6b75a4e     the tile's ``ring_clk`` to ``core_clk`` bound   the tile's SDC holds only the ``core_clk`` to
                and hold cut dropped in both modes              ``ring_clk`` crossing exceptions
+   e9c792e     each register file's clock buffer hangs on the  the partition's views change; its pins, LEF
+               tree net that brings it level with the          outline and constraints do not
+               partition's flip-flops
+   04530da,    the tile's tap trees are built without regard   the tile's clock arrivals change (plan,
+   7dee10b     to the data paths                               section 4.3)
+   d6765da     a ``BUFx4f`` beside every spine-edge            the top's wire counts outside the partition's
+               partition output                                budget (plan, section 5.2)
+   a9099f0     the routed ECO puts slew repeaters on nets      none
+               driven by partition pins and pin buffers
+   047a9a8     the tile's routed repair rounds keep 10 ps of   none
+               hold in hand
    ==========  ==============================================  ==============================================
 

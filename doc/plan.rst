@@ -183,7 +183,13 @@ south, and ``core_clk`` at the middle of the north edge.
 The top's tree is built by clock tree synthesis with a 20 ps skew target.
 It reaches the spine's registers and the partitions' clock pins, and counts
 each partition pin with the insertion delay of the partition's timing view,
-so that the partitions' registers stand level with the spine's. Three groups
+so that the partitions' registers stand level with the spine's. The trees
+under the four row taps are built without regard to the data paths, since
+a tree built for timing clocked 229 of the allocator's registers 50 to 60 ps
+after the rest of the spine (run 10). In each partition a register file's
+two clock pins hang on a buffer of their own, fed from the net of the
+partition's tree whose arrival brings them level with the partition's
+flip-flops. Three groups
 are then moved later on purpose. Four ``BUFx2`` stages ahead of each
 crossbar output's data gate clock its 256 output registers late, because
 their inputs come from up to the tile's height away. Two stages ahead of
@@ -299,7 +305,12 @@ sides share, so no split fits that layout, and the flits keep theirs. The
 partition's outputs assume the 4 fF of its own constraints, so the top must
 place the first buffer of every spine-edge net beside the partition pin. On
 run 05 the port buffer of ``u_port2/xb_flit[221]`` drove 29 fF of the top's
-wire and took 73 ps where 38 ps is usual.
+wire and took 73 ps where 38 ps is usual. The tile's placement repair therefore
+puts a ``BUFx4f`` beside each of the 2,168 spine-edge outputs
+(``PARTITION_PIN_BUFFER``). On the tile of run 10 (T4) 10 pins of
+``u_port2`` and ``u_port6`` still missed their inside share, by up to
+25.3 ps at ``u_port2/xb_flit[127]``, whose buffer stands 28.5 um from the
+pin where the mean is 10.2 um.
 
 The partition's link-edge outputs carry the tile's 10 fF load. Every scan
 chain end is timed on its own chain's clock. Chains 0 to 2 of each partition
@@ -349,7 +360,10 @@ with wires cut at 120 um, the same with a ``BUFx4f`` beside each of the
 2,168 partition spine-edge outputs, and wires cut at 150 um alone. Each
 put between 600 and 5,300 buffers into the spine, whose tracks are sized
 for its wires alone, and global routing then read 70 to 180 ps worse than
-without them. Placement repair therefore works to the plain limits.
+without them. Placement repair therefore works to the plain limits. The
+pin buffers alone, without the margins, cost nothing at global routing
+(run 10: -66.5 ps against -128.3 ps without them), and the tile keeps them
+for the budgets of section 5.2.
 
 The ECO stage mends the remaining nets one at a time, ahead of its
 routed repair rounds. Each net over 290 ps is handled as follows:
@@ -358,6 +372,8 @@ routed repair rounds. Each net over 290 ps is handled as follows:
 - A stronger driver gets a ``BUFx6f`` repeater halfway to its far loads,
   which are those more than half the net's longest driver-to-load
   distance away.
+- A net driven by a partition pin or by a kept buffer, such as a pin
+  buffer, gets the repeater too, since neither driver may change.
 
 Only the new and resized cells move, and only their nets are routed
 again, so the spine's other wires keep their tracks. A wire's own delay
