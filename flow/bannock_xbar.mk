@@ -119,6 +119,11 @@ export SCAN_END_LATE_CLOCK     = core_clk
 # ------------------------------------------------------------------
 
 export SETUP_MARGIN         = 100
+# Setup repair behind the tree takes out no buffers and makes no cell
+# smaller: on the placement estimate it removed 3,267 of the long wires'
+# buffers and sized 12,039 cells down, and global routing then read
+# -234 ps on BUFx2 chains at 150 to 275 ps of slew (runs/11).
+export REPAIR_SETUP_ARGS    = -skip_buffer_removal -skip_size_down
 export HOLD_MARGIN          = 5
 # Placement repair works to the plain limits.  Slew and capacitance
 # margins and a wire length limit each crowded the spine and lost 70 to
@@ -127,6 +132,12 @@ export HOLD_MARGIN          = 5
 # so that the top's wire counts outside the partition's budget.
 export PARTITION_PIN_BUFFER  = BUFx4f_ASAP7_75t_R
 export PARTITION_PIN_PATTERN = xb_*
+# The partition times its outputs with 4.0 fF on each.  On the routed
+# tile of 047a9a8 the pin's net took about 0.35 fF a micron of distance
+# to its buffer (2.8 fF at a mean 8.6 um in u_port0, 5.4 fF at 16.1 um in
+# u_port2), so a buffer within 10 um keeps the net and the buffer's input
+# under that load.
+export PARTITION_PIN_REACH   = 10
 # With the 144.72 um partition, 0.15 leaves 3 gcell edges short at the
 # middle channel's mouths; at 0.10 the detailed route ends clean.
 export GLOBAL_ROUTE_ADJUSTMENT = 0.10

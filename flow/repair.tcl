@@ -68,6 +68,93 @@ proc setting {name} {
   return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
 }
 set pin_buffers 0
+set pin_buffer_list {}
+
+# The spine's registers fill the rows beside a partition's edge by the
+# time the buffers are made, and legalization moved some buffers up to
+# 30 um from their pins.  Such a buffer takes the free site nearest its
+# pin among the fixed cells and the buffers placed before it, and is held
+# there.
+proc place_pin_buffers {entries} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  set height 0
+  set row_y0 ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    if {$row_y0 eq "" || [$box yMin] < $row_y0} { set row_y0 [$box yMin] }
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+  }
+  # Sites held by fixed cells, by row
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  set moved 0
+  set total 0.0
+  set worst 0.0
+  set order {}
+  foreach entry $entries {
+    lappend order [list [[[lindex $entry 1] getBBox] yMin] $entry]
+  }
+  foreach item [lsort -integer -index 0 $order] {
+    lassign [lindex $item 1] buffer iterm inst
+    set width [[$buffer getMaster] getWidth]
+    set pin   [$iterm getBBox]
+    set edge  [$inst getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set east  [expr {$pin_x > ([$edge xMin] + [$edge xMax]) / 2}]
+    set home  [expr {($pin_y - $row_y0) / $height}]
+    set best ""
+    for {set step 0} {$step < 60} {incr step} {
+      foreach index [lsort -unique [list [expr {$home + $step}] [expr {$home - $step}]]] {
+        set y [expr {$row_y0 + $index * $height}]
+        if {![dict exists $rows $y]} continue
+        set dy [expr {abs($y + $height / 2 - $pin_y)}]
+        if {$best ne "" && $dy >= [lindex $best 0]} continue
+        foreach segment [dict get $rows $y] {
+          lassign $segment x0 x1 site orient
+          if {$east && ($pin_x > $x0 || [$edge xMax] < $x0 - 20000)} continue
+          if {!$east && ($pin_x < $x1 || [$edge xMin] > $x1 + 20000)} continue
+          set busy [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+          for {set k 0} {$k * $site + $width <= $x1 - $x0} {incr k} {
+            set x [expr {$east ? $x0 + $k * $site : $x1 - $k * $site - $width}]
+            set cost [expr {abs($x + $width / 2 - $pin_x) + $dy}]
+            if {$best ne "" && $cost >= [lindex $best 0]} break
+            set clash 0
+            foreach span $busy {
+              if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} { set clash 1; break }
+            }
+            if {!$clash} { set best [list $cost $x $y $orient]; break }
+          }
+        }
+      }
+      if {$best ne "" && $step * $height > [lindex $best 0]} break
+    }
+    if {$best eq ""} {
+      error "repair: no free site within 60 rows of [$iterm getInst] pin [[$iterm getMTerm] getName]"
+    }
+    lassign $best cost x y orient
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    dict lappend taken $y [list $x [expr {$x + $width}]]
+    set total [expr {$total + $cost / 1000.0}]
+    if {$cost / 1000.0 > $worst} { set worst [expr {$cost / 1000.0}] }
+    incr moved
+  }
+  if {$moved} {
+    puts [format "repair: %d partition pin buffers held beside their pins, mean %.2f um, farthest %.2f um" \
+      $moved [expr {$total / $moved}] $worst]
+  }
+}
+
 if {[setting PARTITION_PIN_BUFFER] ne ""} {
   set pin_master [[ord::get_db] findMaster $::env(PARTITION_PIN_BUFFER)]
   foreach inst [$block getInsts] {
@@ -88,6 +175,7 @@ if {[setting PARTITION_PIN_BUFFER] ne ""} {
       $buffer setLocation [$box xMin] [$box yMin]
       $buffer setPlacementStatus PLACED
       set_dont_touch [get_cells [$buffer getName]]
+      lappend pin_buffer_list [list $buffer $iterm $inst]
       incr pin_buffers
     }
   }
@@ -95,6 +183,26 @@ if {[setting PARTITION_PIN_BUFFER] ne ""} {
 
 global_connect
 detailed_placement
+
+# A buffer that legalization left beyond its reach of the pin is placed
+# again beside it and held there, and the logic it overlaps moves.
+if {$pin_buffers} {
+  set reach [expr {round($::env(PARTITION_PIN_REACH) * [$block getDbUnitsPerMicron])}]
+  set far {}
+  foreach entry $pin_buffer_list {
+    lassign $entry buffer iterm inst
+    set box [$buffer getBBox]
+    set pin [$iterm getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2)
+                        + abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2)}]
+    if {$distance > $reach} { lappend far $entry }
+  }
+  puts "repair: [llength $far] of $pin_buffers partition pin buffers legalized beyond $::env(PARTITION_PIN_REACH) um of their pins"
+  if {[llength $far]} {
+    place_pin_buffers $far
+    detailed_placement
+  }
+}
 puts "repair: $added ports and $pin_buffers partition pins buffered"
 
 # ------------------------------------------------------------------
@@ -114,7 +222,7 @@ repair_design {*}$::env(REPAIR_DESIGN_ARGS) {*}$design_options
 # Setup, then hold, at both corners.  Hold keeps a margin for the
 # routed wires and for the parent level's view of the pins.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap {*}[setting REPAIR_SETUP_ARGS]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 detailed_placement
