@@ -104,6 +104,7 @@ export TRUNK_ROOT_DROP      = 6.0
 export CTS_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_MAX_SKEW         = 20
 export CTS_CLUSTER_SIZE     = 20
+export CTS_TAP_NDR          = full
 # Buffers ahead of each crossbar output's data gate and each
 # partition's clock pin (useful skew, see the tree script)
 export CROSSBAR_CLOCK_BUFFERS  = 4

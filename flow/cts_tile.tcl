@@ -122,6 +122,11 @@ foreach name $trunk_cells {
 # partitions' own registers.  The taps' trees are built without regard
 # to the data paths (CTS_TAP_ARGS): built with it, the tree clocked 230
 # allocator registers about 60 ps after the rest of the spine (run 10).
+# Their nets above the registers are spaced from their neighbours
+# (CTS_TAP_NDR): routed among the spine's dense middle, the nets of the
+# row 2 tap's tree carried 30 to 58% more capacitance than the estimate
+# the tree was balanced on, and its registers came 38 ps later than
+# estimated, against 2 to 3 ps under the sparse rows 0 and 3 (run 11).
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -132,12 +137,13 @@ set tree_nets [concat [lmap net $taps {$net getName}] ring_clk]
 
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
-foreach {nets options} [list $gated_nets $::env(CTS_GATED_ARGS) $tree_nets $::env(CTS_TAP_ARGS)] {
+foreach {nets options ndr} [list $gated_nets $::env(CTS_GATED_ARGS) none \
+                                $tree_nets $::env(CTS_TAP_ARGS) $::env(CTS_TAP_NDR)] {
   clock_tree_synthesis \
     -clk_nets    $nets \
     -buf_list    $::env(CTS_BUFFERS) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -apply_ndr   none \
+    -apply_ndr   $ndr \
     {*}$::env(CTS_ARGS) \
     {*}$options
 }
