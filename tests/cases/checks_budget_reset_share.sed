@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
 # checks_budget_reset_share.sed
-# Raw core reset given 700 ps outside the partition
+# Raw core reset given 850 ps outside the partition
 # ------------------------------------------------------------------
-s/^set_input_delay -clock core_clk -max 588.9 \[get_ports core_rst_n\]$/set_input_delay -clock core_clk -max 700 [get_ports core_rst_n]/
+s/^set_input_delay -clock core_clk -max 588.9 \[get_ports core_rst_n\]$/set_input_delay -clock core_clk -max 850 [get_ports core_rst_n]/
