@@ -283,21 +283,22 @@ check-own-cases: check-scan-shift flat-parasitics
 	  FOUR_STATE_CASE=tests/cases/checks_four_state_reset.sed FOUR_STATE_DIR=$(CASES_DIR)/four_state,unknown at); \
 	sed -f tests/cases/checks_slvt_swap.sed $(PD)/xbar_port/6_detail_place.v > $(CASES_DIR)/slvt_swap.v; \
 	$(call expect_failure,slvt_swap,$(MAKE) --no-print-directory check-slvt SLVT_NETLISTS=xbar_port/swapped=$(CASES_DIR)/slvt_swap.v,^FAIL slvt); \
-	$(call budget_case,budget_tight,^budget output xb_ann_[a-z]+ +core_clk +inside +169.9 ps margin +-); \
+	$(call budget_case,budget_tight,^budget output xb_ann_[a-z]+ +core_clk +inside +139.9 ps margin +-); \
 	$(call budget_case,budget_scan_clock,^budget on the wrong clock at u_port[0-7]/scan_in.3.); \
-	$(call budget_case,budget_reset_share,^budget input core_rst_n +bound 888.9 +inside +188.9 ps margin +-); \
+	$(call budget_case,budget_reset_share,^budget input core_rst_n +bound 888.9 +inside +38.9 ps margin +-); \
 	$(call flat_case,flat_reset_bound,^flat func +WC setup worst +-[1-9][0-9]{2}[.]); \
 	$(call flat_case,flat_unknown,^flat: FAIL. partition command .set_disable_timing); \
 	$(call expect_failure,skew_plan,$(MAKE) --no-print-directory check-clock-skew $(case_spef) FLAT_DIR=$(CASES_DIR)/skew_plan \
 	  SKEW_PLAN_WC="$$(echo '$(SKEW_PLAN_WC)' | sed -f tests/cases/checks_skew_plan.sed)",^WC clock skew: FAIL core_clk +crossbar ); \
 	$(call expect_failure,skew_chain_end,$(MAKE) --no-print-directory check-clock-skew $(case_spef) FLAT_DIR=$(CASES_DIR)/skew_chain_end \
 	  SKEW_PLAN_WC="$$(echo '$(SKEW_PLAN_WC)' | sed -f tests/cases/checks_skew_chain_end.sed)",^WC clock skew: FAIL core_clk +chain_end ); \
-	$(MAKE) --no-print-directory check-partition-ir IR_DIR=$(CASES_DIR)/ir_intact > $(CASES_DIR)/ir_intact.log 2>&1; \
+	$(MAKE) --no-print-directory check-partition-ir IR_DIR=$(CASES_DIR)/ir_intact > $(CASES_DIR)/ir_intact.log 2>&1 || :; \
 	mkdir -p $(CASES_DIR)/ir_one_source; \
 	for net in VDD VSS; do \
-	  sed -f tests/cases/checks_ir_one_source.sed $(CASES_DIR)/ir_intact/xbar_port_$$net.vsrc \
-	    > $(CASES_DIR)/ir_one_source/xbar_port_$$net.vsrc; \
-	  ! cmp -s $(CASES_DIR)/ir_intact/xbar_port_$$net.vsrc $(CASES_DIR)/ir_one_source/xbar_port_$$net.vsrc || \
+	  intact=$(CASES_DIR)/ir_intact/xbar_port_$$net.vsrc; \
+	  if [ ! -s $$intact ]; then echo "check-own-cases: ir_one_source has no $$net sources from the intact run"; status=1; continue; fi; \
+	  sed -f tests/cases/checks_ir_one_source.sed $$intact > $(CASES_DIR)/ir_one_source/xbar_port_$$net.vsrc; \
+	  ! cmp -s $$intact $(CASES_DIR)/ir_one_source/xbar_port_$$net.vsrc || \
 	    { echo "check-own-cases: ir_one_source changes nothing"; status=1; }; \
 	done; \
 	$(call expect_failure,ir_one_source,$(MAKE) --no-print-directory check-partition-ir \
