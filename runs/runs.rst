@@ -77,6 +77,14 @@ partitions.
    10 T4      a9099f0    tile        GDS, --only       +1.4      0         +3.1       0             n/a   115,577
    10 T6      a9099f0+   tile        global route      -192.3    -4,623    -49.8      n/a           n/a   n/a
    10 T7      047a9a8    tile        GDS, --only       +1.5      0         +10.1      0             n/a   115,617
+   11 r11     7a46eb0    partition   GDS, sign-off     +20.8     0         +9.1       0             0     7,766
+   11 r11     7a46eb0    tile        GDS, 21 checks    +5.6      0         +1.8       0             0     115,617
+   11 P1      7a46eb0+   tile        global route      -225.3    -9,778    +0.3       n/a           n/a   114,967
+   11 P2      7a46eb0+   tile        global route      -234.0    -11,836   -2.5       n/a           n/a   114,907
+   11 P3      29f29d7    tile        GDS, --only       +2.1      0         +10.1      0             n/a   115,658
+   11 P4      29f29d7+   tile        route, ECO, GDS   +2.8      0         +1.5       0             n/a   115,618
+   11 P6      930dcce    tile        GDS, --only       +3.5      0         +1.6       0             n/a   115,676
+   11 P7      930dcce+   tile        route, ECO, GDS   -30.9     -146.5    -2.1       0             n/a   115,857
    =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
@@ -90,10 +98,13 @@ share, the slew and timing runs, and the whole runs on the new lock) and
 the tile's whole run with its timing audits), ``08-release.rst`` (release
 1.0 from one whole sign-off of a clean checkout), ``09-chain-ends.rst``
 (the tile's port registers, crossing exceptions and the partition's output
-buffers) and ``10-clock-tree-and-pin-buffers.rst`` (the whole run of
-f316c86, the clock trees of both levels and the partition pin buffers).
+buffers), ``10-clock-tree-and-pin-buffers.rst`` (the whole run of
+f316c86, the clock trees of both levels and the partition pin buffers) and
+``11-pin-reach-repair-and-clock-nets.rst`` (the whole run of 7a46eb0, the
+pin buffers' reach, setup repair behind the tree and the tap trees'
+spacing rule).
 From run 08 on, area is the design area of the flow's final report.
-Figures of the tile's runs in 05 and of every trial in 09 and 10 are the
-flow's own reports; the sign-off figures are in those records. A plus
+Figures of the tile's runs in 05 and of every trial in 09, 10 and 11 are
+the flow's own reports; the sign-off figures are in those records. A plus
 after a commit marks settings given on the command line or changes not
 committed, in a scratch folder.

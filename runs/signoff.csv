@@ -18,15 +18,15 @@ bannock_xbar,wire_length_um,1.78765e+06
 xbar_port,bench_permutation_pct,100
 xbar_port,bench_rowbus_cycles,3
 xbar_port,bench_uniform_pct,69
-xbar_port,cell_area_um2,5493.79
+xbar_port,cell_area_um2,5452.29
 xbar_port,core_area_um2,13186.2
 xbar_port,die_area_um2,13441.6
 xbar_port,excepted_endpoints,640
 xbar_port,exceptions,14
-xbar_port,hold_slack_ns,0.009203
+xbar_port,hold_slack_ns,0.009147
 xbar_port,max_delays_ns,10.8889
 xbar_port,period_ns,0.8889
-xbar_port,setup_slack_ns,0.027972
+xbar_port,setup_slack_ns,0.02082
 xbar_port,synth_cells,24264
 xbar_port,timed_endpoints,33512
-xbar_port,wire_length_um,314689
+xbar_port,wire_length_um,314004
