@@ -186,7 +186,12 @@ each partition pin with the insertion delay of the partition's timing view,
 so that the partitions' registers stand level with the spine's. The trees
 under the four row taps are built without regard to the data paths, since
 a tree built for timing clocked 229 of the allocator's registers 50 to 60 ps
-after the rest of the spine (run 10). In each partition a register file's
+after the rest of the spine (run 10). Their nets above the registers carry
+the tree builder's spacing rule (``CTS_TAP_NDR``). Without it the row 2
+tree, routed through the spine's dense middle, carried 30 to 58% more
+capacitance than the estimate it was balanced on, and its registers came
+38 ps later than estimated, where those of the sparse rows 0 and 3 came 2
+to 3 ps later (run 11). In each partition a register file's
 two clock pins hang on a buffer of their own, fed from the net of the
 partition's tree whose arrival brings them level with the partition's
 flip-flops. Three groups
@@ -310,7 +315,17 @@ puts a ``BUFx4f`` beside each of the 2,168 spine-edge outputs
 (``PARTITION_PIN_BUFFER``). On the tile of run 10 (T4) 10 pins of
 ``u_port2`` and ``u_port6`` still missed their inside share, by up to
 25.3 ps at ``u_port2/xb_flit[127]``, whose buffer stands 28.5 um from the
-pin where the mean is 10.2 um.
+pin where the mean is 10.2 um. The rows beside the middle partitions' pins
+are full of the allocator's registers by the time the buffers are made, so
+legalization had pushed those buffers away. On the routed tile of 047a9a8
+the pin's net took about 0.35 fF a micron of distance to its buffer, so
+within 10 um (``PARTITION_PIN_REACH``) the net and the buffer's input stay
+under the 4 fF that the partition's outputs are timed with. A buffer that
+legalization leaves farther away is placed again on the free site nearest
+its pin and held there, and the logic it overlaps moves. On run 11 (P3)
+484 of the 2,168 buffers were, the farthest buffer stands 10.0 um from its
+pin at the end of the flow, and no pin misses its share: the least inside
+margin is +5.2 ps.
 
 The partition's link-edge outputs carry the tile's 10 fF load. Every scan
 chain end is timed on its own chain's clock. Chains 0 to 2 of each partition
@@ -364,6 +379,15 @@ without them. Placement repair therefore works to the plain limits. The
 pin buffers alone, without the margins, cost nothing at global routing
 (run 10: -66.5 ps against -128.3 ps without them), and the tile keeps them
 for the budgets of section 5.2.
+
+Setup repair behind the tree removes no buffers and sizes no cell down
+(``REPAIR_SETUP_ARGS``). On the placement's estimate it had removed 3,267 of
+the buffers that the electrical repair put on the long spine wires and
+sized 12,039 cells down, and global routing then read -225 to -234 ps on
+chains of ``BUFx2`` at 150 to 275 ps of slew (run 11, P1 and P2). On T7 of
+run 10, whose global routing read -66.5 ps, the same repair had been taken
+back in full, since timed in full it ended worse than it began. With both
+options it stands and global routing reads -58.4 ps (run 11, P3).
 
 The ECO stage mends the remaining nets one at a time, ahead of its
 routed repair rounds. Each net over 290 ps is handled as follows:
@@ -483,6 +507,22 @@ Over the spine the M7 straps keep 10% of M7, and the M5 and M6 straps take
 horizontal tracks for which it was sized. M8 and M9 carry no signals. The
 rows in the tile's margins and channels keep the spine's rails and straps,
 so their cells and fillers are fed through the same mesh.
+
+6.3 Partition drop
+------------------
+
+The sign-off does not measure the partition's own drop while it refuses
+the locked register file power (``signoff/pending``). ``make
+check-partition-ir`` stands in for it. It holds every supply pin shape of
+the routed partition at its rail's voltage over its whole length, gives
+every net 10% switching a cycle, counts the register files at their
+Liberty power, and judges the worst instance pin at TT against the 0.8%
+share. On the partition of run 11, which main keeps, the partition draws
+72.7 mW, the mean drop is 0.06%, and the worst pins read 1.17% on VDD and
+0.93% on VSS. They sit beside two ``BUFx24`` root buffers of gated clocks,
+side by side at (36.0, 55.9) um, whose current reaches the M5 straps along
+the cells' M1 and M2 rails. The figure is an estimate, and it misses the
+share.
 
 7. Verification
 ===============
