@@ -26,7 +26,7 @@ the partition's by ``make handoff``). The tile is not signed off. Its open
 items, each with its figure and run, are listed in section 8. These notes
 describe release 1.0 (commit c1c724e, run 08); section 9 lists what the
 later commits change and which of them a whole sign-off run has judged
-(run 10). Figures that
+(runs 10 and 11). Figures that
 touch a register file rest on the register file's typical-only timing and
 power views and are estimates.
 
@@ -542,10 +542,16 @@ times as dense, and the partition pins in 18 um shapes. Its worst nodes on
 both rails are clock buffers in the spine. The grid of run 05 had dropped
 16.3% on VDD (run 05, run 1).
 
-The partition's own drop has not been measured since the lock change
-(section 6.2). Its grid is unchanged in metal since run 03, run 7, which
-gave 0.50% with 16 mW more power. Both figures are pessimistic, because
-each counts every register file at its Liberty power or more.
+The sign-off has not measured the partition's own drop since the lock
+change (section 6.2). Its grid is unchanged in metal since run 03, run 7,
+which gave 0.50% with 16 mW more power. Both figures are pessimistic,
+because each counts every register file at its Liberty power or more.
+The project's own ``make check-partition-ir`` stands in for the sign-off's
+partition check (plan, section 6.3). On the partition of run 11 it reads
+1.17% on VDD and 0.93% on VSS at TT, at 72.7 mW with every net switching
+10% of cycles and every pin shape held at its rail's voltage, against the
+0.8% share. Its worst pins lie beside two ``BUFx24`` root buffers of gated
+clocks; the mean drop is 0.06%. The figure is an estimate.
 
 7. Test
 =======
@@ -582,8 +588,11 @@ resets must be held high while the chains shift.
 8. Known limits and open items
 ==============================
 
-The items below stand open. Items 1 to 4 and 12 are misses of the
-sign-off command and of the project's own checks, and items 10 and 11
+The items below stand open, but for item 2, which the layouts of 930dcce
+close (run 11), and item 12, whose audits the whole run of run 10 passed;
+the clocks check passes again on the layouts of 930dcce (run 11).
+Items 1 to 4 and 12 are misses of the sign-off command and of the
+project's own checks, and items 10 and 11
 stand in the design review, section 5. Items 7 and 9 were found in the
 pin and supply data read for these notes.
 
@@ -598,16 +607,20 @@ pin and supply data read for these notes.
                                               outside their plan; at FF 747, 256, 0
                                               and 28
                                               (1,560 at SS and 277 at FF at 047a9a8,
-                                              run 10)
+                                              run 10; 654 at SS and none at FF at
+                                              930dcce, run 11, P6)
    2    partition port budgets                1,410 of 9,730 pins over their inside       the same run
                                               share, least -91.0 ps
                                               (``u_port1/xb_flit[85]``); 4,386 over
                                               their outside share
-                                              (10 pins, -25.5 ps at 047a9a8, run 10)
-   3    partition power and IR drop           not measured, because the sign-off          run 06, partition runs 8 to 10; run 07
-                                              command stops on the locked limit
+                                              (10 pins, -25.5 ps at 047a9a8, run 10;
+                                              none, least +2.6 ps, at 930dcce, run 11)
+   3    partition power and IR drop           not measured, because the sign-off          run 06, partition runs 8 to 10; run 07;
+                                              command stops on the locked limit           ``make check-partition-ir`` (run 11)
                                               ``macro_mw.fakeregfile_128x64 = 0.0``
-                                              (tool)
+                                              (tool); the own stand-in check reads
+                                              1.17% on VDD and 0.93% on VSS against
+                                              0.8% at 72.7 mW (estimate)
    4    tile levels check                     fails while the partition's own run         run 06
                                               cannot pass (item 3)
    5    thin setup margin                     tile +2.6 ps at SS after the routed ECO,    flow's report and ``make check-own``,
@@ -648,12 +661,14 @@ pin and supply data read for these notes.
 ============================
 
 The commits up to f316c86 change the tile's layout only. Commit f316c86
-had a whole sign-off run of its own from a clean checkout (run 10). The
-commits after it, from e9c792e on, change the clock trees of both levels,
-put a buffer beside each spine-edge partition output and widen the tile's
-hold margin in its routed repair. They were judged with the flow's own
-timing, ``make check-own`` and the sign-off's checks named in run 10, not
-by a whole sign-off run. ``make handoff`` at those commits packages both
+had a whole sign-off run of its own from a clean checkout (run 10), and so
+had 7a46eb0 (run 11). The commits from e9c792e to 047a9a8 change the clock
+trees of both levels, put a buffer beside each spine-edge partition output
+and widen the tile's hold margin in its routed repair; 7a46eb0 holds them.
+The two commits after it, 29f29d7 and 930dcce, change the tile's placement
+repair and clock nets. They were judged with the flow's own timing,
+``make check-own`` and the sign-off's checks named in run 11, section 5,
+not by a whole sign-off run. ``make handoff`` at those commits packages both
 levels as built by them.
 
 .. table:: Changes after release 1.0
@@ -679,5 +694,11 @@ levels as built by them.
                driven by partition pins and pin buffers
    047a9a8     the tile's routed repair rounds keep 10 ps of   none
                hold in hand
+   29f29d7     a pin buffer left over 10 um from its pin is    the top's wire between a partition pin and
+               held on the free site nearest it; setup repair  its buffer stays within the partition's
+               behind the tree neither removes buffers nor     4 fF output load (plan, section 5.2)
+               sizes cells down
+   930dcce     the tap trees' clock nets above the registers   the tile's clock arrivals change (plan,
+               carry the tree builder's spacing rule           section 4.3); pins and outline do not
    ==========  ==============================================  ==============================================
 
