@@ -9,8 +9,7 @@ Run 11: whole run of 7a46eb0, pin buffer reach, repair and clock nets
 =========================================================================
 
 This run judged main at 7a46eb0 with one whole sign-off from a clean
-checkout, whose tile part had not ended when the record was written, and,
-alongside it, worked on the two own checks that still
+checkout and, alongside it, worked on the two own checks that still
 failed, the port budgets and the clock groups, and added an own check of
 the partition's IR drop. The trial layouts P1 to P7
 were built by the flow from the RTL of 83bc533 at the frozen outline, each
@@ -40,28 +39,34 @@ The partition passes its slack at every corner in both modes (setup
 44.4 ps), DRC, LVS, routing and the timing audits; its power and IR checks
 stop on the locked register file limit, as in runs 08 and 10.
 
-The tile's run had passed 21 checks when this record was written at 05:05,
-4 h 38 min after the run began: size, structure, design, equiv, bench,
-crossings, rtl, coverage, gatesim, placement, mutants, power, parasitics,
-electrical, slack, corners, lvs, grid, macros, ir and drc. Its timing
-audits (clocks, exceptions, sdc and constrained) were still running after
-over 3 h, against 2 h 24 min in run 10, so this run gives
-the tile no verdict, and the recipe's own checks and latency tests had not
-run. From the tile's reports: setup +5.6 ps at SS and hold +1.8 ps at FF
-in both modes, the figures of T7's ``--only`` runs in run 10; worst slew
-298.9 ps (``rebuffer14676/A``); static drop 1.53% on VDD and 1.23% on VSS
-against the top's 2.1%; DRC on 328 of the 1,638 windows and LVS pass.
+The tile's run ended SIGNOFF OPEN, its first run with nothing failed: 27
+checks pass, and only the levels check is open, because the partition's
+run cannot pass while the command refuses the locked register file limit
+(``tool:`` row). Setup is +5.6 ps at SS and hold +1.8 ps at FF in both
+modes, the figures of T7's ``--only`` runs in run 10; the worst slew is
+298.9 ps (``rebuffer14676/A``); the port skew is 20.5 ps at SS, 16.2 ps at
+TT and 14.1 ps at FF against 44.4 ps; the static drop is 1.53% on VDD and
+1.23% on VSS against the top's 2.1%; DRC on 328 of the 1,638 windows, LVS,
+routing, the goals and the four timing audits pass. The audits took
+14,549 s, against 8,630 s in run 10, and the whole tile run 4 h 19 min.
 
 .. code-block:: text
 
-   PASS  slack        42 of 42 items passed, 2380 s
-   PASS  lvs          7 of 7 items passed, 2497 s
-   PASS  ir           2 of 2 items passed, 3825 s
-   PASS  drc          3 of 3 items passed, 5830 s
+   PASS  exceptions   3 of 3 items passed, 14542 s
+   PASS  clocks       16 of 16 items passed, 14543 s
+   PASS  constrained  19 of 19 items passed, 14544 s
+   PASS  sdc          21 of 21 items passed, 14549 s
+   PASS  routing      6 of 6 items passed, 15529 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF OPEN bannock_xbar (not signed off): 27 passed; open: levels; not applicable: lock,
+     frozen, antenna, rebuilt, faults, record
 
-``runs/signoff.csv``, which ``--record`` writes, now holds the partition's
-figures of this run and, since the tile's run did not end, the tile's of
-run 10.
+The recipe's own checks and latency tests of 7a46eb0 had not ended when
+this record was written; main's own checks are those of section 6.
+
+``runs/signoff.csv``, which ``--record`` writes, holds the figures of
+both levels of this run.
 
 2. Port budgets: pin buffers within reach
 =========================================

@@ -78,7 +78,7 @@ partitions.
    10 T6      a9099f0+   tile        global route      -192.3    -4,623    -49.8      n/a           n/a   n/a
    10 T7      047a9a8    tile        GDS, --only       +1.5      0         +10.1      0             n/a   115,617
    11 r11     7a46eb0    partition   GDS, sign-off     +20.8     0         +9.1       0             0     7,766
-   11 r11     7a46eb0    tile        GDS, 21 checks    +5.6      0         +1.8       0             0     115,617
+   11 r11     7a46eb0    tile        GDS, sign-off     +5.6      0         +1.8       0             0     115,617
    11 P1      7a46eb0+   tile        global route      -225.3    -9,778    +0.3       n/a           n/a   114,967
    11 P2      7a46eb0+   tile        global route      -234.0    -11,836   -2.5       n/a           n/a   114,907
    11 P3      29f29d7    tile        GDS, --only       +2.1      0         +10.1      0             n/a   115,658

@@ -2,19 +2,19 @@ name,figure,value
 bannock_xbar,bench_permutation_pct,100
 bannock_xbar,bench_rowbus_cycles,3
 bannock_xbar,bench_uniform_pct,69
-bannock_xbar,cell_area_um2,7235.56
+bannock_xbar,cell_area_um2,7766.37
 bannock_xbar,core_area_um2,156339
 bannock_xbar,die_area_um2,157195
 bannock_xbar,excepted_endpoints,116
 bannock_xbar,exceptions,12
-bannock_xbar,hold_slack_ns,0.003561
+bannock_xbar,hold_slack_ns,0.001807
 bannock_xbar,max_delays_ns,11.4778
 bannock_xbar,period_ns,0.8889
-bannock_xbar,power_mw,531.368
-bannock_xbar,setup_slack_ns,0.011402
+bannock_xbar,power_mw,533.329
+bannock_xbar,setup_slack_ns,0.005605
 bannock_xbar,synth_cells,26986
 bannock_xbar,timed_endpoints,33998
-bannock_xbar,wire_length_um,1.78765e+06
+bannock_xbar,wire_length_um,1.77662e+06
 xbar_port,bench_permutation_pct,100
 xbar_port,bench_rowbus_cycles,3
 xbar_port,bench_uniform_pct,69
