@@ -589,8 +589,10 @@ resets must be held high while the chains shift.
 ==============================
 
 The items below stand open, but for item 2, which the layouts of 930dcce
-close (run 11), and item 12, whose audits the whole run of run 10 passed;
-the clocks check passes again on the layouts of 930dcce (run 11).
+close (run 11), and item 12, whose audits the whole runs of runs 10 and
+11 passed; the clocks check passes again on the layouts of 930dcce
+(run 11). The tile's whole run of 7a46eb0 is SIGNOFF OPEN with 27 checks
+passed, open only on item 4.
 Items 1 to 4 and 12 are misses of the sign-off command and of the
 project's own checks, and items 10 and 11
 stand in the design review, section 5. Items 7 and 9 were found in the
