@@ -177,7 +177,9 @@ RUN = $(OPENROAD_EXE) -threads $(NUM_CORES) -no_splash -exit
 
 # Scripts that a stage sources, its hooks in tools/ among them, join its
 # hash too.
+STAGE_FILES_2_pdn = $(PDN_GRID_TCL)
 STAGE_FILES_5_scan_stitch = flow/scan_rules.tcl
+STAGE_FILES_9_global_route = $(ROUTE_GRID_TCL) $(if $(ROUTE_GRID_TCL),$(PDN_GRID_TCL))
 STAGE_FILES_11_eco = flow/slew_repair.tcl $(ECO_REPAIR_TCL)
 
 # A fifth argument sets variables of that stage alone, and joins the hash.

@@ -7,6 +7,12 @@ source flow/open.tcl
 source flow/summary.tcl
 
 set reports $::env(REPORTS_DIR)
+
+# Grid at routing density
+if {[info exists ::env(ROUTE_GRID_TCL)] && $::env(ROUTE_GRID_TCL) ne ""} {
+  source $::env(ROUTE_GRID_TCL)
+}
+
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -34,9 +34,15 @@ export SCAN_FLOP_MAP        = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 # ------------------------------------------------------------------
 
 export PDN_TCL              = flow/pdn_port.tcl
+export PDN_GRID_TCL         = flow/pdn_port_grid.tcl
 export PDN_RAIL_WIDTH       = 0.018
 export PDN_M5_WIDTH         = 0.12
 export PDN_M5_PITCH         = 5.4
+# At 5.4 um the gated clocks' root buffers, each drawing about 60 uA,
+# shared rail segments long enough to drop 1.17% against the 0.8% share.
+# Routing therefore starts from straps every 2.7 um.
+export ROUTE_GRID_TCL       = flow/pdn_port_route.tcl
+export PDN_M5_ROUTE_PITCH   = 2.7
 export PDN_M6_WIDTH         = 0.288
 export PDN_M6_PITCH         = 5.4
 export PDN_SRAM_M5_PITCH    = 1.08
