@@ -511,18 +511,57 @@ so their cells and fillers are fed through the same mesh.
 6.3 Partition drop
 ------------------
 
+The partition is fed through the pin shapes of its M6 straps. A cell's
+current runs along the M1 and M2 rails to the nearest crossing with an M5
+strap of its net, and up through a V2, V3 and V4 stack there, so the drop
+at a cell is set mostly by the current on its rail segment between two
+crossings. The prefetch's sixteen gated clocks share one centroid, so
+their clock gates and ``BUFx24`` root buffers, each buffer drawing about
+60 uA at TT, stand within 8 um of each other. The partition's grid is
+built as below.
+
+.. table:: Partition grid
+
+   ==========  ==========  ==================  ==============================
+   Layer       Width (um)  Pitch a rail (um)   Where
+   ==========  ==========  ==================  ==============================
+   M1, M2      0.018       0.54 (cell rows)    every row
+   M5          0.12        2.7                 logic area, from global routing
+   M5          0.12        1.08                over the register files
+   M6          0.288       5.4                 whole partition, supply pins
+   ==========  ==========  ==================  ==============================
+
+With M5 straps every 5.4 um a rail, the rail segments beside the root
+buffers dropped 1.17% on VDD and 0.93% on VSS, while the mean drop was
+0.06%. Straps every 2.7 um halve the segments and double the via stacks.
+Each pair of straps takes 0.36 um of M5 with its spacing, which is 13% of
+M5's tracks over the logic against 7% before. The placer reads the straps
+as blocked M5, and placed with the dense straps, the partition's placement
+and clock tree changed, its clock arrived about 15 ps later and the tile
+missed setup by 66 ps (run 12). The partition is therefore placed and its
+tree built on straps every 5.4 um, and the grid is drawn again with straps
+every 2.7 um at the start of global routing (``flow/pdn_port_route.tcl``).
+The partition still routes with the same ten router markers beside the
+register files' edges.
+
 The sign-off does not measure the partition's own drop while it refuses
 the locked register file power (``signoff/pending``). ``make
 check-partition-ir`` stands in for it. It holds every supply pin shape of
 the routed partition at its rail's voltage over its whole length, gives
 every net 10% switching a cycle, counts the register files at their
 Liberty power, and judges the worst instance pin at TT against the 0.8%
-share. On the partition of run 11, which main keeps, the partition draws
-72.7 mW, the mean drop is 0.06%, and the worst pins read 1.17% on VDD and
-0.93% on VSS. They sit beside two ``BUFx24`` root buffers of gated clocks,
-side by side at (36.0, 55.9) um, whose current reaches the M5 straps along
-the cells' M1 and M2 rails. The figure is an estimate, and it misses the
-share.
+share. The figures are estimates, because the register file's views are
+typical only.
+
+.. table:: Partition drop (make check-partition-ir, worst instance pin)
+
+   ====================================  ========  ========  ========  ==================
+   M5 straps a rail                      Power     VDD       VSS       Run
+   ====================================  ========  ========  ========  ==================
+   5.4 um                                72.7 mW   1.17%     0.93%     run 11 (7a46eb0)
+   2.7 um from the floorplan             72.8 mW   0.68%     0.74%     run 12, trial G1
+   5.4 um placed, 2.7 um routed          72.6 mW   0.57%     0.64%     run 12, trial G2
+   ====================================  ========  ========  ========  ==================
 
 7. Verification
 ===============
