@@ -85,6 +85,15 @@ partitions.
    11 P4      29f29d7+   tile        route, ECO, GDS   +2.8      0         +1.5       0             n/a   115,618
    11 P6      930dcce    tile        GDS, --only       +3.5      0         +1.6       0             n/a   115,676
    11 P7      930dcce+   tile        route, ECO, GDS   -30.9     -146.5    -2.1       0             n/a   115,857
+   12 r12     d841048    partition   GDS, sign-off     +20.8     0         +9.1       0             0     7,766
+   12 r12     d841048    tile        GDS, sign-off     +13.4     0         +3.8       0             0     115,676
+   12 S1      d841048+   partition   GDS               +17.4     0         +9.6       0             n/a   7,783
+   12 S2      d841048+   partition   GDS               +23.6     0         +9.9       0             n/a   7,788
+   12 S3      d841048+   partition   GDS               +6.1      0         +9.7       0             n/a   7,789
+   12 G1      d841048+   partition   GDS, --only       +14.1     0         +9.2       0             n/a   7,837
+   12 G1      d841048+   tile        route, ECO, GDS   -66.2     -234.0    +9.6       0             n/a   115,700
+   12 G2      608a5a9    partition   GDS               +21.6     0         +9.5       0             n/a   7,757
+   12 G2      608a5a9    tile        route, ECO, GDS   +1.2      0         +10.0      0             n/a   115,912
    =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
@@ -102,9 +111,10 @@ buffers), ``10-clock-tree-and-pin-buffers.rst`` (the whole run of
 f316c86, the clock trees of both levels and the partition pin buffers) and
 ``11-pin-reach-repair-and-clock-nets.rst`` (the whole run of 7a46eb0, the
 pin buffers' reach, setup repair behind the tree and the tap trees'
-spacing rule).
+spacing rule) and ``12-partition-grid.rst`` (the whole run of d841048 and
+the partition's M5 straps for its drop).
 From run 08 on, area is the design area of the flow's final report.
-Figures of the tile's runs in 05 and of every trial in 09, 10 and 11 are
+Figures of the tile's runs in 05 and of every trial in 09 to 12 are
 the flow's own reports; the sign-off figures are in those records. A plus
 after a commit marks settings given on the command line or changes not
 committed, in a scratch folder.
