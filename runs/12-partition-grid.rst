@@ -1,12 +1,12 @@
 ..
    -------------------------------------------------------------------------
    12-partition-grid.rst
-   Whole run of d841048 and the partition's M5 straps
+   Whole runs of d841048 and aa6ede2 and the partition's M5 straps
    -------------------------------------------------------------------------
 
-=========================================================================
-Run 12: whole run of d841048 and the partition's M5 straps
-=========================================================================
+=======================================================================
+Run 12: whole runs of d841048 and aa6ede2 and the partition's M5 straps
+=======================================================================
 
 This run judged main at d841048, which no whole run had judged since
 29f29d7, with one whole sign-off from a clean checkout, and worked on the
@@ -14,7 +14,8 @@ own check of the partition's drop, which failed at 1.17% against 0.8%.
 The trials S1 to S3, G1 and G2 were built by the flow from the RTL of
 83bc533 at the frozen outline, each in a folder of its own, and were
 judged with the flow's own timing, ``make check-partition-ir`` and, for
-G1, the partition's sign-off checks named in section 3.
+G1, the partition's sign-off checks named in section 3. Section 5 gives
+the whole run of aa6ede2, which carries G2.
 
 1. Whole run of d841048
 =======================
@@ -162,6 +163,93 @@ files' edges as main's, and its tile with none. G2 is on main as 608a5a9.
 ==========
 
 The tile's sign-off checks were not run on G1, and no sign-off check was
-run on G2 before its whole run. The timing view notes of the machine's
+run on G2 before its whole run (section 5). The clock skew of G2's tile
+was first measured by that run; why its spine spreads wider than main's
+did before G2 was not analysed, and no trial was made on it. The timing view notes of the machine's
 page were read again: the flow already writes each corner's view of the
 partition in a session of its own (``flow/views.tcl``).
+
+5. Whole run of aa6ede2
+=======================
+
+``make signoff SIGNOFF_RUN_ARGS=--record`` ran on a clean clone of
+aa6ede2, which holds G2 (608a5a9) and only records after it, with an
+empty build folder on a new machine of the same kind, from 11:27, and
+ended after 1 h 21 min (peak 19.5 GB). Its layouts give G2's flow figures
+exactly: +21.6 ps setup and +9.5 ps hold in the partition, 7,757 um2;
++1.2 ps setup and +10.0 ps hold in the tile, 115,912 um2.
+
+.. code-block:: text
+
+   SIGNOFF OPEN xbar_port (not signed off): 24 passed; open: power, ir; not applicable: lock,
+     frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN bannock_xbar (not signed off): 27 passed; open: levels; not applicable: lock,
+     frozen, antenna, rebuilt, faults, record
+   check-scan-shift: PASS (22 s)
+   check-four-state: PASS (1 s)
+   check-slvt: PASS (3 s)
+   check-port-budgets: FAIL (22 s)
+   check-flat-timing: PASS (74 s)
+   check-clock-skew: FAIL (40 s)
+   check-partition-ir: PASS (2 s)
+
+The partition passes every check but power and IR, which stop on the
+locked register file limit as before (``tool:`` rows): setup +38.5 ps at
+SS, hold +9.4 ps at FF, port skew 20.1 ps. The tile's run is SIGNOFF OPEN
+with 27 checks passed and only the levels check open.
+
+.. table:: Tile sign-off of aa6ede2 (this section) against d841048 (section 1)
+
+   =============================  ==========================  ==========================
+   Item                           d841048                     aa6ede2
+   =============================  ==========================  ==========================
+   setup at SS                    +13.4 ps                    +2.1 ps
+   hold at FF                     +3.8 ps                     +9.7 ps
+   worst slew                     280.5 ps                    277.3 ps
+   port skew, SS, TT and FF       16.4 ps, 13.3 ps, n/a       23.9 ps, 17.6 ps, 13.2 ps
+   static drop, VDD and VSS       0.93%, 1.09%                1.44%, 1.23%
+   power at TT                    532.9 mW                    533.8 mW
+   DRC (328 of 1,638 windows)     pass                        pass
+   timing audits                  4,760 s                     3,375 s
+   =============================  ==========================  ==========================
+
+The tile's worst drops stand at ``clkbuf_leaf_11_clock_tap_row2_clk``
+(10.0 mV on VDD) and ``clkbuf_leaf_8_clock_tap_row2_clk`` (8.6 mV on
+VSS), leaf buffers of the row 2 tap's tree, against the top's share of
+14.7 mV. With the partition's own 0.57% and 0.64% the two levels stay
+within 3% (estimate: the register files are counted at their Liberty
+power, section 6.1 of the plan).
+
+The own checks:
+
+- Partition drop PASS: 0.573% on VDD (4.01 mV) and 0.637% on VSS
+  (4.46 mV) against 0.8%, at 72.6 mW (estimate).
+- Flat timing PASS: +1.9 ps setup at SS, from ``u_port0``'s ``xb_flit``
+  register into a crossbar output register; +7.6 ps hold at FF.
+- SLVT PASS: 15.3% of the tile's placed cells, 7.9% of the partition's.
+- Port budgets FAIL: two pins over, ``row_inner_out_data[64]`` of
+  ``u_port1`` (-2.9 ps) and of ``u_port5`` (-2.7 ps), on the partition's
+  inside share of 349.9 ps. Section 1 gave +2.6 ps least margin; G2 clocks
+  the partition's registers 2.3 ps later (section 3), which is about the
+  margin lost. No fix was tried.
+- Clock skew FAIL at both corners:
+
+.. table:: Clock groups against their plan (make check-clock-skew, registers outside their window)
+
+   ===================  ========  ============================  ====================  ======================  ============
+   Group                Plan SS   d841048 at SS                 aa6ede2 at SS         aa6ede2 at FF           Plan FF
+   ===================  ========  ============================  ====================  ======================  ============
+   spine registers      410       382.9 to 429.7: 29            371.6 to 442.4: 813   237.2 to 285.6: 86      262
+   crossbar outputs     503       484.3 to 512.1: 0             474.3 to 513.2: 256   295.9 to 322.2: 0       313
+   scan chain ends      456       431.8 to 461.6: 2             423.2 to 463.2: 3     263.8 to 290.8: 2       288
+   partition registers  456       432.9 to 482.1: 619           433.2 to 480.6: 475   267.7 to 310.6: 7       288
+   register files       456       433.6 to 469.8: 4             435.6 to 467.9: 0     272.1 to 298.9: 0       288
+   ===================  ========  ============================  ====================  ======================  ============
+
+The d841048 column is run 11's P6 layout, which section 1 rebuilt
+exactly. On aa6ede2 the partition group is narrower (47.4 ps against
+49.2 ps) but still wider than its 44.4 ps window, and the spine group
+spans 70.8 ps against 46.8 ps, from an allocator wait counter at
+371.6 ps to an allocator owner register at 442.4 ps. ``ring_clk`` passes.
+The grant latency is 5 cycles and the row bus 3 cycles on the RTL and on
+the routed netlists, and both broken cases are caught.

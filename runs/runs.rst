@@ -94,6 +94,8 @@ partitions.
    12 G1      d841048+   tile        route, ECO, GDS   -66.2     -234.0    +9.6       0             n/a   115,700
    12 G2      608a5a9    partition   GDS               +21.6     0         +9.5       0             n/a   7,757
    12 G2      608a5a9    tile        route, ECO, GDS   +1.2      0         +10.0      0             n/a   115,912
+   12 r13     aa6ede2    partition   GDS, sign-off     +38.5     0         +9.4       0             0     7,757
+   12 r13     aa6ede2    tile        GDS, sign-off     +2.1      0         +9.7       0             0     115,912
    =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
@@ -111,8 +113,8 @@ buffers), ``10-clock-tree-and-pin-buffers.rst`` (the whole run of
 f316c86, the clock trees of both levels and the partition pin buffers) and
 ``11-pin-reach-repair-and-clock-nets.rst`` (the whole run of 7a46eb0, the
 pin buffers' reach, setup repair behind the tree and the tap trees'
-spacing rule) and ``12-partition-grid.rst`` (the whole run of d841048 and
-the partition's M5 straps for its drop).
+spacing rule) and ``12-partition-grid.rst`` (the whole runs of d841048 and
+aa6ede2 and the partition's M5 straps for its drop).
 From run 08 on, area is the design area of the flow's final report.
 Figures of the tile's runs in 05 and of every trial in 09 to 12 are
 the flow's own reports; the sign-off figures are in those records. A plus

@@ -2,31 +2,31 @@ name,figure,value
 bannock_xbar,bench_permutation_pct,100
 bannock_xbar,bench_rowbus_cycles,3
 bannock_xbar,bench_uniform_pct,69
-bannock_xbar,cell_area_um2,7766.37
+bannock_xbar,cell_area_um2,8061.65
 bannock_xbar,core_area_um2,156339
 bannock_xbar,die_area_um2,157195
 bannock_xbar,excepted_endpoints,116
 bannock_xbar,exceptions,12
-bannock_xbar,hold_slack_ns,0.001807
+bannock_xbar,hold_slack_ns,0.009734
 bannock_xbar,max_delays_ns,11.4778
 bannock_xbar,period_ns,0.8889
-bannock_xbar,power_mw,533.329
-bannock_xbar,setup_slack_ns,0.005605
+bannock_xbar,power_mw,533.77
+bannock_xbar,setup_slack_ns,0.002095
 bannock_xbar,synth_cells,26986
 bannock_xbar,timed_endpoints,33998
-bannock_xbar,wire_length_um,1.77662e+06
+bannock_xbar,wire_length_um,1.76768e+06
 xbar_port,bench_permutation_pct,100
 xbar_port,bench_rowbus_cycles,3
 xbar_port,bench_uniform_pct,69
-xbar_port,cell_area_um2,5452.29
+xbar_port,cell_area_um2,5443.08
 xbar_port,core_area_um2,13186.2
 xbar_port,die_area_um2,13441.6
 xbar_port,excepted_endpoints,640
 xbar_port,exceptions,14
-xbar_port,hold_slack_ns,0.009147
+xbar_port,hold_slack_ns,0.009405
 xbar_port,max_delays_ns,10.8889
 xbar_port,period_ns,0.8889
-xbar_port,setup_slack_ns,0.02082
+xbar_port,setup_slack_ns,0.038465
 xbar_port,synth_cells,24264
 xbar_port,timed_endpoints,33512
-xbar_port,wire_length_um,314004
+xbar_port,wire_length_um,312677
