@@ -449,7 +449,11 @@ y = 5.665 + 6.25 j, 66 and 65 straps.
    ======  ==========  ==========  ==========  ================================================
 
 The partition has its own grid on M1 to M6 with its supply pins on M6, and
-each register file gets M5 straps every 1.08 um (run 03). Each of its 17
+each register file gets M5 straps every 1.08 um (run 03). Over the
+logic its M5 straps stand every 5.4 um while it is placed and its clock
+tree is built, and are drawn again every 2.7 um at the start of global
+routing, so the routed partition carries straps every 2.7 um (608a5a9,
+plan section 6.3). Each of its 17
 M6 straps a rail is drawn as eight pin shapes of about 18 um (17.955 um)
 along the same metal (``PDN_PIN_SEGMENT`` in ``flow/pdn_port.tcl``, from
 85d00e1). The sign-off's drop analysis feeds a hardened block's current
@@ -532,6 +536,8 @@ sign-off's ``ir`` check, with ideal sources at the bumps of section 6.1.
                                                         partitions at 61.792 mW
    top        1.08% (7.55 mV)  1.08% (7.56 mV)  2.1%    run 06, routed tile of run 05 with the grid
                                                         rebuilt, partitions at 61.792 mW
+   top        1.44% (10.0 mV)  1.23% (8.59 mV)  2.1%    run 12, whole run of aa6ede2, partitions at
+                                                        61.792 mW
    =========  ===============  ===============  ======  ================================================
 
 The release's figure (run 08) and the tile's own figure of run 06, run 3,
@@ -547,11 +553,13 @@ change (section 6.2). Its grid is unchanged in metal since run 03, run 7,
 which gave 0.50% with 16 mW more power. Both figures are pessimistic,
 because each counts every register file at its Liberty power or more.
 The project's own ``make check-partition-ir`` stands in for the sign-off's
-partition check (plan, section 6.3). On the partition of run 11 it reads
-1.17% on VDD and 0.93% on VSS at TT, at 72.7 mW with every net switching
-10% of cycles and every pin shape held at its rail's voltage, against the
-0.8% share. Its worst pins lie beside two ``BUFx24`` root buffers of gated
-clocks; the mean drop is 0.06%. The figure is an estimate.
+partition check (plan, section 6.3). On the partition of aa6ede2 (run
+12, section 5) it reads 0.57% on VDD and 0.64% on VSS at TT, at 72.6 mW
+with every net switching 10% of cycles and every pin shape held at its
+rail's voltage, against the 0.8% share. With M5 straps every 5.4 um (run
+11) it read 1.17% and 0.93%, worst beside two ``BUFx24`` root buffers of
+gated clocks. The figures are estimates. The top's worst nodes in run 12
+are leaf buffers of the row 2 tap's clock tree.
 
 7. Test
 =======
@@ -588,11 +596,9 @@ resets must be held high while the chains shift.
 8. Known limits and open items
 ==============================
 
-The items below stand open, but for item 2, which the layouts of 930dcce
-close (run 11), and item 12, whose audits the whole runs of runs 10 and
-11 passed; the clocks check passes again on the layouts of 930dcce
-(run 11). The tile's whole run of 7a46eb0 is SIGNOFF OPEN with 27 checks
-passed, open only on item 4.
+The items below stand open, but for item 12, whose audits the whole runs
+of runs 10, 11 and 12 passed. The tile's whole run of aa6ede2 (run 12,
+section 5) is SIGNOFF OPEN with 27 checks passed, open only on item 4.
 Items 1 to 4 and 12 are misses of the sign-off command and of the
 project's own checks, and items 10 and 11
 stand in the design review, section 5. Items 7 and 9 were found in the
@@ -610,19 +616,21 @@ pin and supply data read for these notes.
                                               and 28
                                               (1,560 at SS and 277 at FF at 047a9a8,
                                               run 10; 654 at SS and none at FF at
-                                              930dcce, run 11, P6)
+                                              d841048, run 12; 1,547 at SS and 95 at
+                                              FF at aa6ede2, run 12)
    2    partition port budgets                1,410 of 9,730 pins over their inside       the same run
                                               share, least -91.0 ps
                                               (``u_port1/xb_flit[85]``); 4,386 over
                                               their outside share
                                               (10 pins, -25.5 ps at 047a9a8, run 10;
-                                              none, least +2.6 ps, at 930dcce, run 11)
+                                              none, least +2.6 ps, at d841048, run 12;
+                                              2 pins, -2.9 ps, at aa6ede2, run 12)
    3    partition power and IR drop           not measured, because the sign-off          run 06, partition runs 8 to 10; run 07;
-                                              command stops on the locked limit           ``make check-partition-ir`` (run 11)
+                                              command stops on the locked limit           ``make check-partition-ir`` (run 12)
                                               ``macro_mw.fakeregfile_128x64 = 0.0``
-                                              (tool); the own stand-in check reads
-                                              1.17% on VDD and 0.93% on VSS against
-                                              0.8% at 72.7 mW (estimate)
+                                              (tool); the own stand-in check passes
+                                              at 0.57% on VDD and 0.64% on VSS
+                                              against 0.8% at 72.6 mW (estimate)
    4    tile levels check                     fails while the partition's own run         run 06
                                               cannot pass (item 3)
    5    thin setup margin                     tile +2.6 ps at SS after the routed ECO,    flow's report and ``make check-own``,
@@ -664,13 +672,15 @@ pin and supply data read for these notes.
 
 The commits up to f316c86 change the tile's layout only. Commit f316c86
 had a whole sign-off run of its own from a clean checkout (run 10), and so
-had 7a46eb0 (run 11). The commits from e9c792e to 047a9a8 change the clock
+had 7a46eb0 (run 11), d841048 and aa6ede2 (run 12). The commits from e9c792e to 047a9a8 change the clock
 trees of both levels, put a buffer beside each spine-edge partition output
 and widen the tile's hold margin in its routed repair; 7a46eb0 holds them.
 The two commits after it, 29f29d7 and 930dcce, change the tile's placement
 repair and clock nets. They were judged with the flow's own timing,
 ``make check-own`` and the sign-off's checks named in run 11, section 5,
-not by a whole sign-off run. ``make handoff`` at those commits packages both
+and by the whole run of d841048, which holds them (run 12). Commit
+608a5a9 draws the partition's M5 straps again every 2.7 um at the start
+of global routing; the whole run of aa6ede2 holds it (run 12, section 5). ``make handoff`` at those commits packages both
 levels as built by them.
 
 .. table:: Changes after release 1.0
@@ -702,5 +712,7 @@ levels as built by them.
                sizes cells down
    930dcce     the tap trees' clock nets above the registers   the tile's clock arrivals change (plan,
                carry the tree builder's spacing rule           section 4.3); pins and outline do not
+   608a5a9     the partition's M5 straps over the logic are    the partition's views and routed metal
+               drawn every 2.7 um from global routing on       change; its signal pins and outline do not
    ==========  ==============================================  ==============================================
 
