@@ -40,9 +40,8 @@ ir_drop_pct = 0.8
 # The specification assumes 2 mW per register file at full load.  The
 # register file's Liberty view already draws about 6 mW an instance from
 # its two clock pins at 1.125 GHz, and macro_mw would be added on top of
-# that, so nothing is added and the drop is judged with the larger figure.
-[power]
-macro_mw.fakeregfile_128x64 = 0.0
+# that, so the register file has no macro_mw entry and the drop is judged
+# with its Liberty power alone, the larger figure.
 
 [routing]
 top_layer        = "M6"
