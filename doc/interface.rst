@@ -340,7 +340,8 @@ restarts the lane's CRC. Egress writes the CRC into bits 31:0 of each tail,
 complemented if the tail's poison bit is set, so that the next hop sees the
 error and does not count it again. Every other bit is sent as it left the
 crossbar. A flit that reaches the link output register while the link is down
-is discarded, and every lane's CRC restarts.
+is discarded. Every lane's CRC restarts while the link is down, whether or not
+a flit is discarded.
 
 8. Switch
 =========
@@ -373,9 +374,12 @@ edge ``G`` loads the allocator's grant register.
    =======  =================================================================
 
 A granted flit is therefore at the output port's link register five cycles
-after its grant, for every pair of ports. A flit written into the lane buffer
-at edge ``W`` can be announced at edge ``W+1`` at the earliest, and a flit
-accepted from the link at edge ``R`` is written at ``R+2``.
+after its grant, for every pair of ports. A flit accepted from the link at
+edge ``R`` is written into the lane buffer at ``R+2``. A flit written at edge
+``W`` is announced at ``W+1`` if its input has no other flit to announce and
+its lane has fewer than four announced, ungranted flits. On an idle tile, with
+credit at the output lane, a flit accepted at ``R`` reaches ``link_tx_*`` at
+``R+10``.
 
 8.2 Allocation
 --------------
@@ -408,7 +412,8 @@ flit a cycle.
 The allocator holds the transmit credit count of every output lane. A credit
 accepted at ``linkP_tx_credit_*`` at edge ``C`` is registered at
 ``xb_credit_*`` at ``C+1``, again beside the allocator at ``C+2``, and adds
-eight to the count at ``C+3``. Every
+eight to the count at ``C+3``. A flit that waits for this credit alone is
+granted at ``C+4`` and reaches ``link_tx_*`` at ``C+9``. Every
 grant to the lane subtracts one. The count is cleared while ``xb_link_up`` of
 that output is 0, and credits that arrive then are discarded. Flits granted before the link went down that reach the link
 register while it is down are discarded (section 7).
@@ -418,11 +423,13 @@ register while it is down are discarded (section 7).
 
 The row bus carries a 128-bit word with a valid bit each way across the tile,
 through the pair of ports 1 and 5. An eastbound word at ``row_eb_in_*`` is
-registered in port 1, in the spine and in port 5, and appears at
-``row_eb_out_*`` exactly three cycles after the edge that accepted it. The
-westbound bus takes the mirror path. Only words with the valid bit set are
-forwarded, and the data outputs keep the last valid word. The other six
-partitions carry the same registers with their inputs tied to 0.
+registered in port 1, in the spine and in port 5, at three successive edges of
+which the first is the edge that accepts it. A word driven in cycle ``k`` is
+therefore at ``row_eb_out_*`` in cycle ``k+3``. The westbound bus takes the
+mirror path. The data registers load only words with the valid bit set and
+are not reset, so the data outputs keep the last valid word, also across a
+core reset. The other six partitions carry the same registers with their
+inputs tied to 0.
 
 10. Configuration ring
 ======================
