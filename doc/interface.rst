@@ -242,6 +242,12 @@ link-up the receiver therefore grants its whole free space within ``LANES``
 times eight cycles of the last closing tail, whether it or its partner was
 reset.
 
+The first credit after a link-up is driven in the second cycle after the first
+cycle with the link up, provided that some lane then has eight or more flits of
+ungranted space and no closing tail is owed. This holds whichever of
+``linkP_ready`` and ``linkP_peer_ready`` rose last. After a core reset it is
+the cycle after E5 (section 11.2).
+
 The receiver also counts, for each lane, the granted flits that the partner
 has not yet used: eight more at each returned credit, one less at each
 accepted flit, and 0 while the link is down. A flit that arrives on a lane
@@ -312,14 +318,19 @@ that went down inside a packet.
 
 .. table:: Dropped flits that are not refunded
 
-   ====================================  ===================================================  ================
-   Case                                  Outcome                                              Counter
-   ====================================  ===================================================  ================
-   lane field ``LANES`` or above         dropped, no state change                             LANE_ERRORS
-   no granted space left (overrun)       dropped; a packet open on the lane is closed by a    OVERRUN_ERRORS
-                                         closing tail, and the rest of its flits are
-                                         discarded
-   ====================================  ===================================================  ================
+   ================================  ==========================================  ================  ==============================
+   Case                              Outcome                                     Counter           Next state
+   ================================  ==========================================  ================  ==============================
+   lane field ``LANES`` or above     dropped                                     LANE_ERRORS       unchanged
+   no granted space left (overrun)   dropped; a packet open on the lane is       OVERRUN_ERRORS    idle after a tail, a head and
+                                     closed by a closing tail                                      tail, or a body on an idle
+                                                                                                   lane; discard after a head,
+                                                                                                   or a body in the packet or
+                                                                                                   discard state
+   ================================  ==========================================  ================  ==============================
+
+An overrun flit is counted in OVERRUN_ERRORS alone, whatever its type and the
+lane's state.
 
 When the link goes down, every lane that is inside a packet owes a closing
 tail, and every lane that is discarding becomes idle. A closing tail that is
