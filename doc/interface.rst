@@ -467,16 +467,25 @@ and data, and the pairing restarts after every cycle without a valid beat.
    =======  ======================================================================
 
 A request carries 00 in the status field and, for a write, the data in its
-second beat. The addressed node takes the request off the ring, performs the
-access and then puts the response on the ring in place of idle beats. The
-response's data beat holds the register's value after the access, or 0 with a
-status other than 00. Every other frame passes each node unchanged, one cycle
-later. A request for nodes 9 to 15 leaves the south edge unchanged.
+second beat. The data beat of a read is ignored. The addressed node takes the
+request off the ring, performs the access and then puts the response on the
+ring in place of idle beats. The response's header carries the request's write
+bit, node and address, with bit 15 set and the status in bits 13:12. Its data
+beat holds the register's value after the access, or 0 with a status other
+than 00. Every other frame passes each node unchanged, one cycle later. A
+request for nodes 9 to 15 leaves the south edge unchanged.
 
 Only one access may be outstanding on the whole ring. The ring controller
 sends the next request only after the response (or the unchanged request) has
 left the south edge, or after 64 ``ring_clk`` cycles without one, which covers
 a ring reset.
+
+A ring reset can leave a lone valid beat on the ring, the data beat of a frame
+whose header fell in the reset. The nodes take it as a header without data. A
+lone beat with bit 15 at 0 that names a port node is removed by that node
+without an access. One that names the ring stop is answered like any request
+to the ring stop's read-only registers. Every other node passes the beat on,
+and no register is changed.
 
 10.2 Port registers
 -------------------
@@ -532,8 +541,8 @@ synchronized by two flip-flops in every partition and in the spine. A reset of
 and ``CONTROL`` register. While it lasts the tile returns no credit, ignores
 ``linkP_rx_*``, ``linkP_tx_credit_*`` and the row bus inputs, holds
 ``linkP_ready``, ``linkP_tx_valid``, ``linkP_rx_credit_valid`` and the row bus
-valid outputs low, and the ring answers every access to a port register with
-status 01. A reset of ``ring_rst_n`` alone clears the ring nodes and drops any
+valid outputs low, and every access to a port node is answered with status 01,
+whatever its address. A reset of ``ring_rst_n`` alone clears the ring nodes and drops any
 frame on the ring, and traffic and configuration are kept. An access cut by a
 ring reset may or may not have taken effect, and it is never repeated. No
 access is repeated or invented by a reset of either domain alone, however
