@@ -627,9 +627,13 @@ cycles of its grant (five by section 8.1), and a row bus word crosses the tile
 in exactly three cycles (section 9).
 
 The testbench measures throughput at saturation, with every link partner
-keeping two packets queued on each lane. A flit is counted at a link when it
-is accepted there (sent with credit while the link is up), and a figure is
-the lowest count of any port in percent of one flit a cycle.
+keeping two packets queued on each lane. Each partner grants the tile the whole
+64 flits of every lane and frees each flit in the cycle in which it appears on
+``linkP_tx_*``. It returns one credit in every cycle in which some lane has
+eight or more freed flits not yet granted, taking the lanes in round-robin
+order. A flit is counted at a link when it is accepted there (sent with credit
+while the link is up), and a figure is the lowest count of any port in percent
+of one flit a cycle.
 
 Under uniform random traffic the packets have 1 to 8 flits and an egress port
 drawn uniformly from all eight, the port's own included. After 400 cycles of
