@@ -324,9 +324,8 @@ that went down inside a packet.
    lane field ``LANES`` or above     dropped                                     LANE_ERRORS       unchanged
    no granted space left (overrun)   dropped; a packet open on the lane is       OVERRUN_ERRORS    idle after a tail, a head and
                                      closed by a closing tail                                      tail, or a body on an idle
-                                                                                                   lane; discard after a head,
-                                                                                                   or a body in the packet or
-                                                                                                   discard state
+                                                                                                   lane, and discard after any
+                                                                                                   other flit
    ================================  ==========================================  ================  ==============================
 
 An overrun flit is counted in OVERRUN_ERRORS alone, whatever its type and the
