@@ -71,7 +71,8 @@
       "+test=ring",
       "+test=lanes",
       "+test=partner",
-      "+test=closing"
+      "+test=closing",
+      "+test=overrun_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1027,6 +1027,115 @@ module bannock_xbar_tb;
     check_counters(6, 1'b0);
   endtask
 
+  function automatic bit delivered(input xbar_tb_packet packet);
+    return expect_by_tag.exists(packet.tag) && expect_by_tag[packet.tag].delivered;
+  endfunction
+
+  // Overrun on a credit that the tile returns in the same cycle.  The lane
+  // of port from fills inside a packet to egress, whose output lane gets no
+  // credit, until its partner holds no credit.  When the first credit comes
+  // back the partner sends one more body flit on it, and gap cycles later
+  // the next packet, to other.  With a gap above one the partner sends a
+  // credited flit on another lane in every cycle between.
+  task automatic overrun_on_credit(input int from, input int lane, input int egress, input int other, input int gap,
+                                   input int length);
+    int              filler_lane = (lane + 1) % LANES;
+    int              later_from = (from + 3) % PORTS;
+    string           name = $sformatf("port %0d lane %0d, overrun on a returned credit, next %s %0d cycles later",
+                                      from, lane, length == 1 ? "head and tail" : "head", gap);
+    xbar_tb_packet   open_packet;
+    xbar_tb_packet   next_packet;
+    xbar_tb_packet   later_packet;
+    xbar_tb_expect   closed;
+    xbar_tb_expect   next;
+    longint unsigned overrun_at;
+    int              blocked;
+
+    // Lane full inside a packet
+    credit_hold[egress][lane] = 1'b1;
+    open_packet = make_packet(from, lane, egress, 200);
+    next_packet = make_packet(from, lane, other, length);
+    send(open_packet);
+    send(next_packet);
+    blocked = 0;
+    for (int waited = 0; waited < 600 && blocked < 10; waited++) begin
+      blocked = send_credit[from][lane] == 0 ? blocked + 1 : 0;
+      @(negedge core_clk);
+    end
+    if (blocked < 10) begin
+      fail($sformatf("%s: set-up: the partner still holds %0d flits of credit", name, send_credit[from][lane]));
+      credit_hold[egress][lane] = 1'b0;
+      return;
+    end
+
+    // Overrun on the first credit back
+    if (gap > 1)
+      send(make_packet(from, filler_lane, (egress + 1) % PORTS, 60));
+    overrun_gap[from]  = gap;
+    overrun_lane[from] = lane;
+    overrun_cycle[from] = 0;
+    credit_hold[egress][lane] = 1'b0;
+    for (int waited = 0; waited < 200 && overrun_cycle[from] == 0; waited++)
+      @(negedge core_clk);
+    overrun_at = overrun_cycle[from];
+    if (overrun_at == 0) begin
+      fail($sformatf("%s: set-up: no credit came back on the full lane", name));
+      overrun_lane[from] = -1;
+      return;
+    end
+    wait_cycles(gap + 3);
+    for (int step = 1; step <= gap; step++)
+      if (overrun_sent[from][step] != (step == gap ? lane : filler_lane))
+        fail($sformatf("%s: set-up: the partner sent on lane %0d in cycle k+%0d, expected lane %0d", name,
+                       overrun_sent[from][step], step, step == gap ? lane : filler_lane));
+
+    // Closing tail out ahead of the next packet
+    closed = expect_by_tag.exists(open_packet.tag) ? expect_by_tag[open_packet.tag] : null;
+    if (closed == null || !closed.closed) begin
+      fail($sformatf("%s: set-up: the model did not close packet %h", name, open_packet.tag));
+      return;
+    end
+    for (int waited = 0; waited < 600; waited++) begin
+      next = expect_by_tag.exists(next_packet.tag) ? expect_by_tag[next_packet.tag] : null;
+      if (closed.delivered && next != null && next.delivered)
+        break;
+      @(negedge core_clk);
+    end
+    if (next == null || !next.delivered)
+      fail($sformatf("%s: the next packet %h never came out at port %0d", name, next_packet.tag, other));
+    if (!closed.delivered)
+      fail($sformatf("%s: the closing tail owed since the overrun in cycle %0d never came out at port %0d lane %0d",
+                     name, overrun_at, egress, lane));
+    if (next != null && next.delivered && (!closed.delivered || next.head_cycle <= closed.tail_cycle))
+      fail($sformatf("%s: the next packet left port %0d in cycle %0d, ahead of the closing tail of packet %h%s", name,
+                     other, next.head_cycle, open_packet.tag,
+                     closed.delivered ? $sformatf(" at port %0d in cycle %0d", egress, closed.tail_cycle) : ""));
+
+    // Output lane released
+    later_packet = make_packet(later_from, lane, egress, 3);
+    send(later_packet);
+    for (int waited = 0; waited < 300 && !delivered(later_packet); waited++)
+      @(negedge core_clk);
+    if (!delivered(later_packet))
+      fail($sformatf("%s: a packet from port %0d never came out at port %0d lane %0d, which stays owned", name,
+                     later_from, egress, lane));
+
+    ring_read_counter(from, COUNT_OVERRUN, int'(models[from].counters[COUNT_OVERRUN]),
+                      $sformatf("port %0d OVERRUN_ERRORS", from));
+    ring_read_counter(from, COUNT_FRAME, int'(models[from].counters[COUNT_FRAME]),
+                      $sformatf("port %0d FRAME_ERRORS", from));
+  endtask
+
+  // The next packet comes in the cycle after the overrun, as a head and as
+  // a head and tail, and then 2 to 5 cycles after it.
+  task automatic test_overrun_order();
+    for (int index = 0; index < 6; index++)
+      overrun_on_credit(index, index % LANES, (index + 4) % PORTS, (index + 2) % PORTS, index < 2 ? 1 : index,
+                        index % 2 == 0 ? 1 : 4);
+    drain(3000);
+    check_idle_credits();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1085,18 +1194,19 @@ module bannock_xbar_tb;
       expect_full_credit(port, 1);
 
     case (test_name)
-      "workload":    test_workload();
-      "permutation": test_permutation();
-      "rowbus":      test_rowbus();
-      "core_reset":  test_core_reset();
-      "ring_reset":  test_ring_reset();
-      "errors":      test_errors();
-      "route":       test_route();
-      "ring":        test_ring();
-      "lanes":       test_lanes();
-      "partner":     test_partner();
-      "closing":     test_closing();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":      test_workload();
+      "permutation":   test_permutation();
+      "rowbus":        test_rowbus();
+      "core_reset":    test_core_reset();
+      "ring_reset":    test_ring_reset();
+      "errors":        test_errors();
+      "route":         test_route();
+      "ring":          test_ring();
+      "lanes":         test_lanes();
+      "partner":       test_partner();
+      "closing":       test_closing();
+      "overrun_order": test_overrun_order();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     ring_done();
     if (faulty("hang"))

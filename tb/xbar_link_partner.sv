@@ -117,6 +117,7 @@ module xbar_link_partner
       return;
     end
     if (is_head(flit)) begin
+      head_seen[PORT][lane] = cycle;
       if (in_packet[lane])
         fail($sformatf("port %0d lane %0d: head inside a packet, %0d flits open", PORT, lane, packet[lane].size()));
       packet[lane].delete();
@@ -200,7 +201,7 @@ module xbar_link_partner
     if (send_queue[PORT][lane].size() == 0)
       return 1'b0;
     front = send_queue[PORT][lane][0];
-    if (front.sent == front.pause_at)
+    if (front.sent == front.pause_at || cycle < front.hold_until)
       return 1'b0;
     return lane >= LANES || send_credit[PORT][lane] > 0 || front.ignore_credit || early();
   endfunction
@@ -241,6 +242,37 @@ module xbar_link_partner
     end
   endfunction
 
+  // The next body flit of the open packet on lane, sent without credit.
+  // The rest of that packet is never sent.
+  function automatic void send_overrun(int lane);
+    xbar_tb_packet front = send_queue[PORT][lane][0];
+    flit_t flit = front.flits[front.sent];
+
+    rx_valid = 1'b1;
+    rx_flit  = flit;
+    overruns_since_up[lane]++;
+    if (trace)
+      $display("cycle %0d port %0d in:  %s (overrun)", cycle, PORT, flit_text(flit));
+    models[PORT].accept(flit, 1'b1);
+    collect(PORT);
+    flits_in[PORT]++;
+    void'(send_queue[PORT][lane].pop_front());
+    if (send_queue[PORT][lane].size() != 0)
+      send_queue[PORT][lane][0].hold_until = cycle + overrun_gap[PORT];
+    overrun_lane[PORT]  = -1;
+    overrun_cycle[PORT] = cycle;
+    overrun_sent[PORT].delete();
+    send_turn = lane;
+  endfunction
+
+  function automatic bit body_next(int lane);
+    xbar_tb_packet front;
+    if (send_queue[PORT][lane].size() == 0)
+      return 1'b0;
+    front = send_queue[PORT][lane][0];
+    return front.sent != 0 && front.sent < front.flits.size() && type_of(front.flits[front.sent]) == BODY;
+  endfunction
+
   function automatic void send_link_down();
     models[PORT].link_down();
     collect(PORT);
@@ -262,6 +294,7 @@ module xbar_link_partner
   // cycle away from every edge that the tile uses.
   always @(negedge core_clk) begin
     bit up;
+    int overrun_now;
 
     random_stream = 1 + PORT;
     peer_ready = !partner_in_reset[PORT] && cycle != peer_low_cycle[PORT];
@@ -315,6 +348,7 @@ module xbar_link_partner
     end
 
     // Credit returned by the tile, usable from the next cycle
+    overrun_now = -1;
     for (int lane = 0; lane < LANE_CODES; lane++) begin
       send_credit[PORT][lane] += credit_arriving[lane];
       credit_arriving[lane] = 0;
@@ -328,6 +362,8 @@ module xbar_link_partner
         if (lane >= LANES)
           fail($sformatf("port %0d: credit returned on lane %0d", PORT, lane));
         else begin
+          if (lane == overrun_lane[PORT] && send_credit[PORT][lane] == 0 && body_next(lane))
+            overrun_now = lane;
           credit_arriving[lane] = CREDIT_FLITS;
           check_credit_order(lane);
           if (first_credit_cycle[PORT] == 0)
@@ -347,6 +383,8 @@ module xbar_link_partner
     if (faulty("junk") && up && cycle == link_up_cycle[PORT] + 10) begin
       rx_valid = 1'b1;
       rx_flit  = junk_flit(2, (PORT + 3) % PORTS, PORT);
+    end else if (overrun_now >= 0) begin
+      send_overrun(overrun_now);
     end else if ((up || faulty("early") && peer_ready && cycle == early_cycle) && !send_stop[PORT]
                  && !(faulty("stall") && PORT == 0 && cycle % 128 == 0)) begin
       refill();
@@ -355,6 +393,9 @@ module xbar_link_partner
       rx_valid = 1'b1;
       rx_flit  = junk_flit(2, (PORT + 3) % PORTS, PORT);
     end
+
+    if (overrun_cycle[PORT] != 0 && overrun_sent[PORT].size() < 8)
+      overrun_sent[PORT].push_back(rx_valid ? lane_of(rx_flit) : -1);
 
     // Credit into the tile
     tx_credit_valid = 1'b0;

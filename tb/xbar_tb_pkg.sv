@@ -70,6 +70,7 @@ package xbar_tb_pkg;
     int          sent = 0;
     bit          ignore_credit = 1'b0;
     int          pause_at = -1;
+    longint unsigned hold_until = 0;
   endclass
 
   // A head that leaves ingress port at egress, with a random pool and pointer.
@@ -119,6 +120,18 @@ package xbar_tb_pkg;
   bit              credit_order_sure[PORTS];
   // Flits after a link-down dropped as the rest of a cut packet
   flit_t           cut_rest[PORTS][LANE_CODES][$];
+  // Cycle of the last head that each partner received on each lane
+  longint unsigned head_seen[PORTS][LANE_CODES];
+
+  // Overrun on a returned credit: when the tile returns a credit on
+  // overrun_lane while the partner holds none, the partner sends the next
+  // body flit of the open packet on it at once, gives up the rest of that
+  // packet, and holds the next packet of the lane for overrun_gap cycles.
+  int              overrun_lane[PORTS];
+  int              overrun_gap[PORTS];
+  longint unsigned overrun_cycle[PORTS];
+  // Lane sent in each cycle from the overrun on, -1 for none
+  int              overrun_sent[PORTS][$];
 
 
   function automatic void send(xbar_tb_packet packet);
@@ -139,6 +152,8 @@ package xbar_tb_pkg;
     bit              optional;
     bit              delivered;
     bit              closed;
+    longint unsigned head_cycle;
+    longint unsigned tail_cycle;
   endclass
 
   xbar_tb_expect   expected[PORTS][PORTS][LANE_CODES][$];
@@ -302,6 +317,10 @@ package xbar_tb_pkg;
         free_on_tail[port]     = 1'b0;
         peer_low_cycle[port]   = 0;
         hold_watch[port]       = 1'b0;
+        overrun_lane[port]     = -1;
+        overrun_gap[port]      = 1;
+        overrun_cycle[port]    = 0;
+        overrun_sent[port].delete();
         generate_mode[port]    = GENERATE_OFF;
         generate_egress[port]  = port;
         link_up[port]          = 1'b0;
@@ -399,7 +418,9 @@ package xbar_tb_pkg;
       end
       void'(expected[record.ingress][egress][lane].pop_front());
 
-      record.delivered = 1'b1;
+      record.delivered  = 1'b1;
+      record.head_cycle = head_seen[egress][lane];
+      record.tail_cycle = cycle;
       delivered_packets++;
       if (flits.size() != record.flits.size()) begin
         fail($sformatf("port %0d lane %0d: packet %h has %0d flits, expected %0d", egress, lane, tag,
