@@ -72,7 +72,7 @@
       "+test=lanes",
       "+test=partner",
       "+test=closing",
-      "+test=overrun_order"
+      "+test=wide_credit,overrun_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1136,11 +1136,99 @@ module bannock_xbar_tb;
     check_idle_credits();
   endtask
 
+  // One output lane whose partner grants space flits of credit at link-up,
+  // before any flit is sent.  A packet must then go out on the lane, and a
+  // long packet after it keeps the lane sending.  rate gives the flits out
+  // in percent of the cycles while the long packet streams.
+  task automatic wide_grant(input int egress, input int lane, input int space, output int rate);
+    string           name = $sformatf("port %0d lane %0d with %0d flits of credit", egress, lane, space);
+    xbar_tb_packet   packet;
+    xbar_tb_packet   stream;
+    longint unsigned start;
+
+    // Link-up with the whole space granted
+    receive_space[egress][lane] = space;
+    partner_in_reset[egress] = 1'b1;
+    wait_cycles(10);
+    partner_in_reset[egress] = 1'b0;
+    for (int waited = 0; waited < 100 && !link_up[egress]; waited++)
+      @(negedge core_clk);
+    wait_cycles((space + (LANES - 1) * LANE_DEPTH) / CREDIT_FLITS + 10);
+    every_egress_sure();
+
+    packet = make_packet(6, lane, egress, 4);
+    send(packet);
+    for (int waited = 0; waited < 100 && !delivered(packet); waited++)
+      @(negedge core_clk);
+    if (!delivered(packet))
+      fail($sformatf("%s: a packet of 4 flits was not sent within 100 cycles", name));
+
+    stream = make_packet(7, lane, egress, 400);
+    send(stream);
+    wait_cycles(50);
+    start = flits_out[egress];
+    wait_cycles(200);
+    rate = int'((flits_out[egress] - start) * 100 / 200);
+    $display("%s: %0d%% out", name, rate);
+    for (int waited = 0; waited < 600 && !delivered(stream); waited++)
+      @(negedge core_clk);
+    if (!delivered(stream))
+      fail($sformatf("%s: a packet of 400 flits did not come out within 850 cycles", name));
+  endtask
+
+  // Partners that grant 512 flits or more on one lane.  Each case has an
+  // output port of its own, and the first, with a partner of 64 flits, sets
+  // the rate that the others must reach.
+  task automatic test_wide_credit();
+    int grants[4] = '{LANE_DEPTH, 512, 520, 1024};
+    int rate[4];
+
+    foreach (grants[index]) begin
+      wide_grant(7 - index, index % LANES, grants[index], rate[index]);
+      if (rate[index] < rate[0] - 5)
+        fail($sformatf("port %0d lane %0d with %0d flits of credit: %0d%% out, against %0d%% with %0d flits",
+                       7 - index, index % LANES, grants[index], rate[index], rate[0], grants[0]));
+    end
+
+    for (int index = 0; index < 4; index++) begin
+      receive_space[7 - index][index % LANES] = LANE_DEPTH;
+      partner_in_reset[7 - index] = 1'b1;
+    end
+    wait_cycles(10);
+    for (int index = 0; index < 4; index++)
+      partner_in_reset[7 - index] = 1'b0;
+    wait_links_up();
+    every_egress_sure();
+    drain(2000);
+    check_idle_credits();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
 
   string test_name = "workload";
+
+  // A +test= of several names, separated by commas, runs them in turn
+  task automatic run_test(input string name);
+    errors_before = errors;
+    case (name)
+      "workload":      test_workload();
+      "permutation":   test_permutation();
+      "rowbus":        test_rowbus();
+      "core_reset":    test_core_reset();
+      "ring_reset":    test_ring_reset();
+      "errors":        test_errors();
+      "route":         test_route();
+      "ring":          test_ring();
+      "lanes":         test_lanes();
+      "partner":       test_partner();
+      "closing":       test_closing();
+      "overrun_order": test_overrun_order();
+      "wide_credit":   test_wide_credit();
+      default:         fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   task automatic finish_run();
     if (errors == 0 && !$test$plusargs("test="))
@@ -1156,6 +1244,7 @@ module bannock_xbar_tb;
   initial begin
     int seed;
     int limit_us;
+    int first;
 
     seed     = 1;
     limit_us = 60;
@@ -1193,21 +1282,12 @@ module bannock_xbar_tb;
     for (int port = 0; port < PORTS; port++)
       expect_full_credit(port, 1);
 
-    case (test_name)
-      "workload":      test_workload();
-      "permutation":   test_permutation();
-      "rowbus":        test_rowbus();
-      "core_reset":    test_core_reset();
-      "ring_reset":    test_ring_reset();
-      "errors":        test_errors();
-      "route":         test_route();
-      "ring":          test_ring();
-      "lanes":         test_lanes();
-      "partner":       test_partner();
-      "closing":       test_closing();
-      "overrun_order": test_overrun_order();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    first = 0;
+    for (int position = 0; position <= test_name.len(); position++)
+      if (position == test_name.len() || test_name[position] == ",") begin
+        run_test(test_name.substr(first, position - 1));
+        first = position + 1;
+      end
     ring_done();
     if (faulty("hang"))
       wait (errors > 1000);

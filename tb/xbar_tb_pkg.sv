@@ -12,6 +12,7 @@ package xbar_tb_pkg;
   // ==========================================================================
 
   int unsigned     errors = 0;
+  int unsigned     errors_before = 0;
   longint unsigned cycle = 0;
   bit              armed = 1'b0;
   // A deliberate bench fault (+fault=NAME) makes one check see a wrong
@@ -22,7 +23,7 @@ package xbar_tb_pkg;
 
   function automatic void fail(string text);
     errors++;
-    if (errors <= 30)
+    if (errors - errors_before <= 30)
       $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
 
