@@ -72,7 +72,7 @@
       "+test=lanes",
       "+test=partner",
       "+test=closing",
-      "+test=wide_credit,overrun_order"
+      "+test=wide_credit,overrun_order,reset_access"
     ]
   },
   "spec": "doc/interface.rst",

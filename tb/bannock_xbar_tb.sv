@@ -1041,8 +1041,8 @@ module bannock_xbar_tb;
                                    input int length);
     int              filler_lane = (lane + 1) % LANES;
     int              later_from = (from + 3) % PORTS;
-    string           name = $sformatf("port %0d lane %0d, overrun on a returned credit, next %s %0d cycles later",
-                                      from, lane, length == 1 ? "head and tail" : "head", gap);
+    string           name = $sformatf("port %0d lane %0d, overrun on a credit, next packet (%0d flits) %0d cycles later",
+                                      from, lane, length, gap);
     xbar_tb_packet   open_packet;
     xbar_tb_packet   next_packet;
     xbar_tb_packet   later_packet;
@@ -1106,10 +1106,12 @@ module bannock_xbar_tb;
     if (!closed.delivered)
       fail($sformatf("%s: the closing tail owed since the overrun in cycle %0d never came out at port %0d lane %0d",
                      name, overrun_at, egress, lane));
-    if (next != null && next.delivered && (!closed.delivered || next.head_cycle <= closed.tail_cycle))
-      fail($sformatf("%s: the next packet left port %0d in cycle %0d, ahead of the closing tail of packet %h%s", name,
-                     other, next.head_cycle, open_packet.tag,
-                     closed.delivered ? $sformatf(" at port %0d in cycle %0d", egress, closed.tail_cycle) : ""));
+    if (next != null && next.delivered && !closed.delivered)
+      fail($sformatf("%s: the next packet left port %0d in cycle %0d, ahead of the closing tail of packet %h", name,
+                     other, next.head_cycle, open_packet.tag));
+    else if (next != null && next.delivered && next.head_cycle <= closed.tail_cycle)
+      fail($sformatf("%s: the next packet left port %0d in cycle %0d, the closing tail port %0d only in cycle %0d",
+                     name, other, next.head_cycle, egress, closed.tail_cycle));
 
     // Output lane released
     later_packet = make_packet(later_from, lane, egress, 3);
@@ -1203,6 +1205,112 @@ module bannock_xbar_tb;
     check_idle_credits();
   endtask
 
+  // A ring read whose value the caller judges
+  task automatic ring_value(input int node, input int address, output logic [15:0] value);
+    ring_request(node, address, 1'b0, 16'h0000, 1'b0, 2'b00, 16'h0000, "read");
+    ring_done();
+    value = ring_last.frame[15:0];
+    if (!ring_last.answered || ring_last.frame[29:28] != 2'b00)
+      fail($sformatf("ring: node %0d register %02h read %s", node, address,
+                     ring_last.answered ? $sformatf("answered %h", ring_last.frame[31:16]) : "not answered"));
+  endtask
+
+  // A write of CONTROL = 0, or a clear of LANE_ERRORS, cut by a short core
+  // reset.  The node takes the header at ring edge r0 and the data beat at
+  // r1, and core_rst_n is low for width ns up to rise ns after r1.  The
+  // write must be answered 00 and performed, or answered 01 and leave every
+  // register as the reset left it.  Lane errors start once the link is back,
+  // so that a clear performed after the reset shows.
+  task automatic reset_cut_write(input int port, input bit clear, input real width, input real rise);
+    string       name = "CONTROL write 0";
+    logic [7:0]  address = clear ? 8'h06 : 8'h01;
+    logic [1:0]  status;
+    logic [15:0] value;
+    logic [15:0] wanted;
+    logic        link_ready;
+
+    if (clear)
+      name = "LANE_ERRORS clear";
+    name = $sformatf("port %0d %s with core_rst_n low for %0.3f ns, rising at %0.3f ns from its data beat", port, name,
+                     width, rise);
+    ring_done();
+    ring_request(port, address, 1'b1, clear ? 16'hFFFF : 16'h0000, 1'b0, 2'b00, 16'h0000, name);
+    // The ring stop and nodes 0 to port each register the header once, so
+    // the node takes it port + 2 ring edges after it is driven.
+    wait (ring_in_valid === 1'b1 && ring_in_data === {2'b01, 2'b00, 4'(port), address});
+    repeat (port + 2)
+      @(posedge ring_clk);
+    #(RING_PERIOD_NS + rise - width);
+    expect_none();
+    u_row_east.forget_last();
+    u_row_west.forget_last();
+    core_rst_n = 1'b0;
+    #(width);
+    core_rst_n = 1'b1;
+    for (int other = 0; other < PORTS; other++) begin
+      models[other].core_reset();
+      credit_order_sure[other] = 1'b1;
+    end
+    if (clear)
+      for (int index = 0; index < 30; index++)
+        send(make_packet(port, LANE_CODES - 1, (port + 1) % PORTS, 1));
+
+    // Done, or refused with no effect
+    ring_done();
+    status = ring_last.frame[29:28];
+    if (!ring_last.answered) begin
+      fail($sformatf("%s: no answer", name));
+      status = 2'b11;
+    end else if (ring_last.frame !== {2'b11, status, 4'(port), address, 16'h0000} || status[1]) begin
+      fail($sformatf("%s: answered %h %h", name, ring_last.frame[31:16], ring_last.frame[15:0]));
+      status = 2'b11;
+    end
+
+    // Registers afterwards
+    if (clear) begin
+      for (int waited = 0; waited < 300 && send_queue[port][LANE_CODES - 1].size() != 0; waited++)
+        @(negedge core_clk);
+      wait_cycles(10);
+      wanted = 16'(models[port].counters[COUNT_LANE]);
+    end else begin
+      wanted = status == 2'b00 ? 16'h0000 : 16'h0001;
+      link_ready = ready[port];
+    end
+    ring_value(port, address, value);
+    if (clear && status == 2'b01 && value !== wanted)
+      fail($sformatf("%s: answered with status 01, and LANE_ERRORS reads %0d afterwards, expected %0d", name, value,
+                     wanted));
+    if (clear && status == 2'b00 && value > wanted)
+      fail($sformatf("%s: answered with status 00, and LANE_ERRORS reads %0d afterwards, expected at most %0d", name,
+                     value, wanted));
+    if (!clear && status != 2'b11 && (value !== wanted || link_ready !== status[0]))
+      fail($sformatf("%s: answered with status %b, and afterwards CONTROL reads %0d and link_ready is %b", name,
+                     status, value, link_ready));
+    if (value == 16'h0000 && !clear)
+      ring_check(port, 8'h01, 1'b1, 16'h0001, 2'b00, 16'h0001, "CONTROL write 1 after a cut write");
+  endtask
+
+  // Pulses of 20 ps to five core cycles, each placed twice.  The early one
+  // ends 0.6 ns ahead of the data beat, or starts just after the header
+  // where it is too long for that, and the late one starts just ahead of the
+  // data beat, or ends 1.6 ns after it.  Every pulse ends early enough for
+  // the core domain to leave reset before the next ring edge.
+  task automatic test_reset_access();
+    real widths[6] = '{0.02, 0.444, 0.889, 1.778, 2.667, 4.444};
+
+    foreach (widths[index]) begin
+      real width = widths[index];
+      real early = width + 0.6 > RING_PERIOD_NS - 0.1 ? width + 0.1 - RING_PERIOD_NS : -0.6;
+      real late  = width - 0.05 < 1.6 ? width - 0.05 : 1.6;
+      reset_cut_write(2, 1'b0, width, early);
+      reset_cut_write(2, 1'b1, width, early);
+      reset_cut_write(2, 1'b0, width, late);
+      reset_cut_write(2, 1'b1, width, late);
+    end
+    wait_links_up();
+    check_idle_credits();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1226,6 +1334,7 @@ module bannock_xbar_tb;
       "closing":       test_closing();
       "overrun_order": test_overrun_order();
       "wide_credit":   test_wide_credit();
+      "reset_access":  test_reset_access();
       default:         fail($sformatf("unknown test %s", name));
     endcase
   endtask
