@@ -16,6 +16,10 @@ module bannock_xbar_tb;
 
   localparam real RING_PERIOD_NS = 4.0;
 
+  // The receiver returns one credit a cycle, so a whole buffer takes 32
+  // cycles to grant at any lane count, which is LANES times eight at four.
+  localparam int GRANT_CYCLES = LANES * LANE_DEPTH / CREDIT_FLITS;
+
   real  core_period_ns = 0.8889;
   real  core_high_ns   = 0.444;
   logic core_clk       = 1'b0;
@@ -298,7 +302,7 @@ module bannock_xbar_tb;
     release_core(first_transfer);
   endtask
 
-  // Whole free space granted within LANES times eight cycles of link-up
+  // Whole free space granted within GRANT_CYCLES of link-up
   function automatic void expect_full_credit(input int port, input int used);
     for (int lane = 0; lane < LANES; lane++) begin
       int wanted = LANE_DEPTH - used;
@@ -317,7 +321,7 @@ module bannock_xbar_tb;
         break;
       @(negedge core_clk);
     end
-    wait_cycles(LANES * CREDIT_FLITS + 4);
+    wait_cycles(GRANT_CYCLES + 4);
   endtask
 
   // Stops new traffic and waits for every packet to come out.
@@ -512,7 +516,7 @@ module bannock_xbar_tb;
       end
     join
     // Whole space granted again, less the flit sent in the first cycle
-    wait_cycles(LANES * CREDIT_FLITS + 8);
+    wait_cycles(GRANT_CYCLES + 8);
     for (int port = 0; port < PORTS; port++)
       expect_full_credit(port, 1);
     ring_check(RING_STOP_NODE, 8'h01, 1'b0, 16'h0000, 2'b00, 16'h0001, "ring stop STATUS after core reset");
@@ -895,7 +899,7 @@ module bannock_xbar_tb;
     peer_low_cycle[0] = cycle + 1;
     wait_cycles(2);
     sent_before = cut_in.sent;
-    wait_cycles(LINK_HOLD_CYCLES + LANES * CREDIT_FLITS + 40);
+    wait_cycles(LINK_HOLD_CYCLES + GRANT_CYCLES + 40);
     record = expect_by_tag.exists(cut_in.tag) ? expect_by_tag[cut_in.tag] : null;
     if (record == null || !record.closed || record.flits.size() != sent_before + 1)
       fail($sformatf("port 0: the packet cut after %0d flits by a single-cycle drop was not closed with a tail",
@@ -921,7 +925,7 @@ module bannock_xbar_tb;
     wait_cycles(30);
     partner_in_reset[2] = 1'b0;
     send(make_packet(6, 1, 5, 6));
-    wait_cycles(LANES * CREDIT_FLITS + 20);
+    wait_cycles(GRANT_CYCLES + 20);
     expect_full_credit(2, 0);
     closed = expect_by_tag.exists(packet.tag) ? expect_by_tag[packet.tag] : null;
     if (closed == null || !closed.closed || closed.flits.size() != 11)
@@ -938,7 +942,7 @@ module bannock_xbar_tb;
       send(make_packet(0, lane, 4, 5));
     wait_cycles(30);
     partner_in_reset[4] = 1'b0;
-    wait_cycles(LANES * CREDIT_FLITS + 20);
+    wait_cycles(GRANT_CYCLES + 20);
     expect_full_credit(4, 0);
     every_egress_sure();
 
