@@ -334,3 +334,51 @@ test-latency-cases:
 	  fi; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# Other lane counts
+# ------------------------------------------------------------------
+
+# The allocator's tests and the tile bench's permutation run, which
+# sends on every lane from every port, on a copy of the sources with
+# LANES changed in the package.  The allocator's uniform test is left
+# out because its 65% bar is set for four lanes, and starving_wait needs
+# four lanes or more.  A run passes only with its pass line, a zero exit
+# and no failed assertion.
+TEST_LANES            ?= 2 8
+LANES_DIR             ?= $(BUILD)/tests/lanes
+LANES_ALLOCATOR_TESTS ?= permutation starvation lane_order starving_wait
+LANES_BENCH_ARGS      ?= +test=permutation +seed=1
+
+# lanes_run NAME LOG PASS_LINE COMMAND
+define lanes_run
+if $(4) > $(2) 2>&1 && grep -q '^$(3)' $(2) && ! grep -q 'assertion failed' $(2); then \
+  pass=$$((pass + 1)); echo "$(1): PASS"; \
+else \
+  fail=$$((fail + 1)); echo "$(1): FAIL, see $(2)"; grep -m 2 -A 1 '^ERROR' $(2) || tail -3 $(2); \
+fi;
+endef
+
+.PHONY: test-lanes
+
+test-lanes:
+	@pass=0; fail=0; \
+	for lanes in $(TEST_LANES); do \
+	  dir=$(LANES_DIR)/$$lanes; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  cp $(BANNOCK_XBAR_RTL) $$dir/rtl/; \
+	  sed -i -E "s/(localparam int LANES +=) [0-9]+;/\1 $$lanes;/" $$dir/rtl/xbar_pkg.sv; \
+	  grep -Eq "localparam int LANES += $$lanes;" $$dir/rtl/xbar_pkg.sv || { echo "LANES not set to $$lanes"; exit 1; }; \
+	  for test in $(LANES_ALLOCATOR_TESTS); do \
+	    if [ $$test = starving_wait ] && [ $$lanes -lt 4 ]; then continue; fi; \
+	    $(call lanes_run,LANES $$lanes allocator $$test,$$dir/allocator_$$test.log,TEST PASS,\
+	      $(POPPY) sim $$dir/rtl/xbar_pkg.sv $$dir/rtl/spine_allocator.sv tests/allocator/allocator_tb.sv \
+	        --top allocator_tb +test=$$test +cycles=20000) \
+	  done; \
+	  $(call lanes_run,LANES $$lanes tile bench $(LANES_BENCH_ARGS),$$dir/bench.log,BENCH PASS,\
+	    $(POPPY) sim $(SIM_OPTIONS) --timescale 1ns/1ps $(addprefix $$dir/rtl/,$(notdir $(BANNOCK_XBAR_RTL))) \
+	      sim/fakeregfile_128x64.v -v $(KIT_CELLS) $(ROWBUS_TB) --top bannock_xbar_tb +period_ns=0.8889 \
+	      $(LANES_BENCH_ARGS)) \
+	done; \
+	echo "test-lanes at LANES $(TEST_LANES): $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
