@@ -70,7 +70,7 @@ SIGNOFF ?= signoff
 CI_DIR   = $(BUILD)/ci
 CHECK_STEPS ?= check-tools ci-bench-bannock_xbar ci-bench-xbar_port place-xbar_port check-gate-xbar_port \
                check-floorplan-xbar_port ci-equivalence-xbar_port ci-early-xbar_port \
-               synth-bannock_xbar check-pins ci-early-bannock_xbar test-allocator test-latency
+               synth-bannock_xbar check-pins ci-early-bannock_xbar test-allocator test-lanes test-latency
 
 .PHONY: check ci-bench-bannock_xbar ci-bench-xbar_port ci-equivalence-xbar_port \
         ci-early-xbar_port ci-early-bannock_xbar
