@@ -230,17 +230,20 @@ flit sent, and clears every count while the link is down.
 The receiver of each port keeps, for each lane, the space that it has not yet
 granted. The space grows by one flit when a buffered flit is read out of the
 lane buffer on its way to the crossbar, and by one flit when a flit on a lane
-below ``LANES`` is dropped for a route or framing error. While the link is up,
-the receiver returns one credit in every cycle in which some lane has eight or
-more flits of ungranted space, taking the lanes in round-robin order, and
-subtracts eight from that lane. While the link is down, each lane's ungranted
-space is its 64 flits less the flits it still holds (in the buffer and in the
-ingress pipeline) and less one for a closing tail not yet written (section
-6.2). A closing tail owed while the link is up takes one flit off the lane's
-ungranted space in the same way. While any closing tail is owed, no credit is returned on any lane. At
-link-up the receiver therefore grants its whole free space within ``LANES``
-times eight cycles of the last closing tail, whether it or its partner was
-reset.
+below ``LANES`` is dropped for a route or framing error. A packet open on a
+lane holds one flit of the lane's space for its closing tail (section 6.2).
+The flit is taken off at the edge that accepts the head and given back at the
+edge that accepts the packet's tail, or the head that is written as its
+closing tail. A head without a tail that opens no packet (dropped, overrun or
+closing an open packet) holds the flit for one cycle only. While the link is
+up, the receiver returns one credit in every cycle in which some lane has
+eight or more flits of ungranted space, taking the lanes in round-robin order,
+and subtracts eight from that lane. While the link is down, each lane's
+ungranted space is its 64 flits less the flits it still holds (in the buffer
+and in the ingress pipeline) and less one for a closing tail not yet written.
+While any closing tail is owed, no credit is returned on any lane. At link-up
+the receiver therefore grants its whole free space within ``LANES`` times
+eight cycles of the last closing tail, whether it or its partner was reset.
 
 The first credit after a link-up is driven in the second cycle after the first
 cycle with the link up, provided that some lane then has eight or more flits of
@@ -331,15 +334,21 @@ that went down inside a packet.
 An overrun flit is counted in OVERRUN_ERRORS alone, whatever its type and the
 lane's state.
 
+An overrun flit on a lane inside a packet is replaced by the packet's closing
+tail. The tail is written in the overrun flit's place, in the cycle after the
+edge that accepted it, into the entry held for it (section 5.2), so it is
+buffered ahead of every flit accepted later on any lane. Only when every entry
+of the lane is already written is the tail owed instead. That happens only
+when the packet's head found no ungranted space to hold and the partner has
+since spent all its credit on the lane.
+
 When the link goes down, every lane that is inside a packet owes a closing
 tail, and every lane that is discarding becomes idle. A closing tail that is
 owed is written in the first cycle in which no accepted flit is written and
-the lane has a free entry, lowest lane first. Because no credit is returned
-while a closing tail is owed, a partner that keeps to the credit rule sends
-nothing in that time, so the tail is written as soon as its lane has drained
-one entry, and always ahead of any flit of a later packet on that lane. A
-partner that breaks the rule on one lane and keeps every other lane busy in
-every cycle can delay that lane's closing tail, but not reorder it.
+its lane has a free entry, lowest lane first. Because no credit is returned
+while a closing tail is owed, the lane receives no credited flit before its
+tail. A partner that breaks the rule on one lane and keeps every other lane
+busy in every cycle can delay that lane's closing tail, but not reorder it.
 
 7. Egress
 =========
@@ -598,6 +607,8 @@ The outcome wherever two requests meet on one resource is given below.
    a grant and a link-down of its output                 the grant stands; its flit is discarded at the link register
                                                          if the link is still down when it arrives
    a link-down and a flit on ``linkP_rx_*``              the flit is ignored if the link is down in its cycle
+   an overrun flit that cuts a packet and a later flit   the closing tail takes the overrun flit's cycle, so it is
+   on its lane                                           written first
    a closing tail owed and an accepted flit              the accepted flit is written first; no credit is returned
                                                          until every owed tail is written
    an error counter event and a write that clears it     the counter reads 0 and the event is lost

@@ -21,6 +21,7 @@ module port_lane_buffer
   input  logic                                  reserve_valid,
   input  logic [LANE_BITS-1:0]                  space_lane,
   input  logic [LANES-1:0]                      lane_closing,
+  input  logic [LANES-1:0]                      lane_head,
   input  logic                                  tail_owed,
 
   // Announcements
@@ -295,10 +296,11 @@ module port_lane_buffer
   // ==========================================================================
 
   // While the link is down the space not yet granted is recomputed from the
-  // held entries, so that the whole free space is granted at link-up. A lane
-  // that holds a full buffer and owes a closing tail reads -1.
-  // A closing tail owed after an overrun takes an entry that no credit
-  // covered, so it is taken off the ungranted space as soon as it is owed.
+  // held entries, so that the whole free space is granted at link-up. An open
+  // packet's entry for its closing tail is never granted, so a lane can read
+  // -1. A head reaches the count two edges after the framing stage sees it,
+  // and its lane's credit waits for it, so that no credit is granted from
+  // the tail's entry.
   // The credit register also looks at link_enable, which loads link_ready at
   // the same edge, so that no credit leaves in the first cycle of a disable.
   space_t               ungranted [LANES];
@@ -312,7 +314,8 @@ module port_lane_buffer
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      credit_ready[l] = link_up && (ungranted[l] >= space_t'(CREDIT_FLITS));
+      credit_ready[l] = link_up
+                     && (ungranted[l] >= space_t'(CREDIT_FLITS) + space_t'(lane_head[l]) + space_t'(reserve_hit[l]));
     end
     credit_found = 1'b0;
     credit_lane  = '0;
@@ -390,6 +393,10 @@ module port_lane_buffer
     assert property (@(posedge clk) disable iff (!rst_n)
       write_hit[l] |-> (stored[l] != count_t'(LANE_DEPTH)))
       else $error("write into a full lane %0d", l);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      ungranted[l] >= space_t'(-1))
+      else $error("space granted twice on lane %0d", l);
   end
 
   for (genvar l = 0; l < LANES; l++) begin : gen_flag_check

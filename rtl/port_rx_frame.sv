@@ -36,6 +36,7 @@ module port_rx_frame
   output logic                          reserve_valid,
   output logic [LANE_BITS-1:0]          space_lane,
   output logic [LANES-1:0]              lane_closing,
+  output logic [LANES-1:0]              lane_head,
   output logic                          tail_owed,
 
   // Returned credits
@@ -121,6 +122,14 @@ module port_rx_frame
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_closing[l] = close_pending[l] || (state[l] == STATE_PACKET);
+    end
+  end
+
+  // A head that can open a packet holds back its lane's next credit for a
+  // cycle, until its reservation reaches the credit count
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_head[l] = rx_valid && rx_head && !rx_tail && (rx_lane == LANE_BITS'(l));
     end
   end
 
@@ -237,6 +246,8 @@ module port_rx_frame
   logic         take_close;
   logic         take_route;
   logic         drop_refund;
+  logic         release_space;
+  logic         reserve_space;
   logic         open_close;
   logic         count_crc;
   logic         count_frame;
@@ -310,24 +321,40 @@ module port_rx_frame
   // Closing tails
   // ==========================================================================
 
-  // A closing tail owed by a lane goes in a cycle without a flit write
+  // Each open packet holds one entry of its lane for a closing tail. An
+  // overrun flit is never written, so its closing tail takes that entry in
+  // the same cycle, ahead of anything accepted later. Only a lane with every
+  // entry written can owe the tail, and it then has no credit outstanding.
+  logic                 close_now;
   logic                 insert_valid;
   logic [LANE_BITS-1:0] insert_lane;
 
   always_comb begin
+    close_now = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (open_close && (rx_lane == LANE_BITS'(l)) && !lane_full[l]) begin
+        close_now = 1'b1;
+      end
+    end
+    release_space = (take_flit && rx_tail && (rx_state == STATE_PACKET)) || take_close;
+    reserve_space = take_route && !rx_tail;
+  end
+
+  // An owed closing tail goes in a cycle without another write
+  always_comb begin
     insert_valid = 1'b0;
     insert_lane  = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
-      if (close_pending[l] && !lane_full[l] && !take_flit && !take_close) begin
+      if (close_pending[l] && !lane_full[l] && !take_flit && !take_close && !close_now) begin
         insert_valid = 1'b1;
         insert_lane  = LANE_BITS'(l);
       end
     end
   end
 
-  // Credits stop from the cycle in which a tail becomes owed, so that no
-  // flit of a later packet can be granted ahead of it
-  assign tail_owed = (|close_pending) || open_close;
+  // No credit leaves while a tail is owed, so that the lane drains and the
+  // other lanes leave a cycle free for the tail
+  assign tail_owed = |close_pending;
 
   // ==========================================================================
   // Lane state registers
@@ -349,7 +376,7 @@ module port_rx_frame
         if (rx_valid && (rx_lane == LANE_BITS'(l))) begin
           state[l] <= rx_next_state;
         end
-        if (open_close && (rx_lane == LANE_BITS'(l))) begin
+        if (open_close && !close_now && (rx_lane == LANE_BITS'(l))) begin
           close_pending[l] <= 1'b1;
         end else if (insert_valid && (insert_lane == LANE_BITS'(l))) begin
           close_pending[l] <= 1'b0;
@@ -382,9 +409,9 @@ module port_rx_frame
   logic [PORT_BITS-1:0] write_route;
 
   always_comb begin
-    write_next     = take_flit || take_close || insert_valid;
-    write_is_close = take_close || insert_valid;
-    close_lane     = (take_flit || take_close) ? rx_lane : insert_lane;
+    write_next     = take_flit || take_close || close_now || insert_valid;
+    write_is_close = take_close || close_now || insert_valid;
+    close_lane     = (take_flit || take_close || close_now) ? rx_lane : insert_lane;
     if (write_is_close) begin
       flit_next                       = '0;
       flit_next[TYPE_MSB:TYPE_LSB]    = TYPE_TAIL;
@@ -408,8 +435,8 @@ module port_rx_frame
       lane_error    <= 1'b0;
     end else begin
       write_valid   <= write_next;
-      refund_valid  <= drop_refund;
-      reserve_valid <= open_close;
+      refund_valid  <= drop_refund || release_space;
+      reserve_valid <= reserve_space;
       crc_error     <= count_crc;
       frame_error   <= count_frame;
       route_failure <= count_route;
@@ -423,7 +450,7 @@ module port_rx_frame
       write_lane <= close_lane;
       write_type <= write_is_close ? TYPE_TAIL : rx_type;
     end
-    if (drop_refund || open_close) begin
+    if (drop_refund || release_space || reserve_space) begin
       space_lane <= rx_lane;
     end
   end

@@ -107,6 +107,7 @@ module xbar_port
   logic                            reserve_valid;
   logic [LANE_BITS-1:0]            space_lane;
   logic [LANES-1:0]                lane_closing;
+  logic [LANES-1:0]                lane_head;
   logic                            tail_owed;
   logic                            crc_error;
   logic                            frame_error;
@@ -139,6 +140,7 @@ module xbar_port
     .reserve_valid   (reserve_valid),
     .space_lane      (space_lane),
     .lane_closing    (lane_closing),
+    .lane_head       (lane_head),
     .tail_owed       (tail_owed),
     .credit_valid    (link_rx_credit_valid),
     .credit_lane     (link_rx_credit_lane),
@@ -193,6 +195,7 @@ module xbar_port
     .reserve_valid        (reserve_valid),
     .space_lane           (space_lane),
     .lane_closing         (lane_closing),
+    .lane_head            (lane_head),
     .tail_owed            (tail_owed),
     .front_valid          (front_valid),
     .front_descriptor     (front_descriptor),
