@@ -263,7 +263,10 @@ refunded.
 
 The tile sends on an output lane only while the allocator holds credit for it
 (section 8.3). A partner can therefore grant any number of credits, one
-included, and every granted flit of space can be used.
+included. The allocator counts up to 511 flits of credit on each output lane
+and saturates there, so every granted flit of space can be used while no more
+than 511 are outstanding. Credit that arrives above that count is never used,
+and the lane keeps sending on the 511.
 
 6. Ingress checking
 ===================

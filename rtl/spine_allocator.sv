@@ -24,6 +24,7 @@ module spine_allocator
 );
 
   localparam int CREDIT_BITS = $clog2(BUFFER_FLITS + 1);
+  localparam int CREDIT_MAX  = (1 << CREDIT_BITS) - 1;
   localparam int SLOT_BITS   = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS  = $clog2(QUEUE_DEPTH + 1);
 
@@ -405,6 +406,7 @@ module spine_allocator
       logic [CREDIT_BITS-1:0] credit_taken;
       logic                   credit_several;
       logic                   credit_single;
+      logic                   credit_high;
 
       assign granted = |lane_hit[o][l];
       assign head = |head_hit[o][l];
@@ -426,10 +428,13 @@ module spine_allocator
 
       // Every sum is formed from the count alone, so the credit input, which
       // comes from the far rows, and the late grant only pick one of them.
+      // The count saturates, so that a partner's credit beyond its range is
+      // left unused instead of wrapping it to zero.
       assign arrive = credit_valid[o] && arrive_lane == LANE_BITS'(l);
-      assign credit_plus = credit_count[o][l] + CREDIT_BITS'(CREDIT_FLITS);
+      assign credit_high = credit_count[o][l] > CREDIT_BITS'(CREDIT_MAX - CREDIT_FLITS);
+      assign credit_plus = credit_high ? CREDIT_BITS'(CREDIT_MAX) : credit_count[o][l] + CREDIT_BITS'(CREDIT_FLITS);
       assign credit_minus = credit_count[o][l] - 1'b1;
-      assign credit_plus_minus = credit_count[o][l] + CREDIT_BITS'(CREDIT_FLITS - 1);
+      assign credit_plus_minus = credit_high ? CREDIT_BITS'(CREDIT_MAX - 1) : credit_count[o][l] + CREDIT_BITS'(CREDIT_FLITS - 1);
       assign credit_added = arrive ? credit_plus : credit_count[o][l];
       assign credit_taken = arrive ? credit_plus_minus : credit_minus;
       assign credit_several = credit_count[o][l] > CREDIT_BITS'(1);
