@@ -553,7 +553,11 @@ and ``CONTROL`` register. While it lasts the tile returns no credit, ignores
 ``linkP_rx_*``, ``linkP_tx_credit_*`` and the row bus inputs, holds
 ``linkP_ready``, ``linkP_tx_valid``, ``linkP_rx_credit_valid`` and the row bus
 valid outputs low, and every access to a port node is answered with status 01,
-whatever its address. A reset of ``ring_rst_n`` alone clears the ring nodes and drops any
+whatever its address. An access whose request reaches the core domain after
+a core reset has ended is performed once and answered with status 00. One
+that was waiting for the core domain when the reset began is answered with
+status 01 and changes no register. Status 00 says only that the access was
+performed, and a later core reset clears its register like any other. A reset of ``ring_rst_n`` alone clears the ring nodes and drops any
 frame on the ring, and traffic and configuration are kept. An access cut by a
 ring reset may or may not have taken effect, and it is never repeated. No
 access is repeated or invented by a reset of either domain alone, however
@@ -617,8 +621,10 @@ The outcome wherever two requests meet on one resource is given below.
    an error counter event and a write that clears it     the counter reads 0 and the event is lost
    a ring access during a core reset                     answered with status 01, no register changes
    a ring access during a ring reset                     dropped with the frame; the access may or may not take effect
-   a ring access just after a short core reset           answered with status 01 if it was raised before the reset,
-                                                         never performed twice
+   a ring access just after a short core reset           performed once and answered with status 00 if its request
+                                                         reaches the core domain after the reset, else answered
+                                                         with status 01 and no register changes; never performed
+                                                         twice
    ====================================================  ==========================================================
 
 13. Test mode

@@ -54,6 +54,8 @@ module port_ring_node
   logic                 refusal;
   logic                 refusal_seen;
   logic                 core_ready_seen;
+  logic [1:0]           request_history;
+  logic                 reset_reply;
   logic [1:0]           response_status;
   logic [RING_BITS-1:0] response_data;
   logic                 header_beat;
@@ -89,6 +91,21 @@ module port_ring_node
     reply_header = {1'b1, request_write, reply_status, 1'b0, port_id, request_register};
   end
 
+  // Core reset answer
+  // The view of the core reset is two ring edges old, so it is trusted only
+  // for a request that is still low or was already high when that view was
+  // sampled. A reset seen any later may have ended before the request
+  // reached the core half, which then performs it, so the handshake decides.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      request_history <= '0;
+    end else begin
+      request_history <= {request_history[0], request};
+    end
+  end
+
+  assign reset_reply = !core_ready_seen && (!request || request_history[1]);
+
   // Valid beats pair up as header and data, and an idle cycle restarts them
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -118,7 +135,7 @@ module port_ring_node
           ring_state <= ring_in_valid ? RING_ACCESS : RING_IDLE;
         end
         RING_ACCESS: begin
-          if (!core_ready_seen) begin
+          if (reset_reply) begin
             request    <= 1'b0;
             ring_state <= RING_HEADER;
           end else if (request && (acknowledge_seen || refusal_seen)) begin
@@ -148,7 +165,7 @@ module port_ring_node
     if (ring_state == RING_TAKE) begin
       request_control <= ring_in_data[0];
     end
-    if ((ring_state == RING_ACCESS) && !core_ready_seen) begin
+    if ((ring_state == RING_ACCESS) && reset_reply) begin
       reply_status <= RING_CORE_RESET;
       reply_data   <= '0;
     end else if ((ring_state == RING_ACCESS) && request && acknowledge_seen) begin
