@@ -500,7 +500,7 @@ module spine_allocator
 
     a_one_output_per_input: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(outputs));
     a_one_lane_per_input: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(accept[i]));
-    a_known_lane: assert property (@(posedge clk) disable iff (!rst_n) ann_valid[i] |-> ann_lane[i*LANE_BITS +: LANE_BITS] < LANE_BITS'(LANES));
+    a_known_lane: assert property (@(posedge clk) disable iff (!rst_n) ann_valid[i] |-> 32'(ann_lane[i*LANE_BITS +: LANE_BITS]) < LANES);
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       logic [PORTS-1:0] owned;

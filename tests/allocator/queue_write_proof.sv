@@ -90,7 +90,7 @@ module queue_write_proof
       if (!rst_n)
         assume (!ann_valid[i]);
       if (ann_valid[i]) begin
-        assume (lane < LANE_BITS'(LANES));
+        assume (32'(lane) < LANES);
         assume (outstanding[i][lane[1:0]] - 3'(design_grant_valid[i] && granted_lane == lane) < 3'(QUEUE_DEPTH));
       end
     end
