@@ -242,8 +242,9 @@ and subtracts eight from that lane. While the link is down, each lane's
 ungranted space is its 64 flits less the flits it still holds (in the buffer
 and in the ingress pipeline) and less one for a closing tail not yet written.
 While any closing tail is owed, no credit is returned on any lane. At link-up
-the receiver therefore grants its whole free space within ``LANES`` times
-eight cycles of the last closing tail, whether it or its partner was reset.
+the receiver therefore grants its whole free space, one credit a cycle for its
+256 flits, within 32 cycles of the last closing tail, whether it or its
+partner was reset.
 
 The first credit after a link-up is driven in the second cycle after the first
 cycle with the link up, provided that some lane then has eight or more flits of
