@@ -979,10 +979,16 @@ module bannock_xbar_tb;
   endtask
 
   // Closing tails on blocked lanes.  Output lane 0 of port 2 runs out of
-  // credit, so that lane 0 of port 6 fills to its last entry inside a
-  // packet, and lane 0 of port 0 holds part of a packet behind it.  Then
-  // both partners reset.
+  // credit with a packet of port 6 open on it.  Lane 0 of port 6 then fills
+  // to its last entry with a second packet, whose head found no ungranted
+  // space to hold, and lane 0 of port 0 holds part of a packet behind it.
+  // Then both partners reset.
+  //
+  // A single packet can no longer fill its lane.  Its head holds one entry
+  // for the closing tail, so the lane keeps one free entry however long the
+  // packet is.
   task automatic test_closing();
+    xbar_tb_packet first_packet;
     xbar_tb_packet full_packet;
     xbar_tb_packet part_packet;
 
@@ -991,16 +997,45 @@ module bannock_xbar_tb;
     for (int index = 0; index < 4; index++)
       send(make_packet(3, 0, 2, 1));
     wait_cycles(30);
-    full_packet = make_packet(6, 0, 2, 150);
-    send(full_packet);
+
+    // First packet, tail held back
+    // Lane 0 of port 6 starts with 63 flits of credit and one ungranted flit,
+    // which the head takes for its closing tail.  59 flits leave on the
+    // output credit and four wait in the prefetch, so 63 flits are read,
+    // seven credits come back and seven flits stay ungranted.  Of the 119
+    // flits of credit, 99 are spent.
+    first_packet = make_packet(6, 0, 2, 100);
+    first_packet.pause_at = 99;
+    send(first_packet);
     wait_cycles(30);
     part_packet = make_packet(0, 0, 2, 30);
     part_packet.pause_at = 20;
     send(part_packet);
     wait_cycles(300);
-    if (full_packet.sent != 127 || send_credit[6][0] != 0 || part_packet.sent != 20)
-      fail($sformatf("set-up: %0d and %0d flits sent, %0d flits of credit left on lane 0 of port 6",
-                     full_packet.sent, part_packet.sent, send_credit[6][0]));
+    if (first_packet.sent != 99 || send_credit[6][0] != 20 || part_packet.sent != 20)
+      fail($sformatf("set-up: %0d and %0d flits sent, %0d flits of credit left on lane 0 of port 6, expected 99, 20 and 20",
+                     first_packet.sent, part_packet.sent, send_credit[6][0]));
+
+    // The tail gives back the held flit, the eighth freed flit of the lane,
+    // so the eighth credit comes one flit late, with the tail.
+    first_packet.pause_at = -1;
+    for (int waited = 0; waited < 20 && first_packet.sent != 100; waited++)
+      @(negedge core_clk);
+    wait_cycles(20);
+    if (first_packet.sent != 100 || send_credit[6][0] != 27)
+      fail($sformatf("port 6 lane 0: %0d flits of credit after the tail of a blocked packet, expected 27",
+                     send_credit[6][0]));
+
+    // Second packet fills the lane
+    // Its head finds no ungranted space, and nothing more is read, so the
+    // 27 flits of credit fill the lane: 37 flits of the first packet and
+    // 27 of the second take all 64 entries.
+    full_packet = make_packet(6, 0, 2, 40);
+    send(full_packet);
+    wait_cycles(100);
+    if (full_packet.sent != 27 || send_credit[6][0] != 0)
+      fail($sformatf("set-up: %0d flits of the second packet sent, %0d flits of credit left on lane 0 of port 6, expected 27 and 0",
+                     full_packet.sent, send_credit[6][0]));
 
     partner_in_reset[0] = 1'b1;
     partner_in_reset[6] = 1'b1;
@@ -1010,10 +1045,13 @@ module bannock_xbar_tb;
     wait_links_up();
     every_egress_sure();
 
-    // Port 0 writes its tail at once and grants every free entry.  Port 6
-    // has no free entry for its tail, so it grants nothing until one drains.
+    // Port 0 writes its tail at once and grants its free space.  Lane 0
+    // holds 16 flits, four being in the prefetch, and the closing tail, so
+    // 47 flits are free and five credits go out.  Port 6 has no free entry
+    // for its tail, so it grants nothing on any lane until one drains.
+    wait_cycles(50);
     for (int lane = 0; lane < LANES; lane++) begin
-      int wanted = lane == 0 ? (LANE_DEPTH - 21) / CREDIT_FLITS * CREDIT_FLITS : LANE_DEPTH;
+      int wanted = lane == 0 ? (LANE_DEPTH - 17) / CREDIT_FLITS * CREDIT_FLITS : LANE_DEPTH;
       if (send_credit[0][lane] != wanted)
         fail($sformatf("port 0 lane %0d: partner holds %0d flits of credit after link-up, expected %0d", lane,
                        send_credit[0][lane], wanted));
