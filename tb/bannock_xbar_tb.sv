@@ -204,6 +204,17 @@ module bannock_xbar_tb;
                          ready[port], tx_valid[port], rx_credit_valid[port]));
   end
 
+  // Credits returned by each port
+  int              credits_returned [PORTS];
+  longint unsigned last_credit      [PORTS];
+
+  always @(negedge core_clk)
+    for (int port = 0; port < PORTS; port++)
+      if (armed && rx_credit_valid[port] === 1'b1) begin
+        credits_returned[port]++;
+        last_credit[port] = cycle;
+      end
+
   // ==========================================================================
   // Steps
   // ==========================================================================
@@ -1170,12 +1181,173 @@ module bannock_xbar_tb;
                       $sformatf("port %0d FRAME_ERRORS", from));
   endtask
 
+  // Overrun on a lane with every entry written, so that its closing tail is
+  // owed.  A packet of port blocker owns output lane lane of egress, which
+  // gets no credit, so the lane of port from has its reads stopped at the
+  // four flits of its first packet in the prefetch.  The second packet's
+  // head finds no ungranted space, its flits take the last entries, and
+  // its tail is then sent without credit while the other lanes of port from
+  // carry credited packets to other.  The next packet on the lane goes to
+  // other as well.
+  task automatic overrun_full_lane(input int from, input int lane, input int egress, input int other,
+                                   input int blocker);
+    string           name = $sformatf("port %0d lane %0d, overrun on a full lane", from, lane);
+    xbar_tb_packet   blocking;
+    xbar_tb_packet   first_packet;
+    xbar_tb_packet   cut_packet;
+    xbar_tb_packet   next_packet;
+    xbar_tb_packet   credited[$];
+    xbar_tb_expect   closed;
+    xbar_tb_expect   next;
+    int              ungranted;
+    int              credit_before;
+    int              returned;
+    longint unsigned accepted;
+    longint unsigned released;
+    int              blocked;
+
+    // Output lane owned and out of credit
+    credit_hold[egress][lane] = 1'b1;
+    blocking = make_packet(blocker, lane, egress, 160);
+    send(blocking);
+    blocked = 0;
+    for (int waited = 0; waited < 600 && blocked < 10; waited++) begin
+      blocked = send_credit[blocker][lane] == 0 ? blocked + 1 : 0;
+      @(negedge core_clk);
+    end
+    if (blocked < 10)
+      fail($sformatf("%s: set-up: port %0d still holds %0d flits of credit", name, blocker, send_credit[blocker][lane]));
+
+    // Four flits of ungranted space
+    // With the lane empty the tile keeps what the partner does not hold,
+    // and a packet of (4 - space) mod 8 flits to an open output leaves four.
+    ungranted = LANE_DEPTH - send_credit[from][lane];
+    if ((4 - ungranted + CREDIT_FLITS) % CREDIT_FLITS != 0) begin
+      xbar_tb_packet filler = make_packet(from, lane, other, (4 - ungranted + CREDIT_FLITS) % CREDIT_FLITS);
+      send(filler);
+      for (int waited = 0; waited < 200 && !delivered(filler); waited++)
+        @(negedge core_clk);
+      wait_cycles(30);
+    end
+    if (send_credit[from][lane] != LANE_DEPTH - 4) begin
+      fail($sformatf("%s: set-up: the partner holds %0d flits of credit, expected %0d", name, send_credit[from][lane],
+                     LANE_DEPTH - 4));
+      credit_hold[egress][lane] = 1'b0;
+      return;
+    end
+
+    // Held flit returned with the tail
+    // The first packet's four reads bring the ungranted space to eight,
+    // less the flit that its head holds, so no credit comes back until its
+    // tail is accepted.  Without the hold one would come with the reads.
+    first_packet = make_packet(from, lane, egress, 40);
+    first_packet.pause_at = 39;
+    send(first_packet);
+    wait_cycles(100);
+    if (first_packet.sent != 39 || send_credit[from][lane] != LANE_DEPTH - 4 - 39)
+      fail($sformatf("%s: %0d flits of credit with 39 flits of an open packet sent and four read, expected %0d", name,
+                     send_credit[from][lane], LANE_DEPTH - 4 - 39));
+    first_packet.pause_at = -1;
+    wait_cycles(30);
+    if (first_packet.sent != 40 || send_credit[from][lane] != LANE_DEPTH - 4 - 40 + CREDIT_FLITS)
+      fail($sformatf("%s: %0d flits of credit after the tail of the open packet, expected %0d", name,
+                     send_credit[from][lane], LANE_DEPTH - 4 - 40 + CREDIT_FLITS));
+
+    // Lane filled by the second packet
+    // Its head finds no ungranted space and nothing more is read, so the
+    // 28 flits of credit fill the lane: 36 flits of the first packet and
+    // 28 of the second.  Its last flit is held back for the overrun.
+    credit_before = send_credit[from][lane];
+    cut_packet = make_packet(from, lane, egress, credit_before + 1);
+    cut_packet.pause_at = credit_before;
+    next_packet = make_packet(from, lane, other, 3);
+    send(cut_packet);
+    send(next_packet);
+    wait_cycles(credit_before + 30);
+    if (cut_packet.sent != credit_before || send_credit[from][lane] != 0) begin
+      fail($sformatf("%s: set-up: %0d of %0d flits sent and %0d flits of credit left", name, cut_packet.sent,
+                     credit_before, send_credit[from][lane]));
+      credit_hold[egress][lane] = 1'b0;
+      return;
+    end
+
+    // Overrun among credited flits
+    // The other lanes send for 30 cycles first, so that their credits are
+    // coming back when the overrun flit arrives.
+    for (int step = 1; step < LANES; step++) begin
+      xbar_tb_packet packet = make_packet(from, (lane + step) % LANES, other, 40);
+      credited.push_back(packet);
+      send(packet);
+    end
+    wait_cycles(30);
+    overrun_driven[from] = 0;
+    cut_packet.ignore_credit = 1'b1;
+    cut_packet.pause_at = -1;
+    for (int waited = 0; waited < 20 && overrun_driven[from] == 0; waited++)
+      @(negedge core_clk);
+    if (overrun_driven[from] == 0) begin
+      fail($sformatf("%s: set-up: the last flit was not sent", name));
+      credit_hold[egress][lane] = 1'b0;
+      return;
+    end
+    accepted = overrun_driven[from] + 1;
+    if (last_credit[from] + 40 < accepted)
+      fail($sformatf("%s: set-up: no credit in the 40 cycles before the overrun", name));
+
+    // No credit while the tail is owed
+    // The credited packets free 40 flits on each other lane, so without the
+    // owed tail five credits would come back on each.  The credit driven in
+    // the cycle after the edge that accepts the overrun flit is allowed,
+    // because that edge loads it before the flit leaves the input register.
+    foreach (credited[index])
+      for (int waited = 0; waited < 400 && !delivered(credited[index]); waited++)
+        @(negedge core_clk);
+    wait_cycles(40);
+    if (last_credit[from] > accepted)
+      fail($sformatf("%s: credit returned in cycle %0d with the closing tail owed since the overrun taken at edge %0d",
+                     name, last_credit[from], accepted));
+    if (send_credit[from][lane] != 0)
+      fail($sformatf("%s: the partner holds %0d flits of credit on the full lane", name, send_credit[from][lane]));
+
+    // Output lane freed
+    credit_hold[egress][lane] = 1'b0;
+    released = cycle;
+    returned = credits_returned[from];
+    for (int waited = 0; waited < 1500 && !delivered(next_packet); waited++)
+      @(negedge core_clk);
+    if (credits_returned[from] == returned)
+      fail($sformatf("%s: no credit returned in the %0d cycles after the output lane got credit", name,
+                     cycle - released));
+
+    // Closing tail out ahead of the next packet
+    closed = expect_by_tag.exists(cut_packet.tag) ? expect_by_tag[cut_packet.tag] : null;
+    next = expect_by_tag.exists(next_packet.tag) ? expect_by_tag[next_packet.tag] : null;
+    if (closed == null || !closed.closed)
+      fail($sformatf("%s: set-up: the model did not close packet %h", name, cut_packet.tag));
+    else if (!closed.delivered)
+      fail($sformatf("%s: the owed closing tail never came out at port %0d lane %0d", name, egress, lane));
+    if (next == null || !next.delivered)
+      fail($sformatf("%s: the next packet %h never came out at port %0d", name, next_packet.tag, other));
+    else if (closed != null && closed.delivered && next.head_cycle <= closed.tail_cycle)
+      fail($sformatf("%s: the next packet left port %0d in cycle %0d, the closing tail port %0d only in cycle %0d",
+                     name, other, next.head_cycle, egress, closed.tail_cycle));
+
+    ring_read_counter(from, COUNT_OVERRUN, int'(models[from].counters[COUNT_OVERRUN]),
+                      $sformatf("port %0d OVERRUN_ERRORS", from));
+    ring_read_counter(from, COUNT_FRAME, int'(models[from].counters[COUNT_FRAME]),
+                      $sformatf("port %0d FRAME_ERRORS", from));
+  endtask
+
   // The next packet comes in the cycle after the overrun, as a head and as
-  // a head and tail, and then 2 to 5 cycles after it.
+  // a head and tail, and then 2 to 5 cycles after it.  Last comes an
+  // overrun on a full lane.
   task automatic test_overrun_order();
     for (int index = 0; index < 6; index++)
       overrun_on_credit(index, index % LANES, (index + 4) % PORTS, (index + 2) % PORTS, index < 2 ? 1 : index,
                         index % 2 == 0 ? 1 : 4);
+    drain(3000);
+    check_idle_credits();
+    overrun_full_lane(6, 2, 1, 4, 3);
     drain(3000);
     check_idle_credits();
   endtask

@@ -224,8 +224,10 @@ module xbar_link_partner
         rx_flit  = flit;
         if (lane < LANES && send_credit[PORT][lane] > 0)
           send_credit[PORT][lane]--;
-        if (overrun)
+        if (overrun) begin
           overruns_since_up[lane]++;
+          overrun_driven[PORT] = cycle;
+        end
         if (first_send_cycle[PORT] == 0)
           first_send_cycle[PORT] = cycle;
         if (trace)
@@ -251,6 +253,7 @@ module xbar_link_partner
     rx_valid = 1'b1;
     rx_flit  = flit;
     overruns_since_up[lane]++;
+    overrun_driven[PORT] = cycle;
     if (trace)
       $display("cycle %0d port %0d in:  %s (overrun)", cycle, PORT, flit_text(flit));
     models[PORT].accept(flit, 1'b1);

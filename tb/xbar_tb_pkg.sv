@@ -133,6 +133,8 @@ package xbar_tb_pkg;
   longint unsigned overrun_cycle[PORTS];
   // Lane sent in each cycle from the overrun on, -1 for none
   int              overrun_sent[PORTS][$];
+  // Cycle in which the partner last drove a flit without credit
+  longint unsigned overrun_driven[PORTS];
 
 
   function automatic void send(xbar_tb_packet packet);
@@ -321,6 +323,7 @@ package xbar_tb_pkg;
         overrun_lane[port]     = -1;
         overrun_gap[port]      = 1;
         overrun_cycle[port]    = 0;
+        overrun_driven[port]   = 0;
         overrun_sent[port].delete();
         generate_mode[port]    = GENERATE_OFF;
         generate_egress[port]  = port;
