@@ -344,7 +344,10 @@ edge that accepted it, into the entry held for it (section 5.2), so it is
 buffered ahead of every flit accepted later on any lane. Only when every entry
 of the lane is already written is the tail owed instead. That happens only
 when the packet's head found no ungranted space to hold and the partner has
-since spent all its credit on the lane.
+since spent all its credit on the lane. No credit is then driven from
+the third cycle after the edge that accepted the overrun flit until the tail
+is written, so a credit on another lane can still be driven in the two cycles
+after that edge.
 
 When the link goes down, every lane that is inside a packet owes a closing
 tail, and every lane that is discarding becomes idle. A closing tail that is
