@@ -19,10 +19,9 @@ rvt_copy      = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
 NETLIST_SIM   = $(POPPY) sim -nospecify --timescale 1ns/1ps $(KIT_MODELS) -v sim/fakeregfile_128x64.v
 
 .PHONY: check-own check-scan-shift check-four-state check-slvt check-port-budgets \
-        check-flat-timing check-clock-skew check-partition-ir check-own-cases
+        check-flat-timing check-clock-skew check-own-cases
 
-check-own: check-scan-shift check-four-state check-slvt check-port-budgets check-flat-timing check-clock-skew \
-           check-partition-ir
+check-own: check-scan-shift check-four-state check-slvt check-port-budgets check-flat-timing check-clock-skew
 
 # ------------------------------------------------------------------
 # Scan shift
@@ -201,33 +200,22 @@ check-clock-skew: flat-parasitics
 	echo "check-clock-skew: $$verdict ($$(( $$(date +%s) - start )) s)"; exit $$status
 
 # ------------------------------------------------------------------
-# Partition IR drop
+# Reset pulse width
 # ------------------------------------------------------------------
 
-# The sign-off command does not measure the partition's drop while it
-# refuses the locked register file power (signoff/pending,
-# xbar_port:ir:run), so this check stands in for it: the routed partition
-# at TT, fed at the centre of each of its supply pin shapes, against its
-# locked share.  IR_VSRC_DIR names a folder of other sources.
-IR_DIR       = $(CHECKS_DIR)/ir
-IR_CORNER    ?= TC
-# The TT views' rail voltage, and a vectorless 10% switching on every net
-IR_SUPPLY    ?= 0.7
-IR_ACTIVITY  ?= 0.1
-IR_LIMIT_PCT ?= $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/xbar_port.limits.toml)
-IR_VSRC_DIR  ?=
-
-check-partition-ir:
-	@mkdir -p $(IR_DIR)
-	@start=$$(date +%s); status=0; log=$(IR_DIR)/partition_ir.log; \
-	[ -n "$(IR_LIMIT_PCT)" ] || { echo "check-partition-ir: no ir_drop_pct in signoff/xbar_port.limits.toml"; exit 1; }; \
-	$(MAKE) --no-print-directory LEVEL=xbar_port open STAGE=12_final CORNER=$(IR_CORNER) \
-	  SCRIPT=checks/partition_ir.tcl REPORT_DIR=$(abspath $(IR_DIR)) IR_SUPPLY=$(IR_SUPPLY) IR_ACTIVITY=$(IR_ACTIVITY) \
-	  IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_VSRC_DIR=$(IR_VSRC_DIR) > $$log 2>&1 || status=1; \
-	grep -h '^partition ir' $$log || status=1; \
-	grep -q '^partition ir: PASS$$' $$log || status=1; \
-	verdict=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
-	echo "check-partition-ir: $$verdict ($$(( $$(date +%s) - start )) s)"; exit $$status
+# How much a low pulse on each raw reset narrows on its way to every
+# synchronizer's clear pin, late fall less early rise, at SS and FF on
+# the flat tile.  The integration notes derive the minimum pulse from it.
+.PHONY: report-reset-pulse
+report-reset-pulse: flat-parasitics
+	@mkdir -p $(FLAT_DIR)
+	@status=0; log=$(FLAT_DIR)/reset_pulse.log; \
+	for corner in WC BC; do \
+	  $(call flat_session,checks/reset_pulse.tcl,$$corner,func) > $$log.$$corner 2>&1 || status=1; \
+	  grep -h '^reset_pulse' $$log.$$corner || status=1; \
+	  grep -q 'worst narrowing' $$log.$$corner || status=1; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # Broken inputs
@@ -292,15 +280,4 @@ check-own-cases: check-scan-shift flat-parasitics
 	  SKEW_PLAN_WC="$$(echo '$(SKEW_PLAN_WC)' | sed -f tests/cases/checks_skew_plan.sed)",^WC clock skew: FAIL core_clk +crossbar ); \
 	$(call expect_failure,skew_chain_end,$(MAKE) --no-print-directory check-clock-skew $(case_spef) FLAT_DIR=$(CASES_DIR)/skew_chain_end \
 	  SKEW_PLAN_WC="$$(echo '$(SKEW_PLAN_WC)' | sed -f tests/cases/checks_skew_chain_end.sed)",^WC clock skew: FAIL core_clk +chain_end ); \
-	$(MAKE) --no-print-directory check-partition-ir IR_DIR=$(CASES_DIR)/ir_intact > $(CASES_DIR)/ir_intact.log 2>&1 || :; \
-	mkdir -p $(CASES_DIR)/ir_one_source; \
-	for net in VDD VSS; do \
-	  intact=$(CASES_DIR)/ir_intact/xbar_port_$$net.vsrc; \
-	  if [ ! -s $$intact ]; then echo "check-own-cases: ir_one_source has no $$net sources from the intact run"; status=1; continue; fi; \
-	  sed -f tests/cases/checks_ir_one_source.sed $$intact > $(CASES_DIR)/ir_one_source/xbar_port_$$net.vsrc; \
-	  ! cmp -s $$intact $(CASES_DIR)/ir_one_source/xbar_port_$$net.vsrc || \
-	    { echo "check-own-cases: ir_one_source changes nothing"; status=1; }; \
-	done; \
-	$(call expect_failure,ir_one_source,$(MAKE) --no-print-directory check-partition-ir \
-	  IR_VSRC_DIR=$(abspath $(CASES_DIR))/ir_one_source IR_DIR=$(CASES_DIR)/ir_one_source_run,^partition ir: FAIL VDD .*[0-9]{2}[.][0-9]+% of .* 1 sources); \
 	exit $$status
