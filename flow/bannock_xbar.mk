@@ -146,6 +146,11 @@ export GLOBAL_ROUTE_REPAIR  = 0
 export ROUTE_THREADS        = 8
 export ROUTE_TIME_LIMIT     = 3600
 export ECO_ROUNDS           = 3
+# The first round's thousands of repeaters mostly fail to route through
+# the crowded spine and are taken back, which left one round of sizing
+# for the crossbar's far inputs (-35.8 ps on BUFx2 drivers of 20 to 28 fF
+# at 100 to 180 ps of slew, run 13).  Rounds of few cells follow.
+export ECO_MORE_ROUNDS      = 1
 export ECO_SETUP_MARGIN     = 0
 # The sign-off read hold 6 ps worse than the rounds on scan paths inside
 # the allocator (run 10, T4), so the rounds keep 10 ps in hand.
