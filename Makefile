@@ -117,8 +117,9 @@ include flow/handoff.mk
 # make signoff rebuilds both levels to GDS, runs the sign-off command on
 # the partition and then on the top, one whole run at a time because an
 # ASAP7 run can take tens of gigabytes, and then the project's own
-# checks on the routed netlists and their extracted parasitics, and the
-# grant and row bus latencies on the RTL and the routed netlists.  It
+# checks on the routed netlists and their extracted parasitics, the
+# reset pulse report, and the grant and row bus latencies on the RTL and
+# the routed netlists.  It
 # runs outside CI; the top finds the partition's run in the command's
 # default folder under build/signoff.
 .PHONY: signoff
@@ -129,7 +130,7 @@ signoff:
 	$(SIGNOFF) run signoff/xbar_port.toml $(SIGNOFF_RUN_ARGS) || status=1; \
 	$(MAKE) --no-print-directory gds-bannock_xbar || status=1; \
 	$(SIGNOFF) run signoff/bannock_xbar.toml $(SIGNOFF_RUN_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-own FLAT_STAGE=final \
+	$(MAKE) --no-print-directory -k check-own report-reset-pulse FLAT_STAGE=final \
 	  FLAT_TOP_SPEF=$(BUILD)/pd/bannock_xbar/final.spef FLAT_PORT_SPEF=$(BUILD)/pd/xbar_port/final.spef || status=1; \
 	$(MAKE) --no-print-directory -k test-latency test-latency-netlist test-rowbus test-rowbus-netlist \
 	  test-latency-cases || status=1; \
