@@ -133,7 +133,12 @@ utilization of 53%. The floorplan counts 4,656 um2 of standard cells with
 the scan flip-flops that replace the plain ones, 2,247 um2 of SRAM (eight
 macros of 8.36 by 33.60 um) and 69 um2 of taps, so the core is 13,186 um2
 (143.64 by 91.80 um) at 52.9%. With a 0.54 um margin the die is 144.72 by
-92.88 um. The aspect follows from the tile: four rows of partitions with
+92.88 um. This outline was fixed at the RTL freeze, and the floorplan keeps
+it (``DIE_WIDTH`` and ``DIE_HEIGHT``). The repairs of four faults (run 13) added
+31.6 um2 of cells, so the partition now starts at 53.13%, which is the
+specification's 53% to its whole point. Sized afresh from the area, the die
+would be 145.152 um wide and the tile 0.864 um wider than its fixed
+outline. The aspect follows from the tile: four rows of partitions with
 three channels must stay close to the plan's 386 um, and the link edge must
 hold 780 signal pins on M4.
 

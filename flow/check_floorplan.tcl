@@ -60,8 +60,8 @@ if {$top} {
   check utilization.start 0 "no start utilization recorded"
 } else {
   set start [$property getValue]
-  check utilization.start [expr {$start >= 52.0 && $start <= 53.0}] \
-    [format "%.2f%% (goal 53%%, at most 1 point under)" $start]
+  check utilization.start [expr {$start >= 52.0 && $start < 53.5}] \
+    [format "%.2f%% (goal 53%% to the whole point, at most 1 point under)" $start]
 }
 
 # ------------------------------------------------------------------

@@ -86,6 +86,12 @@ set core_height [expr {max($core_height, 2 * $sram_height + 14.0 + 2 * $margin)}
 # the area on a finer one, to land close to the target.
 set die_height [expr {round(($core_height + 2 * $margin) / $height_step) * $height_step}]
 set die_width  [snap_up [expr {$core_area / ($die_height - 2 * $margin) + 2 * $margin}] $width_step]
+puts [format "floorplan: die from the cell area %.3f x %.3f um" $die_width $die_height]
+
+# The outline was fixed at the RTL freeze, and the tile's outline is
+# built from it, so later cells fill it instead of widening it.
+set die_width  $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set core_width  [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 

@@ -14,6 +14,9 @@ export FLOORPLAN_TCL        = flow/floorplan_port.tcl
 export CORE_UTILIZATION     = 53
 export CORE_ASPECT_RATIO    = 0.63
 export CORE_MARGIN          = 0.54
+# Outline fixed at the RTL freeze (plan, section 4.1)
+export DIE_WIDTH            = 144.720
+export DIE_HEIGHT           = 92.880
 export TAPCELL_DISTANCE     = 25
 export MACRO_PLACE_HALO     = 1.0 1.0
 export MACRO_ROWS_HALO_X    = 1.0
