@@ -140,8 +140,10 @@ export PARTITION_PIN_PATTERN = xb_*
 # under that load.
 export PARTITION_PIN_REACH   = 10
 # With the 144.72 um partition, 0.15 leaves 3 gcell edges short at the
-# middle channel's mouths; at 0.10 the detailed route ends clean.
-export GLOBAL_ROUTE_ADJUSTMENT = 0.10
+# middle channel's mouths.  At 0.10 the layout of the RTL repairs
+# overflowed 280 edges there and the router left 567 markers; at 0.05
+# 31 edges remain, and the detailed route ends clean (run 13).
+export GLOBAL_ROUTE_ADJUSTMENT = 0.05
 export GLOBAL_ROUTE_REPAIR  = 0
 export ROUTE_THREADS        = 8
 export ROUTE_TIME_LIMIT     = 3600
