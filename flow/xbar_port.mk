@@ -103,7 +103,10 @@ export CTS_CLUSTER_SIZE     = 20
 # Hold keeps 10 ps at the pins, which the top reads from the views.
 export SETUP_MARGIN         = 10
 export HOLD_MARGIN          = 10
-export GLOBAL_ROUTE_ADJUSTMENT = 0.25
+# The partition routes at the tile's own 0.05.  Built on the partition
+# routed at 0.25, the tile overflowed 108 gcell edges and its router
+# still swung between 129 and 222 markers after 25 minutes (run 13).
+export GLOBAL_ROUTE_ADJUSTMENT = 0.05
 export GLOBAL_ROUTE_REPAIR  = 1
 export ROUTE_THREADS        = 8
 export ROUTE_TIME_LIMIT     = 2400
