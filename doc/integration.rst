@@ -248,17 +248,47 @@ the link and row bus inputs, and answers ring accesses to the ports with
 status 01. A ring reset clears the ring and drops its frame, and keeps traffic and
 configuration.
 
-The design needs no minimum pulse. A pulse of any width, one shorter than a
-clock cycle included, neither repeats nor invents an access (interface
-specification, section 11.1). The kit's timing view of the synchronizer
-flip-flop (``DFFASRHQNx1``) gives no minimum pulse width for its clear pin,
-so none is signed off. The raw reset must reach every synchronizer within
-one core period (888.9 ps), so that the copies release within a cycle of
-each other. The period is split as 588.9 ps from the tile pin to the
-partition pin and 300 ps inside the partition (section 5.2). On the routed
-layouts of run 06 the flat paths meet the whole period at SS with 379.8 ps
-to spare on ``core_rst_n`` and 595.1 ps on ``ring_rst_n``. The release
-needs no alignment to either clock.
+A low pulse on either raw reset must last at least 150 ps at the tile pin.
+A shorter pulse is forbidden. The spine and each partition take the raw
+reset into a synchronizer of their own, through buffer chains of different
+length, and a pulse that clears some of the nine copies and misses the
+others leaves the tile in a state that no reset gives. A spine reset alone
+clears the output credit counts and lane owners while no partition drops
+``ready``, so that credit is never granted again, and a partition reset
+alone drops open packets without a closing tail, so their output lanes stay
+owned.
+
+The minimum is derived from the routed reset paths of run 13 by ``make
+report-reset-pulse``. A low pulse starts with a fall and ends with a rise,
+so at each synchronizer it is shorter by the fall's late arrival less the
+rise's early arrival (5% derates). The synchronizer's clear pin
+(``DFFASRHQNx1``, ``RESETN``) then needs the low pulse width of its timing
+view, read at the worst slew on any of the 36 clear pins. The sign-off does
+not check that width, because the reset is not a clock.
+
+.. table:: Minimum reset pulse at the tile pin
+
+   ======  =================================  ===============  ================  =========
+   Corner  Worst narrowing                    Worst pin slew   Clear pin needs   Sum
+   ======  =================================  ===============  ================  =========
+   SS      98.5 ps, ``core_rst_n`` to         37.3 ps          49.4 ps           147.9 ps
+           ``u_port3/u_core_reset``
+   FF      53.9 ps, ``core_rst_n`` to         19.8 ps          23.1 ps           77.0 ps
+           ``u_port3/u_core_reset``
+   ======  =================================  ===============  ================  =========
+
+``ring_rst_n`` narrows less, by 60.5 ps at SS and 36.9 ps at FF. The larger
+sum, 147.9 ps at SS, is rounded up to 150 ps for both resets. A pulse of
+150 ps or more neither repeats nor invents an access (interface
+specification, section 11.1).
+
+The raw reset must also reach every synchronizer within one core period
+(888.9 ps), so that the copies release within a cycle of each other. The
+period is split as 588.9 ps from the tile pin to the partition pin and
+300 ps inside the partition (section 5.2). On the routed layouts of run 06
+the flat paths meet the whole period at SS with 379.8 ps to spare on
+``core_rst_n`` and 595.1 ps on ``ring_rst_n``. The release needs no
+alignment to either clock.
 
 The first transfer that each interface accepts after its reset is given in
 the interface specification, section 11.2, and summarized below. E1 is the
@@ -486,15 +516,13 @@ power is that view's. Both of its clock pins draw 1.345 pJ at each rising
 and each falling edge, about 6 mW an instance at 1.125 GHz (6.19 mW in the
 partition's run), against the specification's 2 mW at full load.
 
-The partition's own sign-off runs no longer measure power. Since the lock
-of 26fc017 the locked limit ``macro_mw.fakeregfile_128x64`` is 0.0, and the
-sign-off command then stops its power and drop checks ("power.macro_mw:
-fakeregfile_128x64 must be a macro of the layout, with a power above
-zero", run 06, partition runs 8 to 10). The tile therefore counts each
-partition at 61.792 mW (``macro_mw.xbar_port`` in
-``signoff/bannock_xbar.toml``). This is the 77.792 mW of the partition's
-run 7 less the 8 x 2.0 mW that its limits then added to the register
-files' Liberty power.
+The partition's own sign-off measures its power again since the lock
+change of 0a14e4d, which removed the register file's ``macro_mw`` entry
+of 0.0 that the command had refused. It counts each register file at its
+Liberty power alone. The tile counts each partition at 61.792 mW
+(``macro_mw.xbar_port`` in ``signoff/bannock_xbar.toml``), the figure of
+the partition's run 7 less the 8 x 2.0 mW that its limits then added, which
+is 0.26 mW above the partition's own figure of run 13.
 
 .. table:: Power in func at TT, workload (mW)
 
@@ -502,17 +530,15 @@ files' Liberty power.
    Part                         Cells       Register     Total        Run
                                             files
    ===========================  ==========  ===========  ===========  ================================
-   one partition, own run       12.24       65.55        77.79        run 03, run 6 (83bc533), run 7
+   one partition, own run       11.98       49.55        61.53        run 13, whole run of 666d92d
    one partition, as counted    12.24       49.55        61.79        run 03, run 7, less 8 x 2.0 mW
    top (spine)                  35.77       none         35.77        run 05, run 2 (7f7e282)
    tile, as counted             133.7       396.4        530.1        eight partitions and the top
    tile, 2 mW a register file   133.7       128.0        261.7        sum, specification's figure
    ===========================  ==========  ===========  ===========  ================================
 
-The partition's own run counted each register file at its Liberty power
-plus the 2 mW of the specification (8.19 mW an instance), and the tile
-counts the Liberty power alone (6.19 mW). Either way the register files
-count three to four times the specification's figure. The top's run 2
+Both levels count each register file at its Liberty power alone (6.19 mW
+an instance), about three times the specification's figure. The top's run 2
 counted the partitions with no power, because their GDS had been written
 again after their run, so its figure is the spine's alone. At 530 mW the
 tile draws about 0.76 A at 0.7 V, 11.8 mA a bump.
@@ -530,6 +556,8 @@ sign-off's ``ir`` check, with ideal sources at the bumps of section 6.1.
    Level      VDD              VSS              Limit   Run
    =========  ===============  ===============  ======  ================================================
    partition  0.50% (3.49 mV)  0.48% (3.33 mV)  0.8%    run 03, run 7, register files at 8.19 mW
+   partition  0.46% (3.22 mV)  0.44% (3.10 mV)  0.8%    run 13, whole run of 666d92d, register files
+                                                        at their Liberty power
    top        1.27% (8.92 mV)  1.31% (9.17 mV)  2.1%    run 08, the release layout, partitions at
                                                         61.792 mW
    top        1.27% (8.87 mV)  1.30% (9.10 mV)  2.1%    run 06, run 3, the tile routed on its grid,
@@ -548,18 +576,12 @@ times as dense, and the partition pins in 18 um shapes. Its worst nodes on
 both rails are clock buffers in the spine. The grid of run 05 had dropped
 16.3% on VDD (run 05, run 1).
 
-The sign-off has not measured the partition's own drop since the lock
-change (section 6.2). Its grid is unchanged in metal since run 03, run 7,
-which gave 0.50% with 16 mW more power. Both figures are pessimistic,
-because each counts every register file at its Liberty power or more.
-The project's own ``make check-partition-ir`` stands in for the sign-off's
-partition check (plan, section 6.3). On the partition of aa6ede2 (run
-12, section 5) it reads 0.57% on VDD and 0.64% on VSS at TT, at 72.6 mW
-with every net switching 10% of cycles and every pin shape held at its
-rail's voltage, against the 0.8% share. With M5 straps every 5.4 um (run
-11) it read 1.17% and 0.93%, worst beside two ``BUFx24`` root buffers of
-gated clocks. The figures are estimates. The top's worst nodes in run 12
-are leaf buffers of the row 2 tap's clock tree.
+The partition's drop is measured by the sign-off again from run 13, with
+each register file at its Liberty power. Its M5 straps over the logic are
+drawn every 2.7 um from global routing on (plan, section 6.3), which took
+the drop beside the gated clocks' root buffers from 1.17% to 0.57% in the
+project's own estimate of run 12. The figures are estimates. The top's
+worst nodes in run 12 are leaf buffers of the row 2 tap's clock tree.
 
 7. Test
 =======
@@ -714,5 +736,19 @@ levels as built by them.
                carry the tree builder's spacing rule           section 4.3); pins and outline do not
    608a5a9     the partition's M5 straps over the logic are    the partition's views and routed metal
                drawn every 2.7 um from global routing on       change; its signal pins and outline do not
+   2301343     an open packet holds one entry of its lane for  a lane's credit returns one flit later while
+               its closing tail, and an overrun's closing      a packet is open on it (interface
+               tail takes the overrun flit's cycle             specification, sections 5.2 and 6.2)
+   2fedfbb     the allocator's output credit count saturates   a partner sees at most 511 flits of its
+               at 511 flits                                    credit used on a lane (section 5.3)
+   0b4fc89     a ring access across a short core reset is      status 01 now always means no register
+               answered by what the core half did              changed (sections 11.1 and 12)
+   37dbf69     the partition keeps its outline of the RTL      pins and outlines of both levels unchanged
+               freeze, 144.72 by 92.88 um
+   a2e0665,    the tile's routed repair takes rounds of few    both levels' views, netlists and routed
+   d216ea9,    cells; both levels' global routes use 0.05 of   metal change; pins and outlines do not
+   666d92d     each layer's capacity as reserve
+   \-          a reset pulse of at least 150 ps at the tile    a requirement on the chip's reset drivers
+               pin (section 4)
    ==========  ==============================================  ==============================================
 

@@ -619,3 +619,22 @@ it the partitions at 53% start utilization give the tile outline of section
 4.2: 381.024 um wide, 412.560 um high, 157,195 um2. The outline is fixed and
 never grows. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
+
+Four RTL changes followed the freeze, each the repair of a fault found at
+the tile's ports and named by the bench case that failed before it (run
+13).
+
+.. table:: RTL changes after the freeze
+
+   ==========  ===================================================  ======================
+   Commit      Repair                                               Failing case
+   ==========  ===================================================  ======================
+   2301343     an open packet holds an entry for its closing tail,  ``overrun_order``
+               which takes the overrun flit's cycle
+   2fedfbb     the allocator's output credit count saturates at     ``wide_credit``
+               511 flits
+   0b4fc89     a ring access across a short core reset is           ``reset_access``
+               answered by what the core half did
+   f0efbef     the allocator's lane assertion compares at a width   ``make test-lanes``
+               that holds ``LANES``
+   ==========  ===================================================  ======================

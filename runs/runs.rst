@@ -96,6 +96,13 @@ partitions.
    12 G2      608a5a9    tile        route, ECO, GDS   +1.2      0         +10.0      0             n/a   115,912
    12 r13     aa6ede2    partition   GDS, sign-off     +38.5     0         +9.4       0             0     7,757
    12 r13     aa6ede2    tile        GDS, sign-off     +2.1      0         +9.7       0             0     115,912
+   13 L1      9864765    partition   GDS               +11.5     0         +8.5       0             n/a   7,824
+   13 L1      9864765    tile        route, ECO, GDS   -35.8     -224.1    +6.9       0             n/a   116,140
+   13 L2      a2e0665    tile        route, ECO, GDS   +2.2      0         +10.1      0             n/a   116,192
+   13 L3      37dbf69    tile        route             n/a       n/a       n/a        280 edges     n/a   n/a
+   13 L4      d216ea9    tile        route             n/a       n/a       n/a        108 edges     n/a   n/a
+   13 L5      666d92d    partition   GDS               +18.0     0         +8.4       0             n/a   7,779
+   13 L5      666d92d    tile        route, ECO, GDS   +1.6      0         +10.0      0             n/a   116,195
    =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
@@ -113,8 +120,9 @@ buffers), ``10-clock-tree-and-pin-buffers.rst`` (the whole run of
 f316c86, the clock trees of both levels and the partition pin buffers) and
 ``11-pin-reach-repair-and-clock-nets.rst`` (the whole run of 7a46eb0, the
 pin buffers' reach, setup repair behind the tree and the tap trees'
-spacing rule) and ``12-partition-grid.rst`` (the whole runs of d841048 and
-aa6ede2 and the partition's M5 straps for its drop).
+spacing rule), ``12-partition-grid.rst`` (the whole runs of d841048 and
+aa6ede2 and the partition's M5 straps for its drop) and
+``13-four-faults.rst`` (four RTL repairs, their layout and its whole run).
 From run 08 on, area is the design area of the flow's final report.
 Figures of the tile's runs in 05 and of every trial in 09 to 12 are
 the flow's own reports; the sign-off figures are in those records. A plus

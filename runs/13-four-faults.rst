@@ -1,0 +1,123 @@
+..
+   -------------------------------------------------------------------------
+   13-four-faults.rst
+   Four RTL repairs, their layout and its whole sign-off
+   -------------------------------------------------------------------------
+
+==========================================================
+Run 13: four RTL repairs, their layout and whole sign-off
+==========================================================
+
+Tests at the tile's ports found four faults in the frozen RTL. Each got a
+bench case that failed first, then a repair at its cause, and all four
+went through one new layout of both levels, built by the flow from the
+repaired RTL. Section 4 gives the whole sign-off of that layout from a
+clean checkout. The locked partition limits were copied again first
+(0a14e4d): the register file's ``macro_mw`` entry of 0.0, which the
+sign-off command refused, is gone, so the partition's power and IR drop
+checks run for the first time since run 06.
+
+1. Faults, tests and repairs
+============================
+
+Each case was added to the testbench while the RTL still had the fault,
+and the repair commit names it. The bench lines below are those of the
+runs on the RTL before its repair.
+
+.. table:: Faults and their tests
+
+   ===========================  ==================  =====================================================  ==========
+   Fault                        Test (commit)       Failing line before the repair                         Repair
+   ===========================  ==================  =====================================================  ==========
+   a packet sent on the credit  ``overrun_order``   the next packet left port 2 in cycle 343, ahead of the 2301343
+   returned with an overrun     (10ac77f)           closing tail of packet 00000021; the cut packet's
+   passes the owed closing                          output lane stays owned
+   tail
+   a partner granting 512       ``wide_credit``     port 6 lane 1 with 512 flits of credit: a packet of 4  2fedfbb
+   flits or more stops the      (d00fe23)           flits was not sent within 100 cycles
+   output lane
+   a ring write answered 01     ``reset_access``    CONTROL write 0 with core_rst_n low for 0.020 ns:      0b4fc89
+   across a short core reset    (72a8599)           answered with status 01, and afterwards CONTROL reads
+   is still performed                               0 and link_ready is 0 (22 of 24 accesses)
+   the lane assertion fails on  ``make test-lanes`` ``g_check_input[0].a_known_lane`` failed at 8 lanes    f0efbef
+   every flit at 8 lanes        (5a2fbe9)           (0 of 5 runs passed; 2 lanes passed 4 of 4)
+   ===========================  ==================  =====================================================  ==========
+
+The first repair changes what the partner sees of the credits: an open
+packet now holds one flit of its lane's space for its closing tail, so the
+bench run ``closing``, whose set-up counted the old credits, failed on its
+set-up (119 flits sent where it expected 127). It was rewritten against the
+new accounting (873ab22) and gained an overrun on a full lane in
+``overrun_order`` (c8fa2e9). Each reworked check was seen to fail on a
+throwaway copy of the framing stage with one fault (no held flit, no credit
+stop while a tail is owed, an owed tail never written, or cleared without
+being written). After the repairs the tile bench passed 16 of 16 runs and
+``make test-lanes`` 9 of 9.
+
+2. Layout of the repaired RTL
+=============================
+
+The repairs added 756 cells (31.6 um2) to the partition after synthesis, so
+the floorplan, which sized the partition from its cell area, made it
+145.152 um wide instead of 144.72 um, and the tile 381.888 um instead of its
+fixed 381.024 um. The landing checks found it on the partition's pin order
+(seven scan pins moved). The partition now keeps the outline fixed at the
+RTL freeze (``DIE_WIDTH``, ``DIE_HEIGHT``) and starts at 53.13%, and the
+floorplan check takes 53% to its whole point (plan, section 4.1).
+
+On the repaired RTL the tile missed setup after its routed repair, and
+then routing, before it closed. The figures are the flow's own.
+
+.. table:: Tile flow on the repaired RTL
+
+   ==========================  =============  ========  =======  ==========  ==========  ================
+   Layout                      Partition      Global    Global   Router      Final       Final hold (FF)
+                               width          route     route    markers     setup (SS)
+                                              WNS       gcells
+   ==========================  =============  ========  =======  ==========  ==========  ================
+   1: repair rounds as before  145.152 um     -69.3     n/a      0           -35.8       +6.9
+   2: rounds of few cells      145.152 um     -69.3     n/a      0           +2.2        +10.1
+   3: outline fixed            144.720 um     -111.6    280      567         not routed  not routed
+   4: tile routed at 0.05      144.720 um     -60.4     108      129 to 222  not routed  not routed
+   5: both levels at 0.05      144.720 um     -79.2     31       0           +1.6        +10.0
+   ==========================  =============  ========  =======  ==========  ==========  ================
+
+Layout 1 ended its routed repair at -35.8 ps on the crossbar's far inputs,
+for example from ``u_port5/xb_flit[241]`` into output 3 through BUFx2
+drivers of 20 to 28 fF at 100 to 180 ps of slew. The repair's first round
+put in 3,844 repeaters, most of which could not be routed through the
+crowded spine and were taken back, so one round of sizing was left. With
+the rounds of few cells and second tries (``ECO_MORE_ROUNDS``, a2e0665) ten
+rounds ran and the far inputs met setup.
+
+Layout 3, with the partition back in its fixed outline, overflowed 280
+gcell edges at global routing, 232 of them at the mouths of the middle
+channel, against 81 on the layout of run 12, and the router left 567
+markers (248 end-of-line keep-outs, 163 shorts). The middle mouths held
+about 720 cells each after placement repair against 625 in run 12. Closing
+the mouths' soft blockages to repair as well made it worse (931 gcell edges,
+-248 ps), and a soft blockage reaching 21.6 um into the spine instead of
+16.2 um overflowed 8,473. Both were dropped. Letting the global router use
+more of each layer (``GLOBAL_ROUTE_ADJUSTMENT`` 0.10 to 0.05) left 31 gcell
+edges in a scratch trial, which the router closed without a marker, but
+that trial had routed the partition at 0.05 as well. A clean checkout of
+d216ea9, with the partition at its 0.25, overflowed 108 edges, and the
+tile's router still swung between 129 and 222 markers at its 13th
+iteration after 25 minutes and was stopped (layout 4). The partition now
+routes at 0.05 too (666d92d). It keeps its usual ten router markers beside
+the register files' edges and meets +18.0 ps setup and +8.4 ps hold in the
+flow, and both levels' final databases equal the trial's bit for bit
+(layout 5).
+
+3. Reset pulse
+==============
+
+``make report-reset-pulse`` (d7489dd) gives how far a low pulse on each raw
+reset narrows between the tile pin and each of the 36 synchronizer clear
+pins, as the late fall less the early rise. The integration notes, section
+4, derive the minimum pulse of 150 ps from it.
+
+4. Whole run of XXX
+===================
+
+XXX
