@@ -1352,6 +1352,17 @@ module bannock_xbar_tb;
     check_idle_credits();
   endtask
 
+  // Owed closing tails on the odd lanes of port 0, whose record must stay
+  // with the lane that was cut
+  task automatic test_owed_tail_lane();
+    overrun_full_lane(0, 1, 5, 2, 7);
+    drain(3000);
+    check_idle_credits();
+    overrun_full_lane(0, 3, 4, 6, 1);
+    drain(3000);
+    check_idle_credits();
+  endtask
+
   // One output lane whose partner grants space flits of credit at link-up,
   // before any flit is sent.  A packet must then go out on the lane, and a
   // long packet after it keeps the lane sending.  rate gives the flits out
@@ -1535,21 +1546,22 @@ module bannock_xbar_tb;
   task automatic run_test(input string name);
     errors_before = errors;
     case (name)
-      "workload":      test_workload();
-      "permutation":   test_permutation();
-      "rowbus":        test_rowbus();
-      "core_reset":    test_core_reset();
-      "ring_reset":    test_ring_reset();
-      "errors":        test_errors();
-      "route":         test_route();
-      "ring":          test_ring();
-      "lanes":         test_lanes();
-      "partner":       test_partner();
-      "closing":       test_closing();
-      "overrun_order": test_overrun_order();
-      "wide_credit":   test_wide_credit();
-      "reset_access":  test_reset_access();
-      default:         fail($sformatf("unknown test %s", name));
+      "workload":       test_workload();
+      "permutation":    test_permutation();
+      "rowbus":         test_rowbus();
+      "core_reset":     test_core_reset();
+      "ring_reset":     test_ring_reset();
+      "errors":         test_errors();
+      "route":          test_route();
+      "ring":           test_ring();
+      "lanes":          test_lanes();
+      "partner":        test_partner();
+      "closing":        test_closing();
+      "overrun_order":  test_overrun_order();
+      "wide_credit":    test_wide_credit();
+      "reset_access":   test_reset_access();
+      "owed_tail_lane": test_owed_tail_lane();
+      default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
