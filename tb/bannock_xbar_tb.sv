@@ -1363,6 +1363,30 @@ module bannock_xbar_tb;
     check_idle_credits();
   endtask
 
+  // OVERRUN_ERRORS counted past 15
+  // Output lane 1 of port 3 is owned by a packet without credit, so lane 1
+  // of port 0 fills and the rest of a packet sent without credit overruns.
+  task automatic test_overrun_count();
+    xbar_tb_packet packet;
+
+    credit_hold[3][1] = 1'b1;
+    send(make_packet(5, 1, 3, LANE_DEPTH));
+    wait_cycles(LANE_DEPTH + 60);
+    packet = make_packet(0, 1, 3, LANE_DEPTH + QUEUE_DEPTH + 40);
+    packet.ignore_credit = 1'b1;
+    send(packet);
+    wait_cycles(LANE_DEPTH + 80);
+    credit_hold[3][1] = 1'b0;
+    drain(3000);
+    check_idle_credits();
+
+    if (models[0].counters[COUNT_OVERRUN] < 32 || models[0].counters[COUNT_OVERRUN] > 63)
+      fail($sformatf("set-up: port 0 took %0d overrun flits, expected 32 to 63", models[0].counters[COUNT_OVERRUN]));
+    check_counters(0, 1'b1);
+    ring_read_counter(0, COUNT_OVERRUN, 0, "port 0 OVERRUN_ERRORS after its clear");
+    ring_done();
+  endtask
+
   // One output lane whose partner grants space flits of credit at link-up,
   // before any flit is sent.  A packet must then go out on the lane, and a
   // long packet after it keeps the lane sending.  rate gives the flits out
@@ -1561,6 +1585,7 @@ module bannock_xbar_tb;
       "wide_credit":    test_wide_credit();
       "reset_access":   test_reset_access();
       "owed_tail_lane": test_owed_tail_lane();
+      "overrun_count":  test_overrun_count();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
