@@ -1387,6 +1387,113 @@ module bannock_xbar_tb;
     ring_done();
   endtask
 
+  // Head held on a lane with eight flits of ungranted space
+  // Lane 0 of port from sits behind output lane 0 of egress, which a packet
+  // of port blocker owns without credit. The lane is filled to 55 flits with
+  // seven flits ungranted and two of credit left. A stray body then frees
+  // its flit, which brings the ungranted space to eight, and the head of an
+  // open packet follows gap cycles later on the last credit. The next body
+  // flit of that packet is sent without credit on the first credit back, and
+  // the packet after it, to other, spends the credit. Every flit must keep
+  // its entry, so the cut packet is closed and both packets come out whole
+  // and in order.
+  task automatic head_on_eight(input int from, input int egress, input int other, input int blocker, input int gap);
+    string           name = $sformatf("port %0d lane 0, head %0d cycles after a refund", from, gap);
+    xbar_tb_packet   blocking;
+    xbar_tb_packet   filling;
+    xbar_tb_packet   stray;
+    xbar_tb_packet   cut_packet;
+    xbar_tb_packet   next_packet;
+    xbar_tb_expect   closed;
+    xbar_tb_expect   next;
+    int              ungranted;
+    int              blocked;
+    longint unsigned start;
+
+    // Output lane owned and out of credit
+    credit_hold[egress][0] = 1'b1;
+    blocking = make_packet(blocker, 0, egress, 160);
+    send(blocking);
+    blocked = 0;
+    for (int waited = 0; waited < 600 && blocked < 10; waited++) begin
+      blocked = send_credit[blocker][0] == 0 ? blocked + 1 : 0;
+      @(negedge core_clk);
+    end
+    if (blocked < 10)
+      fail($sformatf("%s: set-up: port %0d still holds %0d flits of credit", name, blocker, send_credit[blocker][0]));
+
+    // Three flits ungranted with the lane empty
+    ungranted = LANE_DEPTH - send_credit[from][0];
+    if ((3 - ungranted + CREDIT_FLITS) % CREDIT_FLITS != 0) begin
+      xbar_tb_packet filler = make_packet(from, 0, other, (3 - ungranted + CREDIT_FLITS) % CREDIT_FLITS);
+      send(filler);
+      for (int waited = 0; waited < 200 && !delivered(filler); waited++)
+        @(negedge core_clk);
+      wait_cycles(30);
+    end
+
+    // 59 flits in, four of them read, so seven ungranted and two of credit
+    filling = make_packet(from, 0, egress, LANE_DEPTH - 5);
+    send(filling);
+    wait_cycles(LANE_DEPTH + 40);
+    if (filling.sent != LANE_DEPTH - 5 || send_credit[from][0] != 2) begin
+      fail($sformatf("%s: set-up: %0d flits sent and %0d flits of credit left, expected %0d and 2", name,
+                     filling.sent, send_credit[from][0], LANE_DEPTH - 5));
+      credit_hold[egress][0] = 1'b0;
+      return;
+    end
+
+    // Stray body, then the head of the packet to be cut
+    stray = make_packet(from, 0, egress, 3);
+    stray.flits = stray.flits[1:1];
+    cut_packet = make_packet(from, 0, egress, 20);
+    next_packet = make_packet(from, 0, other, 12);
+    start = cycle;
+    stray.hold_until = start + 3;
+    cut_packet.hold_until = start + 3 + gap;
+    overrun_gap[from] = 1;
+    overrun_lane[from] = 0;
+    overrun_cycle[from] = 0;
+    send(stray);
+    send(cut_packet);
+    send(next_packet);
+    wait_cycles(gap + 40);
+    if (cut_packet.sent == 0)
+      fail($sformatf("%s: set-up: the head was not sent", name));
+
+    // Output lane freed
+    credit_hold[egress][0] = 1'b0;
+    for (int waited = 0; waited < 1500 && !(delivered(next_packet) && delivered(blocking)); waited++)
+      @(negedge core_clk);
+    if (overrun_cycle[from] == 0)
+      fail($sformatf("%s: set-up: no credit came back for the overrun", name));
+    overrun_lane[from] = -1;
+
+    closed = expect_by_tag.exists(cut_packet.tag) ? expect_by_tag[cut_packet.tag] : null;
+    next = expect_by_tag.exists(next_packet.tag) ? expect_by_tag[next_packet.tag] : null;
+    if (closed == null || !closed.closed)
+      fail($sformatf("%s: set-up: the model did not close packet %h", name, cut_packet.tag));
+    else if (!closed.delivered)
+      fail($sformatf("%s: the cut packet %h never came out at port %0d lane 0", name, cut_packet.tag, egress));
+    if (next == null || !next.delivered)
+      fail($sformatf("%s: the next packet %h never came out at port %0d", name, next_packet.tag, other));
+    else if (closed != null && closed.delivered && next.head_cycle <= closed.tail_cycle)
+      fail($sformatf("%s: the next packet left port %0d in cycle %0d, the closing tail port %0d only in cycle %0d",
+                     name, other, next.head_cycle, egress, closed.tail_cycle));
+    ring_read_counter(from, COUNT_OVERRUN, int'(models[from].counters[COUNT_OVERRUN]),
+                      $sformatf("port %0d OVERRUN_ERRORS", from));
+    ring_read_counter(from, COUNT_FRAME, int'(models[from].counters[COUNT_FRAME]),
+                      $sformatf("port %0d FRAME_ERRORS", from));
+  endtask
+
+  // The stray body's refund reaches the count two cycles after the stray,
+  // so a gap of two puts it in the cycle in which the head is framed.
+  task automatic test_head_hold();
+    head_on_eight(0, 4, 6, 5, 2);
+    drain(3000);
+    check_idle_credits();
+  endtask
+
   // One output lane whose partner grants space flits of credit at link-up,
   // before any flit is sent.  A packet must then go out on the lane, and a
   // long packet after it keeps the lane sending.  rate gives the flits out
@@ -1586,6 +1693,7 @@ module bannock_xbar_tb;
       "reset_access":   test_reset_access();
       "owed_tail_lane": test_owed_tail_lane();
       "overrun_count":  test_overrun_count();
+      "head_hold":      test_head_hold();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
