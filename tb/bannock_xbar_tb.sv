@@ -306,7 +306,14 @@ module bannock_xbar_tb;
     row_junk        = 1'b1;
     u_row_east.forget_last();
     u_row_west.forget_last();
-    wait_cycles(2);
+
+    // Outputs low from the first edge that samples the reset low
+    @(negedge core_clk);
+    for (int port = 0; port < PORTS; port++)
+      if (ready[port] !== 1'b0 || tx_valid[port] !== 1'b0 || rx_credit_valid[port] !== 1'b0)
+        fail($sformatf("port %0d: ready %b, tx_valid %b, rx_credit_valid %b after the first edge of the core reset",
+                       port, ready[port], tx_valid[port], rx_credit_valid[port]));
+    wait_cycles(1);
     core_in_reset = 1'b1;
     wait_cycles(hold_cycles);
     row_traffic = row_was;
