@@ -72,7 +72,8 @@
       "+test=ring",
       "+test=lanes",
       "+test=partner",
-      "+test=closing"
+      "+test=closing",
+      "+test=wide_credit,overrun_order,owed_tail_lane,overrun_count,head_hold,reset_access"
     ]
   },
   "spec": "doc/interface.rst",
