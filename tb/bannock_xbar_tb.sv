@@ -1370,7 +1370,7 @@ module bannock_xbar_tb;
     check_idle_credits();
   endtask
 
-  // OVERRUN_ERRORS counted past 15
+  // Port 0 error counters past 15
   // Output lane 1 of port 3 is owned by a packet without credit, so lane 1
   // of port 0 fills and the rest of a packet sent without credit overruns.
   task automatic test_overrun_count();
@@ -1384,13 +1384,32 @@ module bannock_xbar_tb;
     send(packet);
     wait_cycles(LANE_DEPTH + 80);
     credit_hold[3][1] = 1'b0;
+
+    // Every other counter of port 0 past 15
+    for (int index = 0; index < 20; index++) begin
+      xbar_tb_packet stray = make_packet(0, 2, 6, 3);
+      xbar_tb_packet misrouted = make_packet(0, 3, 6, 1);
+      xbar_tb_packet corrupt = make_packet(0, 0, 6, 2);
+      stray.flits = stray.flits[1:1];
+      set_pointer(misrouted, 12, 1'b0);
+      corrupt.flits[1][5] ^= 1'b1;
+      send(stray);
+      send(misrouted);
+      send(corrupt);
+      send(make_packet(0, LANES + index % (LANE_CODES - LANES), 6, 1));
+    end
+    wait_cycles(200);
     drain(3000);
     check_idle_credits();
 
     if (models[0].counters[COUNT_OVERRUN] < 32 || models[0].counters[COUNT_OVERRUN] > 63)
       fail($sformatf("set-up: port 0 took %0d overrun flits, expected 32 to 63", models[0].counters[COUNT_OVERRUN]));
+    for (int counter = 0; counter < COUNTERS; counter++)
+      if (models[0].counters[counter] < 16)
+        fail($sformatf("set-up: counter %0d of port 0 is %0d, expected 16 or more", counter, models[0].counters[counter]));
     check_counters(0, 1'b1);
-    ring_read_counter(0, COUNT_OVERRUN, 0, "port 0 OVERRUN_ERRORS after its clear");
+    for (int counter = 0; counter < COUNTERS; counter++)
+      ring_read_counter(0, counter, 0, $sformatf("port 0 counter %0d after its clear", counter));
     ring_done();
   endtask
 
