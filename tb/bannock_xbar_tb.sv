@@ -1514,8 +1514,15 @@ module bannock_xbar_tb;
 
   // The stray body's refund reaches the count two cycles after the stray,
   // so a gap of two puts it in the cycle in which the head is framed.
+  // At a gap of 2 the head is framed in the cycle in which the ungranted
+  // space reaches eight; at 3 it is on the link input in that cycle, so the
+  // credit for the eight would leave in the cycle after the edge that
+  // accepts the head.
   task automatic test_head_hold();
     head_on_eight(0, 4, 6, 5, 2);
+    drain(3000);
+    check_idle_credits();
+    head_on_eight(0, 4, 6, 5, 3);
     drain(3000);
     check_idle_credits();
   endtask
