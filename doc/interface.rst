@@ -232,10 +232,13 @@ granted. The space grows by one flit when a buffered flit is read out of the
 lane buffer on its way to the crossbar, and by one flit when a flit on a lane
 below ``LANES`` is dropped for a route or framing error. A packet open on a
 lane holds one flit of the lane's space for its closing tail (section 6.2).
-The flit is taken off at the edge that accepts the head and given back at the
-edge that accepts the packet's tail, or the head that is written as its
-closing tail. A head without a tail that opens no packet (dropped, overrun or
-closing an open packet) holds the flit for one cycle only. While the link is
+A head without a tail driven on a lane in cycle ``k`` holds the flit from the
+credits of that lane driven from cycle ``k + 1`` on, so that a credit picked
+while the head is on the link never counts it. A packet that the head opens
+keeps the flit until the edge that accepts the packet's tail, or the head that
+is written as its closing tail. A head that opens no packet (dropped, overrun,
+closing an open packet, or not accepted) holds it at most from the credits of cycles
+``k + 1`` and ``k + 2`` only. While the link is
 up, the receiver returns one credit in every cycle in which some lane has
 eight or more flits of ungranted space, taking the lanes in round-robin order,
 and subtracts eight from that lane. While the link is down, each lane's

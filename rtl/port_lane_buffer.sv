@@ -299,8 +299,8 @@ module port_lane_buffer
   // held entries, so that the whole free space is granted at link-up. An open
   // packet's entry for its closing tail is never granted, so a lane can read
   // -1. A head reaches the count two edges after the framing stage sees it,
-  // and its lane's credit waits for it, so that no credit is granted from
-  // the tail's entry.
+  // and its lane's credit waits for it from the cycle in which the head is
+  // on the link input, so that no credit is granted from the tail's entry.
   // The credit register also looks at link_enable, which loads link_ready at
   // the same edge, so that no credit leaves in the first cycle of a disable.
   space_t               ungranted [LANES];
