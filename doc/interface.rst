@@ -237,9 +237,8 @@ credits of that lane driven from cycle ``k + 1`` on, so that a credit picked
 while the head is on the link never counts it. A packet that the head opens
 keeps the flit until the edge that accepts the packet's tail, or the head that
 is written as its closing tail. A head that opens no packet (dropped, overrun,
-closing an open packet, or not accepted) holds it at most from the credits of cycles
-``k + 1`` and ``k + 2`` only. While the link is
-up, the receiver returns one credit in every cycle in which some lane has
+closing an open packet, or not accepted) holds it at most from the credits of
+cycles ``k + 1`` and ``k + 2``. While the link is up, the receiver returns one credit in every cycle in which some lane has
 eight or more flits of ungranted space, taking the lanes in round-robin order,
 and subtracts eight from that lane. While the link is down, each lane's
 ungranted space is its 64 flits less the flits it still holds (in the buffer
