@@ -12,34 +12,44 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # ------------------------------------------------------------------
 
 # Every switching port needs a buffer of its own between it and the
-# logic.  A port whose net already meets exactly one buffer keeps it;
-# the others get one beside the pin, kept from later repairs.
+# logic.  A port whose net already meets exactly one buffer keeps it,
+# and the others get one beside the pin; both are kept from later
+# repairs.
 set block [ord::get_db_block]
 set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
+# The name of the one buffer that a port's net meets, or "" if the net
+# meets anything else.
 proc lone_buffer {net direction} {
   set others 0
-  set buffers 0
+  set buffers {}
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
     set side [expr {[$iterm isOutputSignal] ? "out" : "in"}]
     if {($direction eq "INPUT" && $side eq "in") || ($direction eq "OUTPUT" && $side eq "out")} {
-      if {[string match BUF* $master]} { incr buffers } else { incr others }
+      if {[string match BUF* $master]} { lappend buffers [[$iterm getInst] getName] } else { incr others }
     } elseif {$direction eq "OUTPUT"} {
       incr others
     }
   }
-  return [expr {$buffers == 1 && $others == 0}]
+  return [expr {[llength $buffers] == 1 && $others == 0 ? [lindex $buffers 0] : ""}]
 }
 set added 0
+set kept 0
 foreach term [$block getBTerms] {
   set net [$term getNet]
   set direction [$term getIoType]
   if {$net eq "NULL" || [$term getSigType] ne "SIGNAL" || $direction ni {INPUT OUTPUT}} continue
-  if {[$term getName] in $clock_ports || [lone_buffer $net $direction]} continue
+  if {[$term getName] in $clock_ports} continue
+  set lone [lone_buffer $net $direction]
+  if {$lone ne ""} {
+    set_dont_touch [get_cells $lone]
+    incr kept
+    continue
+  }
   # The port keeps its net's name, and the logic's side takes a new one,
   # because a reader that joins nets to ports by name would otherwise
   # see the buffer and the port drive one net.
@@ -203,7 +213,7 @@ if {$pin_buffers} {
     detailed_placement
   }
 }
-puts "repair: $added ports and $pin_buffers partition pins buffered"
+puts "repair: $added ports buffered, $kept lone port buffers kept and $pin_buffers partition pins buffered"
 
 # ------------------------------------------------------------------
 # Electrical limits and timing
