@@ -22,6 +22,7 @@ module port_lane_buffer
   input  logic [LANE_BITS-1:0]                  space_lane,
   input  logic [LANES-1:0]                      lane_closing,
   input  logic [LANES-1:0]                      lane_head,
+  input  logic [LANES-1:0]                      link_head,
   input  logic                                  tail_owed,
 
   // Announcements
@@ -301,31 +302,63 @@ module port_lane_buffer
   // -1. A head reaches the count two edges after the framing stage sees it,
   // and its lane's credit waits for it from the cycle in which the head is
   // on the link input, so that no credit is granted from the tail's entry.
+  // The link input arrives late in the cycle, so the pick is made from the
+  // registered counts for a head on each lane and for none, and the head
+  // decoded from the link input only chooses among the picks.
   // The credit register also looks at link_enable, which loads link_ready at
   // the same edge, so that no credit leaves in the first cycle of a disable.
   space_t               ungranted [LANES];
-  logic [LANES-1:0]     credit_ready;
+  logic [LANES-1:0]     ready_low;
+  logic [LANES-1:0]     ready_high;
+  logic [LANES-1:0]     case_ready;
+  logic [LANES:0]       case_found;
+  logic [LANE_BITS-1:0] case_lane  [LANES+1];
+  logic [LANES-1:0]     case_take  [LANES+1];
+  logic                 no_link_head;
   logic                 credit_found;
   logic                 credit_pick;
   logic [LANE_BITS-1:0] credit_lane;
+  logic [LANES-1:0]     credit_take;
   logic [LANE_BITS-1:0] credit_last;
   space_t               down_space [LANES];
   space_t               up_space   [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      credit_ready[l] = link_up
-                     && (ungranted[l] >= space_t'(CREDIT_FLITS) + space_t'(lane_head[l]) + space_t'(reserve_hit[l]));
+      ready_low[l]  = link_up
+                   && (ungranted[l] >= space_t'(CREDIT_FLITS) + space_t'(lane_head[l]) + space_t'(reserve_hit[l]));
+      ready_high[l] = link_up
+                   && (ungranted[l] >= space_t'(CREDIT_FLITS + 1) + space_t'(lane_head[l]) + space_t'(reserve_hit[l]));
     end
-    credit_found = 1'b0;
-    credit_lane  = '0;
-    for (int step = 1; step <= LANES; step++) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (!credit_found && credit_ready[l] && (credit_last == LANE_BITS'((l + LANES - step) % LANES))) begin
-          credit_found = 1'b1;
-          credit_lane  = LANE_BITS'(l);
+    // Case c below LANES: a head on lane c of the link input; case LANES: none
+    for (int c = 0; c <= LANES; c++) begin
+      case_ready = ready_low;
+      if (c < LANES) begin
+        case_ready[c] = ready_high[c];
+      end
+      case_found[c] = 1'b0;
+      case_lane[c]  = '0;
+      for (int step = 1; step <= LANES; step++) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (!case_found[c] && case_ready[l] && (credit_last == LANE_BITS'((l + LANES - step) % LANES))) begin
+            case_found[c] = 1'b1;
+            case_lane[c]  = LANE_BITS'(l);
+          end
         end
       end
+      for (int l = 0; l < LANES; l++) begin
+        case_take[c][l] = case_found[c] && (case_lane[c] == LANE_BITS'(l)) && !tail_owed;
+      end
+    end
+    // At most one lane has a head on the link input
+    no_link_head = link_head == '0;
+    credit_found = no_link_head && case_found[LANES];
+    credit_lane  = no_link_head ? case_lane[LANES] : '0;
+    credit_take  = no_link_head ? case_take[LANES] : '0;
+    for (int c = 0; c < LANES; c++) begin
+      credit_found = credit_found | (link_head[c] && case_found[c]);
+      credit_lane  = credit_lane | (link_head[c] ? case_lane[c] : '0);
+      credit_take  = credit_take | (link_head[c] ? case_take[c] : '0);
     end
     credit_pick = credit_found && !tail_owed;
   end
@@ -341,7 +374,7 @@ module port_lane_buffer
                     + space_t'(announce_hit[l])
                     + space_t'(refund_hit[l])
                     - space_t'(reserve_hit[l]);
-      if (credit_pick && (credit_lane == LANE_BITS'(l))) begin
+      if (credit_take[l]) begin
         up_space[l] = up_space[l] - space_t'(CREDIT_FLITS);
       end
     end

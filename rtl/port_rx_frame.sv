@@ -37,6 +37,7 @@ module port_rx_frame
   output logic [LANE_BITS-1:0]          space_lane,
   output logic [LANES-1:0]              lane_closing,
   output logic [LANES-1:0]              lane_head,
+  output logic [LANES-1:0]              link_head,
   output logic                          tail_owed,
 
   // Returned credits
@@ -126,17 +127,16 @@ module port_rx_frame
   end
 
   // A head that can open a packet holds back its lane's next credit from
-  // the cycle in which it is on the link input until its reservation
-  // reaches the credit count. A credit picked in that cycle leaves after the
-  // edge that accepts the head, when the partner may already have spent
-  // the head's own credit, so it must not count the tail's entry.
-  logic [LANES-1:0] link_head;
-
+  // the cycle in which it is on the link input (link_head) until its
+  // reservation reaches the credit count (lane_head, then the reservation).
+  // A credit picked in the head's cycle on the link leaves after the edge
+  // that accepts the head, when the partner may already have spent the
+  // head's own credit, so it must not count the tail's entry.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       link_head[l] = link_rx_valid && link_rx_flit[TYPE_MSB] && !link_rx_flit[TYPE_LSB]
                   && (link_rx_flit[LANE_MSB:LANE_LSB] == LANE_BITS'(l));
-      lane_head[l] = link_head[l] || (rx_valid && rx_head && !rx_tail && (rx_lane == LANE_BITS'(l)));
+      lane_head[l] = rx_valid && rx_head && !rx_tail && (rx_lane == LANE_BITS'(l));
     end
   end
 

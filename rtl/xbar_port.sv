@@ -108,6 +108,7 @@ module xbar_port
   logic [LANE_BITS-1:0]            space_lane;
   logic [LANES-1:0]                lane_closing;
   logic [LANES-1:0]                lane_head;
+  logic [LANES-1:0]                link_head;
   logic                            tail_owed;
   logic                            crc_error;
   logic                            frame_error;
@@ -141,6 +142,7 @@ module xbar_port
     .space_lane      (space_lane),
     .lane_closing    (lane_closing),
     .lane_head       (lane_head),
+    .link_head       (link_head),
     .tail_owed       (tail_owed),
     .credit_valid    (link_rx_credit_valid),
     .credit_lane     (link_rx_credit_lane),
@@ -196,6 +198,7 @@ module xbar_port
     .space_lane           (space_lane),
     .lane_closing         (lane_closing),
     .lane_head            (lane_head),
+    .link_head            (link_head),
     .tail_owed            (tail_owed),
     .front_valid          (front_valid),
     .front_descriptor     (front_descriptor),
