@@ -22,7 +22,8 @@ module port_lane_buffer
   input  logic [LANE_BITS-1:0]                  space_lane,
   input  logic [LANES-1:0]                      lane_closing,
   input  logic [LANES-1:0]                      lane_head,
-  input  logic [LANES-1:0]                      link_head,
+  input  logic                                  link_head,
+  input  logic [LANE_BITS-1:0]                  link_head_lane,
   input  logic                                  tail_owed,
 
   // Announcements
@@ -303,64 +304,77 @@ module port_lane_buffer
   // and its lane's credit waits for it from the cycle in which the head is
   // on the link input, so that no credit is granted from the tail's entry.
   // The link input arrives late in the cycle, so the pick is made from the
-  // registered counts for a head on each lane and for none, and the head
-  // decoded from the link input only chooses among the picks.
+  // registered counts for a head on each lane and for none, the link input
+  // only chooses among the picks at the registers, and the chosen credit is
+  // charged to its lane's count at the next edge.
   // The credit register also looks at link_enable, which loads link_ready at
   // the same edge, so that no credit leaves in the first cycle of a disable.
-  space_t               ungranted [LANES];
+  space_t               ungranted     [LANES];
+  space_t               space_left    [LANES];
+  logic [LANES-1:0]     credit_charge;
   logic [LANES-1:0]     ready_low;
   logic [LANES-1:0]     ready_high;
   logic [LANES-1:0]     case_ready;
-  logic [LANES:0]       case_found;
-  logic [LANE_BITS-1:0] case_lane  [LANES+1];
-  logic [LANES-1:0]     case_take  [LANES+1];
-  logic                 no_link_head;
-  logic                 credit_found;
+  logic [LANES:0]       case_pick;
+  logic [LANE_BITS-1:0] case_lane     [LANES+1];
+  logic [LANE_BITS-1:0] case_last     [LANES+1];
+  logic [LANES-1:0]     case_take     [LANES+1];
+  logic                 head_pick;
+  logic [LANE_BITS-1:0] head_last;
+  logic [LANES-1:0]     head_take;
   logic                 credit_pick;
-  logic [LANE_BITS-1:0] credit_lane;
+  logic [LANE_BITS-1:0] credit_next;
   logic [LANES-1:0]     credit_take;
   logic [LANE_BITS-1:0] credit_last;
-  space_t               down_space [LANES];
-  space_t               up_space   [LANES];
+  space_t               down_space    [LANES];
+  space_t               up_space      [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
+      space_left[l] = credit_charge[l] ? ungranted[l] - space_t'(CREDIT_FLITS) : ungranted[l];
       ready_low[l]  = link_up
-                   && (ungranted[l] >= space_t'(CREDIT_FLITS) + space_t'(lane_head[l]) + space_t'(reserve_hit[l]));
+                   && (space_left[l] >= space_t'(CREDIT_FLITS) + space_t'(lane_head[l]) + space_t'(reserve_hit[l]));
       ready_high[l] = link_up
-                   && (ungranted[l] >= space_t'(CREDIT_FLITS + 1) + space_t'(lane_head[l]) + space_t'(reserve_hit[l]));
+                   && (space_left[l] >= space_t'(CREDIT_FLITS + 1) + space_t'(lane_head[l]) + space_t'(reserve_hit[l]));
     end
+
     // Case c below LANES: a head on lane c of the link input; case LANES: none
     for (int c = 0; c <= LANES; c++) begin
       case_ready = ready_low;
       if (c < LANES) begin
         case_ready[c] = ready_high[c];
       end
-      case_found[c] = 1'b0;
-      case_lane[c]  = '0;
+      case_pick[c] = 1'b0;
+      case_lane[c] = '0;
       for (int step = 1; step <= LANES; step++) begin
         for (int l = 0; l < LANES; l++) begin
-          if (!case_found[c] && case_ready[l] && (credit_last == LANE_BITS'((l + LANES - step) % LANES))) begin
-            case_found[c] = 1'b1;
-            case_lane[c]  = LANE_BITS'(l);
+          if (!case_pick[c] && case_ready[l] && (credit_last == LANE_BITS'((l + LANES - step) % LANES))) begin
+            case_pick[c] = 1'b1;
+            case_lane[c] = LANE_BITS'(l);
           end
         end
       end
+      case_pick[c] = case_pick[c] && !tail_owed;
+      case_last[c] = case_pick[c] ? case_lane[c] : credit_last;
       for (int l = 0; l < LANES; l++) begin
-        case_take[c][l] = case_found[c] && (case_lane[c] == LANE_BITS'(l)) && !tail_owed;
+        case_take[c][l] = case_pick[c] && (case_lane[c] == LANE_BITS'(l));
       end
     end
-    // At most one lane has a head on the link input
-    no_link_head = link_head == '0;
-    credit_found = no_link_head && case_found[LANES];
-    credit_lane  = no_link_head ? case_lane[LANES] : '0;
-    credit_take  = no_link_head ? case_take[LANES] : '0;
+
+    // Pick by the head on the link
+    head_pick = case_pick[LANES];
+    head_last = case_last[LANES];
+    head_take = case_take[LANES];
     for (int c = 0; c < LANES; c++) begin
-      credit_found = credit_found | (link_head[c] && case_found[c]);
-      credit_lane  = credit_lane | (link_head[c] ? case_lane[c] : '0);
-      credit_take  = credit_take | (link_head[c] ? case_take[c] : '0);
+      if (link_head_lane == LANE_BITS'(c)) begin
+        head_pick = case_pick[c];
+        head_last = case_last[c];
+        head_take = case_take[c];
+      end
     end
-    credit_pick = credit_found && !tail_owed;
+    credit_pick = link_head ? head_pick : case_pick[LANES];
+    credit_next = link_head ? head_last : case_last[LANES];
+    credit_take = link_head ? head_take : case_take[LANES];
   end
 
   always_comb begin
@@ -370,13 +384,10 @@ module port_lane_buffer
                     - space_t'(write_hit[l])
                     - space_t'(lane_closing[l])
                     + space_t'(announce_hit[l]);
-      up_space[l]   = ungranted[l]
+      up_space[l]   = space_left[l]
                     + space_t'(announce_hit[l])
                     + space_t'(refund_hit[l])
                     - space_t'(reserve_hit[l]);
-      if (credit_take[l]) begin
-        up_space[l] = up_space[l] - space_t'(CREDIT_FLITS);
-      end
     end
   end
 
@@ -394,14 +405,16 @@ module port_lane_buffer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit_charge        <= '0;
       credit_last          <= LANE_BITS'(LANES - 1);
       link_rx_credit_valid <= 1'b0;
       link_rx_credit_lane  <= '0;
     end else begin
+      credit_charge        <= credit_take;
+      credit_last          <= credit_next;
       link_rx_credit_valid <= credit_pick && link_enable && link_ready && link_peer_ready;
       if (credit_pick) begin
-        credit_last         <= credit_lane;
-        link_rx_credit_lane <= credit_lane;
+        link_rx_credit_lane <= credit_next;
       end
     end
   end
@@ -428,7 +441,7 @@ module port_lane_buffer
       else $error("write into a full lane %0d", l);
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      ungranted[l] >= space_t'(-1))
+      space_left[l] >= space_t'(-1))
       else $error("space granted twice on lane %0d", l);
   end
 

@@ -37,7 +37,8 @@ module port_rx_frame
   output logic [LANE_BITS-1:0]          space_lane,
   output logic [LANES-1:0]              lane_closing,
   output logic [LANES-1:0]              lane_head,
-  output logic [LANES-1:0]              link_head,
+  output logic                          link_head,
+  output logic [LANE_BITS-1:0]          link_head_lane,
   output logic                          tail_owed,
 
   // Returned credits
@@ -132,10 +133,12 @@ module port_rx_frame
   // A credit picked in the head's cycle on the link leaves after the edge
   // that accepts the head, when the partner may already have spent the
   // head's own credit, so it must not count the tail's entry.
+  assign link_head_lane = link_rx_flit[LANE_MSB:LANE_LSB];
+  assign link_head      = link_rx_valid && link_rx_flit[TYPE_MSB] && !link_rx_flit[TYPE_LSB]
+                       && (32'(link_head_lane) < LANES);
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      link_head[l] = link_rx_valid && link_rx_flit[TYPE_MSB] && !link_rx_flit[TYPE_LSB]
-                  && (link_rx_flit[LANE_MSB:LANE_LSB] == LANE_BITS'(l));
       lane_head[l] = rx_valid && rx_head && !rx_tail && (rx_lane == LANE_BITS'(l));
     end
   end

@@ -108,7 +108,8 @@ module xbar_port
   logic [LANE_BITS-1:0]            space_lane;
   logic [LANES-1:0]                lane_closing;
   logic [LANES-1:0]                lane_head;
-  logic [LANES-1:0]                link_head;
+  logic                            link_head;
+  logic [LANE_BITS-1:0]            link_head_lane;
   logic                            tail_owed;
   logic                            crc_error;
   logic                            frame_error;
@@ -143,6 +144,7 @@ module xbar_port
     .lane_closing    (lane_closing),
     .lane_head       (lane_head),
     .link_head       (link_head),
+    .link_head_lane  (link_head_lane),
     .tail_owed       (tail_owed),
     .credit_valid    (link_rx_credit_valid),
     .credit_lane     (link_rx_credit_lane),
@@ -199,6 +201,7 @@ module xbar_port
     .lane_closing         (lane_closing),
     .lane_head            (lane_head),
     .link_head            (link_head),
+    .link_head_lane       (link_head_lane),
     .tail_owed            (tail_owed),
     .front_valid          (front_valid),
     .front_descriptor     (front_descriptor),
