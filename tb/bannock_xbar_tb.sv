@@ -1700,6 +1700,289 @@ module bannock_xbar_tb;
     check_idle_credits();
   endtask
 
+  // Exact credit return around heads on the link
+  // Every output lane is held without credit and each input lane keeps a
+  // packet of QUEUE_DEPTH flits in its prefetch, so no flit is read out of a
+  // lane buffer and the ungranted space of a lane changes only by credits
+  // and heads. Each round drops every link and drives heads without tail
+  // during the credit burst that follows, each on a lane chosen so that the
+  // credit picked while the head is on the link makes a pick not yet seen.
+  localparam int PICKS      = LANES * LANES * LANES;
+  localparam int POOR_FLITS = 36;
+
+  int              pick_space    [PORTS][LANES];
+  int              pick_stored   [PORTS][LANES];
+  bit              pick_open     [PORTS][LANES];
+  longint unsigned pick_opened   [PORTS][LANES];
+  int              pick_last     [PORTS];
+  bit              pick_active   [PORTS];
+  longint unsigned pick_up       [PORTS];
+  int              pick_quiet    [PORTS];
+  int              pick_head     [PORTS];
+  longint unsigned pick_head_at  [PORTS];
+  bit              pick_steered;
+  // Picks made with a head on the link, by head lane, last lane and step
+  bit              pick_seen     [PORTS][LANES][LANES][LANES + 1];
+
+  function automatic string credit_text(input int lane);
+    return lane < 0 ? "none" : $sformatf("lane %0d", lane);
+  endfunction
+
+  // Lane of the credit driven in cycle now after a credit on last, with a
+  // further head on lane head in the cycle before, or -1 for none
+  function automatic int credit_wanted(input int port, input longint unsigned now, input int last, input int head,
+                                       output int step);
+    if (!pick_active[port] || now < pick_up[port] + 2) begin
+      step = 0;
+      return -1;
+    end
+    for (step = 1; step <= LANES; step++) begin
+      int lane  = (last + step) % LANES;
+      int space = pick_space[port][lane];
+      if (pick_open[port][lane] && pick_opened[port][lane] < now)
+        space--;
+      if (lane == head)
+        space--;
+      if (space >= CREDIT_FLITS)
+        return lane;
+    end
+    step = 0;
+    return -1;
+  endfunction
+
+  // Each open packet gets its closing tail at the drop
+  function automatic void credit_link_down(input int port);
+    pick_active[port] = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pick_open[port][lane])
+        pick_stored[port][lane]++;
+      pick_open[port][lane]  = 1'b0;
+      pick_space[port][lane] = LANE_DEPTH - pick_stored[port][lane];
+    end
+  endfunction
+
+  // Credit and flit of this cycle against the model
+  function automatic void credit_step(input int port);
+    int seen = rx_credit_valid[port] === 1'b1 ? int'(rx_credit_lane[port]) : -1;
+    int wanted;
+    int step;
+
+    if (pick_active[port] && !link_up[port])
+      credit_link_down(port);
+    if (!pick_active[port] && link_up[port]) begin
+      pick_active[port] = 1'b1;
+      pick_up[port]     = link_up_cycle[port];
+      pick_quiet[port]  = 0;
+    end
+    if (!pick_active[port])
+      return;
+
+    // The lane before the first credit of a block is not known
+    if (pick_last[port] < 0 && seen >= 0 && seen < LANES)
+      pick_last[port] = (seen + LANES - 1) % LANES;
+    wanted = credit_wanted(port, cycle, pick_last[port] < 0 ? 0 : pick_last[port], -1, step);
+    if (wanted >= 0 && pick_head[port] >= 0 && pick_head_at[port] + 1 == cycle)
+      pick_seen[port][pick_head[port]][pick_last[port]][step] = 1'b1;
+    if (seen != wanted)
+      fail($sformatf("credit order: port %0d cycle %0d after link-up: credit on %s, expected on %s after lane %0d",
+                     port, cycle - pick_up[port], credit_text(seen), credit_text(wanted), pick_last[port]));
+    pick_quiet[port] = wanted < 0 ? pick_quiet[port] + 1 : 0;
+    if (seen >= 0 && seen < LANES) begin
+      pick_space[port][seen] -= CREDIT_FLITS;
+      pick_last[port] = seen;
+    end
+
+    // Flit driven in this cycle
+    if (rx_valid[port] === 1'b1 && lane_of(rx_flit[port]) < LANES) begin
+      int lane = lane_of(rx_flit[port]);
+      if (overrun_driven[port] == cycle)
+        fail($sformatf("credit order: set-up: port %0d sent on lane %0d without credit", port, lane));
+      pick_stored[port][lane]++;
+      if (is_head(rx_flit[port]) && !is_tail(rx_flit[port])) begin
+        if (pick_open[port][lane])
+          fail($sformatf("credit order: set-up: port %0d sent a head inside a packet on lane %0d", port, lane));
+        pick_open[port][lane]   = 1'b1;
+        pick_opened[port][lane] = cycle;
+        pick_head[port]         = lane;
+        pick_head_at[port]      = cycle;
+      end else if (is_tail(rx_flit[port]) && !is_head(rx_flit[port])) begin
+        pick_open[port][lane] = 1'b0;
+      end
+    end
+  endfunction
+
+  // Head for the next cycle on the lane whose pick has not been seen, the
+  // latest step first
+  function automatic void choose_head(input int port);
+    int next;
+    int step;
+    int best      = -1;
+    int best_step = 0;
+
+    if (!pick_active[port] || !pick_steered)
+      return;
+    for (int lane = 0; lane < LANES; lane++)
+      if (send_queue[port][lane].size() != 0)
+        return;
+
+    // The credit of the next cycle is already picked
+    next = credit_wanted(port, cycle + 1, pick_last[port] < 0 ? 0 : pick_last[port], -1, step);
+    if (next < 0)
+      return;
+    pick_space[port][next] -= CREDIT_FLITS;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int credit = send_credit[port][lane];
+      if (rx_credit_valid[port] === 1'b1 && int'(rx_credit_lane[port]) == lane)
+        credit += CREDIT_FLITS;
+      if (!pick_open[port][lane] && credit > 0 && pick_space[port][lane] >= 1
+          && credit_wanted(port, cycle + 2, next, lane, step) >= 0 && !pick_seen[port][lane][next][step]
+          && step > best_step) begin
+        best      = lane;
+        best_step = step;
+      end
+    end
+    pick_space[port][next] += CREDIT_FLITS;
+
+    if (best >= 0) begin
+      xbar_tb_packet head = make_packet(port, best, (port + 1 + best) % PORTS, 2);
+      head.flits      = head.flits[0:0];
+      head.hold_until = cycle + 1;
+      send(head);
+    end
+  endfunction
+
+  // Read after the partners have driven the cycle
+  task automatic credit_cycle();
+    @(negedge core_clk);
+    #0.05;
+    for (int port = 0; port < PORTS; port++) begin
+      credit_step(port);
+      choose_head(port);
+    end
+  endtask
+
+  function automatic bit credit_quiet(input int cycles);
+    for (int port = 0; port < PORTS; port++)
+      if (!pick_active[port] || pick_quiet[port] < cycles)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Every partner drops its link for down cycles. At 3 the tile's ready
+  // rises last, at LINK_HOLD_CYCLES + 3 the partner's.
+  task automatic credit_round(input int down, input bit steered);
+    pick_steered = 1'b0;
+    for (int port = 0; port < PORTS; port++)
+      partner_in_reset[port] = 1'b1;
+    repeat (down)
+      credit_cycle();
+    for (int port = 0; port < PORTS; port++)
+      partner_in_reset[port] = 1'b0;
+
+    pick_steered = steered;
+    for (int waited = 0; waited < 200 && !credit_quiet(4); waited++)
+      credit_cycle();
+    pick_steered = 1'b0;
+    if (!credit_quiet(4))
+      fail("credit order: set-up: a credit burst did not end within 200 cycles");
+    for (int waited = 0; waited < 20 && queued_packets() != 0; waited++)
+      credit_cycle();
+    repeat (4)
+      credit_cycle();
+  endtask
+
+  // Blocked outputs and full prefetches, then the lanes not in rich filled
+  // to POOR_FLITS, so that the rich lanes take the last credits of a burst
+  // alone
+  task automatic credit_block(input logic [LANES-1:0] rich);
+    for (int port = 0; port < PORTS; port++) begin
+      pick_last[port] = -1;
+      for (int lane = 0; lane < LANE_CODES; lane++)
+        credit_hold[port][lane] = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        pick_stored[port][lane] = 0;
+        pick_open[port][lane]   = 1'b0;
+      end
+      credit_link_down(port);
+    end
+    credit_round(LINK_HOLD_CYCLES + 3, 1'b0);
+
+    for (int port = 0; port < PORTS; port++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        send(make_packet(port, lane, (port + 1 + lane) % PORTS, QUEUE_DEPTH));
+        if (!rich[lane])
+          send(make_packet(port, lane, (port + 1 + lane) % PORTS, POOR_FLITS));
+      end
+    for (int waited = 0; waited < 200 && queued_packets() != 0; waited++)
+      credit_cycle();
+    if (queued_packets() != 0)
+      fail("credit order: set-up: the lanes did not fill within 200 cycles");
+    repeat (20)
+      credit_cycle();
+
+    // The blocking packets were read into the prefetch
+    for (int port = 0; port < PORTS; port++)
+      for (int lane = 0; lane < LANES; lane++)
+        pick_stored[port][lane] -= QUEUE_DEPTH;
+  endtask
+
+  // The last drop closes the open packets, which then leave with the rest
+  task automatic credit_release();
+    credit_round(LINK_HOLD_CYCLES + 3, 1'b0);
+    for (int port = 0; port < PORTS; port++)
+      for (int lane = 0; lane < LANE_CODES; lane++)
+        credit_hold[port][lane] = 1'b0;
+    wait_cycles(GRANT_CYCLES + 10);
+    every_egress_sure();
+
+    // The tile keeps every packet through the drops, so each must come out
+    for (int ingress = 0; ingress < PORTS; ingress++)
+      for (int egress = 0; egress < PORTS; egress++)
+        for (int lane = 0; lane < LANE_CODES; lane++)
+          foreach (expected[ingress][egress][lane][index])
+            expected[ingress][egress][lane][index].optional = 1'b0;
+    drain(3000);
+  endtask
+
+  // Rich sets: two lanes for steps 1 to 3, one lane for step 4. The first
+  // block spends heads on steps that later blocks also make, so its set is
+  // run again at the end.
+  task automatic test_credit_order();
+    logic [LANES-1:0] rich[11] = '{4'b0011, 4'b0110, 4'b1100, 4'b1001, 4'b0101, 4'b1010,
+                                   4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011};
+
+    for (int port = 0; port < PORTS; port++) begin
+      pick_head[port]   = -1;
+      pick_active[port] = 1'b0;
+      for (int head = 0; head < LANES; head++)
+        for (int last = 0; last < LANES; last++)
+          for (int step = 0; step <= LANES; step++)
+            pick_seen[port][head][last][step] = 1'b0;
+    end
+
+    foreach (rich[block]) begin
+      credit_block(rich[block]);
+      for (int round = 0; round < 3; round++)
+        credit_round(round == 1 ? 3 : LINK_HOLD_CYCLES + 3, 1'b1);
+      credit_release();
+    end
+    check_idle_credits();
+    for (int port = 0; port < PORTS; port++)
+      check_counters(port, 1'b0);
+    ring_done();
+
+    for (int port = 0; port < PORTS; port++) begin
+      int seen = 0;
+      for (int head = 0; head < LANES; head++)
+        for (int last = 0; last < LANES; last++)
+          for (int step = 1; step <= LANES; step++)
+            seen += pick_seen[port][head][last][step];
+      if (seen != PICKS)
+        fail($sformatf("credit order: set-up: port %0d made %0d of the %0d picks with a head on the link", port,
+                       seen, PICKS));
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1727,6 +2010,7 @@ module bannock_xbar_tb;
       "owed_tail_lane": test_owed_tail_lane();
       "overrun_count":  test_overrun_count();
       "head_hold":      test_head_hold();
+      "credit_order":   test_credit_order();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
