@@ -102,17 +102,21 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
       lappend loads [list $pin $x $y $distance]
       set far [expr {max($far, $distance)}]
     }
+    # A held load, such as a port's own buffer, keeps its net.
     set pins {}
     set sum_x 0
     set sum_y 0
     foreach load $loads {
       lassign $load pin x y distance
       if {$distance * 2 < $far} continue
+      set load_inst [sta::sta_to_db_inst [$pin instance]]
+      if {$load_inst ne "NULL" && $load_inst ne "" && [$load_inst isDoNotTouch]} continue
       lappend pins $pin
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
     set count [llength $pins]
+    if {!$count} continue
     set x [expr {($x0 + $sum_x / $count) / 2.0 / $dbu}]
     set y [expr {($y0 + $sum_y / $count) / 2.0 / $dbu}]
     incr added
