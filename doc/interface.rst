@@ -240,7 +240,8 @@ is written as its closing tail. A head that opens no packet (dropped, overrun,
 closing an open packet, or not accepted) holds it at most from the credits of
 cycles ``k + 1`` and ``k + 2``. While the link is up, the receiver returns one credit in every cycle in which some lane has
 eight or more flits of ungranted space, taking the lanes in round-robin order,
-and subtracts eight from that lane. While the link is down, each lane's
+and subtracts eight from that lane. The order starts at lane 0 after a core
+reset and carries on from the last credited lane across a link drop. While the link is down, each lane's
 ungranted space is its 64 flits less the flits it still holds (in the buffer
 and in the ingress pipeline) and less one for a closing tail not yet written.
 While any closing tail is owed, no credit is returned on any lane. At link-up
