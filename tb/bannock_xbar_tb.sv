@@ -1188,6 +1188,28 @@ module bannock_xbar_tb;
                       $sformatf("port %0d FRAME_ERRORS", from));
   endtask
 
+
+  // Cut packet closed and out ahead of the next packet
+  task automatic check_cut_order(input string name, input xbar_tb_packet cut_packet, input xbar_tb_packet next_packet,
+                                 input int from, input int egress, input int other, input string missing);
+    xbar_tb_expect closed = expect_by_tag.exists(cut_packet.tag) ? expect_by_tag[cut_packet.tag] : null;
+    xbar_tb_expect next = expect_by_tag.exists(next_packet.tag) ? expect_by_tag[next_packet.tag] : null;
+
+    if (closed == null || !closed.closed)
+      fail($sformatf("%s: set-up: the model did not close packet %h", name, cut_packet.tag));
+    else if (!closed.delivered)
+      fail($sformatf("%s: %s", name, missing));
+    if (next == null || !next.delivered)
+      fail($sformatf("%s: the next packet %h never came out at port %0d", name, next_packet.tag, other));
+    else if (closed != null && closed.delivered && next.head_cycle <= closed.tail_cycle)
+      fail($sformatf("%s: the next packet left port %0d in cycle %0d, the closing tail port %0d only in cycle %0d",
+                     name, other, next.head_cycle, egress, closed.tail_cycle));
+
+    ring_read_counter(from, COUNT_OVERRUN, int'(models[from].counters[COUNT_OVERRUN]),
+                      $sformatf("port %0d OVERRUN_ERRORS", from));
+    ring_read_counter(from, COUNT_FRAME, int'(models[from].counters[COUNT_FRAME]),
+                      $sformatf("port %0d FRAME_ERRORS", from));
+  endtask
   // Overrun on a lane with every entry written, so that its closing tail is
   // owed.  A packet of port blocker owns output lane lane of egress, which
   // gets no credit, so the lane of port from has its reads stopped at the
@@ -1204,8 +1226,6 @@ module bannock_xbar_tb;
     xbar_tb_packet   cut_packet;
     xbar_tb_packet   next_packet;
     xbar_tb_packet   credited[$];
-    xbar_tb_expect   closed;
-    xbar_tb_expect   next;
     int              ungranted;
     int              credit_before;
     int              returned;
@@ -1326,23 +1346,8 @@ module bannock_xbar_tb;
       fail($sformatf("%s: no credit returned in the %0d cycles after the output lane got credit", name,
                      cycle - released));
 
-    // Closing tail out ahead of the next packet
-    closed = expect_by_tag.exists(cut_packet.tag) ? expect_by_tag[cut_packet.tag] : null;
-    next = expect_by_tag.exists(next_packet.tag) ? expect_by_tag[next_packet.tag] : null;
-    if (closed == null || !closed.closed)
-      fail($sformatf("%s: set-up: the model did not close packet %h", name, cut_packet.tag));
-    else if (!closed.delivered)
-      fail($sformatf("%s: the owed closing tail never came out at port %0d lane %0d", name, egress, lane));
-    if (next == null || !next.delivered)
-      fail($sformatf("%s: the next packet %h never came out at port %0d", name, next_packet.tag, other));
-    else if (closed != null && closed.delivered && next.head_cycle <= closed.tail_cycle)
-      fail($sformatf("%s: the next packet left port %0d in cycle %0d, the closing tail port %0d only in cycle %0d",
-                     name, other, next.head_cycle, egress, closed.tail_cycle));
-
-    ring_read_counter(from, COUNT_OVERRUN, int'(models[from].counters[COUNT_OVERRUN]),
-                      $sformatf("port %0d OVERRUN_ERRORS", from));
-    ring_read_counter(from, COUNT_FRAME, int'(models[from].counters[COUNT_FRAME]),
-                      $sformatf("port %0d FRAME_ERRORS", from));
+    check_cut_order(name, cut_packet, next_packet, from, egress, other,
+                    $sformatf("the owed closing tail never came out at port %0d lane %0d", egress, lane));
   endtask
 
   // The next packet comes in the cycle after the overrun, as a head and as
@@ -1430,8 +1435,6 @@ module bannock_xbar_tb;
     xbar_tb_packet   stray;
     xbar_tb_packet   cut_packet;
     xbar_tb_packet   next_packet;
-    xbar_tb_expect   closed;
-    xbar_tb_expect   next;
     int              ungranted;
     int              blocked;
     longint unsigned start;
@@ -1495,29 +1498,13 @@ module bannock_xbar_tb;
       fail($sformatf("%s: set-up: no credit came back for the overrun", name));
     overrun_lane[from] = -1;
 
-    closed = expect_by_tag.exists(cut_packet.tag) ? expect_by_tag[cut_packet.tag] : null;
-    next = expect_by_tag.exists(next_packet.tag) ? expect_by_tag[next_packet.tag] : null;
-    if (closed == null || !closed.closed)
-      fail($sformatf("%s: set-up: the model did not close packet %h", name, cut_packet.tag));
-    else if (!closed.delivered)
-      fail($sformatf("%s: the cut packet %h never came out at port %0d lane 0", name, cut_packet.tag, egress));
-    if (next == null || !next.delivered)
-      fail($sformatf("%s: the next packet %h never came out at port %0d", name, next_packet.tag, other));
-    else if (closed != null && closed.delivered && next.head_cycle <= closed.tail_cycle)
-      fail($sformatf("%s: the next packet left port %0d in cycle %0d, the closing tail port %0d only in cycle %0d",
-                     name, other, next.head_cycle, egress, closed.tail_cycle));
-    ring_read_counter(from, COUNT_OVERRUN, int'(models[from].counters[COUNT_OVERRUN]),
-                      $sformatf("port %0d OVERRUN_ERRORS", from));
-    ring_read_counter(from, COUNT_FRAME, int'(models[from].counters[COUNT_FRAME]),
-                      $sformatf("port %0d FRAME_ERRORS", from));
+    check_cut_order(name, cut_packet, next_packet, from, egress, other,
+                    $sformatf("the cut packet %h never came out at port %0d lane 0", cut_packet.tag, egress));
   endtask
 
-  // The stray body's refund reaches the count two cycles after the stray,
-  // so a gap of two puts it in the cycle in which the head is framed.
+  // The stray body's refund reaches the count two cycles after the stray.
   // At a gap of 2 the head is framed in the cycle in which the ungranted
-  // space reaches eight; at 3 it is on the link input in that cycle, so the
-  // credit for the eight would leave in the cycle after the edge that
-  // accepts the head.
+  // space reaches eight, and at 3 it is on the link input in that cycle.
   task automatic test_head_hold();
     head_on_eight(0, 4, 6, 5, 2);
     drain(3000);
