@@ -303,11 +303,10 @@ module port_lane_buffer
   // -1. A head reaches the count two edges after the framing stage sees it,
   // and its lane's credit waits for it from the cycle in which the head is
   // on the link input, so that no credit is granted from the tail's entry.
-  // The link input arrives late in the cycle. A head there changes the pick
-  // only if it names the lane picked without it and that lane has just
-  // eight flits to spare, so a second pick without that lane is made from
-  // the registered counts and the link input only swaps the two at the
-  // registers. The chosen credit is charged to its lane at the next edge.
+  // The link input arrives late in the cycle, so the pick is made from the
+  // registered counts for a head on each lane and for none, the link input
+  // only chooses among the picks at the registers, and the chosen credit is
+  // charged to its lane's count at the next edge.
   // The credit register also looks at link_enable, which loads link_ready at
   // the same edge, so that no credit leaves in the first cycle of a disable.
   space_t               ungranted     [LANES];
@@ -315,16 +314,16 @@ module port_lane_buffer
   logic [LANES-1:0]     credit_charge;
   logic [LANES-1:0]     ready_low;
   logic [LANES-1:0]     ready_high;
-  logic [LANES-1:0]     spare_ready;
-  logic                 base_pick;
-  logic [LANE_BITS-1:0] base_lane;
-  logic                 spare_pick;
-  logic [LANE_BITS-1:0] spare_lane;
-  logic                 base_held;
-  logic                 swap_pick;
+  logic [LANES-1:0]     case_ready;
+  logic [LANES:0]       case_pick;
+  logic [LANE_BITS-1:0] case_lane     [LANES+1];
+  logic [LANE_BITS-1:0] case_last     [LANES+1];
+  logic [LANES-1:0]     case_take     [LANES+1];
+  logic                 head_pick;
+  logic [LANE_BITS-1:0] head_last;
+  logic [LANES-1:0]     head_take;
   logic                 credit_pick;
   logic [LANE_BITS-1:0] credit_next;
-  logic [LANE_BITS-1:0] credit_lane;
   logic [LANES-1:0]     credit_take;
   logic [LANE_BITS-1:0] credit_last;
   space_t               down_space    [LANES];
@@ -339,52 +338,43 @@ module port_lane_buffer
                    && (space_left[l] >= space_t'(CREDIT_FLITS + 1) + space_t'(lane_head[l]) + space_t'(reserve_hit[l]));
     end
 
-    // Pick without a head on the link
-    base_pick = 1'b0;
-    base_lane = '0;
-    for (int step = 1; step <= LANES; step++) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (!base_pick && ready_low[l] && (credit_last == LANE_BITS'((l + LANES - step) % LANES))) begin
-          base_pick = 1'b1;
-          base_lane = LANE_BITS'(l);
+    // Case c below LANES: a head on lane c of the link input; case LANES: none
+    for (int c = 0; c <= LANES; c++) begin
+      case_ready = ready_low;
+      if (c < LANES) begin
+        case_ready[c] = ready_high[c];
+      end
+      case_pick[c] = 1'b0;
+      case_lane[c] = '0;
+      for (int step = 1; step <= LANES; step++) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (!case_pick[c] && case_ready[l] && (credit_last == LANE_BITS'((l + LANES - step) % LANES))) begin
+            case_pick[c] = 1'b1;
+            case_lane[c] = LANE_BITS'(l);
+          end
         end
       end
-    end
-
-    // Pick with the first lane held back
-    for (int l = 0; l < LANES; l++) begin
-      spare_ready[l] = ready_low[l] && (base_lane != LANE_BITS'(l));
-    end
-    spare_pick = 1'b0;
-    spare_lane = '0;
-    for (int step = 1; step <= LANES; step++) begin
+      case_pick[c] = case_pick[c] && !tail_owed;
+      case_last[c] = case_pick[c] ? case_lane[c] : credit_last;
       for (int l = 0; l < LANES; l++) begin
-        if (!spare_pick && spare_ready[l] && (credit_last == LANE_BITS'((l + LANES - step) % LANES))) begin
-          spare_pick = 1'b1;
-          spare_lane = LANE_BITS'(l);
-        end
+        case_take[c][l] = case_pick[c] && (case_lane[c] == LANE_BITS'(l));
       end
     end
 
-    base_pick  = base_pick && !tail_owed;
-    spare_pick = spare_pick && !tail_owed;
-    base_held  = 1'b0;
-    for (int l = 0; l < LANES; l++) begin
-      if (base_lane == LANE_BITS'(l)) begin
-        base_held = base_pick && !ready_high[l];
+    // Pick by the head on the link
+    head_pick = case_pick[LANES];
+    head_last = case_last[LANES];
+    head_take = case_take[LANES];
+    for (int c = 0; c < LANES; c++) begin
+      if (link_head_lane == LANE_BITS'(c)) begin
+        head_pick = case_pick[c];
+        head_last = case_last[c];
+        head_take = case_take[c];
       end
     end
-
-    // Swap by the head on the link
-    swap_pick   = link_head && (link_head_lane == base_lane) && base_held;
-    credit_pick = swap_pick ? spare_pick : base_pick;
-    credit_next = swap_pick ? (spare_pick ? spare_lane : credit_last) : (base_pick ? base_lane : credit_last);
-    credit_lane = swap_pick ? (spare_pick ? spare_lane : link_rx_credit_lane)
-                            : (base_pick ? base_lane : link_rx_credit_lane);
-    for (int l = 0; l < LANES; l++) begin
-      credit_take[l] = swap_pick ? (spare_pick && (spare_lane == LANE_BITS'(l)))
-                                 : (base_pick && (base_lane == LANE_BITS'(l)));
-    end
+    credit_pick = link_head ? head_pick : case_pick[LANES];
+    credit_next = link_head ? head_last : case_last[LANES];
+    credit_take = link_head ? head_take : case_take[LANES];
   end
 
   always_comb begin
@@ -423,7 +413,9 @@ module port_lane_buffer
       credit_charge        <= credit_take;
       credit_last          <= credit_next;
       link_rx_credit_valid <= credit_pick && link_enable && link_ready && link_peer_ready;
-      link_rx_credit_lane  <= credit_lane;
+      if (credit_pick) begin
+        link_rx_credit_lane <= credit_next;
+      end
     end
   end
 
