@@ -522,7 +522,7 @@ of 0.0 that the command had refused. It counts each register file at its
 Liberty power alone. The tile counts each partition at 61.792 mW
 (``macro_mw.xbar_port`` in ``signoff/bannock_xbar.toml``), the figure of
 the partition's run 7 less the 8 x 2.0 mW that its limits then added, which
-is 0.26 mW above the partition's own figure of run 13.
+is 0.10 mW above the partition's own figure of run 13.
 
 .. table:: Power in func at TT, workload (mW)
 
@@ -530,7 +530,7 @@ is 0.26 mW above the partition's own figure of run 13.
    Part                         Cells       Register     Total        Run
                                             files
    ===========================  ==========  ===========  ===========  ================================
-   one partition, own run       11.98       49.55        61.53        run 13, whole run of 666d92d
+   one partition, own run       12.14       49.55        61.70        run 13, whole run of d2ce419
    one partition, as counted    12.24       49.55        61.79        run 03, run 7, less 8 x 2.0 mW
    top (spine)                  35.77       none         35.77        run 05, run 2 (7f7e282)
    tile, as counted             133.7       396.4        530.1        eight partitions and the top
@@ -556,7 +556,7 @@ sign-off's ``ir`` check, with ideal sources at the bumps of section 6.1.
    Level      VDD              VSS              Limit   Run
    =========  ===============  ===============  ======  ================================================
    partition  0.50% (3.49 mV)  0.48% (3.33 mV)  0.8%    run 03, run 7, register files at 8.19 mW
-   partition  0.46% (3.22 mV)  0.44% (3.10 mV)  0.8%    run 13, whole run of 666d92d, register files
+   partition  0.44% (3.10 mV)  0.42% (2.96 mV)  0.8%    run 13, whole run of d2ce419, register files
                                                         at their Liberty power
    top        1.27% (8.92 mV)  1.31% (9.17 mV)  2.1%    run 08, the release layout, partitions at
                                                         61.792 mW
@@ -580,7 +580,9 @@ The partition's drop is measured by the sign-off again from run 13, with
 each register file at its Liberty power. Its M5 straps over the logic are
 drawn every 2.7 um from global routing on (plan, section 6.3), which took
 the drop beside the gated clocks' root buffers from 1.17% to 0.57% in the
-project's own estimate of run 12. The figures are estimates. The top's
+project's own estimate of run 12. In run 13 its worst nodes are the
+register files' clock buffers (``sram_clock_buffer_3`` on VDD and
+``sram_clock_buffer_4`` on VSS). The figures are estimates. The top's
 worst nodes in run 12 are leaf buffers of the row 2 tap's clock tree.
 
 7. Test
@@ -739,12 +741,19 @@ levels as built by them.
    2301343     an open packet holds one entry of its lane for  a lane's credit returns one flit later while
                its closing tail, and an overrun's closing      a packet is open on it (interface
                tail takes the overrun flit's cycle             specification, sections 5.2 and 6.2)
+   b0e3d8a,    that entry is held from the cycle in which the  the credit driven in the cycle after a head
+   f0c3164,    head is on the link input, and the head only    was driven never counts the entry (interface
+   898d99c     selects among picks made from the registered    specification, section 5.2)
+               counts
    2fedfbb     the allocator's output credit count saturates   a partner sees at most 511 flits of its
                at 511 flits                                    credit used on a lane (section 5.3)
    0b4fc89     a ring access across a short core reset is      status 01 now always means no register
                answered by what the core half did              changed (sections 11.1 and 12)
    37dbf69     the partition keeps its outline of the RTL      pins and outlines of both levels unchanged
                freeze, 144.72 by 92.88 um
+   b5c47be,    a port's lone buffer is held from later         none; every switching partition port keeps
+   8211b24     repairs, and the routed slew repair leaves      a buffer of its own
+               held loads on their nets
    a2e0665,    the tile's routed repair takes rounds of few    both levels' views, netlists and routed
    d216ea9,    cells; both levels' global routes use 0.05 of   metal change; pins and outlines do not
    666d92d     each layer's capacity as reserve

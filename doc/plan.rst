@@ -134,11 +134,11 @@ the scan flip-flops that replace the plain ones, 2,247 um2 of SRAM (eight
 macros of 8.36 by 33.60 um) and 69 um2 of taps, so the core is 13,186 um2
 (143.64 by 91.80 um) at 52.9%. With a 0.54 um margin the die is 144.72 by
 92.88 um. This outline was fixed at the RTL freeze, and the floorplan keeps
-it (``DIE_WIDTH`` and ``DIE_HEIGHT``). The repairs of four faults (run 13) added
-31.6 um2 of cells, so the partition now starts at 53.13%, which is the
-specification's 53% to its whole point. Sized afresh from the area, the die
-would be 145.152 um wide and the tile 0.864 um wider than its fixed
-outline. The aspect follows from the tile: four rows of partitions with
+it (``DIE_WIDTH`` and ``DIE_HEIGHT``). With the RTL repairs of run 13 the
+partition starts at 52.99%, which is the specification's 53% to its whole
+point (``make check-floorplan``). The first of those repairs had added
+31.6 um2 of cells, and sized afresh from the area the die would then have
+been 145.152 um wide and the tile 0.864 um wider than its fixed outline. The aspect follows from the tile: four rows of partitions with
 three channels must stay close to the plan's 386 um, and the link edge must
 hold 780 signal pins on M4.
 
@@ -549,16 +549,16 @@ every 2.7 um at the start of global routing (``flow/pdn_port_route.tcl``).
 The partition still routes with the same ten router markers beside the
 register files' edges.
 
-The sign-off does not measure the partition's own drop while it refuses
-the locked register file power (``signoff/pending``). ``make
-check-partition-ir`` stands in for it. It holds every supply pin shape of
-the routed partition at its rail's voltage over its whole length, gives
-every net 10% switching a cycle, counts the register files at their
-Liberty power, and judges the worst instance pin at TT against the 0.8%
-share. The figures are estimates, because the register file's views are
-typical only.
+The strap pitch was chosen on the figures below, from the project's own
+static drop check of the time, which held every supply pin shape of the
+routed partition at its rail's voltage, gave every net 10% switching a
+cycle and counted the register files at their Liberty power. That check was
+removed (d7489dd) once the sign-off's ``ir`` check measured the partition's
+drop, with the register files at their Liberty power as well; its figures
+are in the integration notes, section 6.3. All of these figures are
+estimates, because the register file's views are typical only.
 
-.. table:: Partition drop (make check-partition-ir, worst instance pin)
+.. table:: Partition drop by M5 strap pitch (own check, worst instance pin)
 
    ====================================  ========  ========  ========  ==================
    M5 straps a rail                      Power     VDD       VSS       Run
@@ -620,9 +620,9 @@ it the partitions at 53% start utilization give the tile outline of section
 never grows. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-Four RTL changes followed the freeze, each the repair of a fault found at
-the tile's ports and named by the bench case that failed before it (run
-13).
+The RTL changes below followed the freeze. Each repair of a fault found at
+the tile's ports or by a bench case is named by the case that failed before
+it, and each timing change by the report that asked for it (run 13).
 
 .. table:: RTL changes after the freeze
 
@@ -631,6 +631,10 @@ the tile's ports and named by the bench case that failed before it (run
    ==========  ===================================================  ======================
    2301343     an open packet holds an entry for its closing tail,  ``overrun_order``
                which takes the overrun flit's cycle
+   b0e3d8a     that entry is held from the cycle in which the       ``head_hold``
+               packet's head is on the link
+   f0c3164,    the head on the link only selects among credit       flow timing reports
+   898d99c     picks made from the registered counts
    2fedfbb     the allocator's output credit count saturates at     ``wide_credit``
                511 flits
    0b4fc89     a ring access across a short core reset is           ``reset_access``

@@ -26,22 +26,25 @@ runs on the RTL before its repair.
 
 .. table:: Faults and their tests
 
-   ===========================  ==================  =====================================================  ==========
-   Fault                        Test (commit)       Failing line before the repair                         Repair
-   ===========================  ==================  =====================================================  ==========
-   a packet sent on the credit  ``overrun_order``   the next packet left port 2 in cycle 343, ahead of the 2301343
-   returned with an overrun     (10ac77f)           closing tail of packet 00000021; the cut packet's
-   passes the owed closing                          output lane stays owned
+   ===========================  ===================  ======================================================  =======
+   Fault                        Test (commit)        Failing line before the repair                          Repair
+   ===========================  ===================  ======================================================  =======
+   a packet sent on the credit  ``overrun_order``    the next packet left port 2 in cycle 343, ahead of the  2301343
+   returned with an overrun     (10ac77f)            closing tail of packet 00000021; the cut packet's
+   passes the owed closing                           output lane stays owned
    tail
-   a partner granting 512       ``wide_credit``     port 6 lane 1 with 512 flits of credit: a packet of 4  2fedfbb
-   flits or more stops the      (d00fe23)           flits was not sent within 100 cycles
+   a partner granting 512       ``wide_credit``      port 6 lane 1 with 512 flits of credit: a packet of 4   2fedfbb
+   flits or more stops the      (d00fe23)            flits was not sent within 100 cycles
    output lane
-   a ring write answered 01     ``reset_access``    CONTROL write 0 with core_rst_n low for 0.020 ns:      0b4fc89
-   across a short core reset    (72a8599)           answered with status 01, and afterwards CONTROL reads
-   is still performed                               0 and link_ready is 0 (22 of 24 accesses)
-   the lane assertion fails on  ``make test-lanes`` ``g_check_input[0].a_known_lane`` failed at 8 lanes    f0efbef
-   every flit at 8 lanes        (5a2fbe9)           (0 of 5 runs passed; 2 lanes passed 4 of 4)
-   ===========================  ==================  =====================================================  ==========
+   a ring write answered 01     ``reset_access``     CONTROL write 0 with core_rst_n low for 0.020 ns:       0b4fc89
+   across a short core reset    (72a8599)            answered with status 01, and afterwards CONTROL reads
+   is still performed                                0 and link_ready is 0 (22 of 24 accesses)
+   the lane assertion fails on  ``make test-lanes``  ``g_check_input[0].a_known_lane`` failed at 8 lanes     f0efbef
+   every flit at 8 lanes        (5a2fbe9)            (0 of 5 runs passed; 2 lanes passed 4 of 4)
+   the credit picked while a    ``head_hold`` at a   "space granted twice on lane 0", then packet 00000029   b0e3d8a
+   head is on the link grants   gap of 3 (212d8b2)   corrupted at port 4 in cycle 1172
+   its tail's entry
+   ===========================  ===================  ======================================================  =======
 
 The first repair changes what the partner sees of the credits: an open
 packet now holds one flit of its lane's space for its closing tail, so the
@@ -53,6 +56,31 @@ throwaway copy of the framing stage with one fault (no held flit, no credit
 stop while a tail is owed, an owed tail never written, or cleared without
 being written). After the repairs the tile bench passed 16 of 16 runs and
 ``make test-lanes`` 9 of 9.
+
+The partition's whole run of 666d92d (section 4) caught 25 of its 30
+mutants, under the 85% limit. Four cases were added for the survivors:
+``owed_tail_lane`` (an owed closing tail on lanes 1 and 3 stays with its
+lane), ``overrun_count`` (``OVERRUN_ERRORS`` and the other counters of port
+0 past 15, and their clear), ``head_hold`` (a head framed on eight flits of
+ungranted space keeps its tail's entry) and, in ``core_reset``, the link
+outputs low after the first edge of a core reset. With them the command's
+``--only mutants`` on the partition caught 29 of 30 (96.7%, control 90%),
+the survivor being the ring node's access term ``core_rst_n &&
+ring_ready_seen`` stuck at 1.
+
+``head_hold`` with the head sent one cycle later failed on the repaired
+RTL: the credit picked in the cycle in which the head is on the link input
+leaves after the edge that accepts it and could still count the entry
+held for the closing tail. The framing stage now holds that entry from
+the head's cycle on the link (b0e3d8a), which completes the repair of the
+first fault, and the interface specification, section 5.2, says from which
+credits the entry is held. The case runs at both gaps.
+
+The same whole run failed the partition's port buffer check on
+``xb_out_valid``: placement repair keeps a port's lone buffer instead of
+adding its own, but did not hold it, and the timing repair of the same
+stage removed it. The kept buffer is now held as the added ones are
+(b5c47be).
 
 2. Layout of the repaired RTL
 =============================
@@ -80,6 +108,10 @@ then routing, before it closed. The figures are the flow's own.
    3: outline fixed            144.720 um     -111.6    280      567         not routed  not routed
    4: tile routed at 0.05      144.720 um     -60.4     108      129 to 222  not routed  not routed
    5: both levels at 0.05      144.720 um     -79.2     31       0           +1.6        +10.0
+   7: head on the link         144.720 um     -105.6    37       not routed  not routed  not routed
+   8: pick chosen at the       144.720 um     -67.5     52       0           +1.5        +8.5
+   registers
+   9: second pick, swapped     144.720 um     -105.1    43       not judged  -34.9       not judged
    ==========================  =============  ========  =======  ==========  ==========  ================
 
 Layout 1 ended its routed repair at -35.8 ps on the crossbar's far inputs,
@@ -108,6 +140,49 @@ routes at 0.05 too (666d92d). It keeps its usual ten router markers beside
 the register files' edges and meets +18.0 ps setup and +8.4 ps hold in the
 flow, and both levels' final databases equal the trial's bit for bit
 (layout 5).
+
+The repair of the held head (b0e3d8a) put the head on the link input into
+the credit pick, and three layouts went by before the link inputs met
+timing across both levels. Layout 6, from b5c47be, left the partition at
+-56.4 ps in its own flow, from ``link_rx_flit[254]`` through the lane
+compare, the round-robin pick and the credit subtraction into
+``u_lane_buffer.ungranted``, against the 450 ps input budget. With the pick
+made for a head on each lane and for none, and the link input selecting
+among them (f0c3164), the partition met +0.7 ps, but in layout 7 the tile's
+global route ended at -38.5 ps on ``link4_rx_flit[255]`` and its
+neighbours: the partition's view asked 190.4 ps of setup at that pin after
+its clock pin, for a path of 337 ps inside. With the selection moved to the
+credit registers and the pick charged to the lane's count one edge later
+(898d99c), the path inside was 290 ps, and layout 8 met setup in the tile's
+flow against the partition's views, but the flat check across both levels
+(``make check-own``) ended at -16.5 ps, from ``link6_rx_flit[254]`` to
+``u_port6/u_lane_buffer.link_rx_credit_lane[1]``. The top's side of the
+link inputs is over its share of the port budget (``signoff/pending``,
+port budgets), so the partition's side must keep its margin. A head on
+the link changes the pick only if it names the lane picked without it and
+that lane has no flit to spare, so a lane buffer that makes that pick and
+a second one without its lane, and lets the head only swap them (c347f00),
+took the path inside to 259 ps in layout 9. But the tile built on it ended
+its global route at -105.1 ps with -5,126 ps in total, on crossbar and
+allocator paths far from the link pins, and its routed repair kept
+-34.9 ps after nine rounds, the last five taken back. The run was stopped,
+c347f00 was taken back (14fd934), and layout 8 is the one signed off. Its
+flat miss stands in ``signoff/pending``.
+
+.. table:: Partition flow on the held-head repair
+
+   ======  ========  ==============  ==============  ==============================
+   Layout  Commit    Setup (SS)      Hold (FF)       Link input path inside
+   ======  ========  ==============  ==============  ==============================
+   6       b5c47be   -56.4 ps        +8.4 ps         not met, worst of the partition
+   7       f0c3164   +0.7 ps         +5.1 ps         337 ps
+   8       898d99c   +13.1 ps        +8.2 ps         290 ps
+   9       c347f00   +13.7 ps        +5.1 ps         259 ps, taken back
+   ======  ========  ==============  ==============  ==============================
+
+The tile's routed slew repair of layout 8 stopped at first on a port's
+kept buffer, which it tried to put behind a repeater. A held load now stays
+on its net (8211b24).
 
 3. Reset pulse
 ==============

@@ -103,6 +103,13 @@ partitions.
    13 L4      d216ea9    tile        route             n/a       n/a       n/a        108 edges     n/a   n/a
    13 L5      666d92d    partition   GDS               +18.0     0         +8.4       0             n/a   7,779
    13 L5      666d92d    tile        route, ECO, GDS   +1.6      0         +10.0      0             n/a   116,195
+   13 L6      b5c47be    partition   GDS               -56.4     -3,490.5  +8.4       0             n/a   7,766
+   13 L7      f0c3164    partition   GDS               +0.7      0         +5.1       0             n/a   8,027
+   13 L7      f0c3164    tile        global route      -105.6    -1,939.8  -4.7       37 edges      n/a   115,686
+   13 L8      898d99c    partition   GDS               +13.1     0         +8.2       0             n/a   7,736
+   13 L8      8211b24    tile        route, ECO, GDS   +1.5      0         +8.5       0             n/a   116,074
+   13 L9      c347f00    partition   GDS               +13.7     0         +5.1       0             n/a   7,705
+   13 L9      c347f00    tile        route, ECO        -34.9     -1,386.8  n/a        43 edges      n/a   n/a
    =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
