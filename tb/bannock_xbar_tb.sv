@@ -1970,6 +1970,100 @@ module bannock_xbar_tb;
     end
   endtask
 
+  // Lane port mod 4 of every port fills to its last entry inside a packet
+  // for output lane port mod 4 of the next port, which gets no credit.
+  // Every link then drops, so that each port owes a closing tail that has
+  // no free entry, and no port may grant on any lane until its lane drains.
+  task automatic test_owed_tail_drop();
+    xbar_tb_packet   first_packet [PORTS];
+    xbar_tb_packet   full_packet  [PORTS];
+    int              returned     [PORTS];
+    longint unsigned dropped;
+
+    // Blocked output lanes start from no credit
+    for (int port = 0; port < PORTS; port++) begin
+      credit_hold[(port + 1) % PORTS][port % LANES] = 1'b1;
+      partner_in_reset[port] = 1'b1;
+    end
+    wait_cycles(20);
+    for (int port = 0; port < PORTS; port++)
+      partner_in_reset[port] = 1'b0;
+    wait_links_up();
+    every_egress_sure();
+    for (int port = 0; port < PORTS; port++)
+      expect_full_credit(port, 0);
+
+    // Four flits of ungranted space on each lane
+    for (int port = 0; port < PORTS; port++)
+      send(make_packet(port, port % LANES, (port + 2) % PORTS, 4));
+    wait_cycles(40);
+
+    // First packet, blocked with its tail in
+    // Its four reads bring the ungranted space to eight, and the credit
+    // comes with the tail, which gives back the flit held by the head.
+    for (int port = 0; port < PORTS; port++) begin
+      first_packet[port] = make_packet(port, port % LANES, (port + 1) % PORTS, 40);
+      send(first_packet[port]);
+    end
+    wait_cycles(80);
+    for (int port = 0; port < PORTS; port++)
+      if (first_packet[port].sent != 40 || send_credit[port][port % LANES] != LANE_DEPTH - 4 - 40 + CREDIT_FLITS)
+        fail($sformatf("owed tail: set-up: port %0d lane %0d holds %0d flits of credit after the blocked packet, expected %0d",
+                       port, port % LANES, send_credit[port][port % LANES], LANE_DEPTH - 4 - 40 + CREDIT_FLITS));
+
+    // Second packet fills the lane
+    // Its head finds no ungranted space to hold, so 36 flits of the first
+    // packet and 28 of the second take all 64 entries.
+    for (int port = 0; port < PORTS; port++) begin
+      full_packet[port] = make_packet(port, port % LANES, (port + 1) % PORTS, 40);
+      send(full_packet[port]);
+    end
+    wait_cycles(60);
+    for (int port = 0; port < PORTS; port++)
+      if (full_packet[port].sent != 28 || send_credit[port][port % LANES] != 0)
+        fail($sformatf("owed tail: set-up: port %0d lane %0d sent %0d flits of the second packet with %0d flits of credit left, expected 28 and 0",
+                       port, port % LANES, full_packet[port].sent, send_credit[port][port % LANES]));
+
+    // Every link drops with the lanes full
+    for (int port = 0; port < PORTS; port++) begin
+      returned[port] = credits_returned[port];
+      partner_in_reset[port] = 1'b1;
+    end
+    dropped = cycle;
+    wait_cycles(20);
+    for (int port = 0; port < PORTS; port++)
+      partner_in_reset[port] = 1'b0;
+    wait_links_up();
+    every_egress_sure();
+    wait_cycles(20);
+    for (int port = 0; port < PORTS; port++) begin
+      if (!link_up[port])
+        fail($sformatf("owed tail: port %0d: link not up again after the drop", port));
+      if (credits_returned[port] != returned[port])
+        fail($sformatf("owed tail: port %0d returned %0d credits, the last in cycle %0d, after the drop in cycle %0d with a closing tail owed on lane %0d",
+                       port, credits_returned[port] - returned[port], last_credit[port], dropped, port % LANES));
+    end
+
+    // Lanes drain and the space comes back
+    // The drop made every packet in the tile optional to the scoreboard,
+    // so both packets of each lane are awaited here.
+    for (int port = 0; port < PORTS; port++)
+      credit_hold[(port + 1) % PORTS][port % LANES] = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int waited = 0; waited < 1500 && !(delivered(first_packet[port]) && delivered(full_packet[port])); waited++)
+        @(negedge core_clk);
+      if (!delivered(first_packet[port]) || !delivered(full_packet[port]))
+        fail($sformatf("owed tail: port %0d lane %0d: the blocked packet or the closing tail of the cut one never came out at port %0d",
+                       port, port % LANES, (port + 1) % PORTS));
+    end
+    wait_cycles(GRANT_CYCLES + 20);
+    for (int port = 0; port < PORTS; port++)
+      if (credits_returned[port] == returned[port])
+        fail($sformatf("owed tail: port %0d returned no credit after its lane drained", port));
+    check_idle_credits();
+    drain(3000);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1998,6 +2092,7 @@ module bannock_xbar_tb;
       "overrun_count":  test_overrun_count();
       "head_hold":      test_head_hold();
       "credit_order":   test_credit_order();
+      "owed_tail_drop": test_owed_tail_drop();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
