@@ -73,7 +73,7 @@
       "+test=lanes",
       "+test=partner",
       "+test=closing",
-      "+test=wide_credit,overrun_order,owed_tail_lane,overrun_count,head_hold,credit_order,owed_tail_drop,reset_access"
+      "+test=wide_credit,overrun_order,owed_tail_lane,overrun_count,head_hold,credit_order,owed_tail_drop,count_after_clear,reset_access"
     ]
   },
   "spec": "doc/interface.rst",

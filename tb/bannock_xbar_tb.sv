@@ -2064,6 +2064,56 @@ module bannock_xbar_tb;
     drain(3000);
   endtask
 
+  // Each port clears one counter, then takes four events of it.  The
+  // counter must count them from 0, on every port.
+  task automatic test_count_after_clear();
+    int    counter_of[LANES] = '{COUNT_CRC, COUNT_FRAME, COUNT_ROUTE, COUNT_LANE};
+    string names[COUNTERS] = '{"CRC_ERRORS", "FRAME_ERRORS", "ROUTE_ERRORS", "OVERRUN_ERRORS", "LANE_ERRORS"};
+
+    // Clears
+    for (int port = 0; port < PORTS; port++) begin
+      int counter = counter_of[port % LANES];
+      ring_check(port, 2 + counter, 1'b1, 16'h5A5A, 2'b00, 16'h0000, "counter clear");
+      models[port].clear_counter(counter);
+    end
+    ring_done();
+
+    // Events
+    for (int index = 0; index < 4; index++)
+      for (int port = 0; port < PORTS; port++) begin
+        xbar_tb_packet packet;
+        case (counter_of[port % LANES])
+          COUNT_CRC: begin
+            packet = make_packet(port, index, (port + 3) % PORTS, 2);
+            packet.flits[1][5] ^= 1'b1;
+          end
+          COUNT_FRAME: begin
+            packet = make_packet(port, index, (port + 3) % PORTS, 3);
+            packet.flits = packet.flits[1:1];
+          end
+          COUNT_ROUTE: begin
+            packet = make_packet(port, index, (port + 3) % PORTS, 1);
+            set_pointer(packet, 12, 1'b0);
+          end
+          default:
+            packet = make_packet(port, LANES + index, (port + 3) % PORTS, 1);
+        endcase
+        send(packet);
+      end
+    drain(3000);
+    check_idle_credits();
+
+    for (int port = 0; port < PORTS; port++) begin
+      int counter = counter_of[port % LANES];
+      if (models[port].counters[counter] != 4)
+        fail($sformatf("count after clear: set-up: the model of port %0d counts %0d %s, expected 4", port,
+                       models[port].counters[counter], names[counter]));
+      ring_read_counter(port, counter, int'(models[port].counters[counter]),
+                        $sformatf("port %0d %s after its clear", port, names[counter]));
+    end
+    ring_done();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2074,26 +2124,27 @@ module bannock_xbar_tb;
   task automatic run_test(input string name);
     errors_before = errors;
     case (name)
-      "workload":       test_workload();
-      "permutation":    test_permutation();
-      "rowbus":         test_rowbus();
-      "core_reset":     test_core_reset();
-      "ring_reset":     test_ring_reset();
-      "errors":         test_errors();
-      "route":          test_route();
-      "ring":           test_ring();
-      "lanes":          test_lanes();
-      "partner":        test_partner();
-      "closing":        test_closing();
-      "overrun_order":  test_overrun_order();
-      "wide_credit":    test_wide_credit();
-      "reset_access":   test_reset_access();
-      "owed_tail_lane": test_owed_tail_lane();
-      "overrun_count":  test_overrun_count();
-      "head_hold":      test_head_hold();
-      "credit_order":   test_credit_order();
-      "owed_tail_drop": test_owed_tail_drop();
-      default:          fail($sformatf("unknown test %s", name));
+      "workload":          test_workload();
+      "permutation":       test_permutation();
+      "rowbus":            test_rowbus();
+      "core_reset":        test_core_reset();
+      "ring_reset":        test_ring_reset();
+      "errors":            test_errors();
+      "route":             test_route();
+      "ring":              test_ring();
+      "lanes":             test_lanes();
+      "partner":           test_partner();
+      "closing":           test_closing();
+      "overrun_order":     test_overrun_order();
+      "wide_credit":       test_wide_credit();
+      "reset_access":      test_reset_access();
+      "owed_tail_lane":    test_owed_tail_lane();
+      "overrun_count":     test_overrun_count();
+      "head_hold":         test_head_hold();
+      "credit_order":      test_credit_order();
+      "owed_tail_drop":    test_owed_tail_drop();
+      "count_after_clear": test_count_after_clear();
+      default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
