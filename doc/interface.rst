@@ -567,11 +567,11 @@ status 01 and changes no register. Status 00 says only that the access was
 performed, and a later core reset clears its register like any other. A reset of ``ring_rst_n`` alone clears the ring nodes and drops any
 frame on the ring, and traffic and configuration are kept. An access cut by a
 ring reset may or may not have taken effect, and it is never repeated. A low
-pulse on ``core_rst_n`` or ``ring_rst_n`` must last at least 150 ps at the
+pulse on ``core_rst_n`` or ``ring_rst_n`` must last at least 170 ps at the
 tile pin (integration notes, section 4). A shorter pulse is forbidden,
 because it can reset some of the nine synchronizers of its domain and miss
 the others. No access is repeated or invented by a reset of either domain
-alone that lasts 150 ps or more, including one shorter than a clock cycle.
+alone that lasts 170 ps or more, including one shorter than a clock cycle.
 
 11.2 First accepted transfer
 ----------------------------
@@ -631,7 +631,7 @@ The outcome wherever two requests meet on one resource is given below.
    an error counter event and a write that clears it     the counter reads 0 and the event is lost
    a ring access during a core reset                     answered with status 01, no register changes
    a ring access during a ring reset                     dropped with the frame; the access may or may not take effect
-   a ring access just after a core reset of 150 ps to a  performed once and answered with status 00 if its request
+   a ring access just after a core reset of 170 ps to a  performed once and answered with status 00 if its request
    few cycles                                            reaches the core domain after the reset, else answered
                                                          with status 01 and no register changes; never performed
                                                          twice
