@@ -2067,12 +2067,12 @@ module bannock_xbar_tb;
   // Each port clears one counter, then takes four events of it.  The
   // counter must count them from 0, on every port.
   task automatic test_count_after_clear();
-    int    counter_of[LANES] = '{COUNT_CRC, COUNT_FRAME, COUNT_ROUTE, COUNT_LANE};
+    int    counter_of[4] = '{COUNT_CRC, COUNT_FRAME, COUNT_ROUTE, COUNT_LANE};
     string names[COUNTERS] = '{"CRC_ERRORS", "FRAME_ERRORS", "ROUTE_ERRORS", "OVERRUN_ERRORS", "LANE_ERRORS"};
 
     // Clears
     for (int port = 0; port < PORTS; port++) begin
-      int counter = counter_of[port % LANES];
+      int counter = counter_of[port % 4];
       ring_check(port, 2 + counter, 1'b1, 16'h5A5A, 2'b00, 16'h0000, "counter clear");
       models[port].clear_counter(counter);
     end
@@ -2082,7 +2082,7 @@ module bannock_xbar_tb;
     for (int index = 0; index < 4; index++)
       for (int port = 0; port < PORTS; port++) begin
         xbar_tb_packet packet;
-        case (counter_of[port % LANES])
+        case (counter_of[port % 4])
           COUNT_CRC: begin
             packet = make_packet(port, index, (port + 3) % PORTS, 2);
             packet.flits[1][5] ^= 1'b1;
@@ -2104,7 +2104,7 @@ module bannock_xbar_tb;
     check_idle_credits();
 
     for (int port = 0; port < PORTS; port++) begin
-      int counter = counter_of[port % LANES];
+      int counter = counter_of[port % 4];
       if (models[port].counters[counter] != 4)
         fail($sformatf("count after clear: set-up: the model of port %0d counts %0d %s, expected 4", port,
                        models[port].counters[counter], names[counter]));
