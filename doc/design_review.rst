@@ -141,9 +141,10 @@ Each counterexample became a bench case.
 
 The weaknesses below were found by runs beyond the bench's own (more seeds,
 the mutant check's survivors). The last column gives what covers each now.
-W1 stays listed because its figure rests on the measurement rule, and W2
+W1 stays listed because its figure rests on the measurement rule, W2
 because the tile's mutant check, which runs the bench alone, still counts
-its survivors.
+its survivors, and W3 to W5 because the mutant checks of run 13 still
+count theirs.
 
 .. table:: Open weaknesses
 
@@ -173,4 +174,23 @@ its survivors.
                                                                                                                 fails on it. The tile's mutant check
                                                                                                                 runs the bench alone and still counts
                                                                                                                 all six
+   W3   The partition's mutant check leaves the ring        The node's armed flag clears at the first edge      No port-visible behaviour that the
+        node's access term 'core_rst_n && ring_ready_seen'  that sees either reset, so the mutant adds an       specification forbids differs, by the
+        stuck at 1 (run 13, whole run of e1e4a06)           access only in the cycle in which a request has     reasoning in the cause column; the
+                                                            just been seen. Under a core reset the counters     twelve bench runs pass with the mutant
+                                                            and link_enable keep their reset and the reply is   made by hand in port 0. No case is
+                                                            status 01. Under a ring reset the request was cut   written for it
+                                                            by that reset, and the specification lets such an
+                                                            access take effect or not (interface
+                                                            specification, sections 11.1 and 12)
+   W4   The tile's mutant check leaves bit 4 of the error   No bench run takes a counter to saturation, which   A case that drives one counter of each
+        counters' saturation compare inverted (run 13), so  needs 65,535 events                                 port to saturation catches it, and
+        a counter would stop at 65,519 instead of 65,535                                                        passes on the RTL, in a scratch run of
+                                                                                                                65,540 cycles, 10.3 s in the simulator;
+                                                                                                                it needs a bench run of its own and a
+                                                                                                                longer watchdog, and is not committed
+   W5   The partition's control draw leaves the lane        Not analysed                                        Not covered
+        arbiter's launch_valid stuck at 1 in its grant
+        decode and the ring node's request_control
+        inverted (run 13)
    ===  ==================================================  ==================================================  ========================================

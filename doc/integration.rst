@@ -248,7 +248,7 @@ the link and row bus inputs, and answers ring accesses to the ports with
 status 01. A ring reset clears the ring and drops its frame, and keeps traffic and
 configuration.
 
-A low pulse on either raw reset must last at least 150 ps at the tile pin.
+A low pulse on either raw reset must last at least 170 ps at the tile pin.
 A shorter pulse is forbidden. The spine and each partition take the raw
 reset into a synchronizer of their own, through buffer chains of different
 length, and a pulse that clears some of the nine copies and misses the
@@ -263,23 +263,24 @@ report-reset-pulse``. A low pulse starts with a fall and ends with a rise,
 so at each synchronizer it is shorter by the fall's late arrival less the
 rise's early arrival (5% derates). The synchronizer's clear pin
 (``DFFASRHQNx1``, ``RESETN``) then needs the low pulse width of its timing
-view, read at the worst slew on any of the 36 clear pins. The sign-off does
-not check that width, because the reset is not a clock.
+view, read from the RVT view, whose width is the largest of the three, at
+the worst slew on any of the 36 clear pins. The sign-off does not check
+that width, because the reset is not a clock.
 
 .. table:: Minimum reset pulse at the tile pin
 
    ======  =================================  ===============  ================  =========
    Corner  Worst narrowing                    Worst pin slew   Clear pin needs   Sum
    ======  =================================  ===============  ================  =========
-   SS      98.5 ps, ``core_rst_n`` to         37.3 ps          49.4 ps           147.9 ps
+   SS      119.1 ps, ``core_rst_n`` to        34.2 ps          48.2 ps           167.3 ps
            ``u_port3/u_core_reset``
-   FF      53.9 ps, ``core_rst_n`` to         19.8 ps          23.1 ps           77.0 ps
+   FF      56.1 ps, ``core_rst_n`` to         17.6 ps          22.5 ps           78.6 ps
            ``u_port3/u_core_reset``
    ======  =================================  ===============  ================  =========
 
-``ring_rst_n`` narrows less, by 60.5 ps at SS and 36.9 ps at FF. The larger
-sum, 147.9 ps at SS, is rounded up to 150 ps for both resets. A pulse of
-150 ps or more neither repeats nor invents an access (interface
+``ring_rst_n`` narrows less, by 47.7 ps at SS and 32.9 ps at FF. The larger
+sum, 167.3 ps at SS, is rounded up to 170 ps for both resets. A pulse of
+170 ps or more neither repeats nor invents an access (interface
 specification, section 11.1).
 
 The raw reset must also reach every synchronizer within one core period
@@ -620,45 +621,42 @@ resets must be held high while the chains shift.
 8. Known limits and open items
 ==============================
 
-The items below stand open, but for item 12, whose audits the whole runs
-of runs 10, 11 and 12 passed. The tile's whole run of aa6ede2 (run 12,
-section 5) is SIGNOFF OPEN with 27 checks passed, open only on item 4.
-Items 1 to 4 and 12 are misses of the sign-off command and of the
-project's own checks, and items 10 and 11
-stand in the design review, section 5. Items 7 and 9 were found in the
-pin and supply data read for these notes.
+The items below stand open on the layouts of the whole runs of e1e4a06
+(run 13, section 4). The partition's run is SIGNOFF PASS; the tile's run did not reach a verdict, with electrical failed (item 4) and its timing audits unfinished (item 12). Items 1 to 4 and 12 are misses of the
+sign-off command or of the project's own checks, and items 10 and 11 stand
+in the design review, section 5. Items 7 and 9 were found in the pin and
+supply data read for these notes.
 
 .. table:: Known limits and open items
 
    ===  ====================================  ==========================================  ==========================================
    No.  Item                                  Figure                                      Run
    ===  ====================================  ==========================================  ==========================================
-   1    clock groups across both levels       at SS 1,033 of 2,772 spine, 341 of 2,048    ``make check-own FLAT_STAGE=final`` with
-                                              crossbar output, 140 of 59,128 partition    both SPEF, layouts of run 07 and run 08
-                                              and 69 of 128 register file clock pins
-                                              outside their plan; at FF 747, 256, 0
-                                              and 28
-                                              (1,560 at SS and 277 at FF at 047a9a8,
-                                              run 10; 654 at SS and none at FF at
-                                              d841048, run 12; 1,547 at SS and 95 at
-                                              FF at aa6ede2, run 12)
-   2    partition port budgets                1,410 of 9,730 pins over their inside       the same run
-                                              share, least -91.0 ps
-                                              (``u_port1/xb_flit[85]``); 4,386 over
-                                              their outside share
-                                              (10 pins, -25.5 ps at 047a9a8, run 10;
-                                              none, least +2.6 ps, at d841048, run 12;
-                                              2 pins, -2.9 ps, at aa6ede2, run 12)
-   3    partition power and IR drop           not measured, because the sign-off          run 06, partition runs 8 to 10; run 07;
-                                              command stops on the locked limit           ``make check-partition-ir`` (run 12)
-                                              ``macro_mw.fakeregfile_128x64 = 0.0``
-                                              (tool); the own stand-in check passes
-                                              at 0.57% on VDD and 0.64% on VSS
-                                              against 0.8% at 72.6 mW (estimate)
-   4    tile levels check                     fails while the partition's own run         run 06
-                                              cannot pass (item 3)
-   5    thin setup margin                     tile +2.6 ps at SS after the routed ECO,    flow's report and ``make check-own``,
-                                              +3.6 ps read flat, +27.7 ps at sign-off     run 07
+   1    clock groups across both levels       at SS 844 of 2,766 spine, 0 of 2,048        ``make check-own FLAT_STAGE=final`` with
+                                              crossbar output, 1,691 of 59,160            both SPEF, layouts of e1e4a06 (run 13)
+                                              partition and 16 of 128 register file
+                                              clock pins outside their plan; at FF 82,
+                                              0, 146 and 16
+                                              (654 at SS and none at FF at d841048,
+                                              run 12)
+   2    partition port budgets                17 of 9,730 pins over their inside share,   the same run
+                                              least -22.7 ps
+                                              (``u_port5/row_inner_out_data[83]``);
+                                              4,491 over their outside share
+                                              (none, least +2.6 ps, at d841048, run 12)
+   3    flat timing on the link inputs        setup -16.5 ps at SS across both levels,    the same run
+                                              from ``link6_rx_flit[254]`` into the
+                                              receive credit pick of ``u_port6``, while
+                                              the tile meets setup against the
+                                              partition's views; hold +8.1 ps at FF
+   4    tile slew at SS                       8 pins over 320 ps, worst 338 ps at a       the tile's whole run of e1e4a06 (run 13)
+                                              repeater the routed slew repair put on
+                                              ``u_port5/row_inner_out_data[32]``, which
+                                              its two rounds left over their 290 ps
+                                              target
+   5    thin setup margin                     tile +1.5 ps at SS after the routed ECO,    flow's report and the tile's whole run of
+                                              +0.2 ps at sign-off against the             e1e4a06 (run 13)
+                                              partition's views, -16.5 ps flat (item 3)
    6    power at SS, FF and in shift          not run; TT func only                       run 03, run 6; run 05, run 2
    7    bump placement for a row of tiles     a pad wider than 6.25 um covers a strap     ``signoff/bannock_xbar.toml``, routed DEF
                                               of its rail wherever it stands, but the     of run 06; drop of run 06
@@ -679,16 +677,13 @@ pin and supply data read for these notes.
                                               killed by ``make test-allocator``, the      ``make test-allocator``;
                                               sixth proved harmless at the ports          ``make prove-allocator-queue``
                                               (design review W2)
-   12   tile timing audits                    sdc and constrained pass; clocks fails on   run 08, the release's tile run
-                                              62.6 ps of port register skew at SS and     (9c9ca32); run 07, X1; run 09
-                                              45.3 ps at TT (44.4 ps allowed), at spine
-                                              scan chain ends; exceptions finds four
-                                              crossing exceptions that match no path,
-                                              whose removal left the tile 76.6 ps short
-                                              of setup after its ECO in run 07; both
-                                              are changed after the release (section 9),
-                                              and the whole run of f316c86 passes both,
-                                              with 28.1 ps of port skew at SS (run 10)
+   12   tile timing audits                    not judged on the layouts of e1e4a06: the   the tile's whole run of e1e4a06 (run 13)
+                                              audits search each of 4,814 ports twice,
+                                              about 2 s a search, and were stopped
+                                              unfinished; the whole run of f316c86
+                                              passed all four, with 28.1 ps of port
+                                              skew at SS (run 10), and that of aa6ede2
+                                              passed them too (run 12)
    ===  ====================================  ==========================================  ==========================================
 
 9. Changes after release 1.0
@@ -704,8 +699,10 @@ repair and clock nets. They were judged with the flow's own timing,
 ``make check-own`` and the sign-off's checks named in run 11, section 5,
 and by the whole run of d841048, which holds them (run 12). Commit
 608a5a9 draws the partition's M5 straps again every 2.7 um at the start
-of global routing; the whole run of aa6ede2 holds it (run 12, section 5). ``make handoff`` at those commits packages both
-levels as built by them.
+of global routing; the whole run of aa6ede2 holds it (run 12, section 5).
+The RTL repairs and flow changes from 2301343 to 14fd934 are held by the
+whole runs of e1e4a06 (run 13, section 4). ``make handoff`` at those
+commits packages both levels as built by them.
 
 .. table:: Changes after release 1.0
 
@@ -757,7 +754,7 @@ levels as built by them.
    a2e0665,    the tile's routed repair takes rounds of few    both levels' views, netlists and routed
    d216ea9,    cells; both levels' global routes use 0.05 of   metal change; pins and outlines do not
    666d92d     each layer's capacity as reserve
-   \-          a reset pulse of at least 150 ps at the tile    a requirement on the chip's reset drivers
+   \-          a reset pulse of at least 170 ps at the tile    a requirement on the chip's reset drivers
                pin (section 4)
    ==========  ==============================================  ==============================================
 

@@ -190,9 +190,134 @@ on its net (8211b24).
 ``make report-reset-pulse`` (d7489dd) gives how far a low pulse on each raw
 reset narrows between the tile pin and each of the 36 synchronizer clear
 pins, as the late fall less the early rise. The integration notes, section
-4, derive the minimum pulse of 150 ps from it.
+4, derive the minimum pulse of 170 ps from it on the layout signed off.
+Layout 5 had narrowed the pulse by 98.5 ps at most, and layout 8 narrows it
+by 119.1 ps, both at ``u_port3/u_core_reset`` at SS.
 
-4. Whole run of XXX
-===================
+.. code-block:: text
 
-XXX
+   reset_pulse WC core_rst_n worst narrowing 119.1 ps at u_port3/u_core_reset.rst_n$_DFF_PN0_/RESETN (slew 34.2 ps) over 18 clear pins
+   reset_pulse WC ring_rst_n worst narrowing 47.7 ps at u_port7/u_ring_reset.first$_DFF_PN0_/RESETN (slew 18.2 ps) over 18 clear pins
+   reset_pulse BC core_rst_n worst narrowing 56.1 ps at u_port3/u_core_reset.rst_n$_DFF_PN0_/RESETN (slew 17.6 ps) over 18 clear pins
+   reset_pulse BC ring_rst_n worst narrowing 32.9 ps at u_port7/u_ring_reset.first$_DFF_PN0_/RESETN (slew 9.1 ps) over 18 clear pins
+
+4. Whole run of e1e4a06
+=======================
+
+Layout 8 was built in a working folder from the content of 8211b24, whose
+RTL, constraints and flow equal those of e1e4a06. A clean checkout of
+e1e4a06 took the working folder's results, and its ``make`` of both
+levels' GDS and views found every stage up to date, so no placement or
+route was run again. The sign-off command then ran on each level with
+``--record``, the partition first, followed by ``make check-own`` and
+``report-reset-pulse`` on the routed netlists and parasitics, and the
+latency tests. The run of 666d92d (layout 5) is not repeated here, since
+its layout was replaced.
+
+The partition is SIGNOFF PASS, with 26 checks passed and none open.
+
+.. table:: Partition sign-off of e1e4a06
+
+   ==========  ==========================================================
+   Check       Figure
+   ==========  ==========================================================
+   slack       setup +25.5 ps at SS (``xb_grant_lane[1]`` to the launch
+               lane), hold +8.2 ps at FF, recovery +128.5 ps at SS
+   electrical  0 pins over, worst slew 264.9 ps against 320 ps
+   clocks      port skew 22.6 ps at SS against 44.4 ps
+   power       61.70 mW at TT on the workload run, 49.55 mW of it in the
+               register files (estimate)
+   ir          0.44% (3.10 mV) on VDD and 0.42% (2.96 mV) on VSS against
+               0.8% (estimate)
+   mutants     29 of 30 (96.7%), control 18 of 20 (90%)
+   coverage    100% of lines, 98.3% of branches
+   bench       16 of 16 runs, uniform 67%, permutation 100%, row bus 3
+               cycles
+   routing     0 opens, shorts or rule violations; drc 0 markers beyond
+               the stock blocks'
+   ==========  ==========================================================
+
+The uniform figure is 67%, against 69% in run 12 before the repairs. Which
+repair costs the two points was not analysed. It stays above the 65%
+target.
+
+The tile's run did not reach a verdict. The table gives the checks that it
+finished. Its four timing audits (sdc, constrained, clocks through them,
+and exceptions) search each of the 4,814 ports before and after the
+exceptions, about 1 s a search at first and 2 s later, and the run was
+stopped unfinished after about 8,000 s with the func audit 224 ports into
+its second pass. A separate run of the tile's ir, routing, lvs, levels and clocks checks, with ``--only``, passed lvs and had not finished the others when it was stopped as well.
+
+.. table:: Tile checks finished in the run of e1e4a06
+
+   ==========  ======  =====================================================
+   Check       Result  Figure
+   ==========  ======  =====================================================
+   slack       pass    setup +0.2 ps at SS on ``u_port6/link_rx_flit[254]``,
+                       timed by the partition's views, hold +9.1 ps at FF
+   electrical  fail    8 pins over 320 ps at SS in each mode, worst 338 ps
+                       at ``slew_buffer8535635/A`` on
+                       ``u_port5/row_inner_out_data[32]``
+   mutants     pass    27 of 30 (90%), control 15 of 20 (75%)
+   drc         pass    0 markers beyond the 15 rules that stock blocks break,
+                       on 328 of 1,638 windows
+   power       pass    on the workload run at TT (estimate)
+   others      pass    size, structure, design, equiv, bench, crossings, rtl,
+                       coverage, placement, gatesim, grid, parasitics,
+                       corners, macros
+   ==========  ======  =====================================================
+
+The slew miss comes from the partition. Its output
+``row_inner_out_data[32]`` is driven by ``rebuffer1458``, a BUFx2 that
+timing repair left 113 um from the pin, and the port buffer rule of
+b5c47be keeps such a lone buffer as the port's own and holds it. The
+tile's routed slew repair can then only add repeaters on the 7 um stubs
+outside the partition, and a third slew round in a scratch trial left the
+same 10 nets over its 290 ps target. A lone buffer should count as the
+port's own only beside its pin. That changes both levels' layouts and was
+not run (``signoff/pending``).
+
+The project's own checks on the same layouts give the results below.
+
+.. table:: Own checks on the layouts of e1e4a06
+
+   =============================  =======  ==================================================
+   Check                          Result   Figure
+   =============================  =======  ==================================================
+   ``check-scan-shift``           pass     36 chains shift a pattern through
+   ``check-four-state``           pass     no unknown control output, each reset alone
+   ``check-slvt``                 pass     14.0% of the partition's cells and 14.4% of the
+                                           top's placed
+   ``check-port-budgets``         fail     17 of 9,730 pins over their inside share, worst
+                                           -22.7 ps at ``u_port5/row_inner_out_data[83]``
+   ``check-flat-timing``          fail     setup -16.5 ps at SS from ``link6_rx_flit[254]``
+                                           to ``u_port6/u_lane_buffer.link_rx_credit_lane[1]``;
+                                           hold +8.1 ps at FF
+   ``check-clock-skew``           fail     2,551 registers outside their group at SS and
+                                           244 at FF
+   ``report-reset-pulse``         report   narrowing 119.1 ps at SS, 56.1 ps at FF
+   =============================  =======  ==================================================
+
+The latency tests pass on the RTL and on the routed netlists of e1e4a06:
+five cycles from grant to the farthest output and three cycles on the row
+bus (``make test-latency``, ``test-latency-netlist``, ``test-rowbus``,
+``test-rowbus-netlist``).
+
+Two bench cases were added after this run for survivors of the tile's mutant
+check: ``owed_tail_drop`` (27ef97e), which drops every link with a closing
+tail owed on each port and finds ``tail_owed`` stuck at 0 in any port, and
+``count_after_clear`` (8146742), which clears one counter of each port and
+counts four events after it, and finds the ring node's access condition
+stuck at 1 but for its armed flag. With them the tile's ``--only mutants`` caught 27 of 30 (90%) and 17
+of 20 in the control draw (85%), on the same draws. The partition's own
+mutant check was not run again with them. The partition survivor of the
+access term stuck at 1 in its shorter form is harmless at the ports
+(design review, W3).
+
+Not run or not checked: power at SS and FF and in shift mode; the short
+hold of a head that opens no packet (an overrun or closing head holds its
+lane's flit from the credits of two cycles only), which ``credit_order``
+does not exercise, since all its heads open packets; and the lane of the
+first credit after each drain in ``credit_order``, which the case learns
+rather than checks. An earlier form of ``overrun_count`` failed when run
+after ``reset_access``; the committed case passes in either order.

@@ -110,6 +110,8 @@ partitions.
    13 L8      8211b24    tile        route, ECO, GDS   +1.5      0         +8.5       0             n/a   116,074
    13 L9      c347f00    partition   GDS               +13.7     0         +5.1       0             n/a   7,705
    13 L9      c347f00    tile        route, ECO        -34.9     -1,386.8  n/a        43 edges      n/a   n/a
+   13 r22     e1e4a06    partition   GDS, sign-off     +25.5     0         +8.2       0             0     7,736
+   13 r22     e1e4a06    tile        GDS, sign-off     +0.2      0         +9.1       0             0     116,074
    =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
@@ -129,7 +131,8 @@ f316c86, the clock trees of both levels and the partition pin buffers) and
 pin buffers' reach, setup repair behind the tree and the tap trees'
 spacing rule), ``12-partition-grid.rst`` (the whole runs of d841048 and
 aa6ede2 and the partition's M5 straps for its drop) and
-``13-four-faults.rst`` (four RTL repairs, their layout and its whole run).
+``13-four-faults.rst`` (the RTL repairs after the freeze, their layouts and
+the whole runs of e1e4a06).
 From run 08 on, area is the design area of the flow's final report.
 Figures of the tile's runs in 05 and of every trial in 09 to 12 are
 the flow's own reports; the sign-off figures are in those records. A plus

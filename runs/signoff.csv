@@ -17,16 +17,17 @@ bannock_xbar,timed_endpoints,33998
 bannock_xbar,wire_length_um,1.76768e+06
 xbar_port,bench_permutation_pct,100
 xbar_port,bench_rowbus_cycles,3
-xbar_port,bench_uniform_pct,69
-xbar_port,cell_area_um2,5443.08
+xbar_port,bench_uniform_pct,67
+xbar_port,cell_area_um2,5422.01
 xbar_port,core_area_um2,13186.2
 xbar_port,die_area_um2,13441.6
 xbar_port,excepted_endpoints,640
 xbar_port,exceptions,14
-xbar_port,hold_slack_ns,0.009405
+xbar_port,hold_slack_ns,0.008209
 xbar_port,max_delays_ns,10.8889
 xbar_port,period_ns,0.8889
-xbar_port,setup_slack_ns,0.038465
-xbar_port,synth_cells,24264
-xbar_port,timed_endpoints,33512
-xbar_port,wire_length_um,312677
+xbar_port,power_mw,61.6956
+xbar_port,setup_slack_ns,0.025478
+xbar_port,synth_cells,24357
+xbar_port,timed_endpoints,33536
+xbar_port,wire_length_um,311188
