@@ -46,6 +46,7 @@ export RCX_RULES      = $(PLATFORM_DIR)/rcx_patterns.rules
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICGx*DC_ASAP7*
 export HOLD_BUF_CELL  = BUFx2_ASAP7_75t_R
 export PORT_BUFFER    = BUFx4_ASAP7_75t_R
+export PORT_BUFFER_REACH = 10
 
 # ------------------------------------------------------------------
 # Clock tree and routing

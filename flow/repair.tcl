@@ -12,9 +12,11 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # ------------------------------------------------------------------
 
 # Every switching port needs a buffer of its own between it and the
-# logic.  A port whose net already meets exactly one buffer keeps it,
-# and the others get one beside the pin; both are kept from later
-# repairs.
+# logic.  A port whose net already meets exactly one buffer, placed
+# within PORT_BUFFER_REACH of the pin, keeps it, and the others get one
+# beside the pin; both are kept from later repairs.  A lone buffer
+# further away is left to timing repair: held, it would drive the pin
+# through a long wire that no later repair may mend.
 set block [ord::get_db_block]
 set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
 set clock_ports {}
@@ -37,8 +39,18 @@ proc lone_buffer {net direction} {
   }
   return [expr {[llength $buffers] == 1 && $others == 0 ? [lindex $buffers 0] : ""}]
 }
+# The distance in database units from an instance's centre to a pin's
+# (a port's or an instance terminal's).
+proc pin_distance {inst term} {
+  set box [$inst getBBox]
+  set pin [$term getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2)
+                + abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2)}]
+}
+set port_reach [expr {round($::env(PORT_BUFFER_REACH) * [$block getDbUnitsPerMicron])}]
 set added 0
 set kept 0
+set far_lone 0
 foreach term [$block getBTerms] {
   set net [$term getNet]
   set direction [$term getIoType]
@@ -46,9 +58,12 @@ foreach term [$block getBTerms] {
   if {[$term getName] in $clock_ports} continue
   set lone [lone_buffer $net $direction]
   if {$lone ne ""} {
-    set_dont_touch [get_cells $lone]
-    incr kept
-    continue
+    if {[pin_distance [$block findInst $lone] $term] <= $port_reach} {
+      set_dont_touch [get_cells $lone]
+      incr kept
+      continue
+    }
+    incr far_lone
   }
   # The port keeps its net's name, and the logic's side takes a new one,
   # because a reader that joins nets to ports by name would otherwise
@@ -201,11 +216,7 @@ if {$pin_buffers} {
   set far {}
   foreach entry $pin_buffer_list {
     lassign $entry buffer iterm inst
-    set box [$buffer getBBox]
-    set pin [$iterm getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2)
-                        + abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2)}]
-    if {$distance > $reach} { lappend far $entry }
+    if {[pin_distance $buffer $iterm] > $reach} { lappend far $entry }
   }
   puts "repair: [llength $far] of $pin_buffers partition pin buffers legalized beyond $::env(PARTITION_PIN_REACH) um of their pins"
   if {[llength $far]} {
@@ -213,7 +224,7 @@ if {$pin_buffers} {
     detailed_placement
   }
 }
-puts "repair: $added ports buffered, $kept lone port buffers kept and $pin_buffers partition pins buffered"
+puts "repair: $added ports buffered ($far_lone beside a lone buffer beyond $::env(PORT_BUFFER_REACH) um), $kept lone port buffers kept and $pin_buffers partition pins buffered"
 
 # ------------------------------------------------------------------
 # Electrical limits and timing
