@@ -120,10 +120,13 @@ export SCAN_END_LATE_CLOCK     = core_clk
 # ------------------------------------------------------------------
 
 export SETUP_MARGIN         = 100
-# Setup repair behind the tree takes out no buffers and makes no cell
-# smaller: on the placement estimate it removed 3,267 of the long wires'
-# buffers and sized 12,039 cells down, and global routing then read
-# -234 ps on BUFx2 chains at 150 to 275 ps of slew (runs/11).
+# Setup repair at placement and behind the tree takes out no buffers and
+# makes no cell smaller: on the placement estimate it removed 3,267 of
+# the long wires' buffers and sized 12,039 cells down, and global routing
+# then read -234 ps on BUFx2 chains at 150 to 275 ps of slew (runs/11).
+# At placement it removed 2,467 buffers of the electrical repair, and the
+# cells it moved beside the spine's edge overflowed global routing
+# (runs/13, section 5).
 export REPAIR_SETUP_ARGS    = -skip_buffer_removal -skip_size_down
 export HOLD_MARGIN          = 5
 # Placement repair works to the plain limits.  Slew and capacitance

@@ -13,9 +13,11 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Setup repair on placement parasitics
+# Setup repair on placement parasitics, with the level's own limits on
+# what the repair may do (REPAIR_SETUP_ARGS, as in the repair stage)
+set setup_args [expr {[info exists ::env(REPAIR_SETUP_ARGS)] ? $::env(REPAIR_SETUP_ARGS) : ""}]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$setup_args
 detailed_placement
 optimize_mirroring
 check_placement
