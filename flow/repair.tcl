@@ -12,11 +12,14 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # ------------------------------------------------------------------
 
 # Every switching port needs a buffer of its own between it and the
-# logic.  A port whose net already meets exactly one buffer, placed
-# within PORT_BUFFER_REACH of the pin, keeps it, and the others get one
-# beside the pin; both are kept from later repairs.  A lone buffer
-# further away is left to timing repair: held, it would drive the pin
-# through a long wire that no later repair may mend.
+# logic.  A port whose net already meets exactly one buffer keeps it,
+# and the others get one beside the pin; both are kept from later
+# repairs.  An output keeps its lone buffer only within
+# PORT_BUFFER_REACH of the pin: one further away, held, would drive the
+# pin through a long wire that no later repair at either level may mend.
+# An input's long wire is driven from the parent level, which sees its
+# load in the view and sizes its driver for it, and an added buffer
+# there would cost the link inputs' tight inside share its delay.
 set block [ord::get_db_block]
 set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
 set clock_ports {}
@@ -58,7 +61,7 @@ foreach term [$block getBTerms] {
   if {[$term getName] in $clock_ports} continue
   set lone [lone_buffer $net $direction]
   if {$lone ne ""} {
-    if {[pin_distance [$block findInst $lone] $term] <= $port_reach} {
+    if {$direction eq "INPUT" || [pin_distance [$block findInst $lone] $term] <= $port_reach} {
       set_dont_touch [get_cells $lone]
       incr kept
       continue
@@ -224,7 +227,7 @@ if {$pin_buffers} {
     detailed_placement
   }
 }
-puts "repair: $added ports buffered ($far_lone beside a lone buffer beyond $::env(PORT_BUFFER_REACH) um), $kept lone port buffers kept and $pin_buffers partition pins buffered"
+puts "repair: $added ports buffered ($far_lone outputs beside a lone buffer beyond $::env(PORT_BUFFER_REACH) um), $kept lone port buffers kept and $pin_buffers partition pins buffered"
 
 # ------------------------------------------------------------------
 # Electrical limits and timing
