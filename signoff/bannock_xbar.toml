@@ -137,10 +137,11 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # at x = 18.165 + 50i, y = 25 + 50j and VSS bumps at x = 27.54 + 50i,
 # y = 50 + 50j.
 #
-# The partitions' own runs cannot give their power (see signoff/pending),
-# so each partition counts with the 61.792 mW of its run 7, which is the
+# Each partition counts with the 61.792 mW of its run 7, which is the
 # 77.792 mW measured there less the 8 x 2.0 mW that its limits then
-# added to the register files' Liberty power.
+# added to the register files' Liberty power.  The partition's own run
+# gives 61.73 mW on the layouts of 0ff5f4c (integration notes, section
+# 6.2).
 [power]
 macro_mw.xbar_port = 61.792
 sources.VDD = [
