@@ -258,7 +258,8 @@ clears the output credit counts and lane owners while no partition drops
 alone drops open packets without a closing tail, so their output lanes stay
 owned.
 
-The minimum is derived from the routed reset paths of run 13 by ``make
+The minimum is derived from the routed reset paths of 0ff5f4c (run 13,
+section 5) by ``make
 report-reset-pulse``. A low pulse starts with a fall and ends with a rise,
 so at each synchronizer it is shorter by the fall's late arrival less the
 rise's early arrival (5% derates). The synchronizer's clear pin
@@ -272,15 +273,16 @@ that width, because the reset is not a clock.
    ======  =================================  ===============  ================  =========
    Corner  Worst narrowing                    Worst pin slew   Clear pin needs   Sum
    ======  =================================  ===============  ================  =========
-   SS      119.1 ps, ``core_rst_n`` to        34.2 ps          48.2 ps           167.3 ps
-           ``u_port3/u_core_reset``
-   FF      56.1 ps, ``core_rst_n`` to         17.6 ps          22.5 ps           78.6 ps
-           ``u_port3/u_core_reset``
+   SS      104.6 ps, ``core_rst_n`` to        47.1 ps          55.7 ps           160.3 ps
+           ``u_port2/u_core_reset``
+   FF      53.6 ps, ``core_rst_n`` to         22.5 ps          25.3 ps           78.9 ps
+           ``u_port7/u_core_reset``
    ======  =================================  ===============  ================  =========
 
-``ring_rst_n`` narrows less, by 47.7 ps at SS and 32.9 ps at FF. The larger
-sum, 167.3 ps at SS, is rounded up to 170 ps for both resets. A pulse of
-170 ps or more neither repeats nor invents an access (interface
+``ring_rst_n`` narrows less, by 50.1 ps at SS and 35.0 ps at FF. The
+minimum of 170 ps for both resets was set from the layouts of e1e4a06,
+whose sum was 167.3 ps at SS, and covers the 160.3 ps of these layouts. A
+pulse of 170 ps or more neither repeats nor invents an access (interface
 specification, section 11.1).
 
 The raw reset must also reach every synchronizer within one core period
@@ -523,7 +525,9 @@ of 0.0 that the command had refused. It counts each register file at its
 Liberty power alone. The tile counts each partition at 61.792 mW
 (``macro_mw.xbar_port`` in ``signoff/bannock_xbar.toml``), the figure of
 the partition's run 7 less the 8 x 2.0 mW that its limits then added, which
-is 0.10 mW above the partition's own figure of run 13.
+is 0.06 mW above the partition's own figure on the layouts of 0ff5f4c (run
+13, section 5). In that run the cells' share is the total less the register
+files' 49.55 mW, which their clock pins alone draw.
 
 .. table:: Power in func at TT, workload (mW)
 
@@ -531,7 +535,7 @@ is 0.10 mW above the partition's own figure of run 13.
    Part                         Cells       Register     Total        Run
                                             files
    ===========================  ==========  ===========  ===========  ================================
-   one partition, own run       12.14       49.55        61.70        run 13, whole run of d2ce419
+   one partition, own run       12.18       49.55        61.73        run 13, whole run of 0ff5f4c
    one partition, as counted    12.24       49.55        61.79        run 03, run 7, less 8 x 2.0 mW
    top (spine)                  35.77       none         35.77        run 05, run 2 (7f7e282)
    tile, as counted             133.7       396.4        530.1        eight partitions and the top
@@ -557,7 +561,7 @@ sign-off's ``ir`` check, with ideal sources at the bumps of section 6.1.
    Level      VDD              VSS              Limit   Run
    =========  ===============  ===============  ======  ================================================
    partition  0.50% (3.49 mV)  0.48% (3.33 mV)  0.8%    run 03, run 7, register files at 8.19 mW
-   partition  0.44% (3.10 mV)  0.42% (2.96 mV)  0.8%    run 13, whole run of d2ce419, register files
+   partition  0.44% (3.10 mV)  0.53% (3.67 mV)  0.8%    run 13, whole run of 0ff5f4c, register files
                                                         at their Liberty power
    top        1.27% (8.92 mV)  1.31% (9.17 mV)  2.1%    run 08, the release layout, partitions at
                                                         61.792 mW
@@ -581,9 +585,9 @@ The partition's drop is measured by the sign-off again from run 13, with
 each register file at its Liberty power. Its M5 straps over the logic are
 drawn every 2.7 um from global routing on (plan, section 6.3), which took
 the drop beside the gated clocks' root buffers from 1.17% to 0.57% in the
-project's own estimate of run 12. In run 13 its worst nodes are the
-register files' clock buffers (``sram_clock_buffer_3`` on VDD and
-``sram_clock_buffer_4`` on VSS). The figures are estimates. The top's
+project's own estimate of run 12. On the layouts of 0ff5f4c its worst
+nodes are the register files' clock buffers (``sram_clock_buffer_3`` on
+VDD and ``sram_clock_buffer_0`` on VSS). The figures are estimates. The top's
 worst nodes in run 12 are leaf buffers of the row 2 tap's clock tree.
 
 7. Test
@@ -621,42 +625,44 @@ resets must be held high while the chains shift.
 8. Known limits and open items
 ==============================
 
-The items below stand open on the layouts of the whole runs of e1e4a06
-(run 13, section 4). The partition's run is SIGNOFF PASS; the tile's run did not reach a verdict, with electrical failed (item 4) and its timing audits unfinished (item 12). Items 1 to 4 and 12 are misses of the
-sign-off command or of the project's own checks, and items 10 and 11 stand
-in the design review, section 5. Items 7 and 9 were found in the pin and
-supply data read for these notes.
+The items below stand open on the layouts of 0ff5f4c (run 13, section 5).
+Its partition's whole run is SIGNOFF PASS. The tile was judged by
+``--only`` runs of its layout checks, which all pass, and has no verdict;
+its timing audits, which read the same constraints and ports, pass in the
+tile's whole run of e67014f (item 12). Items 1, 2,
+5 and 12 are misses or margins of the sign-off command or of the
+project's own checks, and items 10 and 11 stand in the design review,
+section 5. Items 7 and 9 were found in the pin and supply data read for
+these notes.
 
 .. table:: Known limits and open items
 
    ===  ====================================  ==========================================  ==========================================
    No.  Item                                  Figure                                      Run
    ===  ====================================  ==========================================  ==========================================
-   1    clock groups across both levels       at SS 844 of 2,766 spine, 0 of 2,048        ``make check-own FLAT_STAGE=final`` with
-                                              crossbar output, 1,691 of 59,160            both SPEF, layouts of e1e4a06 (run 13)
-                                              partition and 16 of 128 register file
-                                              clock pins outside their plan; at FF 82,
-                                              0, 146 and 16
+   1    clock groups across both levels       at SS 1,604 of 2,766 spine, 0 of 2,048      ``make check-own FLAT_STAGE=final`` with
+                                              crossbar output, 8,460 of 59,160            both SPEF, layouts of 0ff5f4c (run 13,
+                                              partition, 28 of 128 register file clock    section 5)
+                                              pins and 1 of 6 chain ends outside their
+                                              plan; at FF 460, 0, 2,917, 16 and 0
                                               (654 at SS and none at FF at d841048,
                                               run 12)
-   2    partition port budgets                17 of 9,730 pins over their inside share,   the same run
-                                              least -22.7 ps
-                                              (``u_port5/row_inner_out_data[83]``);
-                                              4,491 over their outside share
+   2    partition port budgets                9 of 9,730 pins over their inside share,    the same run
+                                              least -16.9 ps
+                                              (``u_port1/row_inner_out_data[73]``);
+                                              4,683 over their outside share, which the
+                                              flat check covers (item 3)
                                               (none, least +2.6 ps, at d841048, run 12)
-   3    flat timing on the link inputs        setup -16.5 ps at SS across both levels,    the same run
-                                              from ``link6_rx_flit[254]`` into the
-                                              receive credit pick of ``u_port6``, while
-                                              the tile meets setup against the
-                                              partition's views; hold +8.1 ps at FF
-   4    tile slew at SS                       8 pins over 320 ps, worst 338 ps at a       the tile's whole run of e1e4a06 (run 13)
-                                              repeater the routed slew repair put on
-                                              ``u_port5/row_inner_out_data[32]``, which
-                                              its two rounds left over their 290 ps
-                                              target
-   5    thin setup margin                     tile +1.5 ps at SS after the routed ECO,    flow's report and the tile's whole run of
-                                              +0.2 ps at sign-off against the             e1e4a06 (run 13)
-                                              partition's views, -16.5 ps flat (item 3)
+   3    flat timing across both levels        setup +6.5 ps at SS, hold +9.4 ps at FF;    the same run
+                                              -35.3 ps at SS on the link inputs on the
+                                              layouts of e67014f
+   4    tile slew at SS                       met: worst 294.1 ps against 320 ps at SS    ``signoff --only slack,electrical`` on
+                                              in both modes; 8 pins were over on the      0ff5f4c (run 13, section 5)
+                                              layouts of e1e4a06
+   5    thin setup margin                     tile -0.3 ps at SS after the routed ECO     flow's report and the sign-off's slack
+                                              in the flow, +12.5 ps at sign-off against   check on 0ff5f4c (run 13, section 5)
+                                              the partition's views on
+                                              ``link7_rx_flit[251]``, +6.5 ps flat
    6    power at SS, FF and in shift          not run; TT func only                       run 03, run 6; run 05, run 2
    7    bump placement for a row of tiles     a pad wider than 6.25 um covers a strap     ``signoff/bannock_xbar.toml``, routed DEF
                                               of its rail wherever it stands, but the     of run 06; drop of run 06
@@ -677,13 +683,11 @@ supply data read for these notes.
                                               killed by ``make test-allocator``, the      ``make test-allocator``;
                                               sixth proved harmless at the ports          ``make prove-allocator-queue``
                                               (design review W2)
-   12   tile timing audits                    not judged on the layouts of e1e4a06: the   the tile's whole run of e1e4a06 (run 13)
-                                              audits search each of 4,814 ports twice,
-                                              about 2 s a search, and were stopped
-                                              unfinished; the whole run of f316c86
-                                              passed all four, with 28.1 ps of port
-                                              skew at SS (run 10), and that of aa6ede2
-                                              passed them too (run 12)
+   12   tile timing audits                    not judged on the layouts of 0ff5f4c; all   the tile's whole run of e67014f (run 13,
+                                              four pass on those of e67014f, whose        section 5)
+                                              constraints and ports are the same; they
+                                              search each of 4,814 ports twice and took
+                                              about 2.7 hours of that run
    ===  ====================================  ==========================================  ==========================================
 
 9. Changes after release 1.0
@@ -701,8 +705,12 @@ and by the whole run of d841048, which holds them (run 12). Commit
 608a5a9 draws the partition's M5 straps again every 2.7 um at the start
 of global routing; the whole run of aa6ede2 holds it (run 12, section 5).
 The RTL repairs and flow changes from 2301343 to 14fd934 are held by the
-whole runs of e1e4a06 (run 13, section 4). ``make handoff`` at those
-commits packages both levels as built by them.
+whole runs of e1e4a06 (run 13, section 4), and the port buffer changes
+c0c61c6 and e67014f by the whole runs of e67014f (run 13, section 5).
+Commit 0ff5f4c, the last change to the layouts, is held by
+the partition's whole run and the tile's ``--only`` runs of its layout
+checks (run 13, section 5). ``make handoff`` at those commits packages both levels as
+built by them.
 
 .. table:: Changes after release 1.0
 
@@ -754,6 +762,11 @@ commits packages both levels as built by them.
    a2e0665,    the tile's routed repair takes rounds of few    both levels' views, netlists and routed
    d216ea9,    cells; both levels' global routes use 0.05 of   metal change; pins and outlines do not
    666d92d     each layer's capacity as reserve
+   c0c61c6,    a port's lone output buffer is kept as its own  every partition and tile output is driven
+   e67014f,    only within 10 um of the pin, else a port       by a buffer within 10 um of its pin; the
+   0ff5f4c     buffer is added there; setup repair at          views, netlists and routed metal of both
+               placement in the tile neither removes buffers   levels change, and pins and outlines do not
+               nor sizes cells down
    \-          a reset pulse of at least 170 ps at the tile    a requirement on the chip's reset drivers
                pin (section 4)
    ==========  ==============================================  ==============================================

@@ -12,7 +12,9 @@ Tests at the tile's ports found four faults in the frozen RTL. Each got a
 bench case that failed first, then a repair at its cause, and all four
 went through one new layout of both levels, built by the flow from the
 repaired RTL. Section 4 gives the whole sign-off of that layout from a
-clean checkout. The locked partition limits were copied again first
+clean checkout, and section 5 the port buffer change that its tile's slew
+miss asked for, with the whole runs of the layout it gave and the layout
+that mends their setup miss. The locked partition limits were copied again first
 (0a14e4d): the register file's ``macro_mw`` entry of 0.0, which the
 sign-off command refused, is gone, so the partition's power and IR drop
 checks run for the first time since run 06.
@@ -321,3 +323,176 @@ does not exercise, since all its heads open packets; and the lane of the
 first credit after each drain in ``credit_order``, which the case learns
 rather than checks. An earlier form of ``overrun_count`` failed when run
 after ``reset_access``; the committed case passes in either order.
+
+5. Port buffers beside output pins, and the whole run of e67014f
+================================================================
+
+The tile's slew miss of section 4 came from a partition output whose lone
+buffer stood 113 um inside. Commit c0c61c6 keeps a port's lone buffer as
+its own only within ``PORT_BUFFER_REACH`` (10 um) of the pin and puts a
+port buffer beside the pin for the others: 150 of the partition's 1,620
+ports got one, inputs and outputs.
+
+The first tile built on it stopped in global routing with overflow
+(GRT-0116, 5,610 congested gcell edges in the spine beside its west and
+east edges). The trial route at the end of placement already read 12,805
+gcell edges short, up to 346% near (145.9, 169.9) um, where the layout of
+e1e4a06 had one. The placement stage's setup repair had removed 2,467
+buffers of the electrical repair and inserted 1,405 (it took that step
+back on e1e4a06), and it left the inverters between the crossbar output
+registers of ``u_port1`` and its ``xb_out_flit`` pins 45 um south of
+both, in piles at the spine's west edge. Commit e67014f gives that repair
+the tile's ``REPAIR_SETUP_ARGS`` (no buffer removal, no cell made
+smaller), which the repair stage behind the tree already had (run 11).
+The trial route at placement then read 2 gcell edges short, and the tile
+routed.
+
+Layout 10 (e67014f) in the flow's reports: the partition routed at
++2.3 ps setup at SS and +8.4 ps hold at FF, design area 7,822 um2; the
+tile read -79.2 ps setup at SS and -9.9 ps hold at FF at global route,
+-57.9 ps once routed, and its routed repair kept rounds to -0.2 ps setup
+and +10.1 ps hold, with 0 router violations and design area 115,928 um2.
+
+A clean checkout of e67014f took the working folder's results, and its
+``make`` found every stage of both levels up to date. The sign-off command
+ran on each level with ``--record``, the partition first, and
+``make check-own`` and ``report-reset-pulse`` ran on the same layouts.
+
+The partition is SIGNOFF PASS, with 26 checks passed and none open. The
+same checkout's partition was built by c0c61c6 too, whose run gave the
+same figures.
+
+.. table:: Partition sign-off of e67014f
+
+   ==========  ==========================================================
+   Check       Figure
+   ==========  ==========================================================
+   slack       setup +17.7 ps at SS (``xb_grant_valid`` to the launch
+               valid), hold +7.6 ps at FF, recovery +119.6 ps at SS
+   electrical  0 pins over, worst slew 246.2 ps against 320 ps
+   clocks      port skew 24.6 ps at FF against 44.4 ps, clock slew
+               44.4 ps against 60 ps
+   power       61.79 mW at TT on the workload run (estimate)
+   ir          0.48% (3.38 mV) on VDD and 0.44% (3.11 mV) on VSS against
+               0.8% (estimate)
+   mutants     29 of 30 (96.7%), control 18 of 20 (90%)
+   coverage    100% of lines, 98.3% of branches
+   bench       16 of 16 runs, uniform 67%, permutation 100%, row bus 3
+               cycles
+   ==========  ==========================================================
+
+The tile's run is SIGNOFF FAIL on slack and electrical; its other 26 checks pass, the four timing audits among them. The audits'
+second search over the 4,814 ports ran at about one port a second with
+other runs on the machine, and the whole run took 13,104 s (3.6 hours).
+IR drop is 1.23% (8.62 mV) on VDD and 1.28% (8.97 mV) on VSS against 2.1%
+(estimate), port skew 8.2 ps at SS and power 534.47 mW at TT (estimate).
+
+.. table:: Tile checks in the run of e67014f
+
+   ==========  ======  =====================================================
+   Check       Result  Figure
+   ==========  ======  =====================================================
+   slack       fail    setup -8.3 ps at SS from ``link2_rx_flit[251]`` to
+                       ``u_port2/link_rx_flit[251]``, 9 of 14,588 endpoints,
+                       -29.7 ps in all, timed by the partition's views; hold
+                       +9.3 ps at FF
+   electrical  fail    every limit met; the two pending rows of the slew miss
+                       fail, since nothing fails under them
+   mutants     pass    27 of 30 (90%), control 17 of 20 (85%)
+   drc         pass    0 markers beyond the 16 rules that stock blocks break,
+                       on 328 of 1,638 windows
+   audits      pass    sdc, constrained, clocks and exceptions
+   ir          pass    1.23% on VDD and 1.28% on VSS against 2.1% (estimate)
+   others      pass    size, structure, design, equiv, bench, crossings, rtl,
+                       coverage, placement, gatesim, grid, macros, power, lvs,
+                       parasitics, corners, routing, levels, goals
+   ==========  ======  =====================================================
+
+The tile's setup miss is on the link inputs. On the worst path,
+``link2_rx_flit[251]`` passes a hold buffer of the tile (BUFx4, 33.4 ps)
+and the tile's port buffer (40.0 ps) to the partition pin, whose view asks
+204.6 ps of setup there: c0c61c6 had put a port buffer beside each
+partition input whose lone buffer stood farther than 10 um, and the link
+inputs' inside share had little to spare (section 2). The flow's routed
+repair read -0.2 ps; the sign-off, -8.3 ps. The two pending rows of the
+slew miss failed as rows that nothing fails under, since the slew miss is
+gone: every pin is within 320 ps at SS in both modes.
+
+.. table:: Own checks on the layouts of e67014f
+
+   =============================  =======  ==================================================
+   Check                          Result   Figure
+   =============================  =======  ==================================================
+   ``check-scan-shift``           pass     36 chains shift a pattern through
+   ``check-four-state``           pass     no unknown control output, each reset alone
+   ``check-slvt``                 pass     14.0% of the partition's cells and 11.8% of the
+                                           top's placed
+   ``check-port-budgets``         fail     17 of 9,730 pins over their inside share, least
+                                           margin -19.0 ps
+   ``check-flat-timing``          fail     setup -35.3 ps at SS from ``link2_rx_flit[251]``
+                                           to ``u_port2/u_lane_buffer.credit_last[1]``;
+                                           hold +8.4 ps at FF
+   ``check-clock-skew``           fail     11,090 registers outside their group at SS and
+                                           9,317 at FF; the partition group spans 445.0 to
+                                           499.4 ps at SS, mean 467.3 ps against 456 ps
+   ``report-reset-pulse``         report   narrowing 112.4 ps at SS (slew 37.7 ps), 54.8 ps
+                                           at FF
+   =============================  =======  ==================================================
+
+An input's long wire inside the partition is driven from the tile, which
+sees its load in the view and sizes its driver for it, while an output's
+is driven from inside, where no repair at either level may mend a held
+buffer's wire. Commit 0ff5f4c therefore adds a port buffer beside the pin
+for outputs only: 121 partition outputs and 49 tile outputs got one, and
+inputs keep their lone buffers as on e1e4a06. Layout 11 (0ff5f4c) in the
+flow's reports: the partition routed at +6.2 ps setup at SS and +6.8 ps
+hold at FF, design area 7,777 um2; the tile read -59.4 ps setup at SS and
+-10.5 ps hold at FF at global route, -47.3 ps once routed, and its routed
+repair kept rounds to -0.3 ps setup and +10.1 ps hold, with 0 router
+violations and design area 115,957 um2.
+
+A clean checkout of 0ff5f4c took the working folder's results, and its
+``make`` found every stage of both levels up to date. The partition's
+whole run is SIGNOFF PASS with 26 checks passed: setup +16.1 ps at SS
+(``xb_grant_lane[0]`` to the launch lane), hold +9.0 ps at FF, recovery
++152.4 ps at SS, worst slew 248.0 ps, port skew 22.9 ps against 44.4 ps,
+clock slew 37.5 ps, power 61.73 mW at TT, IR drop 0.44% (3.10 mV) on VDD
+and 0.53% (3.67 mV) on VSS against 0.8% (estimates), and 29 of 30 mutants
+(18 of 20 in the control draw).
+
+The tile was judged by ``--only`` runs on the same layouts: slack and
+electrical in the working folder, with the pending rows of the slew miss
+still in place, and size, equiv, gatesim, placement, grid, macros, power,
+lvs, parasitics, corners, routing, ir and drc on the clean checkout. Every
+one passes but electrical, which fails only on those two rows: setup
++12.5 ps at SS on ``link7_rx_flit[251]`` against the partition's views,
+hold +9.5 ps at FF, worst slew 294.1 ps at SS, IR drop 1.03% (7.22 mV) on
+VDD and 1.15% (8.02 mV) on VSS against 2.1% (estimates), and drc 0 markers beyond the 16 rules that stock blocks break, on 328 of
+1,638 windows. The
+mutants, bench, coverage, rtl, design, structure and crossings checks,
+which read the RTL and the synthesized netlist that e67014f shares, and
+the four timing audits were not run on these layouts, so the tile has no
+verdict on 0ff5f4c. The pending rows were removed after these runs. ``runs/signoff.csv``
+holds the partition's figures of 0ff5f4c and the tile's of e67014f.
+The latency tests pass on the RTL and the routed netlists of 0ff5f4c: five
+cycles from grant to the farthest output and three on the row bus.
+
+.. table:: Own checks on the layouts of 0ff5f4c
+
+   =============================  =======  ==================================================
+   Check                          Result   Figure
+   =============================  =======  ==================================================
+   ``check-scan-shift``           pass     36 chains shift a pattern through
+   ``check-four-state``           pass     no unknown control output, each reset alone
+   ``check-slvt``                 pass     14.0% of the partition's cells and 12.0% of the
+                                           top's placed
+   ``check-port-budgets``         fail     9 of 9,730 pins over their inside share, least
+                                           margin -16.9 ps
+   ``check-flat-timing``          pass     setup +6.5 ps at SS, hold +9.4 ps at FF, in both
+                                           modes
+   ``check-clock-skew``           fail     10,093 registers outside their group at SS and
+                                           3,393 at FF; the partition group spans 445.3 to
+                                           494.6 ps at SS, mean 465.8 ps against 456 ps
+   ``report-reset-pulse``         report   narrowing 104.6 ps at SS (slew 28.6 ps), 53.6 ps
+                                           at FF
+   =============================  =======  ==================================================

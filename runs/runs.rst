@@ -112,6 +112,11 @@ partitions.
    13 L9      c347f00    tile        route, ECO        -34.9     -1,386.8  n/a        43 edges      n/a   n/a
    13 r22     e1e4a06    partition   GDS, sign-off     +25.5     0         +8.2       0             0     7,736
    13 r22     e1e4a06    tile        GDS, sign-off     +0.2      0         +9.1       0             0     116,074
+   13 L10     c0c61c6    tile        global route      n/a       n/a       n/a        5,610 edges   n/a   n/a
+   13 L10     e67014f    partition   GDS, sign-off     +17.7     0         +7.6       0             0     7,822
+   13 L10     e67014f    tile        GDS, sign-off     -8.3      -29.7     +9.3       0             0     115,928
+   13 L11     0ff5f4c    partition   GDS, sign-off     +16.1     0         +9.0       0             0     7,777
+   13 L11     0ff5f4c    tile        GDS, --only       +12.5     0         +9.5       0             0     115,957
    =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
@@ -131,8 +136,9 @@ f316c86, the clock trees of both levels and the partition pin buffers) and
 pin buffers' reach, setup repair behind the tree and the tap trees'
 spacing rule), ``12-partition-grid.rst`` (the whole runs of d841048 and
 aa6ede2 and the partition's M5 straps for its drop) and
-``13-four-faults.rst`` (the RTL repairs after the freeze, their layouts and
-the whole runs of e1e4a06).
+``13-four-faults.rst`` (the RTL repairs after the freeze, their layouts,
+the whole runs of e1e4a06 and e67014f and the port buffers beside output
+pins).
 From run 08 on, area is the design area of the flow's final report.
 Figures of the tile's runs in 05 and of every trial in 09 to 12 are
 the flow's own reports; the sign-off figures are in those records. A plus

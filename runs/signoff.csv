@@ -1,33 +1,33 @@
 name,figure,value
 bannock_xbar,bench_permutation_pct,100
 bannock_xbar,bench_rowbus_cycles,3
-bannock_xbar,bench_uniform_pct,69
-bannock_xbar,cell_area_um2,8061.65
+bannock_xbar,bench_uniform_pct,67
+bannock_xbar,cell_area_um2,8077.64
 bannock_xbar,core_area_um2,156339
 bannock_xbar,die_area_um2,157195
 bannock_xbar,excepted_endpoints,116
 bannock_xbar,exceptions,12
-bannock_xbar,hold_slack_ns,0.009734
+bannock_xbar,hold_slack_ns,0.009272
 bannock_xbar,max_delays_ns,11.4778
 bannock_xbar,period_ns,0.8889
-bannock_xbar,power_mw,533.77
-bannock_xbar,setup_slack_ns,0.002095
-bannock_xbar,synth_cells,26986
+bannock_xbar,power_mw,534.468
+bannock_xbar,setup_slack_ns,-0.008303
+bannock_xbar,synth_cells,27817
 bannock_xbar,timed_endpoints,33998
-bannock_xbar,wire_length_um,1.76768e+06
+bannock_xbar,wire_length_um,1.81329e+06
 xbar_port,bench_permutation_pct,100
 xbar_port,bench_rowbus_cycles,3
 xbar_port,bench_uniform_pct,67
-xbar_port,cell_area_um2,5422.01
+xbar_port,cell_area_um2,5463.26
 xbar_port,core_area_um2,13186.2
 xbar_port,die_area_um2,13441.6
 xbar_port,excepted_endpoints,640
 xbar_port,exceptions,14
-xbar_port,hold_slack_ns,0.008209
+xbar_port,hold_slack_ns,0.008991
 xbar_port,max_delays_ns,10.8889
 xbar_port,period_ns,0.8889
-xbar_port,power_mw,61.6956
-xbar_port,setup_slack_ns,0.025478
+xbar_port,power_mw,61.7314
+xbar_port,setup_slack_ns,0.016134
 xbar_port,synth_cells,24357
 xbar_port,timed_endpoints,33536
-xbar_port,wire_length_um,311188
+xbar_port,wire_length_um,310187
