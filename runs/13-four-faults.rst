@@ -496,3 +496,98 @@ cycles from grant to the farthest output and three on the row bus.
    ``report-reset-pulse``         report   narrowing 104.6 ps at SS (slew 28.6 ps), 53.6 ps
                                            at FF
    =============================  =======  ==================================================
+
+6. Whole runs of 2f7886d
+========================
+
+The commits after 0ff5f4c up to 2f7886d change documents, the pending
+list and a comment of the tile's sign-off configuration, so their layouts
+are those of 0ff5f4c. They were built again from the committed files on a
+new machine, with ``make gds-xbar_port views-xbar_port gds-bannock_xbar``
+from an empty build folder. The flow's reports give the figures of layout
+11: the partition +6.2 ps setup at SS, design area 7,777 um2; the tile
+-0.3 ps setup at SS after its routed repair, +10.1 ps hold at FF, design
+area 115,957 um2.
+
+A clean checkout of 2f7886d took these results. Its ``make`` ran the
+tile's synthesis once more, whose netlist is byte for byte the working
+folder's, and found every placement and route stage of both levels up to
+date. The sign-off command ran on each level with ``--record``, the
+partition first, and the lock check compared the locked limits at both
+levels. ``make check-own``, ``report-reset-pulse`` and the latency tests
+ran on the same layouts in the working folder.
+
+Both levels are SIGNOFF PASS. The partition passed 27 checks in 497 s,
+with none open, and its figures are those of the run of 0ff5f4c in
+section 5.
+
+.. table:: Partition sign-off of 2f7886d
+
+   ==========  ==========================================================
+   Check       Figure
+   ==========  ==========================================================
+   slack       setup +16.1 ps at SS (``xb_grant_lane[0]`` to the launch
+               lane), hold +9.0 ps at FF, recovery +152.4 ps at SS
+   electrical  0 pins over, worst slew 248.0 ps against 320 ps
+   clocks      port skew 22.9 ps at FF against 44.4 ps, clock slew
+               37.5 ps against 60 ps
+   power       61.73 mW at TT on the workload run (estimate)
+   ir          0.44% (3.10 mV) on VDD and 0.53% (3.67 mV) on VSS against
+               0.8% (estimate)
+   mutants     29 of 30 (96.7%), control 18 of 20 (90%)
+   coverage    100% of lines, 98.3% of branches
+   bench       16 of 16 runs, uniform 67%, permutation 100%, row bus 3
+               cycles
+   ==========  ==========================================================
+
+The tile passed 29 checks in 6,771 s (1.9 hours) with no other run on the
+machine; its largest process peaked at 18.6 GB. The four timing audits ended
+at 6,295 s, after both passes over the 4,814 ports in each mode.
+
+.. table:: Tile sign-off of 2f7886d
+
+   ==========  ==========================================================
+   Check       Figure
+   ==========  ==========================================================
+   slack       setup +12.5 ps at SS from ``link7_rx_flit[251]`` to
+               ``u_port7/link_rx_flit[251]``, timed by the partition's
+               views; hold +9.5 ps at FF; recovery +526.8 ps at SS;
+               output setup +56.0 ps at SS
+   electrical  0 pins over, worst slew 294.1 ps at SS against 320 ps
+   clocks      port skew 34.1 ps at SS against 44.4 ps (at
+               ``u_spine.u_crossbar.out_valid[1]``), 18.2 ps at FF;
+               clock slew 42.7 ps against 60 ps
+   audits      sdc, constrained and exceptions pass, with clocks above
+   power       534.57 mW at TT on the workload run, 494.34 mW of it the
+               eight partitions at 61.792 mW each (estimate)
+   ir          1.03% (7.22 mV) on VDD and 1.15% (8.02 mV) on VSS against
+               2.1% (estimate)
+   mutants     27 of 30 (90%), control 17 of 20 (85%)
+   coverage    100% of lines, 98.8% of branches
+   drc         0 markers beyond the 16 rules that stock blocks break, on
+               328 of 1,638 windows
+   others      lock, size, structure, equiv, bench, crossings, design, rtl,
+               gatesim, placement, parasitics, corners, grid, macros,
+               lvs, routing (0 opens, 0 router violations), levels, goals
+   ==========  ==========================================================
+
+The tile's port skew is 34.1 ps at SS on this layout against 8.2 ps on
+that of e67014f. The worst port register is a crossbar output valid
+register, clocked 34.1 ps after the mean of the six port registers. What
+moved it between the two layouts was not analysed; it is within the
+limit.
+
+The project's own checks give the figures of section 5 on these layouts:
+scan shift, four-state and SLVT pass (14.0% and 12.0% placed), flat timing
+passes with setup +6.5 ps at SS and hold +9.4 ps at FF, the port budgets
+are missed by 9 of 9,730 pins (least margin -16.9 ps), the clock groups
+have 10,093 registers outside at SS and 3,393 at FF, and the reset pulse
+narrows by 104.6 ps at SS. The latency tests give five cycles from grant
+to the farthest output and three on the row bus, on the RTL and the routed
+netlists. ``runs/signoff.csv`` holds the figures of both levels from these
+runs.
+
+.. code-block:: text
+
+   SIGNOFF PASS xbar_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS bannock_xbar: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

@@ -117,6 +117,8 @@ partitions.
    13 L10     e67014f    tile        GDS, sign-off     -8.3      -29.7     +9.3       0             0     115,928
    13 L11     0ff5f4c    partition   GDS, sign-off     +16.1     0         +9.0       0             0     7,777
    13 L11     0ff5f4c    tile        GDS, --only       +12.5     0         +9.5       0             0     115,957
+   13 r27     2f7886d    partition   GDS, sign-off     +16.1     0         +9.0       0             0     7,777
+   13 r27     2f7886d    tile        GDS, sign-off     +12.5     0         +9.5       0             0     115,957
    =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
@@ -137,8 +139,8 @@ pin buffers' reach, setup repair behind the tree and the tap trees'
 spacing rule), ``12-partition-grid.rst`` (the whole runs of d841048 and
 aa6ede2 and the partition's M5 straps for its drop) and
 ``13-four-faults.rst`` (the RTL repairs after the freeze, their layouts,
-the whole runs of e1e4a06 and e67014f and the port buffers beside output
-pins).
+the whole runs of e1e4a06, e67014f and 2f7886d and the port buffers
+beside output pins).
 From run 08 on, area is the design area of the flow's final report.
 Figures of the tile's runs in 05 and of every trial in 09 to 12 are
 the flow's own reports; the sign-off figures are in those records. A plus

@@ -2,19 +2,19 @@ name,figure,value
 bannock_xbar,bench_permutation_pct,100
 bannock_xbar,bench_rowbus_cycles,3
 bannock_xbar,bench_uniform_pct,67
-bannock_xbar,cell_area_um2,8077.64
+bannock_xbar,cell_area_um2,8106.49
 bannock_xbar,core_area_um2,156339
 bannock_xbar,die_area_um2,157195
 bannock_xbar,excepted_endpoints,116
 bannock_xbar,exceptions,12
-bannock_xbar,hold_slack_ns,0.009272
+bannock_xbar,hold_slack_ns,0.009538
 bannock_xbar,max_delays_ns,11.4778
 bannock_xbar,period_ns,0.8889
-bannock_xbar,power_mw,534.468
-bannock_xbar,setup_slack_ns,-0.008303
+bannock_xbar,power_mw,534.57
+bannock_xbar,setup_slack_ns,0.012483
 bannock_xbar,synth_cells,27817
 bannock_xbar,timed_endpoints,33998
-bannock_xbar,wire_length_um,1.81329e+06
+bannock_xbar,wire_length_um,1.81003e+06
 xbar_port,bench_permutation_pct,100
 xbar_port,bench_rowbus_cycles,3
 xbar_port,bench_uniform_pct,67
