@@ -22,11 +22,12 @@ and their behaviour are given in the interface specification.
 
 The block is handed over as GDS, LEF, Liberty at the slow, typical and fast
 corners, netlist, SPEF and SDC of each mode (``make views``, gathered with
-the partition's by ``make handoff``). The tile is not signed off. Its open
-items, each with its figure and run, are listed in section 8. These notes
-describe release 1.0 (commit c1c724e, run 08); section 9 lists what the
-later commits change and which of them a whole sign-off run has judged
-(runs 10 and 11). Figures that
+the partition's by ``make handoff``). Both levels are signed off on the
+layouts of 0ff5f4c by the whole runs of 2f7886d (run 13, section 6). The
+open items, each with its figure and run, are listed in section 8. These
+notes describe release 1.0 (commit c1c724e, run 08); section 9 lists what
+the later commits change and which whole sign-off run judged each of
+them (runs 10 to 13). Figures that
 touch a register file rest on the register file's typical-only timing and
 power views and are estimates.
 
@@ -526,7 +527,7 @@ Liberty power alone. The tile counts each partition at 61.792 mW
 (``macro_mw.xbar_port`` in ``signoff/bannock_xbar.toml``), the figure of
 the partition's run 7 less the 8 x 2.0 mW that its limits then added, which
 is 0.06 mW above the partition's own figure on the layouts of 0ff5f4c (run
-13, section 5). In that run the cells' share is the total less the register
+13, sections 5 and 6). In that run the cells' share is the total less the register
 files' 49.55 mW, which their clock pins alone draw.
 
 .. table:: Power in func at TT, workload (mW)
@@ -535,17 +536,20 @@ files' 49.55 mW, which their clock pins alone draw.
    Part                         Cells       Register     Total        Run
                                             files
    ===========================  ==========  ===========  ===========  ================================
-   one partition, own run       12.18       49.55        61.73        run 13, whole run of 0ff5f4c
+   one partition, own run       12.18       49.55        61.73        run 13, whole run of 2f7886d
    one partition, as counted    12.24       49.55        61.79        run 03, run 7, less 8 x 2.0 mW
    top (spine)                  35.77       none         35.77        run 05, run 2 (7f7e282)
    tile, as counted             133.7       396.4        530.1        eight partitions and the top
+   tile, own run                138.2       396.4        534.6        run 13, whole run of 2f7886d
    tile, 2 mW a register file   133.7       128.0        261.7        sum, specification's figure
    ===========================  ==========  ===========  ===========  ================================
 
 Both levels count each register file at its Liberty power alone (6.19 mW
 an instance), about three times the specification's figure. The top's run 2
 counted the partitions with no power, because their GDS had been written
-again after their run, so its figure is the spine's alone. At 530 mW the
+again after their run, so its figure is the spine's alone. The tile's own
+run of 2f7886d counts the partitions at 61.792 mW and its top cells at
+40.2 mW. At 530 mW the
 tile draws about 0.76 A at 0.7 V, 11.8 mA a bump.
 
 6.3 IR drop
@@ -561,8 +565,8 @@ sign-off's ``ir`` check, with ideal sources at the bumps of section 6.1.
    Level      VDD              VSS              Limit   Run
    =========  ===============  ===============  ======  ================================================
    partition  0.50% (3.49 mV)  0.48% (3.33 mV)  0.8%    run 03, run 7, register files at 8.19 mW
-   partition  0.44% (3.10 mV)  0.53% (3.67 mV)  0.8%    run 13, whole run of 0ff5f4c, register files
-                                                        at their Liberty power
+   partition  0.44% (3.10 mV)  0.53% (3.67 mV)  0.8%    run 13, whole runs of 0ff5f4c and 2f7886d,
+                                                        register files at their Liberty power
    top        1.27% (8.92 mV)  1.31% (9.17 mV)  2.1%    run 08, the release layout, partitions at
                                                         61.792 mW
    top        1.27% (8.87 mV)  1.30% (9.10 mV)  2.1%    run 06, run 3, the tile routed on its grid,
@@ -570,6 +574,8 @@ sign-off's ``ir`` check, with ideal sources at the bumps of section 6.1.
    top        1.08% (7.55 mV)  1.08% (7.56 mV)  2.1%    run 06, routed tile of run 05 with the grid
                                                         rebuilt, partitions at 61.792 mW
    top        1.44% (10.0 mV)  1.23% (8.59 mV)  2.1%    run 12, whole run of aa6ede2, partitions at
+                                                        61.792 mW
+   top        1.03% (7.22 mV)  1.15% (8.02 mV)  2.1%    run 13, whole run of 2f7886d, partitions at
                                                         61.792 mW
    =========  ===============  ===============  ======  ================================================
 
@@ -588,7 +594,7 @@ the drop beside the gated clocks' root buffers from 1.17% to 0.57% in the
 project's own estimate of run 12. On the layouts of 0ff5f4c its worst
 nodes are the register files' clock buffers (``sram_clock_buffer_3`` on
 VDD and ``sram_clock_buffer_0`` on VSS). The figures are estimates. The top's
-worst nodes in run 12 are leaf buffers of the row 2 tap's clock tree.
+worst nodes in runs 12 and 13 are buffers of the row 2 tap's clock tree.
 
 7. Test
 =======
@@ -625,13 +631,10 @@ resets must be held high while the chains shift.
 8. Known limits and open items
 ==============================
 
-The items below stand open on the layouts of 0ff5f4c (run 13, section 5).
-Its partition's whole run is SIGNOFF PASS. The tile was judged by
-``--only`` runs of its layout checks, which all pass, and has no verdict;
-its timing audits, which read the same constraints and ports, pass in the
-tile's whole run of e67014f (item 12). Items 1, 2,
-5 and 12 are misses or margins of the sign-off command or of the
-project's own checks, and items 10 and 11 stand in the design review,
+The items below stand open on the layouts of 0ff5f4c, which the whole
+runs of 2f7886d judge SIGNOFF PASS at both levels (run 13, section 6).
+Items 1, 2, 5 and 12 are misses or margins of the sign-off command or of
+the project's own checks, and items 10 and 11 stand in the design review,
 section 5. Items 7 and 9 were found in the pin and supply data read for
 these notes.
 
@@ -642,7 +645,7 @@ these notes.
    ===  ====================================  ==========================================  ==========================================
    1    clock groups across both levels       at SS 1,604 of 2,766 spine, 0 of 2,048      ``make check-own FLAT_STAGE=final`` with
                                               crossbar output, 8,460 of 59,160            both SPEF, layouts of 0ff5f4c (run 13,
-                                              partition, 28 of 128 register file clock    section 5)
+                                              partition, 28 of 128 register file clock    section 6)
                                               pins and 1 of 6 chain ends outside their
                                               plan; at FF 460, 0, 2,917, 16 and 0
                                               (654 at SS and none at FF at d841048,
@@ -656,11 +659,11 @@ these notes.
    3    flat timing across both levels        setup +6.5 ps at SS, hold +9.4 ps at FF;    the same run
                                               -35.3 ps at SS on the link inputs on the
                                               layouts of e67014f
-   4    tile slew at SS                       met: worst 294.1 ps against 320 ps at SS    ``signoff --only slack,electrical`` on
-                                              in both modes; 8 pins were over on the      0ff5f4c (run 13, section 5)
+   4    tile slew at SS                       met: worst 294.1 ps against 320 ps at SS    the tile's whole run of 2f7886d (run 13,
+                                              in both modes; 8 pins were over on the      section 6)
                                               layouts of e1e4a06
-   5    thin setup margin                     tile -0.3 ps at SS after the routed ECO     flow's report and the sign-off's slack
-                                              in the flow, +12.5 ps at sign-off against   check on 0ff5f4c (run 13, section 5)
+   5    thin setup margin                     tile -0.3 ps at SS after the routed ECO     flow's report and the tile's whole run
+                                              in the flow, +12.5 ps at sign-off against   of 2f7886d (run 13, section 6)
                                               the partition's views on
                                               ``link7_rx_flit[251]``, +6.5 ps flat
    6    power at SS, FF and in shift          not run; TT func only                       run 03, run 6; run 05, run 2
@@ -683,11 +686,10 @@ these notes.
                                               killed by ``make test-allocator``, the      ``make test-allocator``;
                                               sixth proved harmless at the ports          ``make prove-allocator-queue``
                                               (design review W2)
-   12   tile timing audits                    not judged on the layouts of 0ff5f4c; all   the tile's whole run of e67014f (run 13,
-                                              four pass on those of e67014f, whose        section 5)
-                                              constraints and ports are the same; they
-                                              search each of 4,814 ports twice and took
-                                              about 2.7 hours of that run
+   12   tile timing audits                    all four pass; they search each of 4,814    the tile's whole run of 2f7886d (run 13,
+                                              ports twice and ended 6,295 s into a        section 6)
+                                              6,771 s run, so a whole tile run takes
+                                              about two hours
    ===  ====================================  ==========================================  ==========================================
 
 9. Changes after release 1.0
@@ -708,8 +710,8 @@ The RTL repairs and flow changes from 2301343 to 14fd934 are held by the
 whole runs of e1e4a06 (run 13, section 4), and the port buffer changes
 c0c61c6 and e67014f by the whole runs of e67014f (run 13, section 5).
 Commit 0ff5f4c, the last change to the layouts, is held by
-the partition's whole run and the tile's ``--only`` runs of its layout
-checks (run 13, section 5). ``make handoff`` at those commits packages both levels as
+the whole runs of 2f7886d, SIGNOFF PASS at both levels (run 13, section
+6). ``make handoff`` at those commits packages both levels as
 built by them.
 
 .. table:: Changes after release 1.0
