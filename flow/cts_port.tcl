@@ -53,7 +53,10 @@ clock_tree_synthesis \
 # flop, and drives both of its clock pins.  Only nets reached from the
 # clock port through buffers qualify, since a leaf behind a clock gate
 # would gate the register file too.  Hung on the leaf itself, the pins'
-# 50 fF slowed the leaf's edges to 128 ps.
+# 50 fF slowed the leaf's edges to 128 ps.  A clock gate is no flop: the
+# tree hangs it near the root, so that its own tree stands level with
+# the flops, and a register file taken to the net above a gate that stood
+# nearest was clocked 77 ps before the flops (run 14).
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -80,6 +83,13 @@ proc free_nets {root} {
   }
   return $found
 }
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
 proc leaf_net_near {root x y} {
   set nets [free_nets $root]
   set best ""
@@ -87,7 +97,7 @@ proc leaf_net_near {root x y} {
   dict for {net flag} $nets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} continue
+      if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [drives_clock $inst]} continue
       lassign [centre [$iterm getBBox]] px py
       set distance [expr {abs($px - $x) + abs($py - $y)}]
       if {$distance < $best_distance} {
