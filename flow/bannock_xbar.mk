@@ -105,14 +105,23 @@ export CTS_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7
 export CTS_MAX_SKEW         = 20
 export CTS_CLUSTER_SIZE     = 20
 export CTS_TAP_NDR          = full
-# Buffers ahead of each crossbar output's data gate and each
-# partition's clock pin (useful skew, see the tree script)
-export CROSSBAR_CLOCK_BUFFERS  = 4
-export PARTITION_CLOCK_BUFFERS = 2
-export CROSSBAR_CLOCK_BUFFER   = BUFx2_ASAP7_75t_R
+# Stages ahead of each crossbar output's data gate, each partition's
+# clock pin and each spine scan chain end (useful skew, see the tree
+# script).  The stage next to each crossbar gate is the SLVT cell, 16 ps
+# where the others take 23 ps.  The last stage ahead of a partition's
+# clock pin drives the partition's root buffer, 11.8 fF with its wire: a
+# BUFx2 took 61 ps there, against 23 ps into a register, and left a 95 ps
+# edge at the root.
+export CROSSBAR_GATE_PATTERN       = u_spine.u_crossbar.g_output*.u_data_gate.u_cell
+export CROSSBAR_CLOCK_BUFFERS      = 7
+export CROSSBAR_CLOCK_BUFFER       = BUFx2_ASAP7_75t_R
+export CROSSBAR_CLOCK_LAST_BUFFER  = BUFx2_ASAP7_75t_SL
+export PARTITION_CLOCK_BUFFERS     = 3
+export PARTITION_CLOCK_LAST_BUFFER = BUFx3_ASAP7_75t_R
+export SCAN_END_CLOCK_BUFFERS      = 2
 
 # The core_clk scan chains' first and last flops are the spine's port
-# registers, clocked behind the same stages as the partitions' pins.
+# registers, clocked two stages after the spine's other registers.
 export SCAN_END_LATE_CLOCK     = core_clk
 
 # ------------------------------------------------------------------

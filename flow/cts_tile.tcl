@@ -48,11 +48,28 @@ set repeat_y [expr {($root_y + $middle_y) / 2}]
 
 set trunk_master [$db findMaster $::env(TRUNK_BUFFER)]
 set tap_master   [$db findMaster $::env(TAP_BUFFER)]
+# Each cell is held on the row and site nearest its spot.  Placed
+# only, the middle cell was legalized about 22 um north, towards the
+# clock pin: the south arm was then 126 um long against the north's 81 um,
+# and the south rows' taps and partitions were clocked 13 ps after the
+# north rows' (run 10; run 14).
+set trunk_rows [$block getRows]
 proc trunk_cell {name master y input} {
   set inst [odb::dbInst_create $::block $master $name]
   set width [$master getWidth]
-  $inst setLocation [expr {round($::centre_x - $width / 2)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
+  set x [expr {round($::centre_x - $width / 2)}]
+  set best ""
+  foreach row $::trunk_rows {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+    if {$best eq "" || abs([$box yMin] - $y) < abs([[$best getBBox] yMin] - $y)} { set best $row }
+  }
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set x [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus FIRM
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $::block ${name}_clk]
   $output setSigType CLOCK
@@ -71,6 +88,10 @@ for {set row 0} {$row < 4} {incr row} {
   lappend taps [trunk_cell clock_tap_row$row $tap_master [lindex $tap_y $row] \
     [expr {$row < 2 ? $north : $south}]]
 }
+
+# Crossbar tap four rows below the middle cell
+set row_height [[[lindex $trunk_rows 0] getSite] getHeight]
+set crossbar_tap [trunk_cell clock_tap_crossbar $tap_master [expr {$middle_y - 4 * $row_height}] $middle]
 global_connect
 
 # ------------------------------------------------------------------
@@ -79,13 +100,24 @@ global_connect
 
 # Each partition's clock pin joins its row's tap; every other sink of
 # the clock (registers and clock gates) joins the nearest tap, so each
-# row's spine registers hang on the same tap as its partitions.
+# row's spine registers hang on the same tap as its partitions.  The
+# crossbar output gates, whose registers are clocked late on purpose,
+# get a tap and a tree of their own: balanced against the gates' trees,
+# the row 2 tap's tree clocked its 1,658 spine registers 24 to 37 ps
+# after the other rows' in its estimate (run 14).
 set trunk_cells {clock_trunk_root clock_trunk_repeat clock_trunk_middle clock_trunk_north
-                 clock_trunk_south clock_tap_row0 clock_tap_row1 clock_tap_row2 clock_tap_row3}
+                 clock_trunk_south clock_tap_row0 clock_tap_row1 clock_tap_row2 clock_tap_row3
+                 clock_tap_crossbar}
 set moved [dict create]
 foreach iterm [$core_net getITerms] {
   set inst [$iterm getInst]
   if {[$inst getName] in $trunk_cells} continue
+  if {[string match $::env(CROSSBAR_GATE_PATTERN) [$inst getName]]} {
+    $iterm disconnect
+    $iterm connect $crossbar_tap
+    dict incr moved crossbar
+    continue
+  }
   if {[regexp {^u_port([0-7])$} [$inst getName] -> port]} {
     set row [expr {$port % 4}]
   } else {
@@ -100,8 +132,8 @@ foreach iterm [$core_net getITerms] {
   $iterm connect [lindex $taps $row]
   dict incr moved $row
 }
-dict for {row count} $moved {
-  puts "cts: row $row tap takes $count sinks"
+dict for {tap count} $moved {
+  puts "cts: tap $tap takes $count sinks"
 }
 
 # The trunk stays as built: repair may not resize or rebuffer it.
@@ -133,7 +165,7 @@ foreach inst [$block getInsts] {
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL"} { lappend gated_nets [$gated getName] }
 }
-set tree_nets [concat [lmap net $taps {$net getName}] ring_clk]
+set tree_nets [concat [lmap net [concat $taps $crossbar_tap] {$net getName}] ring_clk]
 
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
@@ -146,6 +178,14 @@ foreach {nets options ndr} [list $gated_nets $::env(CTS_GATED_ARGS) none \
     -apply_ndr   $ndr \
     {*}$::env(CTS_ARGS) \
     {*}$options
+}
+
+# The trunk's nets take the taps' spacing rule.  Without it the south
+# arm, routed past the allocator, clocked the south taps 4 ps after the
+# north ones (run 14).
+set tap_rule [[lindex $taps 0] getNonDefaultRule]
+foreach name {clock_trunk_root clock_trunk_repeat clock_trunk_middle clock_trunk_north clock_trunk_south} {
+  [$block findNet ${name}_clk] setNonDefaultRule $tap_rule
 }
 
 # ------------------------------------------------------------------
@@ -163,10 +203,18 @@ for {set port 0} {$port < 8} {incr port} {
   set gate [get_cells "u_spine.u_crossbar.g_output\\\[$port\\\].u_data_gate.u_cell"]
   set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
   for {set stage 0} {$stage < $::env(CROSSBAR_CLOCK_BUFFERS)} {incr stage} {
-    set buffer [insert_buffer -buffer_cell $::env(CROSSBAR_CLOCK_BUFFER) -load_pins $pin \
+    set cell [expr {$stage == $::env(CROSSBAR_CLOCK_BUFFERS) - 1 ? $::env(CROSSBAR_CLOCK_LAST_BUFFER) : $::env(CROSSBAR_CLOCK_BUFFER)}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
       -buffer_name crossbar_late_${port}_$stage -net_name crossbar_late_${port}_$stage]
     lappend late_cells [get_full_name $buffer]
   }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+  }
+  return ""
 }
 
 # The tile's port budgets count from the mean arrival at the top's own
@@ -176,11 +224,27 @@ for {set port 0} {$port < 8} {incr port} {
 # ahead of each partition's clock pin moves them towards the mean; the
 # crossbar chains above are that much longer, so that the crossbar keeps
 # its margin.
+#
+# The tree builder puts cells of its own ahead of each pin, and these
+# clocked the pins 279 to 300 ps on the same tap time (run 14).  They are
+# taken out, so that each chain starts at its tap.
 set partition_cells {}
 for {set port 0} {$port < 8} {incr port} {
+  set iterm [[$block findInst u_port$port] findITerm core_clk]
+  while {![string match clock_tap_row* [set driver [net_driver [$iterm getNet]]]]} {
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] != 2} { error "cts: u_port$port/core_clk shares its net" }
+    set inst [$block findInst $driver]
+    set upper [[$inst findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upper
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
   set pin [get_pins u_port$port/core_clk]
   for {set stage 0} {$stage < $::env(PARTITION_CLOCK_BUFFERS)} {incr stage} {
-    set buffer [insert_buffer -buffer_cell $::env(CROSSBAR_CLOCK_BUFFER) -load_pins $pin \
+    set cell [expr {$stage == $::env(PARTITION_CLOCK_BUFFERS) - 1 ? $::env(PARTITION_CLOCK_LAST_BUFFER) : $::env(CROSSBAR_CLOCK_BUFFER)}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
       -buffer_name partition_late_${port}_$stage -net_name partition_late_${port}_$stage]
     lappend partition_cells [get_full_name $buffer]
   }
@@ -189,9 +253,9 @@ for {set port 0} {$port < 8} {incr port} {
 # pins and the first and last flops of the spine's scan chains.  The
 # sign-off's port skew counts them all against one mean, and the
 # partitions' registers stand two stages after the spine's.  The ends of
-# each core_clk chain therefore hang behind the same stages as the
-# partitions' clock pins, so that every port register of the tile is
-# clocked at the partitions' planned insertion.
+# each core_clk chain therefore hang behind two stages of their own, so
+# that every port register of the tile is clocked at the partitions'
+# planned insertion.
 
 # The clock pin of the register behind a chain's port, through the
 # buffers and inverters that may stand between them.
@@ -218,7 +282,7 @@ foreach bit $::env(SCAN_BITS) {
   foreach {side pin} $ends {
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
     if {$clocks ne $::env(SCAN_END_LATE_CLOCK)} continue
-    for {set stage 0} {$stage < $::env(PARTITION_CLOCK_BUFFERS)} {incr stage} {
+    for {set stage 0} {$stage < $::env(SCAN_END_CLOCK_BUFFERS)} {incr stage} {
       set buffer [insert_buffer -buffer_cell $::env(CROSSBAR_CLOCK_BUFFER) -load_pins $pin \
         -buffer_name chain_end_late_${bit}_${side}_$stage -net_name chain_end_late_${bit}_${side}_$stage]
       lappend end_cells [get_full_name $buffer]
@@ -229,7 +293,7 @@ foreach bit $::env(SCAN_BITS) {
     # tile built without them (X4) missed it by 6.3 ps at FF.
     if {$side eq "first"} {
       set scan_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == SI"]
-      for {set stage 0} {$stage < $::env(PARTITION_CLOCK_BUFFERS)} {incr stage} {
+      for {set stage 0} {$stage < $::env(SCAN_END_CLOCK_BUFFERS)} {incr stage} {
         set buffer [insert_buffer -buffer_cell $::env(CROSSBAR_CLOCK_BUFFER) -load_pins $scan_pin \
           -buffer_name chain_start_hold_${bit}_$stage -net_name chain_start_hold_${bit}_$stage]
         lappend end_cells [get_full_name $buffer]
