@@ -142,9 +142,12 @@ export HOLD_MARGIN          = 5
 # margins and a wire length limit each crowded the spine and lost 70 to
 # 180 ps at global routing (plan, section 5.3), so none is set.  Every
 # spine-edge partition output gets a buffer of its own beside the pin,
-# so that the top's wire counts outside the partition's budget.
+# so that the top's wire counts outside the partition's budget.  The row
+# bus outputs run to the spine's row stage too: unbuffered, the
+# partition's port buffer drove 15.8 to 18.5 fF of the top's wire in 98
+# to 111 ps, and 9 pins missed their inside share (run 14).
 export PARTITION_PIN_BUFFER  = BUFx4f_ASAP7_75t_R
-export PARTITION_PIN_PATTERN = xb_*
+export PARTITION_PIN_PATTERN = xb_* row_inner_out_*
 # The partition times its outputs with 4.0 fF on each.  On the routed
 # tile of 047a9a8 the pin's net took about 0.35 fF a micron of distance
 # to its buffer (2.8 fF at a mean 8.6 um in u_port0, 5.4 fF at 16.1 um in

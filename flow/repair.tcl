@@ -91,7 +91,7 @@ foreach term [$block getBTerms] {
 
 # A partition's view is timed with its budget's small load on each
 # output, so the spine-edge outputs that feed the top's long wires get a
-# buffer of their own beside the pin.
+# buffer of their own beside the pin.  An open output gets none.
 proc setting {name} {
   return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
 }
@@ -183,6 +183,12 @@ proc place_pin_buffers {entries} {
   }
 }
 
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
 if {[setting PARTITION_PIN_BUFFER] ne ""} {
   set pin_master [[ord::get_db] findMaster $::env(PARTITION_PIN_BUFFER)]
   foreach inst [$block getInsts] {
@@ -191,7 +197,8 @@ if {[setting PARTITION_PIN_BUFFER] ne ""} {
       set net [$iterm getNet]
       if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
       set pin [[$iterm getMTerm] getName]
-      if {![string match $::env(PARTITION_PIN_PATTERN) $pin]} continue
+      if {![matches_any $::env(PARTITION_PIN_PATTERN) $pin]} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
       set name [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_$pin" _]
       set buffer [odb::dbInst_create $block $pin_master pin_buffer_$name]
       set inner [odb::dbNet_create $block pin_net_$name]
