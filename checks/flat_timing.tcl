@@ -34,16 +34,6 @@ foreach clock_port {core_clk ring_clk} {
 }
 set clock_tree [expr {[llength $tree_faults] == 0}]
 
-# Constraints
-if {$clock_tree} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(SDC_FILE)
-
-if {$clock_tree} {
-  set_propagated_clock [all_clocks]
-}
-
 # Parasitics
 # The top's file, then one copy of the partition's file for each
 # instance, below its own path.
@@ -53,6 +43,20 @@ foreach partition $partitions {
 }
 tee -variable annotation -quiet {report_parasitic_annotation}
 regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+
+# Constraints
+# Read on the extracted wires, since the port delays count from the
+# register whose clock arrival lies nearest the mean.  Read before them,
+# the reference was a spine register 26 ps before the mean at FF, and
+# every link input missed hold by up to 7 ps (run 14).
+if {$clock_tree} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+
+if {$clock_tree} {
+  set_propagated_clock [all_clocks]
+}
 
 # Partition constraints, once the wires are read, since finding where
 # they overlap the top's times the tile
