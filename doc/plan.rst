@@ -185,27 +185,46 @@ south, and ``core_clk`` at the middle of the north edge.
 4.3 Clock insertion
 -------------------
 
-The top's tree is built by clock tree synthesis with a 20 ps skew target.
-It reaches the spine's registers and the partitions' clock pins, and counts
-each partition pin with the insertion delay of the partition's timing view,
-so that the partitions' registers stand level with the spine's. The trees
-under the four row taps are built without regard to the data paths, since
-a tree built for timing clocked 229 of the allocator's registers 50 to 60 ps
-after the rest of the spine (run 10). Their nets above the registers carry
-the tree builder's spacing rule (``CTS_TAP_NDR``). Without it the row 2
-tree, routed through the spine's dense middle, carried 30 to 58% more
-capacitance than the estimate it was balanced on, and its registers came
-38 ps later than estimated, where those of the sparse rows 0 and 3 came 2
-to 3 ps later (run 11). In each partition a register file's
-two clock pins hang on a buffer of their own, fed from the net of the
-partition's tree whose arrival brings them level with the partition's
-flip-flops. Three groups
-are then moved later on purpose. Four ``BUFx2`` stages ahead of each
-crossbar output's data gate clock its 256 output registers late, because
-their inputs come from up to the tile's height away. Two stages ahead of
-each partition's clock pin move the partitions' registers towards the mean
-that the tile's port budgets count from. The third group, the spine's scan
-chain ends, follows from the port skew check.
+The clock enters at the middle of the north edge and runs down the centre
+of the spine on a trunk of fixed cells: a root below the pin, a repeater,
+a middle cell at the height midway between the outer rows, and two arms of
+equal length to one cell between rows 0 and 1 and one between rows 2 and
+3. Each arm cell drives two row taps, level with the clock pins of the
+row's two partitions. Every trunk cell is held on the row and site nearest
+its spot, and the trunk's nets carry the tree builder's spacing rule, so
+that the four taps are clocked within 2 ps of one another. Left to
+legalization, the middle cell stood 22 um north of its spot, and the south
+taps were clocked 13 ps after the north ones (runs 10 and 14).
+
+Under each tap the tree builder builds a tree, with a 20 ps skew target,
+to the spine's registers nearest it and to the row's two partition pins,
+which it counts with the insertion delay of the partition's timing view,
+so that the spine's registers stand level with the partitions' own. The
+trees are built without regard to the data paths, since a tree built for
+timing clocked 229 of the allocator's registers 50 to 60 ps after the rest
+of the spine (run 10). Their nets above the registers carry the spacing
+rule too (``CTS_TAP_NDR``). Without it the row 2 tree, routed through the
+spine's dense middle, carried 30 to 58% more capacitance than the
+estimate it was balanced on, and its registers came 38 ps later than
+estimated (run 11). In each partition a register file's two clock pins
+hang on a buffer of their own, fed from the net of the partition's tree
+whose arrival brings them level with the partition's flip-flops.
+
+Three groups are moved later on purpose. The crossbar output gates hang on
+a fifth tap beside the middle cell, with a tree of their own, and seven
+stages ahead of each gate (six ``BUFx2`` and one SLVT ``BUFx2``) clock its
+256 output registers late, because their inputs come from up to the
+tile's height away. On the row taps the gates' trees, which differ by up
+to 50 ps in depth, had set the depth of the whole row: the row 2 tree
+clocked its 1,658 spine registers 24 to 37 ps after the other rows' in its estimate (run
+14). Each partition's clock pin hangs directly on its tap behind two
+``BUFx2`` and a ``BUFx3``, which move the partitions' registers towards
+the mean that the tile's port budgets count from. The last stage drives
+the partition's root buffer, 11.8 fF with its wire, so it is stronger
+than a ``BUFx2``, which took 61 ps there. The cells that the tree builder
+puts ahead of the pins are taken out, because with them the pins were
+clocked 279 to 300 ps on the same tap time (run 14). The third group, the
+spine's scan chain ends, follows from the port skew check.
 
 The sign-off's port skew check counts every register on a tile port path
 against one mean, at every corner, within 5% of the period (44.4 ps). At
@@ -220,28 +239,31 @@ output register about 47 ps after it. Two rules follow:
   of each chain to its ends, and ``make check-floorplan`` fails a chain that
   still starts or ends on one.
 - The first and last flops of each ``core_clk`` chain of the spine hang
-  behind two ``BUFx2`` stages of their own, the same as the partitions'
-  clock pins (``SCAN_END_LATE_CLOCK``), so that they stand level with the
-  partitions' registers. A chain start's scan input passes two more such
-  stages, so that its hold from the tile's scan pin, which counts from the
-  mean, stays as it was.
+  behind two ``BUFx2`` stages of their own (``SCAN_END_LATE_CLOCK``), so
+  that they stand level with the partitions' registers. A chain start's
+  scan input passes two more such stages, so that its hold from the
+  tile's scan pin, which counts from the mean, stays as it was.
 
 The ``ring_clk`` chain of the spine keeps its ends on the ring tree.
 
 The planned insertion delay of each group is given below at SS and FF. It
 follows from the top's latency to the spine's registers (the mean of the
 routed tree of run 05) and from the delay of one ``BUFx2`` stage on the
-clock, 23.2 ps at SS and 12.7 ps at FF on the same layout.
+clock, 23.2 ps at SS and 12.7 ps at FF on the same layout: the partitions'
+registers and the chain ends stand two such stages after the spine's
+registers, and the crossbar output registers four. The chains of the
+partitions and the crossbar are longer than that because they start at
+their taps, above the trees.
 
 .. table:: Planned clock insertion delay
 
    ==============================  =======  ==========================================  ========  ========
    Group                           Sinks    Clock path                                  SS (ps)   FF (ps)
    ==============================  =======  ==========================================  ========  ========
-   spine registers                 2,766    top's tree                                  410       262
-   crossbar output registers       2,048    top's tree, 4 ``BUFx2``, data gate          503       313
-   spine scan chain ends           6        top's tree, 2 ``BUFx2``                     456       288
-   partition registers             59,128   top's tree, 2 ``BUFx2``, partition's tree   456       288
+   spine registers                 2,766    row tap's tree                              410       262
+   crossbar output registers       2,048    crossbar tap's tree, 7 stages, data gate    503       313
+   spine scan chain ends           6        row tap's tree, 2 ``BUFx2``                 456       288
+   partition registers             59,128   row tap, 3 stages, partition's tree         456       288
    register file clock pins        128      as the partition registers                  456       288
    ``ring_clk`` registers          506      ring tree of both levels                    280       175
    ==============================  =======  ==========================================  ========  ========
@@ -279,9 +301,12 @@ timed. Every output drives a 10 fF load and every input is driven by a
 5.2 Partition ports
 -------------------
 
-The partition budgets hold in every placed instance, because every path
-inside a partition is the same in R0 and MY. The partition keeps the period
-less 25 ps of uncertainty and less the delay outside, as below, so that the
+Every path inside a partition is the same in R0 and MY, so one set of
+budgets serves all eight placed instances. On the layouts of run 14 they
+hold in every instance, with a least inside margin of +5.5 ps at
+``u_port7/xb_flit[231]`` (``make check-port-budgets``). The partition
+keeps the period less 25 ps of uncertainty and less the delay outside, as
+below, so that the
 two sides of every port add up to 863.9 ps of ``core_clk`` or 3,975 ps of
 ``ring_clk``.
 
@@ -316,8 +341,12 @@ partition's outputs assume the 4 fF of its own constraints, so the top must
 place the first buffer of every spine-edge net beside the partition pin. On
 run 05 the port buffer of ``u_port2/xb_flit[221]`` drove 29 fF of the top's
 wire and took 73 ps where 38 ps is usual. The tile's placement repair therefore
-puts a ``BUFx4f`` beside each of the 2,168 spine-edge outputs
-(``PARTITION_PIN_BUFFER``). On the tile of run 10 (T4) 10 pins of
+puts a ``BUFx4f`` beside each spine-edge output that drives a load
+(``PARTITION_PIN_BUFFER``): the 2,168 crossbar pins and the 258 row bus
+outputs of the two partitions that carry the row bus. Without it a row bus
+output's port buffer drove up to 18.5 fF of the top's wire to the spine's
+row stage in 111 ps, and 9 pins missed their inside share by up to
+16.9 ps (run 14). On the tile of run 10 (T4) 10 pins of
 ``u_port2`` and ``u_port6`` still missed their inside share, by up to
 25.3 ps at ``u_port2/xb_flit[127]``, whose buffer stands 28.5 um from the
 pin where the mean is 10.2 um. The rows beside the middle partitions' pins
