@@ -119,6 +119,14 @@ partitions.
    13 L11     0ff5f4c    tile        GDS, --only       +12.5     0         +9.5       0             0     115,957
    13 r27     2f7886d    partition   GDS, sign-off     +16.1     0         +9.0       0             0     7,777
    13 r27     2f7886d    tile        GDS, sign-off     +12.5     0         +9.5       0             0     115,957
+   14 T1      a9c5921+   partition   GDS               +14.9     0         +8.4       0             n/a   7,751
+   14 T1      a9c5921+   tile        route, ECO, GDS   +1.4      0         +10.1      0             n/a   115,951
+   14 T2      a9c5921+   tile        route, ECO, GDS   +1.1      0         +10.1      0             n/a   115,895
+   14 T3      a9c5921+   tile        route, ECO, GDS   +0.5      0         +10.0      0             n/a   115,928
+   14 T4      a9c5921+   tile        global route      -144.1    -667.1    -4.4       congested     n/a   115,827
+   14 T5      a9c5921+   tile        route, ECO, GDS   -0.9      -0.9      +10.0      0             n/a   115,871
+   14 r30     74d1f5c    partition   GDS, sign-off     +23.1     0         +8.5       0             0     7,751
+   14 r30     74d1f5c    tile        GDS, sign-off     +8.6      0         +9.7       0             0     115,928
    =========  =========  ==========  ================  ========  ========  =========  ============  ====  ==========
 
 The records are ``01-trial-synthesis.rst`` (cell counts and the lane count),
@@ -140,7 +148,9 @@ spacing rule), ``12-partition-grid.rst`` (the whole runs of d841048 and
 aa6ede2 and the partition's M5 straps for its drop) and
 ``13-four-faults.rst`` (the RTL repairs after the freeze, their layouts,
 the whole runs of e1e4a06, e67014f and 2f7886d and the port buffers
-beside output pins).
+beside output pins) and ``14-clock-groups-and-row-bus.rst`` (the clock
+groups and row bus budgets mended at both levels, the flat timing's
+reference register and the whole runs of 74d1f5c).
 From run 08 on, area is the design area of the flow's final report.
 Figures of the tile's runs in 05 and of every trial in 09 to 12 are
 the flow's own reports; the sign-off figures are in those records. A plus
