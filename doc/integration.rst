@@ -22,12 +22,15 @@ and their behaviour are given in the interface specification.
 
 The block is handed over as GDS, LEF, Liberty at the slow, typical and fast
 corners, netlist, SPEF and SDC of each mode (``make views``, gathered with
-the partition's by ``make handoff``). Both levels are signed off on the
-layouts of 0ff5f4c by the whole runs of 2f7886d (run 13, section 6). The
-open items, each with its figure and run, are listed in section 8. These
+the partition's by ``make handoff``). The whole runs of 74d1f5c (run 14)
+judge both levels SIGNOFF PASS, but the tile is not signed off, because
+two of the project's own checks fail on its layouts: 22 spine registers lie
+outside their clock window by up to 1.1 ps, and the flat timing misses
+setup by 1.9 ps at one link input (section 8, items 1 and 3). The open
+items, each with its figure and run, are listed in section 8. These
 notes describe release 1.0 (commit c1c724e, run 08); section 9 lists what
 the later commits change and which whole sign-off run judged each of
-them (runs 10 to 13). Figures that
+them (runs 10 to 14). Figures that
 touch a register file rest on the register file's typical-only timing and
 power views and are estimates.
 
@@ -163,41 +166,43 @@ its own track.
 -------------------
 
 Both clocks enter at the north edge. ``core_clk`` drives a trunk down the
-centre of the spine with one tap per partition row. Each tap feeds its two
-partitions through two ``BUFx2`` cells ahead of each partition's clock pin,
-and the spine registers of its row. The crossbar output registers are
-clocked late on purpose through four ``BUFx2`` cells ahead of each output's
-data gate, because their inputs come from up to the tile's height away while
-their outputs go only to the partition beside them. ``ring_clk`` has a tree
-of its own.
+centre of the spine with one tap per partition row and a fifth tap for the
+crossbar. Each row tap feeds its two partitions through two ``BUFx2`` and a
+``BUFx3`` ahead of each partition's clock pin, and the spine registers of
+its row. The crossbar output registers are clocked late on purpose through
+seven stages ahead of each output's data gate, because their inputs come
+from up to the tile's height away while their outputs go only to the
+partition beside them. ``ring_clk`` has a tree of its own.
 
 The insertion delays below were measured with the timing tool on the routed
 tile read flat, with both levels' extracted parasitics, the functional
-constraints and the 5% derates (``checks/clock_insertion.tcl`` at 3e5ab85,
-on the layouts of run 05 and run 03, every clock net annotated). Each range
-runs from the earliest early arrival to the latest late arrival of the
-rising edge, and the mean is that of the midpoints.
+constraints and the 5% derates, on the layouts of run 14. Each range runs
+over the midpoints between the early and the late arrival of the rising
+edge, as ``make check-clock-skew`` takes them, and the mean is that of the
+midpoints. A register file counts once, at the mean of its two clock pins.
 
 .. table:: Clock insertion delay from the tile pin, rising edge (ps)
 
    ======================================  =======  ===============  ===============  ===============
    Sinks                                   Count    SS               TT               FF
    ======================================  =======  ===============  ===============  ===============
-   ``core_clk``, top registers             2,772    354 - 478, 410   274 - 366, 315   229 - 305, 262
-   ``core_clk``, crossbar output regs      2,048    454 - 552, 503   342 - 418, 380   281 - 344, 313
-   ``core_clk``, partition clock pins      8        261 - 316        194 - 238        158 - 195
-   ``core_clk``, partition registers       59,128   411 - 528, 459   309 - 406, 348   254 - 341, 288
-   ``core_clk``, register files            64       348 - 523, 465   260 - 398, 352   213 - 330, 291
-   ``ring_clk``, top registers             34       262 - 298, 280   197 - 224, 210   161 - 183, 172
-   ``ring_clk``, partition registers       472      255 - 307, 278   194 - 235, 212   160 - 196, 177
+   ``core_clk``, top registers             2,772    389 - 456, 404   299 - 351, 313   250 - 294, 264
+   ``core_clk``, crossbar output regs      2,048    489 - 513, 499   367 - 389, 376   298 - 321, 307
+   ``core_clk``, partition clock pins      8        282 - 289, 285   211 - 217, 214   173 - 177, 175
+   ``core_clk``, partition registers       59,160   437 - 474, 450   331 - 364, 343   273 - 304, 284
+   ``core_clk``, register files            64       434 - 460, 447   331 - 350, 341   274 - 290, 283
+   ``ring_clk``, top registers             34       262 - 264, 264   198 - 200, 199   164 - 165, 165
+   ``ring_clk``, partition registers       488      260 - 267, 264   196 - 204, 202   163 - 172, 169
    ======================================  =======  ===============  ===============  ===============
 
 The planned offsets show in the means at SS: the crossbar output registers
-sit 93 ps after the top's other registers and the partitions' registers
-49 ps after them. ``make check-clock-skew`` judges every group across both
+sit 95 ps after the top's other registers and the partitions' registers
+46 ps after them. ``make check-clock-skew`` judges every group across both
 levels against its planned insertion delay, within 5% of the period
-(plan, section 4.3). On the routed layouts of run 06 part of every
-``core_clk`` group falls outside its window at SS (section 8, item 1).
+(plan, section 4.3). On the layouts of run 14 every group lies within its
+window except 22 spine registers at SS and 21 at FF, by up to 1.1 ps
+(section 8, item 1). The top registers above include the six scan chain
+ends, which are clocked with the partitions' registers.
 
 3.2 What the chip must deliver
 ------------------------------
@@ -259,8 +264,7 @@ clears the output credit counts and lane owners while no partition drops
 alone drops open packets without a closing tail, so their output lanes stay
 owned.
 
-The minimum is derived from the routed reset paths of 0ff5f4c (run 13,
-section 5) by ``make
+The minimum is derived from the routed reset paths of run 14 by ``make
 report-reset-pulse``. A low pulse starts with a fall and ends with a rise,
 so at each synchronizer it is shorter by the fall's late arrival less the
 rise's early arrival (5% derates). The synchronizer's clear pin
@@ -274,15 +278,15 @@ that width, because the reset is not a clock.
    ======  =================================  ===============  ================  =========
    Corner  Worst narrowing                    Worst pin slew   Clear pin needs   Sum
    ======  =================================  ===============  ================  =========
-   SS      104.6 ps, ``core_rst_n`` to        47.1 ps          55.7 ps           160.3 ps
-           ``u_port2/u_core_reset``
-   FF      53.6 ps, ``core_rst_n`` to         22.5 ps          25.3 ps           78.9 ps
+   SS      115.6 ps, ``core_rst_n`` to        31.9 ps          47.4 ps           163.0 ps
            ``u_port7/u_core_reset``
+   FF      61.4 ps, ``core_rst_n`` to         15.5 ps          21.8 ps           83.2 ps
+           ``u_port3/u_core_reset``
    ======  =================================  ===============  ================  =========
 
-``ring_rst_n`` narrows less, by 50.1 ps at SS and 35.0 ps at FF. The
+``ring_rst_n`` narrows less, by 59.4 ps at SS and 37.3 ps at FF. The
 minimum of 170 ps for both resets was set from the layouts of e1e4a06,
-whose sum was 167.3 ps at SS, and covers the 160.3 ps of these layouts. A
+whose sum was 167.3 ps at SS, and covers the 163.0 ps of these layouts. A
 pulse of 170 ps or more neither repeats nor invents an access (interface
 specification, section 11.1).
 
@@ -318,7 +322,7 @@ first rising edge at which the reset is sampled high.
 5.1 Tile port budgets
 ---------------------
 
-The tile is signed off with the port delays below (plan, section 5.1),
+The tile is timed with the port delays below (plan, section 5.1),
 counted from the reference arrivals of section 3.2. Every input is driven by
 a ``BUFx4`` and every output drives 10 fF. The worst slacks are those of the
 sign-off's slack check on the layout of run 07 (S2, 201337a), which times
@@ -362,8 +366,7 @@ the period less 25 ps of uncertainty and less its delay outside, so that
 both sides add up to 863.9 ps of ``core_clk`` or 3,975 ps of ``ring_clk``.
 
 The least margins below were measured by ``make check-own FLAT_STAGE=final``
-with both levels' SPEF at e357cf2, on the routed tile of run 06 (36916a2)
-and the routed partition of run 06 (85d00e1), read flat. The check
+with both levels' SPEF on the routed layouts of run 14, read flat. The check
 measures each pin's path inside each instance from that instance's own
 mean clock arrival, with the net across the edge counted inside. The
 inside margin is what the pin's inside share leaves, and the outside
@@ -375,38 +378,35 @@ means that that side takes longer than its share.
    ===============================================================  =======  =========  ===========================================  ===========================================
    Ports                                                            Outside  Inside     Least inside margin                          Least outside margin
    ===============================================================  =======  =========  ===========================================  ===========================================
-   ``xb_flit*``                                                     714      149.9      -91.3 (``u_port1/xb_flit[85]``)              -7.0 (``u_port5/xb_flit[37]``)
-   ``xb_ann_*``, ``xb_grant_*``, ``xb_credit_*``, ``xb_link_up``    664      199.9      -9.2 (``u_port2/xb_ann_egress[0]``)          +65.8 (``u_port3/xb_ann_type[0]``)
-   ``xb_out_*``, ``row_inner_in_*``                                 600      263.9      -14.6 (``u_port1/xb_out_flit[149]``)         +75.7 (``u_port2/xb_out_flit[230]``)
-   ``row_inner_out_*``                                              514      349.9      -12.7 (``u_port1/row_inner_out_data[43]``)   +221.7 (``u_port1/row_inner_out_valid``)
-   ``link_*``                                                       450      413.9      +110.5 (``u_port6/link_tx_flit[185]``)       -48.1 (``u_port2/link_tx_flit[22]``)
-   ``row_outer_in_*``, ``row_outer_out_*``                          500      363.9      +51.2 (``u_port1/row_outer_out_data[69]``)   -84.7 (``u_port5/row_outer_out_data[116]``)
-   ``scan_in[0-2]``, ``scan_out[0-2]`` (``core_clk``)               444      419.9      +189.7 (``u_port2/scan_out[2]``)             see below
-   ``scan_in[3]``, ``scan_out[3]`` (``ring_clk``)                   444      3,531      see below                                    -208.5 (``u_port3/scan_in[3]``)
-   ``ring_*``                                                       2,000    1,975      +1,530.8 (``u_port0/ring_in_data[10]``)      -90.9 (``u_port7/ring_out_data[8]``)
-   ``core_rst_n``, ``ring_rst_n``                                   588.9    300.0      +232.1 (``u_port4/core_rst_n``)              +108.3 (``u_port3/core_rst_n``)
+   ``xb_flit*``                                                     714      149.9      +5.5 (``u_port7/xb_flit[231]``)              -10.3 (``u_port3/xb_flit[212]``)
+   ``xb_ann_*``, ``xb_grant_*``, ``xb_credit_*``, ``xb_link_up``    664      199.9      +16.1 (``u_port6/xb_grant_lane[2]``)         +30.9 (``u_port3/xb_ann_lane[2]``)
+   ``xb_out_*``, ``row_inner_in_*``                                 600      263.9      +32.4 (``u_port1/xb_out_flit[233]``)         +137.6 (``u_port6/xb_out_flit[239]``)
+   ``row_inner_out_*``                                              514      349.9      +34.9 (``u_port1/row_inner_out_data[38]``)   +236.0 (``u_port5/row_inner_out_data[8]``)
+   ``link_*``                                                       450      413.9      +56.0 (``u_port2/link_rx_flit[254]``)        -60.3 (``u_port6/link_rx_flit[152]``)
+   ``row_outer_in_*``, ``row_outer_out_*``                          500      363.9      +34.5 (``u_port5/row_outer_out_data[47]``)   -55.8 (``u_port1/row_outer_in_data[101]``)
+   ``scan_in[0-2]``, ``scan_out[0-2]`` (``core_clk``)               444      419.9      +120.6 (``u_port6/scan_out[2]``)             see below
+   ``scan_in[3]``, ``scan_out[3]`` (``ring_clk``)                   444      3,531      see below                                    -189.2 (``u_port7/scan_in[3]``)
+   ``ring_*``                                                       2,000    1,975      +1,552.6 (``u_port4/ring_in_valid``)         -115.4 (``u_port7/ring_out_data[11]``)
+   ``core_rst_n``, ``ring_rst_n``                                   588.9    300.0      +97.9 (``u_port5/core_rst_n``)               +58.8 (``u_port7/core_rst_n``)
    ===============================================================  =======  =========  ===========================================  ===========================================
 
 The raw resets are bounded at 888.9 ps from the tile pins with clock
 latency ignored, and the partition keeps the last 300 ps of the bound.
-Of the 9,730 pins measured, 1,410 miss their inside share and 4,390 their
-outside share. A further 3,222 pins have no timed path and are not
+Of the 9,730 pins measured, none misses its inside share and 4,418 miss
+their outside share, which the flat timing covers. A further 3,222 pins have no timed path and are not
 counted, most of them the row bus pins of the six partitions that carry
 it tied off.
 
 The check takes the least margin of a pin name over all of its bits, so
 each scan figure covers both chain clocks. The least inside margin of the
 scan pins falls on a ``core_clk`` chain and the least outside margin on a
-``ring_clk`` chain (chain 3 of ``u_port3``, at the far end of the tile
+``ring_clk`` chain (chain 3 of ``u_port7``, at the far end of the tile
 from its pin on the north edge), and the check gives no separate figure
-for the other two cells. ``scan_out[3]`` keeps -162.7 ps outside at
-``u_port4``.
+for the other two cells.
 
-No split of the flits' 863.9 ps fits this layout, as on run 05 (plan,
-section 5.2). Each flat flit path meets its period with +6.0 ps or more,
-but the longest inside part (241.2 ps at ``u_port1/xb_flit[85]``) and the
-longest outside part (721.0 ps at ``u_port5/xb_flit[37]``) add up to
-962.2 ps. The ``port_id`` strap keeps 10 ps outside, because its tie
+The flits keep their split of 863.9 ps inside each instance, and the
+outside part runs up to 10.3 ps over its 714 ps at ``u_port3/xb_flit[212]``,
+which the flat timing covers. The ``port_id`` strap keeps 10 ps outside, because its tie
 cells stand beside the pins.
 
 5.3 Switch latencies
@@ -526,9 +526,9 @@ of 0.0 that the command had refused. It counts each register file at its
 Liberty power alone. The tile counts each partition at 61.792 mW
 (``macro_mw.xbar_port`` in ``signoff/bannock_xbar.toml``), the figure of
 the partition's run 7 less the 8 x 2.0 mW that its limits then added, which
-is 0.06 mW above the partition's own figure on the layouts of 0ff5f4c (run
-13, sections 5 and 6). In that run the cells' share is the total less the register
-files' 49.55 mW, which their clock pins alone draw.
+is 0.10 mW above the partition's own figure on the layouts of run 14. In
+that run the cells' share is the total less the register files' 49.55 mW,
+which their clock pins alone draw.
 
 .. table:: Power in func at TT, workload (mW)
 
@@ -536,11 +536,11 @@ files' 49.55 mW, which their clock pins alone draw.
    Part                         Cells       Register     Total        Run
                                             files
    ===========================  ==========  ===========  ===========  ================================
-   one partition, own run       12.18       49.55        61.73        run 13, whole run of 2f7886d
+   one partition, own run       12.14       49.55        61.69        run 14, whole run of 74d1f5c
    one partition, as counted    12.24       49.55        61.79        run 03, run 7, less 8 x 2.0 mW
    top (spine)                  35.77       none         35.77        run 05, run 2 (7f7e282)
    tile, as counted             133.7       396.4        530.1        eight partitions and the top
-   tile, own run                138.2       396.4        534.6        run 13, whole run of 2f7886d
+   tile, own run                138.1       396.4        534.5        run 14, whole run of 74d1f5c
    tile, 2 mW a register file   133.7       128.0        261.7        sum, specification's figure
    ===========================  ==========  ===========  ===========  ================================
 
@@ -548,7 +548,7 @@ Both levels count each register file at its Liberty power alone (6.19 mW
 an instance), about three times the specification's figure. The top's run 2
 counted the partitions with no power, because their GDS had been written
 again after their run, so its figure is the spine's alone. The tile's own
-run of 2f7886d counts the partitions at 61.792 mW and its top cells at
+run of 74d1f5c counts the partitions at 61.792 mW and its top cells at
 40.2 mW. At 530 mW the
 tile draws about 0.76 A at 0.7 V, 11.8 mA a bump.
 
@@ -565,8 +565,8 @@ sign-off's ``ir`` check, with ideal sources at the bumps of section 6.1.
    Level      VDD              VSS              Limit   Run
    =========  ===============  ===============  ======  ================================================
    partition  0.50% (3.49 mV)  0.48% (3.33 mV)  0.8%    run 03, run 7, register files at 8.19 mW
-   partition  0.44% (3.10 mV)  0.53% (3.67 mV)  0.8%    run 13, whole runs of 0ff5f4c and 2f7886d,
-                                                        register files at their Liberty power
+   partition  0.47% (3.32 mV)  0.52% (3.67 mV)  0.8%    run 14, whole run of 74d1f5c, register files
+                                                        at their Liberty power
    top        1.27% (8.92 mV)  1.31% (9.17 mV)  2.1%    run 08, the release layout, partitions at
                                                         61.792 mW
    top        1.27% (8.87 mV)  1.30% (9.10 mV)  2.1%    run 06, run 3, the tile routed on its grid,
@@ -576,6 +576,8 @@ sign-off's ``ir`` check, with ideal sources at the bumps of section 6.1.
    top        1.44% (10.0 mV)  1.23% (8.59 mV)  2.1%    run 12, whole run of aa6ede2, partitions at
                                                         61.792 mW
    top        1.03% (7.22 mV)  1.15% (8.02 mV)  2.1%    run 13, whole run of 2f7886d, partitions at
+                                                        61.792 mW
+   top        1.31% (9.17 mV)  1.17% (8.22 mV)  2.1%    run 14, whole run of 74d1f5c, partitions at
                                                         61.792 mW
    =========  ===============  ===============  ======  ================================================
 
@@ -591,10 +593,11 @@ The partition's drop is measured by the sign-off again from run 13, with
 each register file at its Liberty power. Its M5 straps over the logic are
 drawn every 2.7 um from global routing on (plan, section 6.3), which took
 the drop beside the gated clocks' root buffers from 1.17% to 0.57% in the
-project's own estimate of run 12. On the layouts of 0ff5f4c its worst
-nodes are the register files' clock buffers (``sram_clock_buffer_3`` on
-VDD and ``sram_clock_buffer_0`` on VSS). The figures are estimates. The top's
-worst nodes in runs 12 and 13 are buffers of the row 2 tap's clock tree.
+project's own estimate of run 12. On the layouts of run 14 its worst node
+on both rails is a register file's clock buffer (``sram_clock_buffer_0``).
+The figures are estimates. The top's worst nodes in runs 12 to 14 are
+clock buffers, in run 14 a leaf of the row 2 tap's tree on VDD and one of
+the crossbar tap's tree on VSS.
 
 7. Test
 =======
@@ -631,10 +634,9 @@ resets must be held high while the chains shift.
 8. Known limits and open items
 ==============================
 
-The items below stand open on the layouts of 0ff5f4c, which the whole
-runs of 2f7886d judge SIGNOFF PASS at both levels (run 13, section 6).
-Items 1, 2, 5 and 12 are misses or margins of the sign-off command or of
-the project's own checks, and items 10 and 11 stand in the design review,
+The items below stand open on the layouts of run 14, which the whole runs
+of 74d1f5c judge SIGNOFF PASS at both levels. Items 1, 3, 5 and 12 are
+misses or margins of the sign-off command or of the project's own checks, and items 10 and 11 stand in the design review,
 section 5. Items 7 and 9 were found in the pin and supply data read for
 these notes.
 
@@ -643,29 +645,24 @@ these notes.
    ===  ====================================  ==========================================  ==========================================
    No.  Item                                  Figure                                      Run
    ===  ====================================  ==========================================  ==========================================
-   1    clock groups across both levels       at SS 1,604 of 2,766 spine, 0 of 2,048      ``make check-own FLAT_STAGE=final`` with
-                                              crossbar output, 8,460 of 59,160            both SPEF, layouts of 0ff5f4c (run 13,
-                                              partition, 28 of 128 register file clock    section 6)
-                                              pins and 1 of 6 chain ends outside their
-                                              plan; at FF 460, 0, 2,917, 16 and 0
-                                              (654 at SS and none at FF at d841048,
-                                              run 12)
-   2    partition port budgets                9 of 9,730 pins over their inside share,    the same run
-                                              least -16.9 ps
-                                              (``u_port1/row_inner_out_data[73]``);
-                                              4,683 over their outside share, which the
-                                              flat check covers (item 3)
-                                              (none, least +2.6 ps, at d841048, run 12)
-   3    flat timing across both levels        setup +6.5 ps at SS, hold +9.4 ps at FF;    the same run
-                                              -35.3 ps at SS on the link inputs on the
-                                              layouts of e67014f
-   4    tile slew at SS                       met: worst 294.1 ps against 320 ps at SS    the tile's whole run of 2f7886d (run 13,
-                                              in both modes; 8 pins were over on the      section 6)
-                                              layouts of e1e4a06
-   5    thin setup margin                     tile -0.3 ps at SS after the routed ECO     flow's report and the tile's whole run
-                                              in the flow, +12.5 ps at sign-off against   of 2f7886d (run 13, section 6)
-                                              the partition's views on
-                                              ``link7_rx_flit[251]``, +6.5 ps flat
+   1    clock groups across both levels       at SS 22 of 2,766 spine registers outside   ``make check-own FLAT_STAGE=final`` with
+                                              their window, by up to 1.1 ps, at FF 21,    both SPEF, layouts of run 14 (run 14,
+                                              by up to 0.8 ps; every other group within   section 4)
+                                              (10,093 and 3,393 outside on 0ff5f4c)
+   2    partition port budgets                met: every one of 9,730 pins within its     the same run
+                                              inside share, least +5.5 ps
+                                              (``u_port7/xb_flit[231]``); 4,418 over
+                                              their outside share, which the flat check
+                                              covers (item 3)
+   3    flat timing across both levels        setup -1.9 ps at SS at one endpoint, from   the same run
+                                              ``link6_rx_flit[253]`` into ``u_port6``,
+                                              behind a 38.4 ps hold buffer of the top;
+                                              hold +8.4 ps at FF
+   4    tile slew at SS                       met: worst 276.9 ps against 320 ps at SS       the tile's whole run of 74d1f5c (run 14,
+                                                                                          section 5)
+   5    thin setup margin                     tile +0.5 ps at SS after the routed ECO     flow's report and the tile's whole run
+                                              in the flow, +8.6 ps at sign-off against     of 74d1f5c (run 14, section 5)
+                                              the partition's views, -1.9 ps flat
    6    power at SS, FF and in shift          not run; TT func only                       run 03, run 6; run 05, run 2
    7    bump placement for a row of tiles     a pad wider than 6.25 um covers a strap     ``signoff/bannock_xbar.toml``, routed DEF
                                               of its rail wherever it stands, but the     of run 06; drop of run 06
@@ -686,9 +683,9 @@ these notes.
                                               killed by ``make test-allocator``, the      ``make test-allocator``;
                                               sixth proved harmless at the ports          ``make prove-allocator-queue``
                                               (design review W2)
-   12   tile timing audits                    all four pass; they search each of 4,814    the tile's whole run of 2f7886d (run 13,
-                                              ports twice and ended 6,295 s into a        section 6)
-                                              6,771 s run, so a whole tile run takes
+   12   tile timing audits                    all four pass; they search each of 4,814    the tile's whole run of 74d1f5c (run 14,
+                                              ports twice and ended 6,362 s into a       section 5)
+                                              6,379 s run, so a whole tile run takes
                                               about two hours
    ===  ====================================  ==========================================  ==========================================
 
@@ -709,9 +706,11 @@ of global routing; the whole run of aa6ede2 holds it (run 12, section 5).
 The RTL repairs and flow changes from 2301343 to 14fd934 are held by the
 whole runs of e1e4a06 (run 13, section 4), and the port buffer changes
 c0c61c6 and e67014f by the whole runs of e67014f (run 13, section 5).
-Commit 0ff5f4c, the last change to the layouts, is held by
-the whole runs of 2f7886d, SIGNOFF PASS at both levels (run 13, section
-6). ``make handoff`` at those commits packages both levels as
+Commit 0ff5f4c is held by the whole runs of 2f7886d, SIGNOFF PASS at
+both levels (run 13, section 6). The clock and pin buffer changes from
+490f94e to 8072c61, the last change to the layouts, are held by the whole
+runs of 74d1f5c, SIGNOFF PASS at both levels with two own checks failing
+(run 14). ``make handoff`` at those commits packages both levels as
 built by them.
 
 .. table:: Changes after release 1.0
@@ -769,6 +768,16 @@ built by them.
    0ff5f4c     buffer is added there; setup repair at          views, netlists and routed metal of both
                placement in the tile neither removes buffers   levels change, and pins and outlines do not
                nor sizes cells down
+   490f94e     a register file's clock buffer hangs beside     the partition's views, netlist and routed
+               the nearest flip-flop, never a clock gate       metal change; pins and outline do not
+   17b58cf     the trunk is held with a spacing rule, the      the tile's clock arrivals change (plan,
+               crossbar gates have a tap of their own, and     section 4.3, and section 3.1 here); pins
+               each partition's pin hangs on its tap behind    and outline do not
+               two ``BUFx2`` and a ``BUFx3``
+   8072c61     the top buffers each row bus output of the      the tile's netlist and routed metal change;
+               partitions beside its pin                       the row bus budgets hold (section 5.2)
+   74d1f5c     the flat timing reads its wires before its      none; the flat check's reference register
+               constraints                                     is picked on extracted arrivals
    \-          a reset pulse of at least 170 ps at the tile    a requirement on the chip's reset drivers
                pin (section 4)
    ==========  ==============================================  ==============================================
